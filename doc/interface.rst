@@ -1,0 +1,337 @@
+TKLink interface
+================
+
+TKLink sees three streams. Tracks and configuration packets arrive on the
+track stream, clusters on the cluster stream, and one link record leaves on
+the link stream for every track that is scored. Neither input stream can be
+stalled by the block. Every register of the block, the stream port registers
+aside, advances only on cycles that the chip's frame sequencer enables with
+``adv_en``. This page gives every port, word format, timing rule and outcome
+that a testbench needs.
+
+Ports
+-----
+
+========================  =====  ======  ====================================================
+port                      dir    width   use
+========================  =====  ======  ====================================================
+``core_clk``              in     1       the only clock, rising edge
+``rst_n``                 in     1       reset, active low, asynchronous at the port
+``adv_en``                in     1       advance enable from the frame sequencer
+``trk_valid``             in     1       track stream word valid
+``trk_data``              in     64      track stream word
+``clu_valid``             in     1       cluster stream word valid
+``clu_data``              in     64      cluster stream word
+``lnk_valid``             out    1       link record valid
+``lnk_data``              out    96      link record
+``scan_en``               in     1       scan shift enable, 0 in functional mode
+``scan_in``               in     8       scan chain inputs
+``scan_out``              out    8       scan chain outputs (driven by the stitched chains)
+========================  =====  ======  ====================================================
+
+The size parameter ``LANES`` is 8 in the delivered block. A build with 4 lanes
+is legal and behaves the same at the ports, except for the timing figures that
+name ``LANES`` below. ``BEATS`` is 32 / ``LANES``, the number of enabled cycles
+that one track occupies in the scoring lanes.
+
+Enabled cycles
+--------------
+
+We number clock cycles by the rising edge that ends them. A cycle in which
+``adv_en`` is high is an *enabled cycle*, and enabled cycles are counted 0, 1,
+2 and so on from the end of reset. Every position on this page is an
+enabled-cycle index.
+
+* A stream word is accepted when its ``valid`` is high in an enabled cycle.
+  Words presented in a cycle with ``adv_en`` low are ignored, whatever
+  their ``valid``.
+* ``adv_en`` is registered at its port, so the block's internal registers
+  advance one cycle after each enabled cycle. The link outputs are
+  registers too. A record that the testbench sees at the output at the end
+  of cycle *k* (``lnk_valid`` high) belongs to enabled cycle *n* when cycle
+  *k* - 1 was enabled cycle *n*. Outputs sampled at the end of a cycle that
+  follows a cycle with ``adv_en`` low are not a new record: they repeat
+  what was there before.
+* ``lnk_valid`` is therefore high for exactly one enabled cycle for each
+  record, although it can stay high over several clock cycles when the
+  sequencer stalls. ``lnk_data`` holds the last record until the next one,
+  and is 0 after reset.
+
+Stall transparency follows from these rules. The same words in the same
+enabled cycles give the same records in the same enabled cycles, however many
+cycles with ``adv_en`` low are inserted between them.
+
+Word formats
+------------
+
+Bits 63 and 62 of every stream word are the header.
+
+=======  ==========================  ===============================
+header   track stream                cluster stream
+=======  ==========================  ===============================
+``00``   track                       cluster
+``01``   boundary                    boundary
+``10``   configuration packet        ignored
+``11``   ignored                     ignored
+=======  ==========================  ===============================
+
+Tracks and clusters share one field layout.
+
+=========  =====  ==============================================================
+bits       width  field
+=========  =====  ==============================================================
+63:62      2      header ``00``
+61:52      10     ``eta``, unsigned position at the shower-maximum layer
+51:42      10     ``phi``, unsigned angle, taken modulo 1024
+41:26      16     ``energy``, unsigned
+25:20      6      ``shape0`` (cluster: measured, track: expected)
+19:14      6      ``shape1`` (cluster: measured, track: expected)
+13:0       14     ``id``, copied into the link record (tracks only)
+=========  =====  ==============================================================
+
+A boundary word has header ``01`` and the event number in bits 11:0. Bits
+61:12 are ignored. A boundary word *opens* the event whose number it carries
+and *closes* the event that was open on its stream.
+
+A configuration packet is one word: header ``10``, register address in bits
+61:56, data in bits 15:0. Bits 55:16 are ignored.
+
+Coarse bins
+-----------
+
+The coarse bin of a position is ``eta_bin = eta[9:6]`` and
+``phi_bin = phi[9:6]``, so there are 16 by 16 bins. A cluster is stored in the
+bin of its own position.
+
+Configuration registers
+-----------------------
+
+=========  ===========  =========  ========  =========================================
+address    name         bits       reset     use
+=========  ===========  =========  ========  =========================================
+0x00       ``w_eta``    7:0        16        weight of the squared eta residual
+0x00       ``w_phi``    15:8       16        weight of the squared phi residual
+0x01       ``w_shape0`` 7:0        4         weight of the shape0 residual
+0x01       ``w_shape1`` 15:8       4         weight of the shape1 residual
+0x02       ``win_eta``  9:0        1023      eta search window
+0x03       ``win_phi``  9:0        1023      phi search window
+0x04       ``thresh``   15:0       0xFFFF    match threshold
+0x20-0x3F  ``penalty``  15:0       0         energy penalty table, entry = address - 0x20
+=========  ===========  =========  ========  =========================================
+
+Writes to other addresses are ignored. Unused data bits of a register are
+ignored.
+
+Packets write a shadow copy. The track boundary word that closes event N
+copies the shadow into the settings that event N+1 is scored with. Event N
+keeps the settings copied at the boundary that opened it, so a packet takes
+effect from the next event on, and no event is ever scored with a mix of old
+and new settings. After reset, the shadow and the settings of the first event
+hold the reset values.
+
+Scoring
+-------
+
+Each track is compared with the 32 cluster slots of a 2x2 window of coarse
+bins. With ``eb = eta[9:6]`` and ``pb = phi[9:6]`` of the track, the window
+holds the bins ``eta_bin`` in {``eb``, ``eb2``} and ``phi_bin`` in {``pb``,
+``pb2``}, where ``eb2 = eb + 1`` if ``eta[5]`` is 1, else ``eb - 1``, and
+``pb2 = (pb + 1) mod 16`` if ``phi[5]`` is 1, else ``(pb - 1) mod 16``. The
+phi bins wrap. An ``eb2`` of -1 or 16 is outside the detector, and its bins
+give no candidates.
+
+The 32 slots are numbered ``slot = 8 * word + 2 * bank + record``, where
+``bank = 2 * phi_bin[0] + eta_bin[0]`` of the bin, and a bin's cluster *k*
+(in arrival order, 0 to 7) sits at ``word = k / 2`` and ``record = k mod 2``.
+
+A slot is a *candidate* when its bin is inside the detector, it holds a
+cluster of this event (see the bank writer rules below), and the cluster lies
+inside the search windows. For a candidate, with ``t`` the track and ``c`` the
+cluster, all arithmetic exact and every division a floor:
+
+==================  ===========================================================================
+quantity            definition
+==================  ===========================================================================
+``deta``            ``c.eta - t.eta``, from -1023 to 1023
+``dphi``            ``((c.phi - t.phi + 512) mod 1024) - 512``, from -512 to 511
+window              ``|deta| <= win_eta`` and ``|dphi| <= win_phi``
+``ae``, ``ap``      ``min(|deta|, 255)``, ``min(|dphi|, 255)``
+``pos``             ``(w_eta * ae * ae + w_phi * ap * ap) / 256``
+``shape``           ``w_shape0 * |c.shape0 - t.shape0| + w_shape1 * |c.shape1 - t.shape1|``
+``dlog``            ``log2q(c.energy) - log2q(t.energy)``, from -1023 to 1023
+``index``           ``min(max(dlog / 32 + 16, 0), 31)``
+``score``           ``min(pos + shape + penalty[index], 65535)``
+==================  ===========================================================================
+
+``log2q(x)`` is the base-2 logarithm of a 16-bit unsigned value in fixed
+point, 4 integer and 6 fraction bits, formed by a leading-zero count and a
+16-segment table with linear interpolation, truncating at every step:
+
+#. ``log2q(0) = 0``.
+#. ``p`` is the position of the leading one of ``x`` (0 to 15).
+#. ``m = (x << (15 - p)) mod 32768`` is the 15-bit mantissa below the
+   leading one. ``s = m / 2048`` is the segment (0 to 15) and
+   ``t = m mod 2048`` the position inside it.
+#. ``base[k] = floor(1024 * log2(1 + k / 16))`` for k from 0 to 16, so
+   ``base[0] = 0`` and ``base[16] = 1024``.
+#. ``f = base[s] + ((base[s + 1] - base[s]) * t) / 2048``, from 0 to 1023.
+#. ``log2q(x) = 64 * p + f / 16``.
+
+The best candidate has the lowest score. Of equal scores the lower slot wins.
+A track is *found* when it has at least one candidate, and *matched* when it
+is found and the best score is at most ``thresh``.
+
+Link record
+-----------
+
+One record leaves for every track that is scored.
+
+=======  =====  ================================================================
+bits     width  field
+=======  =====  ================================================================
+95:82    14     track ``id``
+81:72    10     track ``eta``
+71:62    10     track ``phi``
+61:46    16     track ``energy``
+45:30    16     best score, 0xFFFF when not found
+29:25    5      best slot, 0 when not found
+24:21    4      ``eb - 1 + eta[5]`` modulo 16, the lower eta bin of the window
+20:17    4      ``pb - 1 + phi[5]`` modulo 16, the lower phi bin of the window
+16:5     12     event number
+4        1      matched
+3        1      found
+2        1      track overflow, sticky (see the queue rules)
+1        1      event mismatch (see the event rules)
+0        1      cluster overflow in this event (see the bank writer rules)
+=======  =====  ================================================================
+
+Events
+------
+
+Each stream is divided into events by its boundary words. The tracks and
+configuration packets between the track boundaries numbered N and the next one
+belong to track event N, and the clusters between the cluster boundaries
+likewise to cluster event N.
+
+The upstream keeps to this contract:
+
+* An event carries at most 64 tracks and at most 8 clusters in any bin.
+* Consecutive boundaries on one stream are at least 540 enabled cycles
+  apart, and the two boundaries that open one event arrive within 8 enabled
+  cycles of each other, in either order.
+* The clusters of one bin arrive together, one bin after another in any
+  order of bins.
+* While the previous event is scored, tracks arrive no faster than one
+  every ``BEATS`` enabled cycles on average. Outside that time they may
+  arrive in any cycle.
+
+Cluster event N is stored while it arrives. It is *complete* when the cluster
+boundary that closes it has been accepted, and scoring of event N starts then.
+The tracks of track event N are scored in arrival order, as they arrive, until
+the track boundary that closes event N.
+
+The event numbers of the two streams are compared as events are paired for
+scoring. Number A is *behind* B when ``(B - A) mod 4096`` lies from 1 to 2047.
+When the oldest complete cluster event and the oldest track event not yet
+scored carry the same number, they are scored together. When one of them is
+behind the other, its whole event is discarded (a track event with no records,
+a cluster event with no scoring) and the next record carries the mismatch
+flag. Each discard sets the flag once, and a record clears it. Discards before
+the first pairing after reset set no flag, so after reset both streams start
+at the first event number that both have delivered.
+
+Timing
+------
+
+All positions are enabled cycles. For event N, let ``c`` be the position of the
+cluster boundary that closes it. Track *k* of the event (from 0) arrives at
+``a[k]`` and leaves the queue at
+
+* ``q[0] = max(c + 3, a[0] + 2, q_prev + BEATS)``,
+* ``q[k] = max(q[k-1] + BEATS, a[k] + 2)``,
+
+where ``q_prev`` is the leave time of the last track of the event scored
+before. Its record is at the output in enabled cycle ``q[k] + 14 + BEATS``,
+which is 18 at eight lanes and 22 at four. The latency limit of the
+specification, 16 + ``BEATS``, counts from ``q[k]`` to the record.
+
+With the contract kept, an event of 64 tracks ends its records at most
+``3 + 63 * BEATS + 14 + BEATS`` enabled cycles after ``c``: 273 at eight lanes
+and 529 at four, both inside the 540-cycle window.
+
+Queue rules
+-----------
+
+The queue holds up to 68 tracks: a 64-entry ring in the two-port register
+file and a skid of 4 words ahead of it. A track counts as held from its
+acceptance until it leaves the queue. A track that arrives while 68 tracks are
+held is dropped, and gives no record. The track overflow flag is then set in
+every later record until reset.
+
+Bank writer rules
+-----------------
+
+Clusters of event N are written into one of two buffers, taken in turn by
+successive cluster events. In a bin, the first 8 clusters of the event are
+stored in arrival order. A ninth or later cluster of a bin, and any cluster of
+a bin whose clusters already arrived earlier in the event and were followed by
+another bin, is dropped. A drop sets the cluster overflow flag in every record
+of event N.
+
+A slot of a bin holds a cluster of event N when the bin received clusters in
+event N and the slot is below the number it received. The stored record
+format (tag, closing record, touched bitmap) belongs to the implementation
+and does not show at the ports, but a bin that was written in an earlier event
+and is not written in event N gives no candidates, and a bin with fewer clusters
+in event N than in an earlier one gives only the new ones.
+
+Configuration timing
+--------------------
+
+A packet accepted in track event N is written to the shadow at once. Two
+packets to one address in the same event leave the later one's data. The copy
+into the settings of event N+1 happens at the track boundary that closes event
+N, so a packet and the boundary can never meet on the same cycle with an
+undefined outcome: a packet always precedes or follows the boundary in the
+stream.
+
+Where requests meet
+-------------------
+
+=========================================  ==================================================
+requests                                   outcome
+=========================================  ==================================================
+bank write and bank read, one bank         never meet: event N is read from one buffer while
+                                           event N+1 is written to the other
+queue write and queue read, one entry      never meet: an entry is read at least 2 enabled
+                                           cycles after its track was accepted, and written
+                                           again only after it was read
+track and cluster words, one cycle         independent; both are accepted
+configuration packet and its use           the packet's event is scored with the old
+                                           settings, the next event with the new
+boundary and track, one stream             cannot meet: one word per cycle
+the two boundaries of one event            either order within 8 cycles gives the same records
+=========================================  ==================================================
+
+Reset
+-----
+
+``rst_n`` is synchronized to ``core_clk`` by two flip-flops and acts
+synchronously on every register, whatever ``adv_en`` does. The reset takes
+effect from the third rising edge after ``rst_n`` falls, and ends at the second
+rising edge after ``rst_n`` is sampled high. While the block is in reset, no
+word is accepted and ``lnk_valid`` is low. After reset, each stream discards
+words until its first boundary word, which is the first word it accepts. The
+first cycle after reset ends is enabled cycle 0 when ``adv_en`` is high in it,
+and a boundary word presented there is accepted.
+
+Records of tracks that were in flight when reset asserted are lost, the
+settings return to their reset values and both buffers and the queue are empty.
+
+Scan
+----
+
+With ``scan_en`` high the flip-flops form 8 chains from ``scan_in[i]`` to
+``scan_out[i]``, shifted at up to 100 MHz. The SRAMs are neither written nor
+read while ``scan_en`` is high. In functional mode ``scan_en`` must be 0 and
+``scan_out`` is unused.
