@@ -222,8 +222,10 @@ The upstream keeps to this contract:
 * The clusters of one bin arrive together, one bin after another in any
   order of bins.
 * While the previous event is scored, tracks arrive no faster than one
-  every ``BEATS`` enabled cycles on average. Outside that time they may
-  arrive in any cycle.
+  every ``BEATS`` enabled cycles on average. At most 4 tracks of an event
+  arrive before the cluster boundary that opens it, so that the skid can
+  hold them while the ring is full. Outside that time tracks may arrive in
+  any cycle.
 
 Cluster event N is stored while it arrives. It is *complete* when the cluster
 boundary that closes it has been accepted, and scoring of event N starts then.

@@ -1,0 +1,99 @@
+TKLink design review
+====================
+
+The plan was reviewed before design work by working concrete cases through
+it. Each row below is a fault shown with a failing case, the fix now in the
+plan and the test or run that covers it. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Beats are read on consecutive enabled cycles. If the first lane register
+       loads on the registered read strobe whatever the enable, a stall right after
+       two reads overwrites beat k-1 with beat k, so candidates are lost and others
+       scored twice.
+     - high
+     - Each SRAM clock comes through a clock gate on the registered advance
+       enable, so a stalled cycle gives the macro no edge and its read data holds.
+       Every lane register obeys the enable.
+     - ``stall_directed`` (stalls right after back-to-back bank reads and after
+       queue reads), ``workload +stall=8`` (random stalls)
+   * - R2
+     - The kit's model of the 256x128 ORs each write into an array that starts
+       at X. Reuse of a buffer in events 0, 2 and 4 ORs tags and fields together.
+     - high
+     - Project models of both macros with plain writes and X read data after an
+       edge with the enable low, named as the macros' models.
+     - ``reuse`` (one bin written in events 0, 2 and 4 with different data and
+       counts)
+   * - R3
+     - Stream port registers gated by the registered enable miss the word that
+       follows an idle cycle.
+     - high
+     - Stream port registers and the enable register are clocked every cycle. A
+       word is accepted when its registered valid and registered enable are both high.
+     - ``stall_directed`` (an idle cycle before each kind of word)
+   * - R4
+     - A packet in window 5 was copied into the active settings at the boundary
+       that opens window 6, while event 5 itself is scored, so it took effect one
+       event early.
+     - high
+     - A shadow copy and two active copies. The shadow is copied at the track
+       boundary that closes the packet's event, and each stage selects its copy
+       by the index that travels with its track.
+     - ``config`` (a change in mid-event, and changes in two consecutive events)
+   * - R5
+     - At four lanes, lane i reading bank i/2 never scores banks 2 and 3, and
+       eight beats would need word indices past 3.
+     - medium
+     - At four lanes beat b reads word b/2 of banks 2(b mod 2) and 2(b mod 2)+1,
+       so candidates come in the same order, and ties resolve the same way, at
+       both sizes.
+     - every bench run on the four-lane build (``make bench-lanes4``)
+   * - R6
+     - Reset released between the track and cluster boundaries of one frame
+       starts the streams at different events, and tracks are scored against the
+       wrong clusters until the next reset. A lost or repeated boundary does the same.
+     - high
+     - Boundary words carry the event number. Events are paired by number, the
+       stream that is behind discards its event and the next record is flagged.
+       After reset both streams start at the first number that both delivered.
+     - ``boundary``
+   * - R7
+     - With a synchronous reset, flip-flops behind a closed clock gate see no
+       edge if ``adv_en`` is low during reset, so ``lnk_valid`` is unknown or stale.
+     - high
+     - Every gate enable is the registered advance enable ANDed with its group's
+       valid, ORed with the synchronized reset.
+     - ``reset_adv_low``, and the four-state simulation from X after reset
+   * - R8
+     - With 64 tracks of event N queued, tracks of event N+1 arriving before the
+       first queue read are dropped, and a lagging boundary drops more.
+     - high
+     - Scoring of event N starts when the cluster stream closes it and reads
+       tracks as they arrive. The interface bounds the boundary skew and the track
+       rate, and a 4-word skid covers start-up and skew. A burst beyond that is
+       dropped and flagged, since the 64-entry ring cannot hold it.
+     - ``skew`` (skew at its bound both ways, no drop), ``overflow`` (flag set,
+       every other record correct)
+   * - R9
+     - The keep-out blocked only M1 to M4 while block signals on M5 to M7 and the
+       M8/M9 mesh covered it, so the top could not wire its diode and monitor out.
+     - medium
+     - No cells and no block signal routing on M1 to M7 over the keep-out, no M8
+       straps over it, M9 straps crossing it, and a corridor on M5 to M7 to the
+       south edge.
+     - the floorplan check on the placed design (``make check-floorplan``)
+
+Two further points were judged not to be faults. Event spacing is 540 enabled
+cycles, because the frame sequencer stops the block on idle words, so four
+lanes still fit (529 cycles for a full event). The IR limit is judged at the
+sign-off typical corner with the specification's macro powers.

@@ -1,0 +1,179 @@
+TKLink design plan
+==================
+
+TKLink links tracks to calorimeter clusters for one 40-degree phi sector of the
+endcap trigger correlator. For every event it stores the sector's clusters in
+banked SRAM, queues the event's tracks, scores each track against the 32
+cluster slots of a 2x2 window of coarse bins around it, and sends the best
+candidate out as one 96-bit link record. The block is hardened as one flat
+ASAP7 layout, level ``tklink``, at 1.06 GHz (943 ps) at the SS corner
+(0.63 V, 100 C). The ports, word formats and timing rules are in the interface
+specification (TKLink interface).
+
+Data flow
+---------
+
+Both input streams are valid-only, with no back-pressure. The track stream
+carries tracks, configuration packets and boundary words, and the cluster
+stream carries clusters and boundary words. A new event starts every 540
+enabled cycles.
+
+==================  ==============================================================
+unit                job
+==================  ==============================================================
+``tkl_ports``       port registers, the replicated advance enable, the reset synchronizer
+``tkl_config``      packet decode, shadow settings and two active copies
+``tkl_track_queue`` 64-entry ring in the 64x64 register file behind a 4-word skid
+``tkl_bank_writer`` two records per 128-bit word into the buffer of the arriving event
+``tkl_bank`` (x4)   two 256x128 SRAMs, one per event buffer
+``tkl_fetch``       event pairing, queue reads, window, bank addresses, slot validity
+``tkl_lane`` (x8)   one candidate per beat: residuals, squares, weights, shapes, log ratio, penalty
+``tkl_log2``        Q4.6 base-2 logarithm by leading-zero count and a 16-segment table
+``tkl_select``      8-to-1 tree per beat, then the running-best loop
+``tkl_link_out``    record, threshold and flags, registered east outputs
+==================  ==============================================================
+
+During window N the bank writer stores event N's clusters into one buffer
+while the lanes score event N-1 out of the other. Scoring of event N starts
+when the cluster stream closes it. The fetch unit then reads event N's tracks
+in arrival order. For each track it reads word *b* of all four banks in beat
+*b*, so the 2x2 window's 32 slots arrive in four beats of eight candidates.
+Lane *i* takes record *i* mod 2 of bank *i*/2. Every 2x2 window hits each bank
+exactly once because the bank number is ``{phi_bin[0], eta_bin[0]}``.
+
+Pipeline and latency
+--------------------
+
+The lane count is the size parameter. At eight lanes a track occupies four
+beats, so an event of 64 tracks needs 256 beats plus the pipeline. The table
+gives the steps of one track after its queue read in step *q*.
+
+=============  ============================================================
+step           what is registered at its end
+=============  ============================================================
+q              register file read
+q+1            track word, window bins formed after it
+q+2+b          bank address of beat *b*
+q+3+b          SRAM read of beat *b*
+q+4+b          read data and beat operands in the lane input registers
+q+5 to q+10    lane stages (residuals, squares, products, log, penalty, sum)
+q+11, q+12     select tree (halves, then the final pair)
+q+13 to q+16   running-best loop, one beat per cycle
+q+17           link record at the east port registers
+=============  ============================================================
+
+The record is seen at the port 18 enabled cycles after the queue read, two
+below the specification's limit of 16 cycles plus one per beat (20). At four
+lanes the same pipeline gives 22 against a limit of 24. The best-match loop is
+one 16-bit compare and a 21-bit mux (score and slot) and cannot be pipelined,
+so it sits in a stage of its own.
+
+Throughput follows from the same table. The first track of an event leaves
+the queue 3 enabled cycles after the closing cluster boundary and the last of
+64 tracks 63 beats of four cycles later, so the last record of a full event
+comes 3 + 252 + 18 = 273 enabled cycles after that boundary, about half of the
+540-cycle window. At four lanes the figure is 3 + 504 + 22 = 529, which still
+fits, with 11 cycles to spare.
+
+Memories
+--------
+
+==============  =====  ========================  ===============================================
+role            count  macro                     use
+==============  =====  ========================  ===============================================
+cluster banks   8      ``fakeram_256x128``       4 banks x 2 event buffers, single port
+track queue     1      ``fakeregfile_64x64``     64 tracks, write from the stream, read by fetch
+==============  =====  ========================  ===============================================
+
+A bank word address is ``{phi_bin[3:1], eta_bin[3:1], word[1:0]}``. Four
+words of two records give eight clusters per bin. A stored record is the
+cluster word with its header replaced by a 2-bit event tag. Tags alone cannot
+mark stale records, because a buffer serves events N, N+2 and N+4 and a record
+from N-4 carries N's tag. A record is therefore valid only if its bin's
+touched bit is set for this event, its tag equals this event's, and every
+earlier slot of its bin was valid. The bank writer closes every bin of fewer
+than eight clusters with a record tagged (N+2) mod 4.
+
+Every SRAM clock comes through its own clock gate, enabled by the registered
+advance enable. A stalled cycle gives the macro no edge, so its read data
+holds and no hold register is needed on the 512-bit read path. The kit's
+behavioural model of the 256x128 ORs each write into the array, and the one of
+the 64x64 has the wrong ports, so the project simulates both with its own
+models in ``sim/``. The SRAMs have typical-only timing views, so every SRAM
+path figure is an estimate.
+
+Clocking, reset and modes
+-------------------------
+
+``core_clk`` is the only clock. It enters at the south edge. Two modes are
+timed:
+
+=========  ========  =============================================================
+mode       period    setting
+=========  ========  =============================================================
+func       943 ps    ``scan_en`` = 0, capture at the functional clock
+shift      10 ns     ``scan_en`` = 1 by case analysis
+=========  ========  =============================================================
+
+The reset ``rst_n`` is asynchronous at the port and is synchronized by two
+flip-flops. It acts synchronously, because ASAP7 scan flip-flops have no
+asynchronous reset. The advance enable ``adv_en`` is registered at its port and
+reaches every clock-gate enable, including the nine SRAM clock gates, in the
+next cycle. It is registered in several copies so that each copy drives one
+region of the die.
+
+Stream port registers and the enable register are clocked every cycle. All
+other registers sit behind ``tkl_clock_gate`` groups whose enable is the
+registered advance enable ANDed with the group's valid, ORed with the
+synchronized reset so that reset reaches gated flip-flops while the link is
+idle.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.4 times as wide as it is high. It is sized so
+that standard cells plus macros fill 54% of the core at the first floorplan.
+With about 6,200 um2 of cells and 11,470 um2 of macros that gives a core of
+about 214 x 153 um, and the floorplan script derives the exact figure from the
+synthesized netlist.
+
+The keep-out is a square of 5% of the die area, about 40 um on a side, centred
+at half the width and a third of the height from the south edge. The chip top
+places its thermal diode and process monitor there. The block places no cells
+in it, routes no signal over it on M1 to M7 and keeps its M8 straps off it,
+while the M9 supply straps cross it for the top to tap. A corridor about 4 um
+wide on M5 to M7 runs from the keep-out's south side to the south edge, free of
+block routing, for the top's wires.
+
+Above the keep-out only about 82 um remain, less than the 84 um height of a
+256x128 SRAM, so the SRAMs flank the keep-out. Banks 0 and 1 stand flush with
+the north edge west of it and banks 2 and 3 east of it. Each bank's two
+buffers face each other (MY and R0) across one pin channel of about 8 um.
+
+==============================  ===========================================================
+region                          contents
+==============================  ===========================================================
+south-west                      stream input registers and west pins, bank writer, lanes 0 to 3
+north-centre                    track queue macro, fetch, configuration, west-to-east registers
+south-centre                    clock, reset and enable pins, their port registers
+south-east                      lanes 4 to 7, select, running-best loop, link output, east pins
+==============================  ===========================================================
+
+Lane *i* reads bank *i*/2, so each lane sits next to its own bank's pin
+channel. Routing uses M1 to M7. M8 and M9 carry only power. The grid has the row
+rails, M5 and M6 straps (M5 also over each SRAM to reach its M4 rails) and an
+M8/M9 mesh whose M9 straps are the block's supply pins.
+
+Budgets
+-------
+
+=================  ==================================================================
+item               plan
+=================  ==================================================================
+cells              about 48,000 placed, set by ``LANES`` after the first synthesis
+flip-flops         about 7,000, in 8 scan chains of under 900
+clock              insertion under 300 ps at SS, skew under 30 ps
+threshold voltage  LVT throughout, SLVT at most 28% of cells
+IR drop            3% per rail, with 3.5 mW per 256x128 and 1.5 mW for the 64x64
+timing             setup at SS with 5% OCV and 28 ps uncertainty, hold at SS and FF with 8 ps
+=================  ==================================================================

@@ -1,0 +1,269 @@
+"""Self-checks of the reference model."""
+
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import tklink_model as model
+from tklink_model import Item, PortCycle, Settings
+
+
+def boundary(number):
+    return PortCycle(trk_valid=1, clu_valid=1, trk_data=model.boundary_word(number),
+                     clu_data=model.boundary_word(number))
+
+
+def prologue():
+    return [PortCycle(rst_n=0)] * 4 + [PortCycle()] * 4
+
+
+# Logarithm
+
+def test_log_table():
+    for k, value in enumerate(model.LOG_BASE):
+        assert value == math.floor(1024 * math.log2(1 + k / 16))
+
+
+def test_log2q_error_bound():
+    # Three truncations of under 1/1024 each (table, chord, interpolation) plus the final 1/64
+    bound = 1 / 64 + 3 / 1024
+    for x in range(1, 1 << 16):
+        error = math.log2(x) - model.log2q(x) / 64
+        assert 0 <= error < bound, (x, error)
+    assert model.log2q(0) == 0
+    for p in range(16):
+        assert model.log2q(1 << p) == 64 * p
+
+
+def test_log2q_by_hand():
+    # 1000: p 9, m 31232, s 15, t 512, f 977 + 47 * 512 / 2048 = 988, 576 + 61
+    assert model.log2q(1000) == 637
+    # 3: p 1, m 16384, s 8, t 0, f 599, 64 + 37
+    assert model.log2q(3) == 101
+    # 990: p 9, m 30592, s 14, t 1920, f 928 + 49 * 1920 / 2048 = 973, 576 + 60
+    assert model.log2q(990) == 636
+    # 65535: p 15, m 32767, s 15, t 2047, f 977 + 46 = 1023, 960 + 63
+    assert model.log2q(65535) == 1023
+
+
+# Scoring
+
+def test_score_by_hand():
+    table = [0] * 32
+    table[0] = 777
+    table[15] = 15
+    table[16] = 16
+    table[18] = 18
+    table[31] = 3100
+    settings = Settings(w_eta=20, w_phi=30, w_shape0=3, w_shape1=5, win_eta=30, win_phi=34,
+                        penalty=tuple(table))
+    track = Item(500, 10, 1000, 30, 40)
+    cluster = Item(530, 1000, 3, 25, 47)
+    # deta 30, dphi -34 by the wrap, position (18000 + 34680) / 256 = 205, shape 15 + 35,
+    # dlog 101 - 637 = -536, index -17 + 16 clamped to 0
+    assert model.score(track, cluster, settings) == 205 + 50 + 777
+    assert model.score(track, cluster, Settings(win_eta=30, win_phi=33)) is None
+    assert model.score(track, cluster, Settings(win_eta=29, win_phi=34)) is None
+    # dlog +536 clamps to entry 31
+    assert model.penalty_index(Item(0, 0, 3, 0, 0), Item(0, 0, 1000, 0, 0)) == 31
+    # dlog -1 floors to entry 15, not 16
+    assert model.penalty_index(Item(0, 0, 1000, 0, 0), Item(0, 0, 990, 0, 0)) == 15
+    # dlog 701 - 637 = 64 gives entry 18
+    near = Item(500, 10, 1000, 30, 40)
+    assert model.score(near, Item(500, 10, 2000, 30, 40), settings) == 18
+    # zero energy on both sides is dlog 0, entry 16
+    assert model.score(Item(500, 10, 0, 0, 0), Item(500, 10, 0, 0, 0), settings) == 16
+
+
+def test_saturation_and_clamp():
+    heavy = Settings(w_eta=255, w_phi=255)
+    # (255 * 65025 * 2) / 256 = 129542, saturated
+    assert model.score(Item(0, 0, 100, 0, 0), Item(255, 255, 100, 0, 0), heavy) == 0xFFFF
+    # residuals beyond 255 are clamped before squaring
+    light = Settings(w_eta=1, w_phi=0, w_shape0=0, w_shape1=0)
+    assert model.score(Item(0, 0, 100, 0, 0), Item(300, 0, 100, 0, 0), light) == 254
+    assert model.score(Item(0, 0, 100, 0, 0), Item(255, 0, 100, 0, 0), light) == 254
+
+
+def test_tie_goes_to_lower_slot():
+    track = Item(100, 100, 500, 10, 10)
+    twin = Item(104, 100, 500, 10, 10)
+    bins = {(1, 1): [Item(90, 70, 500, 60, 60), twin, twin]}
+    match = model.best_match(track, bins, Settings())
+    # bin (1, 1) is bank 3, so its clusters 1 and 2 sit in slots 7 and 14
+    assert (match.found, match.slot, match.ties) == (True, 7, 2)
+    # mirrored in eta across bins: the lower word wins over the lower bank
+    track = Item(96, 100, 500, 10, 10)
+    below = Item(64, 100, 500, 10, 10)
+    above = Item(128, 100, 500, 10, 10)
+    filler = Item(70, 120, 500, 63, 63)
+    bins = {(1, 1): [filler, filler, below], (2, 1): [above]}
+    match = model.best_match(track, bins, Settings())
+    assert model.slot_of((1, 1), 2) == 14 and model.slot_of((2, 1), 0) == 4
+    assert (match.slot, match.ties) == (4, 2)
+
+
+def test_phi_wrap_and_edges():
+    track = Item(5, 5, 500, 0, 0)
+    assert model.window_bins(track) == [(0, 0), (0, 15)]
+    cluster = Item(20, 1020, 500, 0, 0)
+    assert model.residuals(track, cluster) == (15, -9)
+    match = model.best_match(track, {(0, 15): [cluster]}, Settings())
+    assert match.found and match.slot == model.slot_of((0, 15), 0) == 4
+    # a difference of exactly half a turn is -512
+    assert model.residuals(Item(0, 0, 0, 0, 0), Item(0, 512, 0, 0, 0))[1] == -512
+    assert model.window_bins(Item(1020, 1000, 0, 0, 0)) == [(15, 15), (15, 0)]
+
+
+# Ports
+
+def test_record_at_both_lane_counts():
+    track = Item(100, 200, 1000, 10, 20, 5)
+    cluster = Item(110, 190, 2000, 12, 18)
+    cycles = prologue() + [boundary(3)]
+    cycles += [PortCycle(trk_valid=1, clu_valid=1, trk_data=track.word(), clu_data=cluster.word())]
+    cycles += [PortCycle()] * 10 + [boundary(4)] + [PortCycle()] * 40
+    # deta 10, dphi -10, position 12, shape 16, slot 2, eta_low 1, phi_low 2
+    expected = (5 << 82 | 100 << 72 | 200 << 62 | 1000 << 46 | 28 << 30 | 2 << 25 | 1 << 21 | 2 << 17
+                | 3 << 5 | 1 << 4 | 1 << 3)
+    for lanes, pos in ((8, 20 + 3 + 18), (4, 20 + 3 + 22)):
+        result = model.run(cycles, lanes)
+        assert [(r.q, r.pos, r.data) for r in result.records] == [(20 + 3, pos, expected)]
+
+
+def test_reset_end_and_first_boundary():
+    cycles = [PortCycle(rst_n=0)] * 4
+    # rst_n is sampled high in line 4, reset ends at the edge of line 6, line 7 is the first free one
+    cycles += [PortCycle(), PortCycle(), PortCycle(trk_valid=1, trk_data=model.boundary_word(9))]
+    cycles += [boundary(1)]
+    cycles += [PortCycle(trk_valid=1, trk_data=Item(10, 10, 10, 0, 0, 1).word())]
+    cycles += [PortCycle()] * 20 + [boundary(2)] + [PortCycle()] * 30
+    result = model.run(cycles)
+    assert [r.event for r in result.records] == [1]
+
+
+def test_configuration_takes_effect_next_event():
+    track = Item(100, 100, 100, 0, 0)
+    cluster = Item(110, 100, 100, 0, 0)
+
+    def frame(number, packet):
+        lines = [boundary(number), PortCycle(trk_valid=1, clu_valid=1, trk_data=track.word(),
+                                              clu_data=cluster.word())]
+        if packet:
+            lines.append(PortCycle(trk_valid=1, trk_data=model.config_word(0x00, 0x0040)))
+        return lines + [PortCycle()] * 30
+
+    cycles = prologue() + frame(1, True) + frame(2, False) + frame(3, False) + [boundary(4)]
+    cycles += [PortCycle()] * 30
+    scores = [r.match.score for r in model.run(cycles).records]
+    # w_eta 16 then 64 with w_phi 0: 1600 / 256 = 6, 6400 / 256 = 25
+    assert scores == [6, 25, 25]
+
+
+def test_queue_drop_and_sticky_flag():
+    cycles = prologue() + [boundary(1)]
+    for i in range(70):
+        cycles.append(PortCycle(trk_valid=1, trk_data=Item(100, 100, 100, 0, 0, i).word()))
+    cycles += [PortCycle()] * 20 + [boundary(2)] + [PortCycle()] * 320
+    result = model.run(cycles)
+    records = result.records
+    assert len(records) == 68 and result.epochs[0].drops == [77, 78]
+    assert [r.track.ident for r in records] == list(range(68))
+    assert all(r.track_overflow for r in records)
+
+
+def test_queue_place_freed_in_leave_cycle():
+    cycles = prologue() + [boundary(1)]
+    for i in range(68):
+        cycles.append(PortCycle(trk_valid=1, trk_data=Item(100, 100, 100, 0, 0, i).word()))
+    # Event 1 is complete at 77, so its tracks leave at 80, 84, 88 and so on
+    cycles.append(boundary(2))
+    for i in range(13):
+        cycles.append(PortCycle(trk_valid=1, trk_data=Item(100, 100, 100, 0, 0, 100 + i).word()))
+    cycles += [PortCycle()] * 30 + [boundary(3)] + [PortCycle()] * 320
+    epoch = model.run(cycles).epochs[0]
+    accepted = [t.arrival for t in epoch.track_events[1].tracks]
+    assert accepted == [80, 84, 88] and len(epoch.drops) == 10
+    epoch = model.run(cycles, options=model.Options(held_at_leave=True)).epochs[0]
+    assert [t.arrival for t in epoch.track_events[1].tracks] == [81, 85, 89]
+
+
+def test_cluster_drops():
+    track = Item(100, 100, 100, 0, 0)
+    cycles = prologue() + [boundary(1)]
+    bins = [(1, 1)] * 9 + [(2, 1), (1, 1), (1, 2), (1, 2), (2, 2), (1, 2)]
+    for i, (eta_bin, phi_bin) in enumerate(bins):
+        cluster = Item(eta_bin * 64 + i, phi_bin * 64, 100, 0, 0)
+        cycles.append(PortCycle(clu_valid=1, clu_data=cluster.word()))
+    cycles.append(PortCycle(trk_valid=1, trk_data=track.word()))
+    cycles += [PortCycle()] * 20 + [boundary(2)] + [PortCycle()] * 40
+    result = model.run(cycles)
+    event = result.epochs[0].cluster_events[0]
+    assert event.dropped == 3 and len(event.bins[(1, 1)]) == 8 and len(event.bins[(1, 2)]) == 2
+    assert result.records[0].cluster_overflow
+
+
+def test_threshold_is_inclusive():
+    track = Item(100, 100, 100, 0, 0)
+    cluster = Item(110, 100, 100, 0, 0)
+    cycles = prologue() + [boundary(1)]
+    # 16 * 100 / 256 = 6, so the threshold of event 2 matches and that of event 3 does not
+    for number, thresh in ((2, 6), (3, 5)):
+        cycles.append(PortCycle(trk_valid=1, trk_data=model.config_word(0x04, thresh)))
+        cycles += [PortCycle()] * 30 + [boundary(number)]
+        cycles.append(PortCycle(trk_valid=1, clu_valid=1, trk_data=track.word(), clu_data=cluster.word()))
+    cycles += [PortCycle()] * 30 + [boundary(4)] + [PortCycle()] * 30
+    records = model.run(cycles).records
+    assert [(r.event, r.match.score, r.matched) for r in records] == [(2, 6, True), (3, 6, False)]
+
+
+def test_first_discard_sets_no_flag():
+    track = Item(100, 100, 100, 0, 0)
+    cycles = prologue()
+    cycles.append(PortCycle(trk_valid=1, trk_data=model.boundary_word(5)))
+    cycles += [PortCycle(trk_valid=1, trk_data=track.word())] + [PortCycle()] * 30
+    for number in (6, 7, 8):
+        cycles.append(boundary(number))
+        cycles += [PortCycle(trk_valid=1, trk_data=track.word())] + [PortCycle()] * 30
+    records = model.run(cycles).records
+    # track event 5 is discarded before the first pairing, then 6 and 7 pair
+    assert [(r.event, r.mismatch) for r in records] == [(6, False), (7, False)]
+
+
+def test_mismatch_discards():
+    track = Item(100, 100, 100, 0, 0)
+
+    def frame(track_number, cluster_number):
+        lines = [PortCycle(trk_valid=track_number is not None, clu_valid=cluster_number is not None,
+                           trk_data=model.boundary_word(track_number or 0),
+                           clu_data=model.boundary_word(cluster_number or 0))]
+        lines.append(PortCycle(trk_valid=1, trk_data=track.word()))
+        return lines + [PortCycle()] * 60
+
+    # track boundary 3 is lost, cluster boundary 4 comes twice
+    numbers = [(1, 1), (2, 2), (None, 3), (4, 4), (5, 4), (6, 6), (7, 7)]
+    cycles = prologue()
+    for track_number, cluster_number in numbers:
+        cycles += frame(track_number, cluster_number)
+    result = model.run(cycles)
+    events = [(r.event, r.mismatch, r.checked) for r in result.records]
+    # event 2 takes the tracks of two frames, cluster 3, the second cluster 4 and track event 5 are
+    # discarded, and event 6 is paired in the same step as the last discard
+    assert events == [(1, False, True), (2, False, True), (2, False, True), (4, True, True),
+                      (6, True, False)]
+    assert [kind for _, kind, _ in result.epochs[0].discards] == ["cluster", "cluster", "track"]
+
+
+if __name__ == "__main__":
+    failures = 0
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_") and callable(function):
+            try:
+                function()
+                print(f"PASS {name}")
+            except Exception as error:
+                failures += 1
+                print(f"FAIL {name}: {error!r}")
+    sys.exit(1 if failures else 0)

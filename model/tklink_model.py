@@ -1,0 +1,555 @@
+"""Bit-exact reference model of the TKLink block at its ports."""
+
+from collections import deque
+from dataclasses import dataclass, field, replace
+
+QUEUE_DEPTH = 68
+BIN_DEPTH = 8
+SCORE_MAX = 0xFFFF
+UNCHECKED = 0xFFFFFFFF
+
+HEADER_ITEM = 0
+HEADER_BOUNDARY = 1
+HEADER_CONFIG = 2
+
+# Energy logarithm
+# The ratio of energies is taken in the log domain as in "LNS with Co-Transformation Competes with
+# Floating-Point" (section 1, Introduction), and the logarithm is read from a segment table with a
+# chord between stored points, as in its section 2.2 (LNS Implementation Methods) and in "Less memory
+# and high accuracy logarithmic number system architecture for arithmetic operations" (section 2.1,
+# Interpolation procedure in LNS). Here the table holds log2(1 + k/16) in 1/1024 steps.
+LOG_BASE = (0, 89, 174, 253, 329, 401, 470, 536, 599, 659, 717, 773, 826, 878, 928, 977, 1024)
+
+
+def log2q(value):
+    if value == 0:
+        return 0
+    lead = value.bit_length() - 1
+    mantissa = (value << (15 - lead)) & 0x7FFF
+    segment = mantissa >> 11
+    offset = mantissa & 0x7FF
+    step = LOG_BASE[segment + 1] - LOG_BASE[segment]
+    fraction = LOG_BASE[segment] + (step * offset) // 2048
+    return 64 * lead + fraction // 16
+
+
+# Words
+
+@dataclass(frozen=True)
+class Item:
+    eta: int
+    phi: int
+    energy: int
+    shape0: int
+    shape1: int
+    ident: int = 0
+
+    def word(self):
+        return ((self.eta & 0x3FF) << 52 | (self.phi & 0x3FF) << 42 | (self.energy & 0xFFFF) << 26
+                | (self.shape0 & 0x3F) << 20 | (self.shape1 & 0x3F) << 14 | (self.ident & 0x3FFF))
+
+    @classmethod
+    def from_word(cls, word):
+        return cls((word >> 52) & 0x3FF, (word >> 42) & 0x3FF, (word >> 26) & 0xFFFF,
+                   (word >> 20) & 0x3F, (word >> 14) & 0x3F, word & 0x3FFF)
+
+    @property
+    def coarse_bin(self):
+        return (self.eta >> 6, self.phi >> 6)
+
+
+def boundary_word(number, filler=0):
+    return HEADER_BOUNDARY << 62 | (filler & ((1 << 50) - 1)) << 12 | (number & 0xFFF)
+
+
+def config_word(address, data, filler=0):
+    return HEADER_CONFIG << 62 | (address & 0x3F) << 56 | (filler & ((1 << 40) - 1)) << 16 | (data & 0xFFFF)
+
+
+def header(word):
+    return word >> 62
+
+
+# Settings
+
+@dataclass(frozen=True)
+class Settings:
+    w_eta: int = 16
+    w_phi: int = 16
+    w_shape0: int = 4
+    w_shape1: int = 4
+    win_eta: int = 1023
+    win_phi: int = 1023
+    thresh: int = 0xFFFF
+    penalty: tuple = (0,) * 32
+
+    def written(self, address, data):
+        if address == 0x00:
+            return replace(self, w_eta=data & 0xFF, w_phi=(data >> 8) & 0xFF)
+        if address == 0x01:
+            return replace(self, w_shape0=data & 0xFF, w_shape1=(data >> 8) & 0xFF)
+        if address == 0x02:
+            return replace(self, win_eta=data & 0x3FF)
+        if address == 0x03:
+            return replace(self, win_phi=data & 0x3FF)
+        if address == 0x04:
+            return replace(self, thresh=data & 0xFFFF)
+        if 0x20 <= address <= 0x3F:
+            table = list(self.penalty)
+            table[address - 0x20] = data & 0xFFFF
+            return replace(self, penalty=tuple(table))
+        return self
+
+    def packets(self):
+        """Configuration (address, data) pairs that load these settings."""
+        pairs = [(0x00, self.w_eta | self.w_phi << 8), (0x01, self.w_shape0 | self.w_shape1 << 8),
+                 (0x02, self.win_eta), (0x03, self.win_phi), (0x04, self.thresh)]
+        pairs += [(0x20 + i, value) for i, value in enumerate(self.penalty)]
+        return pairs
+
+
+# Scoring
+
+def residuals(track, cluster):
+    deta = cluster.eta - track.eta
+    dphi = ((cluster.phi - track.phi + 512) % 1024) - 512
+    return deta, dphi
+
+
+def penalty_index(track, cluster):
+    dlog = log2q(cluster.energy) - log2q(track.energy)
+    return min(max(dlog // 32 + 16, 0), 31)
+
+
+def score(track, cluster, settings):
+    """Score of one pair, or None when the cluster is outside the search windows."""
+    deta, dphi = residuals(track, cluster)
+    if abs(deta) > settings.win_eta or abs(dphi) > settings.win_phi:
+        return None
+    ae = min(abs(deta), 255)
+    ap = min(abs(dphi), 255)
+    position = (settings.w_eta * ae * ae + settings.w_phi * ap * ap) // 256
+    shape = (settings.w_shape0 * abs(cluster.shape0 - track.shape0)
+             + settings.w_shape1 * abs(cluster.shape1 - track.shape1))
+    total = position + shape + settings.penalty[penalty_index(track, cluster)]
+    return min(total, SCORE_MAX)
+
+
+def window_bins(track):
+    """The 2x2 window of coarse bins, without the bins outside the detector."""
+    eta_bin, phi_bin = track.coarse_bin
+    eta_next = eta_bin + 1 if track.eta >> 5 & 1 else eta_bin - 1
+    phi_next = (phi_bin + 1) % 16 if track.phi >> 5 & 1 else (phi_bin - 1) % 16
+    return [(e, p) for e in (eta_bin, eta_next) if 0 <= e <= 15 for p in (phi_bin, phi_next)]
+
+
+def slot_of(coarse_bin, k):
+    eta_bin, phi_bin = coarse_bin
+    bank = 2 * (phi_bin & 1) + (eta_bin & 1)
+    return 8 * (k // 2) + 2 * bank + k % 2
+
+
+@dataclass
+class Match:
+    found: bool
+    score: int
+    slot: int
+    candidates: list            # (slot, score, cluster) of every candidate
+    ties: int                   # candidates that share the best score
+
+
+def best_match(track, bins, settings):
+    candidates = []
+    for coarse_bin in window_bins(track):
+        for k, cluster in enumerate(bins.get(coarse_bin, ())):
+            value = score(track, cluster, settings)
+            if value is not None:
+                candidates.append((slot_of(coarse_bin, k), value, cluster))
+    if not candidates:
+        return Match(False, SCORE_MAX, 0, candidates, 0)
+    best_slot, best_score, _ = min(candidates, key=lambda c: (c[1], c[0]))
+    ties = sum(1 for c in candidates if c[1] == best_score)
+    return Match(True, best_score, best_slot, candidates, ties)
+
+
+# Link record
+
+RECORD_FIELDS = (
+    ("ident", 82, 14), ("eta", 72, 10), ("phi", 62, 10), ("energy", 46, 16), ("score", 30, 16),
+    ("slot", 25, 5), ("eta_low", 21, 4), ("phi_low", 17, 4), ("event", 5, 12), ("matched", 4, 1),
+    ("found", 3, 1), ("track_overflow", 2, 1), ("mismatch", 1, 1), ("cluster_overflow", 0, 1),
+)
+
+
+def pack_record(**values):
+    data = 0
+    for name, low, width in RECORD_FIELDS:
+        value = int(values[name])
+        assert 0 <= value < 1 << width, (name, value)
+        data |= value << low
+    return data
+
+
+def unpack_record(data):
+    return {name: (data >> low) & ((1 << width) - 1) for name, low, width in RECORD_FIELDS}
+
+
+@dataclass
+class Record:
+    track: Item
+    event: int
+    match: Match
+    matched: bool
+    cluster_overflow: bool
+    q: int
+    pos: int
+    checked: bool
+    arrival: int
+    epoch: int
+    track_overflow: bool = False
+    mismatch: bool = False
+
+    @property
+    def data(self):
+        eta_bin, phi_bin = self.track.coarse_bin
+        return pack_record(
+            ident=self.track.ident, eta=self.track.eta, phi=self.track.phi, energy=self.track.energy,
+            score=self.match.score, slot=self.match.slot,
+            eta_low=(eta_bin - 1 + (self.track.eta >> 5 & 1)) % 16,
+            phi_low=(phi_bin - 1 + (self.track.phi >> 5 & 1)) % 16,
+            event=self.event, matched=self.matched, found=self.match.found,
+            track_overflow=self.track_overflow, mismatch=self.mismatch,
+            cluster_overflow=self.cluster_overflow)
+
+    @property
+    def expected_q(self):
+        return self.q if self.checked else UNCHECKED
+
+    @property
+    def expected_pos(self):
+        return self.pos if self.checked else UNCHECKED
+
+
+# Port cycles and options
+
+@dataclass
+class PortCycle:
+    rst_n: int = 1
+    adv_en: int = 1
+    trk_valid: int = 0
+    clu_valid: int = 0
+    trk_data: int = 0
+    clu_data: int = 0
+
+
+@dataclass(frozen=True)
+class Options:
+    """Readings of points where the specification can be read more than one way."""
+    reset_start: int = 2             # first line in reset, counted from the line where rst_n falls
+    reset_end: int = 3               # first line out of reset, counted from the line where rst_n rises
+    held_at_leave: bool = False      # a track still counts as held in its own leave cycle
+    dropped_cluster_moves_bin: bool = True
+    unchecked_slack: int = 128       # cycles by which a discard may delay the next pairing
+
+
+# Events
+
+@dataclass(eq=False)
+class Track:
+    item: Item
+    arrival: int
+    event: "TrackEvent" = field(repr=False)
+    index: int
+    q: int = None
+    discarded: bool = False
+
+
+@dataclass(eq=False)
+class TrackEvent:
+    number: int
+    opened: int
+    settings: Settings
+    tracks: list = field(default_factory=list)
+    dropped: int = 0
+    state: str = "waiting"
+    cluster: "ClusterEvent" = None
+    paired_at: int = None
+    checked: bool = True
+    sequence: int = None
+    records: list = field(default_factory=list)
+
+
+@dataclass(eq=False)
+class ClusterEvent:
+    number: int
+    opened: int
+    buffer: int
+    completed: int = None
+    bins: dict = field(default_factory=dict)
+    closed_bins: set = field(default_factory=set)
+    current_bin: tuple = None
+    stored: int = 0
+    dropped: int = 0
+
+
+class Epoch:
+    """State between two resets."""
+
+    def __init__(self, index, lanes, options):
+        self.index = index
+        self.beats = 32 // lanes
+        self.options = options
+        self.shadow = Settings()
+        self.track_event = None
+        self.cluster_event = None
+        self.track_events = []
+        self.cluster_events = []
+        self.complete = deque()
+        self.next_track = 0
+        self.paired_once = False
+        self.live = []
+        self.last_q = None
+        self.last_q_checked = True
+        self.records = []
+        self.drops = []
+        self.discards = []
+        self.flag_discards = []
+        self.max_held = 0
+        self.sequence = 0
+        self.warnings = []
+
+    # Track stream
+
+    def track_word(self, x, word):
+        kind = header(word)
+        if kind == HEADER_BOUNDARY:
+            self.track_event = TrackEvent(word & 0xFFF, x, self.shadow)
+            self.track_events.append(self.track_event)
+        elif self.track_event is None:
+            return
+        elif kind == HEADER_CONFIG:
+            self.shadow = self.shadow.written((word >> 56) & 0x3F, word & 0xFFFF)
+        elif kind == HEADER_ITEM:
+            self.accept_track(x, Item.from_word(word))
+
+    def held(self, x):
+        if self.options.held_at_leave:
+            self.live = [t for t in self.live if not t.discarded and (t.q is None or t.q >= x)]
+        else:
+            self.live = [t for t in self.live if not t.discarded and (t.q is None or t.q > x)]
+        return len(self.live)
+
+    def accept_track(self, x, item):
+        event = self.track_event
+        held = self.held(x)
+        if held >= 60:
+            if any(e.state == "discarded" and e.tracks for e in self.track_events):
+                self.warn(x, "queue near full after a track event was discarded")
+            if any(t.q is not None and not t.event.checked for t in self.live):
+                self.warn(x, "queue near full while leave times are unchecked")
+        if held >= QUEUE_DEPTH:
+            event.dropped += 1
+            self.drops.append(x)
+            return
+        track = Track(item, x, event, len(event.tracks))
+        event.tracks.append(track)
+        if event.state == "paired":
+            self.assign(event, track)
+            self.live.append(track)
+        elif event.state == "discarded":
+            track.discarded = True
+        else:
+            self.live.append(track)
+        self.max_held = max(self.max_held, held + 1)
+
+    # Cluster stream
+
+    def cluster_word(self, x, word):
+        kind = header(word)
+        if kind == HEADER_BOUNDARY:
+            if self.cluster_event is not None:
+                self.cluster_event.completed = x
+                self.complete.append(self.cluster_event)
+            buffer = len(self.cluster_events) % 2
+            self.cluster_event = ClusterEvent(word & 0xFFF, x, buffer)
+            self.cluster_events.append(self.cluster_event)
+        elif kind == HEADER_ITEM and self.cluster_event is not None:
+            self.store_cluster(Item.from_word(word))
+
+    def store_cluster(self, cluster):
+        event = self.cluster_event
+        coarse_bin = cluster.coarse_bin
+        returning = coarse_bin in event.closed_bins
+        moves = not returning or self.options.dropped_cluster_moves_bin
+        if moves and coarse_bin != event.current_bin:
+            if event.current_bin is not None:
+                event.closed_bins.add(event.current_bin)
+            event.current_bin = coarse_bin
+        stored = event.bins.setdefault(coarse_bin, [])
+        if returning or len(stored) >= BIN_DEPTH:
+            event.dropped += 1
+            return
+        stored.append(cluster)
+        event.stored += 1
+
+    # Pairing
+
+    def pair(self, x):
+        involved = False
+        while self.complete and self.next_track < len(self.track_events):
+            cluster_event = self.complete[0]
+            track_event = self.track_events[self.next_track]
+            if cluster_event.number == track_event.number:
+                self.complete.popleft()
+                self.next_track += 1
+                track_event.state = "paired"
+                track_event.cluster = cluster_event
+                track_event.paired_at = x
+                track_event.sequence = self.sequence
+                self.sequence += 1
+                track_event.checked = not involved and x == cluster_event.completed
+                self.paired_once = True
+                for track in track_event.tracks:
+                    self.assign(track_event, track)
+                involved = False
+                continue
+            distance = (cluster_event.number - track_event.number) % 4096
+            if distance == 2048:
+                self.warn(x, "event numbers 2048 apart, neither is behind")
+            if 1 <= distance <= 2047:
+                track_event.state = "discarded"
+                for track in track_event.tracks:
+                    track.discarded = True
+                self.next_track += 1
+                self.discards.append((x, "track", track_event.number))
+            else:
+                self.complete.popleft()
+                self.discards.append((x, "cluster", cluster_event.number))
+            if self.paired_once:
+                self.flag_discards.append((x, self.sequence))
+            self.sequence += 1
+            involved = True
+
+    def assign(self, event, track):
+        if track.index > 0:
+            q = max(event.tracks[track.index - 1].q + self.beats, track.arrival + 2)
+        else:
+            start = max(event.cluster.completed + 3, track.arrival + 2)
+            if self.last_q is not None:
+                if not self.last_q_checked and self.last_q + self.beats + self.options.unchecked_slack > start:
+                    event.checked = False
+                start = max(start, self.last_q + self.beats)
+            q = start
+        track.q = q
+        self.last_q = q
+        self.last_q_checked = event.checked
+        match = best_match(track.item, event.cluster.bins, event.settings)
+        record = Record(track=track.item, event=event.number, match=match,
+                        matched=match.found and match.score <= event.settings.thresh,
+                        cluster_overflow=event.cluster.dropped > 0, q=q, pos=q + 14 + self.beats,
+                        checked=event.checked, arrival=track.arrival, epoch=self.index)
+        event.records.append(record)
+        self.records.append(record)
+
+    def warn(self, x, text):
+        self.warnings.append(f"epoch {self.index} cycle {x}: {text}")
+
+    # Flags that depend on output order
+
+    def settle(self):
+        self.records.sort(key=lambda r: r.pos)
+        first_drop = self.drops[0] if self.drops else None
+        for record in self.records:
+            record.track_overflow = first_drop is not None and record.pos > first_drop
+            if first_drop is not None and record.q <= first_drop + 2 and record.pos >= first_drop - 2:
+                self.warn(first_drop, "track dropped while a record was in flight")
+        pending = [moment for moment, _ in self.flag_discards]
+        index = 0
+        for record in self.records:
+            flagged = False
+            while index < len(pending) and pending[index] < record.pos:
+                flagged = True
+                index += 1
+            record.mismatch = flagged
+        for moment, sequence in self.flag_discards:
+            for event in self.track_events:
+                if event.sequence is not None and event.sequence < sequence:
+                    if any(r.pos >= moment - 2 for r in event.records):
+                        self.warn(moment, f"discard while records of event {event.number} were in flight")
+        for event in self.track_events:
+            if event.cluster is None:
+                continue
+            later = [c for c in self.cluster_events if c.buffer == event.cluster.buffer
+                     and c.opened > event.cluster.opened]
+            if later and any(r.q + self.beats + 4 >= later[0].opened for r in event.records):
+                self.warn(later[0].opened, f"event {event.number} read after its buffer was reopened")
+
+
+@dataclass
+class Result:
+    records: list           # records seen at the port, in order
+    lost: list              # records cut off by a reset or by the end of the stimulus
+    epochs: list
+    lines: int
+    enabled: int
+    lanes: int
+
+    @property
+    def warnings(self):
+        return [w for epoch in self.epochs for w in epoch.warnings]
+
+
+def reset_lines(cycles, options):
+    """Lines in which the block is in reset."""
+    count = len(cycles)
+    in_reset = [False] * count
+    assert cycles and cycles[0].rst_n == 0, "the stimulus must begin in reset"
+    line = 0
+    while line < count:
+        if cycles[line].rst_n == 0:
+            fall = line
+            while line < count and cycles[line].rst_n == 0:
+                line += 1
+            first = 0 if fall == 0 else fall + options.reset_start
+            last = line + options.reset_end - 1
+            for i in range(first, min(last, count - 1) + 1):
+                in_reset[i] = True
+        else:
+            line += 1
+    return in_reset
+
+
+def run(cycles, lanes=8, options=Options()):
+    assert lanes in (4, 8)
+    in_reset = reset_lines(cycles, options)
+    enabled_lines = [i for i, c in enumerate(cycles) if c.adv_en]
+    epochs = []
+    epoch = None
+    ends = []
+    enabled = 0
+    for line, cycle in enumerate(cycles):
+        if in_reset[line]:
+            if epoch is not None:
+                ends.append(line)
+                epoch = None
+        elif epoch is None:
+            epoch = Epoch(len(epochs), lanes, options)
+            epochs.append(epoch)
+        if cycle.adv_en:
+            if epoch is not None:
+                if cycle.trk_valid:
+                    epoch.track_word(enabled, cycle.trk_data)
+                if cycle.clu_valid:
+                    epoch.cluster_word(enabled, cycle.clu_data)
+                epoch.pair(enabled)
+            enabled += 1
+    if epoch is not None:
+        ends.append(len(cycles))
+
+    seen, lost = [], []
+    for epoch, end in zip(epochs, ends):
+        epoch.settle()
+        for record in epoch.records:
+            visible = record.pos < len(enabled_lines) and enabled_lines[record.pos] + 1 < end
+            (seen if visible else lost).append(record)
+    return Result(seen, lost, epochs, len(cycles), enabled, lanes)
