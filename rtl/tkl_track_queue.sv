@@ -1,0 +1,218 @@
+// Accepted tracks enter a 4-word skid of flops and move on into the 64-entry
+// ring of the register file one step later whenever the ring has room, so the
+// queue holds 68 tracks and a track can be read two steps after it arrived.
+// Each track event has a descriptor with its number, settings copy and track
+// count, and the head descriptor tells the fetch which tracks are its own.
+// A track that arrives while 68 are held is dropped and the overflow sticks.
+module tkl_track_queue (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        adv,
+  input  logic        scan_en,
+  input  logic        trk_track,
+  input  logic        trk_boundary,
+  input  logic [61:0] trk_word,
+  output logic        open_copy,
+  output logic        drop,
+  output logic        overflow,
+  output logic        head_valid,
+  output logic [11:0] head_num,
+  output logic        head_copy,
+  output logic        head_closed,
+  output logic        head_avail,
+  output logic        head_empty,
+  input  logic        issue,
+  input  logic        discard,
+  input  logic        head_release,
+  output logic [61:0] read_word
+);
+
+  localparam int RING = 64;
+  localparam int SKID = 4;
+  localparam int HOLD = RING + SKID;
+  localparam int DESCRIPTORS = 4;
+
+  logic control_clk;
+
+  // Skid and ring state
+  logic [SKID-1:0][61:0] skid_word;
+  logic [1:0] skid_head;
+  logic [1:0] skid_tail;
+  logic [2:0] skid_used;
+  logic [5:0] ring_head;
+  logic [5:0] ring_tail;
+  logic [6:0] ring_used;
+  logic [7:0] held;
+  logic push;
+  logic drain;
+  logic [6:0] pop_count;
+
+  // Descriptor state
+  logic open_valid;
+  logic [11:0] open_num;
+  logic [6:0] open_count;
+  logic [DESCRIPTORS-1:0][11:0] closed_num;
+  logic [DESCRIPTORS-1:0] closed_copy;
+  logic [DESCRIPTORS-1:0][6:0] closed_count;
+  logic [1:0] closed_head;
+  logic [1:0] closed_tail;
+  logic [2:0] closed_used;
+  logic [6:0] head_count;
+  logic [6:0] head_read;
+  logic [6:0] head_left;
+  logic close_event;
+
+  tkl_clock_gate u_control_gate (
+    .clk       (clk),
+    .enable    (adv | rst),
+    .scan_en   (scan_en),
+    .gated_clk (control_clk)
+  );
+
+  // Drop rule
+  assign held = {5'd0, skid_used} + {1'b0, ring_used};
+  assign drop = trk_track & (held >= 8'(HOLD));
+  assign push = trk_track & ~drop;
+
+  // Skid into ring
+  assign drain = (skid_used != 3'd0) & (ring_used != 7'(RING));
+
+  // Head descriptor
+  assign head_valid  = (closed_used != 3'd0) | open_valid;
+  assign head_closed = closed_used != 3'd0;
+  assign head_num    = head_closed ? closed_num[closed_head] : open_num;
+  assign head_copy   = head_closed ? closed_copy[closed_head] : open_copy;
+  assign head_count  = head_closed ? closed_count[closed_head] : open_count;
+  assign head_left   = head_count - head_read;
+  assign head_empty  = head_left == 7'd0;
+  assign head_avail  = head_valid & ~head_empty & (ring_used != 7'd0);
+
+  // Tracks leaving the ring
+  always_comb begin
+    pop_count = 7'd0;
+    if (issue) begin
+      pop_count = 7'd1;
+    end else if (discard) begin
+      pop_count = (head_left < ring_used) ? head_left : ring_used;
+    end
+  end
+
+  assign close_event = trk_boundary & open_valid & (closed_used != 3'(DESCRIPTORS));
+
+  // Skid words
+  for (genvar i = 0; i < SKID; i++) begin : g_skid
+    logic skid_clk;
+    logic [61:0] word_q;
+
+    tkl_clock_gate u_skid_gate (
+      .clk       (clk),
+      .enable    ((adv & push & (skid_tail == 2'(i))) | rst),
+      .scan_en   (scan_en),
+      .gated_clk (skid_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      word_q <= trk_word;
+    end
+
+    assign skid_word[i] = word_q;
+  end
+
+  // Skid and ring pointers
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      skid_head <= '0;
+      skid_tail <= '0;
+      skid_used <= '0;
+      ring_head <= '0;
+      ring_tail <= '0;
+      ring_used <= '0;
+      overflow  <= 1'b0;
+    end else begin
+      if (push) begin
+        skid_tail <= skid_tail + 2'd1;
+      end
+      if (drain) begin
+        skid_head <= skid_head + 2'd1;
+        ring_tail <= ring_tail + 6'd1;
+      end
+      skid_used <= skid_used + 3'(push) - 3'(drain);
+      ring_head <= ring_head + pop_count[5:0];
+      ring_used <= ring_used + 7'(drain) - pop_count;
+      if (drop) begin
+        overflow <= 1'b1;
+      end
+    end
+  end
+
+  // Open event and closed descriptors. A boundary that finds every descriptor
+  // taken keeps the open event open, and its tracks join that event.
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      open_valid  <= 1'b0;
+      open_num    <= '0;
+      open_copy   <= 1'b0;
+      open_count  <= '0;
+      closed_head <= '0;
+      closed_tail <= '0;
+      closed_used <= '0;
+      head_read   <= '0;
+    end else begin
+      if (trk_boundary && (!open_valid || close_event)) begin
+        open_valid <= 1'b1;
+        open_num   <= trk_word[11:0];
+        open_copy  <= ~open_copy;
+        open_count <= '0;
+      end else if (push) begin
+        open_count <= open_count + 7'd1;
+      end
+      if (close_event) begin
+        closed_tail <= closed_tail + 2'd1;
+      end
+      if (head_release) begin
+        closed_head <= closed_head + 2'd1;
+      end
+      closed_used <= closed_used + 3'(close_event) - 3'(head_release);
+      if (head_release) begin
+        head_read <= '0;
+      end else begin
+        head_read <= head_read + pop_count;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < DESCRIPTORS; i++) begin : g_descriptor
+    always_ff @(posedge control_clk) begin
+      if (rst) begin
+        closed_num[i]   <= '0;
+        closed_copy[i]  <= 1'b0;
+        closed_count[i] <= '0;
+      end else if (close_event && closed_tail == 2'(i)) begin
+        closed_num[i]   <= open_num;
+        closed_copy[i]  <= open_copy;
+        closed_count[i] <= open_count;
+      end
+    end
+  end
+
+  // Ring in the register file
+  logic [63:0] ring_word;
+  logic unused_ring_bits;
+
+  assign read_word        = ring_word[61:0];
+  assign unused_ring_bits = ^ring_word[63:62];
+
+  tkl_rf_64x64 u_ring (
+    .clk     (clk),
+    .adv     (adv),
+    .scan_en (scan_en),
+    .ren     (issue),
+    .raddr   (ring_head),
+    .rdata   (ring_word),
+    .wen     (drain),
+    .waddr   (ring_tail),
+    .wdata   ({2'b00, skid_word[skid_head]}),
+    .wmask   ({64{1'b1}})
+  );
+
+endmodule
