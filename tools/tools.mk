@@ -1,0 +1,13 @@
+# Tool commands and options, included by the project's Makefile
+
+TOOL_THREADS = 8
+
+# Synthesis: gatesyn runs tools/synth.tcl, which reads its inputs from the variables below.
+SYNTH_COMMAND = gatesyn $(PROJECT_DIR)/tools/synth.tcl
+SYNTH_EFFORT = high
+SYNTH_ENV = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SDC_DIR=/opt/signoff
+
+# Layout: the flow's stages run in laypnr, which takes OpenROAD's scripts.
+LAYOUT_EXE = /usr/local/bin/laypnr
+LAYOUT_COMMAND = $(LAYOUT_EXE) -exit
+LAYOUT_VARS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
