@@ -1,8 +1,11 @@
 // One scoring lane. Each beat brings one stored cluster record and the track's operands, and six
 // steps later the lane gives the candidate flag and the saturated 16-bit score of that pair. The
 // position, shape and energy terms run side by side and meet in the last stages. Every stage picks
-// its settings copy by the copy bit that travels with the beat.
-module tkl_lane (
+// its settings copy by the copy bit that travels with the beat. Only the lane with FLAGS set carries
+// the beat flags to its outputs, since the select reads them from one lane.
+module tkl_lane #(
+  parameter bit FLAGS = 1'b1
+) (
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   adv,
@@ -33,9 +36,7 @@ module tkl_lane (
 );
 
   // beat flags
-  logic [6:0] beat;
-  logic [6:0] first;
-  logic [6:0] last;
+  logic [5:0] beat;
   logic       flag_clk;
 
   tkl_clock_gate u_flag_gate (
@@ -47,19 +48,37 @@ module tkl_lane (
 
   always_ff @(posedge flag_clk) begin
     if (rst) begin
-      beat  <= '0;
-      first <= '0;
-      last  <= '0;
+      beat <= '0;
     end else begin
-      beat  <= {beat[5:0], in_beat};
-      first <= {first[5:0], in_beat & in_first};
-      last  <= {last[5:0], in_beat & in_last};
+      beat <= {beat[4:0], in_beat};
     end
   end
 
-  assign out_beat  = beat[6];
-  assign out_first = first[6];
-  assign out_last  = last[6];
+  if (FLAGS) begin : g_flags
+    logic       beat_out;
+    logic [6:0] first;
+    logic [6:0] last;
+
+    always_ff @(posedge flag_clk) begin
+      if (rst) begin
+        beat_out <= 1'b0;
+        first    <= '0;
+        last     <= '0;
+      end else begin
+        beat_out <= beat[5];
+        first    <= {first[5:0], in_beat & in_first};
+        last     <= {last[5:0], in_beat & in_last};
+      end
+    end
+
+    assign out_beat  = beat_out;
+    assign out_first = first[6];
+    assign out_last  = last[6];
+  end else begin : g_no_flags
+    assign out_beat  = 1'b0;
+    assign out_first = 1'b0;
+    assign out_last  = 1'b0;
+  end
 
   // data gates, one per rank
   logic [6:0] rank_load;

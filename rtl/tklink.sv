@@ -114,7 +114,6 @@ module tklink (
 
   // Scan chains are stitched after placement
   logic unused_scan;
-  logic unused_lane_flags;
 
   assign scan_out    = '0;
   assign unused_scan = ^scan_in;
@@ -281,7 +280,9 @@ module tklink (
 
   // Scoring lanes, each half on its own enable copy
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    tkl_lane u_lane (
+    tkl_lane #(
+      .FLAGS (i == 0)
+    ) u_lane (
       .clk           (core_clk),
       .rst           (rst),
       .adv           (adv[2 + (2 * i) / LANES]),
@@ -312,8 +313,6 @@ module tklink (
     );
   end
 
-  // Beat flags are taken from lane 0
-  assign unused_lane_flags = ^{out_beat[LANES-1:1], out_first[LANES-1:1], out_last[LANES-1:1]};
 
   tkl_select #(
     .LANES (LANES)

@@ -24,6 +24,13 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
 
+# Scan ports in shift mode: the tester's budget is 30% of the 10 ns shift period on both sides.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
