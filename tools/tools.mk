@@ -11,3 +11,6 @@ SYNTH_ENV = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SDC
 LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_COMMAND = $(LAYOUT_EXE) -exit
 LAYOUT_VARS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
+
+# Simulation: the bench is compiled by poppy's Verilator-compatible front end.
+BENCH_COMPILE = poppy verilate
