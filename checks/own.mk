@@ -1,0 +1,117 @@
+# Reset from unknown state in four-state simulation, and the SLVT share of the layout
+
+include $(PROJECT_DIR)/tools/xsim.mk
+
+# Four-state reset runs
+XSIM_DIR ?= $(PROJECT_DIR)/build/own-xsim
+XSIM_RTL_DIR ?= $(PROJECT_DIR)/rtl
+XSIM_NETLIST ?= $(NETLIST)
+XSIM_SEED ?= 1
+XSIM_MODES = low toggle
+XSIM_BENCH = $(PROJECT_DIR)/checks/xsim/tklink_xsim_tb.sv
+XSIM_RTL = $(sort $(wildcard $(XSIM_RTL_DIR)/*_pkg.sv)) \
+    $(filter-out %_pkg.sv,$(sort $(wildcard $(XSIM_RTL_DIR)/*.sv)))
+XSIM_MACRO_MODELS = $(sort $(wildcard $(PROJECT_DIR)/sim/*.v))
+XSIM_RTL_MODELS = $(XSIM_MACRO_MODELS) $(sort $(wildcard $(PROJECT_DIR)/sim/*.sv))
+
+# The kit's cell models are named for RVT only, and each flavour has the same function, so we
+# rename a copy for every flavour the netlist may use.
+XSIM_CELL_DIR = $(PROJECT_DIR)/build/own-xsim/cells
+XSIM_CELL_SOURCES = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+
+define xsim_runs
+	@mkdir -p $(1)
+	@fail=0; for mode in $(XSIM_MODES); do \
+	  log=$(1)/$$mode.log; \
+	  $(call XSIM_RUN,tklink_xsim_tb,$(XSIM_SEED),$(2) +adv=$$mode) > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(tail -n 1 $$log); \
+	  echo "$(notdir $(1)) $$mode: $$(grep -h '^clock edges' $$log) $$last, exit $$status"; \
+	  if [ $$status -ne 0 ] || [ "$$last" != "XSIM PASS" ]; then \
+	    fail=1; \
+	    head -n 12 $$log; \
+	  fi; \
+	done; exit $$fail
+endef
+
+.PHONY: xsim xsim-rtl xsim-netlist xsim-bad-rtl xsim-bad xsim-bad-netlist
+
+xsim: xsim-rtl xsim-netlist
+
+xsim-rtl:
+	$(call xsim_runs,$(XSIM_DIR)/rtl,$(XSIM_RTL) $(XSIM_RTL_MODELS) $(XSIM_BENCH))
+
+xsim-netlist: $(XSIM_NETLIST) $(XSIM_CELL_DIR)/.done
+	$(call xsim_runs,$(XSIM_DIR)/netlist,$(XSIM_GATE_OPTIONS) $(XSIM_NETLIST) \
+	    $(XSIM_CELL_DIR)/*.v $(XSIM_MACRO_MODELS) $(XSIM_BENCH))
+
+$(XSIM_CELL_DIR)/.done: $(XSIM_CELL_SOURCES)
+	@test -n "$(XSIM_CELL_SOURCES)"
+	rm -rf $(XSIM_CELL_DIR)
+	mkdir -p $(XSIM_CELL_DIR)
+	@for source in $(XSIM_CELL_SOURCES); do \
+	  for flavour in L SL R; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$source \
+	        > $(XSIM_CELL_DIR)/$$(basename $$source .v)_$$flavour.v || exit 1; \
+	  done; \
+	done
+	touch $@
+
+# Bad input
+# A copy of the RTL whose output unit keeps its control registers out of reset, since its clock
+# gate loses the reset term. xsim-bad and xsim-bad-netlist pass only when every run fails on an
+# unknown lnk_valid.
+XSIM_BAD_RTL_DIR = $(PROJECT_DIR)/build/own-xsim/bad_rtl
+XSIM_BAD_RTL = $(sort $(wildcard $(XSIM_BAD_RTL_DIR)/*_pkg.sv)) \
+    $(filter-out %_pkg.sv,$(sort $(wildcard $(XSIM_BAD_RTL_DIR)/*.sv)))
+XSIM_BAD_FLOW_DIR = $(PROJECT_DIR)/build/own-xsim/bad_flow
+XSIM_BAD_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile
+
+define xsim_bad_seen
+	for mode in $(XSIM_MODES); do \
+	  grep -q 'lnk_valid is x after edge' $(XSIM_DIR)/bad/$(1)/$$mode.log || exit 1; \
+	done
+endef
+
+xsim-bad-rtl:
+	rm -rf $(XSIM_BAD_RTL_DIR)
+	mkdir -p $(XSIM_BAD_RTL_DIR)
+	cp $(PROJECT_DIR)/rtl/*.sv $(XSIM_BAD_RTL_DIR)/
+	sed -i '/u_control_gate/,/gated_clk/ s/(adv | rst)/(adv)/' $(XSIM_BAD_RTL_DIR)/tkl_link_out.sv
+	test $$(diff $(PROJECT_DIR)/rtl/tkl_link_out.sv $(XSIM_BAD_RTL_DIR)/tkl_link_out.sv | grep -c '^>') -eq 1
+
+xsim-bad: xsim-bad-rtl
+	! $(XSIM_BAD_MAKE) xsim-rtl XSIM_RTL_DIR=$(XSIM_BAD_RTL_DIR) XSIM_DIR=$(XSIM_DIR)/bad
+	$(call xsim_bad_seen,rtl)
+
+xsim-bad-netlist: xsim-bad-rtl
+	$(XSIM_BAD_MAKE) synth BUILD_DIR=$(XSIM_BAD_FLOW_DIR) RTL="$(XSIM_BAD_RTL)"
+	! $(XSIM_BAD_MAKE) xsim-netlist XSIM_NETLIST=$(XSIM_BAD_FLOW_DIR)/synth/tklink.v XSIM_DIR=$(XSIM_DIR)/bad
+	$(call xsim_bad_seen,netlist)
+
+# SLVT share of the standard cells, on the furthest stage the layout has reached
+SLVT_DIR = $(PROJECT_DIR)/build/own-slvt
+SLVT_SHARE_DB ?= $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place,$(RESULTS_DIR)/$(stage).odb)))
+
+define slvt_run
+	@mkdir -p $(SLVT_DIR)
+	@rm -f $(SLVT_DIR)/$(1).txt
+	@SLVT_SHARE_DB=$(SLVT_SHARE_DB) SLVT_SHARE_REPORT=$(SLVT_DIR)/$(1).txt SLVT_SHARE_LIMIT=$(2) \
+	    $(LAYOUT_COMMAND) $(PROJECT_DIR)/checks/slvt_share.tcl > $(SLVT_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	if [ -f $(SLVT_DIR)/$(1).txt ]; then cat $(SLVT_DIR)/$(1).txt; else tail -n 5 $(SLVT_DIR)/$(1).log; fi; \
+	exit $$status
+endef
+
+.PHONY: slvt-share slvt-share-bad
+
+slvt-share:
+	$(call slvt_run,slvt_share,$(SLVT_SHARE_LIMIT))
+
+# The limit is set just below the share that slvt-share measured, so this passes only when the check
+# fails on it.
+slvt-share-bad: slvt-share
+	limit=$$(awk '$$1 == "SLVT" && $$2 == "share" {printf "%.2f", $$3 - 0.1}' $(SLVT_DIR)/slvt_share.txt); \
+	test -n "$$limit" && ! SLVT_SHARE_LIMIT=$$limit $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile \
+	    slvt-share SLVT_DIR=$(SLVT_DIR)/bad
+	grep -q 'SLVT share .* over$$' $(SLVT_DIR)/bad/slvt_share.txt
