@@ -487,18 +487,70 @@ def pre_reset_events(content, first_number, settings_first):
     return events
 
 
-def post_reset_events(content, numbers, counts):
+def post_reset_events(content, numbers, counts, first=2):
     events = []
     for number, count in zip(numbers, counts):
         event = Event(number, content.groups(content.random_bins(24), 2, 7, twins=2))
-        event.tracks = spaced(content.tracks(event.clusters(), count), 2, 8)
+        event.tracks = spaced(content.tracks(event.clusters(), count), first, 8)
         events.append(event)
     return events
+
+
+def early_words(content, events, kinds, settings):
+    """Words for the lines after a reset and before the first boundaries. Each would change the records
+    if it were taken. The packets load `settings`, and the cluster lies on a track of the first event
+    that has tracks."""
+    words = []
+    if "config" in kinds:
+        words += [("track", word) for word in packets(settings, Settings())]
+    if "track" in kinds:
+        words.append(("track", content.track_near(content.rng.choice(events[0].clusters())).word()))
+    if "cluster" in kinds:
+        event = next(e for e in events if e.tracks)
+        bins = event.bins()
+        track = next(t for _, t in event.tracks if model.best_match(t, bins, Settings()).score > 0)
+        twin = Item(track.eta, track.phi, track.energy, track.shape0, track.shape1, content.rng.randrange(16384))
+        words.append(("cluster", twin.word()))
+    return words
+
+
+def place_early(traffic, start, words):
+    """Puts the words of each stream in consecutive lines from `start`, and returns the first line
+    after them on the track stream."""
+    offsets = {"track": start, "cluster": start}
+    for stream, word in words:
+        traffic.put(stream, offsets[stream], word)
+        offsets[stream] += 1
+    return offsets["track"]
+
+
+def early_words_report(kinds, stimulus):
+    """Checks that each word before the first boundaries would change the records if taken."""
+    def report(results):
+        lines = []
+        base = [(r.match.score, r.matched, r.data) for r in results[8].records]
+        cycles = stimulus.cycles()
+        for kind in kinds:
+            other = model.run(cycles, 8, Options(early_words=frozenset({kind})))
+            taken = [(r.match.score, r.matched, r.data) for r in other.records]
+            changed = sum(a != b for a, b in zip(base, taken)) + abs(len(base) - len(taken))
+            assert changed > 0, kind
+            text = f"{kind} words before the first boundaries would change {changed} records"
+            if kind == "config":
+                scores = sum(a[0] != b[0] for a, b in zip(base, taken))
+                flags = sum(a[1] != b[1] for a, b in zip(base, taken))
+                assert scores and flags
+                text += f" ({scores} scores, {flags} matched flags)"
+            lines.append(text)
+        return lines
+    return report
 
 
 def reset_mid():
     old = Settings(w_eta=60, w_phi=5, w_shape0=1, w_shape1=9, win_eta=25, win_phi=90, thresh=400,
                    penalty=bowl(16, 9, 9, floor=30))
+    ignored = Settings(w_eta=48, w_phi=40, thresh=20)
+    kinds = ("config", "track")
 
     def build(cut):
         content = Content(401)
@@ -512,11 +564,16 @@ def reset_mid():
         rise = stimulus.reset(5, 2, noise=True)
         # Boundaries in the last line of reset must be ignored, or track event 200 is discarded
         stimulus.lines.append(Line(track=model.boundary_word(0x5A5), cluster=model.boundary_word(0x123)))
+
+        # The cluster boundary comes in the first line after reset and the track boundary three lines
+        # later, after words that the track stream must discard. Event 200 has clusters but no tracks.
         after = Traffic()
-        for k, event in enumerate(post_reset_events(content, (200, 201), (40, 24))):
-            place(after, k * FRAME, event)
-        place(after, 2 * FRAME, Event(202))
-        after.pad(2 * FRAME + 360)
+        events = post_reset_events(content, (200, 201, 202), (0, 40, 24), first=5)
+        track_at = place_early(after, 0, early_words(content, events, kinds, ignored))
+        for k, event in enumerate(events):
+            place(after, k * FRAME, event, track_at=track_at)
+        place(after, 3 * FRAME, Event(203), track_at=track_at)
+        after.pad(3 * FRAME + 360)
         first = stimulus.traffic(after)
         assert first == rise + 3
         return stimulus
@@ -531,9 +588,15 @@ def reset_mid():
     def report(results):
         lines = [f"{lanes} lanes: {sum(r.event == 101 and r.q < fall for r in results[lanes].lost)} tracks "
                  f"had left the queue when rst_n fell in line {fall}" for lanes in LANES]
-        return lines + settings_after_reset_report(old, (200, 201))(results)
+        empty = [e for e in results[8].epochs[1].track_events if e.number == 200]
+        assert empty[0].state == "paired" and not empty[0].tracks and empty[0].cluster.stored
+        lines.append(f"event 200, the first after reset, pairs with no tracks and {empty[0].cluster.stored} "
+                     "clusters")
+        lines += early_words_report(kinds, stimulus)(results)
+        return lines + settings_after_reset_report(old, (201, 202))(results)
     return Case("reset_mid", "reset in mid-traffic with records in flight, words during reset, a boundary in "
-                "the last reset line (ignored) and in the first line after reset (accepted), then the "
+                "the last reset line (ignored) and in the first line after reset (accepted), packets and a "
+                "track before the first track boundary (ignored), a first event without tracks, then the "
                 "reset settings", stimulus, reset_end_sensitive=True, report=report)
 
 
@@ -558,6 +621,18 @@ def choose_cut(build, candidates, wanted):
 def reset_adv_low():
     old = Settings(w_eta=50, w_phi=50, w_shape0=8, w_shape1=8, win_eta=40, win_phi=40, thresh=300,
                    penalty=bowl(15, 5, 8, floor=12))
+    ignored = Settings(w_eta=40, w_phi=30, w_shape0=1, thresh=20)
+    kinds = ("config", "track", "cluster")
+    # adv_en falls in the enabled cycle q + 15 or q + 16 of the first track of an event, with q its
+    # leave time. At eight lanes its last beat is then in the flags of the best-match select, and a
+    # reset of one or two edges must still clear them.
+    interrupts = [(22, 16, 1), (30, 15, 2)]
+
+    def interrupt(stimulus, traffic, close, phase, low):
+        stimulus.traffic(traffic, close + 3 + phase)
+        stall = stimulus.add(3, adv_en=0, noise=True)
+        stimulus.reset(low, 3, adv_en=0, noise=True)
+        return stall
 
     def build(cut):
         content = Content(501)
@@ -571,12 +646,29 @@ def reset_adv_low():
         stimulus.traffic(traffic, cut)
         stimulus.add(8, adv_en=0, noise=True)
         stimulus.reset(5, 12, adv_en=0, noise=True)
+
+        # Words to discard before the first boundaries, then events 20 and 21 with the reset settings
+        # and event 22, cut off when its first track is in the select
         after = Traffic()
-        for k, event in enumerate(post_reset_events(content, (20, 21), (32, 16))):
-            place(after, k * FRAME, event)
-        place(after, 2 * FRAME, Event(22))
-        after.pad(2 * FRAME + 360)
+        events = post_reset_events(content, (20, 21, 22), (32, 16, 8), first=6)
+        start = place_early(after, 0, early_words(content, events, kinds, ignored))
+        for k, event in enumerate(events):
+            place(after, k * FRAME, event, track_at=start, cluster_at=start)
+        place(after, 3 * FRAME, Event(23), track_at=start, cluster_at=start)
+        stalls = [interrupt(stimulus, after, 3 * FRAME + start, *interrupts[0][1:])]
+
+        # Event 30 cut off at the other phase, then event 40 to the end
+        after = Traffic()
+        event = post_reset_events(content, (30,), (8,))[0]
+        place(after, 0, event)
+        place(after, FRAME, Event(31))
+        stalls.append(interrupt(stimulus, after, FRAME, *interrupts[1][1:]))
+        after = Traffic()
+        place(after, 0, post_reset_events(content, (40,), (16,))[0])
+        place(after, FRAME, Event(41))
+        after.pad(FRAME + 200)
         stimulus.traffic(after)
+        stimulus.stalls = stalls
         return stimulus
 
     # The last record of event 8 at four lanes stays at the port through the stall and reset, while the
@@ -589,16 +681,28 @@ def reset_adv_low():
 
     def report(results):
         lines = []
+        cycles = stimulus.cycles()
         for lanes in LANES:
-            cycles = stimulus.cycles()
             stall = next(i for i, c in enumerate(cycles) if i > PROLOGUE and not c.adv_en)
             last = sum(c.adv_en for c in cycles[:stall]) - 1
             lines.append(f"{lanes} lanes: a record at the port when adv_en falls: " +
                          str(any(r.pos == last for r in results[lanes].records)))
+        for (number, phase, low), line in zip(interrupts, stimulus.stalls):
+            falls = sum(c.adv_en for c in cycles[:line])
+            for lanes in LANES:
+                event = next(e for epoch in results[lanes].epochs for e in epoch.track_events
+                             if e.number == number)
+                assert event.state == "paired" and event.checked
+                assert falls - event.records[0].q == phase
+                assert all(r in results[lanes].lost for r in event.records)
+            lines.append(f"event {number}: adv_en falls at q + {phase} of its first track, then rst_n is low "
+                         f"for {low} lines, and its {len(event.records)} records are lost at both lane counts")
+        lines += early_words_report(kinds, stimulus)(results)
         return lines + settings_after_reset_report(old, (20, 21))(results)
     return Case("reset_adv_low", "adv_en held low over a whole reset, with a record at the port at four lanes "
-                "and the tracks of the next event queued, then traffic with the reset settings", stimulus,
-                report=report)
+                "and the tracks of the next event queued, then words to discard before the first boundaries "
+                "and traffic with the reset settings, and two short resets under adv_en low while the first "
+                "track of an event is in the select", stimulus, report=report)
 
 
 def boundary_case():
@@ -846,6 +950,24 @@ def edges():
     add_track(e70, 330, 331, 1000, 12, 12, slot=model.slot_of((5, 5), 1), ties=2)
     add_track(e70, 352, 390, 1000, 12, 12, slot=model.slot_of((6, 5), 0), ties=2)
     assert model.slot_of((6, 5), 0) < model.slot_of((5, 6), 2)
+
+    # Tracks at eta bin 0 and 15 whose second eta bin is outside. Their own bins stay empty and the
+    # bins that the eta bin number wraps to are filled. Each comes right after a track that reads the
+    # same banks, with eight clusters in each bin there, so a bank that is wrongly taken as read still
+    # holds data of this event.
+    outside = []
+    for before, track, full, wrapped in (((70, 520), (10, 530), [(1, 8), (1, 7)], [(15, 8), (15, 7)]),
+                                         ((936, 680), (1000, 683), [(14, 10), (14, 11)], [(0, 10), (0, 11)])):
+        for eta_bin, phi_bin in full:
+            group = [Item(eta_bin * 64 + 4 + 7 * i, phi_bin * 64 + 60 - 7 * i, 600 + 50 * i, 10 + i, 20 - i)
+                     for i in range(8)]
+            e70.groups.append(((eta_bin, phi_bin), group))
+        for eta_bin, phi_bin in wrapped:
+            e70.groups.append(((eta_bin, phi_bin), [Item(eta_bin * 64 + 30, phi_bin * 64 + 20, 700, 15, 15),
+                                                    Item(eta_bin * 64 + 40, phi_bin * 64 + 40, 650, 16, 16)]))
+        first = add_track(e70, *before, 800, 12, 12, found=True, bins=4)
+        second = add_track(e70, *track, 700, 15, 15, found=False, bins=2)
+        outside.append((first, second, full, wrapped))
     fillers(e70, 10)
 
     penalty = [50 * abs(i - 16) for i in range(32)]
@@ -912,14 +1034,17 @@ def edges():
     s74 = Settings(w_eta=0, w_phi=0, w_shape0=0, w_shape1=0, thresh=0)
     e73.packets = [(6 + 8 * i, word) for i, word in enumerate(packets(s74, s73))]
 
-    # Event 74: all weights zero, every candidate ties at score 0
-    e74 = Event(74, content.groups(content.random_bins(24), 3, 8))
-    e74.tracks = spaced(content.tracks(e74.clusters(), 24), 2, 8)
+    # Event 75: all weights zero, every candidate ties at score 0
+    e75 = Event(75, content.groups(content.random_bins(24), 3, 8))
+    e75.tracks = spaced(content.tracks(e75.clusters(), 24), 2, 8)
+
+    # Event 74: clusters but no track, so it must still pair with cluster event 74
+    e74 = Event(74, content.groups(content.random_bins(16), 2, 6))
 
     traffic = Traffic()
-    for k, plan in enumerate([e70, e71, e72, e73, e74, Event(75)]):
+    for k, plan in enumerate([e70, e71, e72, e73, e74, e75, Event(76)]):
         place(traffic, k * FRAME, plan)
-    traffic.pad(5 * FRAME + 360)
+    traffic.pad(6 * FRAME + 360)
     stimulus.traffic(traffic)
 
     def report(results):
@@ -938,16 +1063,36 @@ def edges():
                     assert record.match.score > value, (number, ident, record.match.score)
                 else:
                     assert actual[key] == value, (number, ident, key, actual[key], value)
-        zero = [r for r in results[8].records if r.event == 74 and r.match.found]
+        lines = []
+        for lanes in LANES:
+            epoch = results[lanes].epochs[0]
+            bins = next(e.cluster.bins for e in epoch.track_events if e.number == 70)
+            queue = {r.track.ident: r.q for r in results[lanes].records if r.event == 70}
+            for first, second, full, wrapped in outside:
+                assert queue[second.ident] == queue[first.ident] + 32 // lanes
+                assert not any(bins.get(b) for b in model.window_bins(second))
+                assert all(len(bins.get(b, ())) == 8 for b in full)
+                assert all(b in model.window_bins(first) for b in full)
+                outside_banks = {model.slot_of(b, 0) // 2 for b in full}
+                assert outside_banks == {model.slot_of(b, 0) // 2 for b in wrapped}
+                assert all(bins.get(b) for b in wrapped)
+        banks = sorted(model.slot_of(b, 0) // 2 for _, _, full, _ in outside for b in full)
+        lines.append(f"tracks with an outside eta bin, each right after a track that reads banks {banks}")
+        empty = [e for e in results[8].epochs[0].track_events if e.number == 74]
+        assert len(empty) == 1 and empty[0].state == "paired" and not empty[0].tracks
+        assert empty[0].cluster.stored > 0
+        assert not any(r.mismatch for r in results[8].records)
+        lines.append(f"event 74 pairs with no tracks and {empty[0].cluster.stored} clusters")
+        zero = [r for r in results[8].records if r.event == 75 and r.match.found]
         assert zero and all(r.match.score == 0 and r.matched for r in zero)
         assert all(r.match.slot == min(c[0] for c in r.match.candidates) for r in zero)
         flagged = sorted({r.event for r in results[8].records if r.cluster_overflow})
         assert flagged == [72, 73], flagged
-        return [f"{len(expectations)} directed tracks hit their intended outcome; cluster overflow in "
-                f"events {flagged}; event 74 has {len(zero)} found tracks, all at score 0"]
+        return lines + [f"{len(expectations)} directed tracks hit their intended outcome; cluster overflow in "
+                        f"events {flagged}; event 75 has {len(zero)} found tracks, all at score 0"]
     return Case("edges", "edge eta bins, phi wrap both ways, ties across banks and words, energies 0, 1 "
                 "and 65535, saturation, threshold equality, window edges, a bin of ten clusters, a bin that "
-                "comes back, zero weights", stimulus, report=report)
+                "comes back, an event without tracks, zero weights", stimulus, report=report)
 
 
 # Checks and files

@@ -144,6 +144,44 @@ def test_reset_end_and_first_boundary():
     assert [r.event for r in result.records] == [1]
 
 
+def test_words_before_first_boundary_are_discarded():
+    track = Item(100, 100, 100, 0, 0, 7)
+    cluster = Item(104, 100, 100, 0, 0)
+    cycles = prologue()
+    cycles.append(PortCycle(trk_valid=1, clu_valid=1, trk_data=model.config_word(0x00, 0x4040),
+                            clu_data=Item(100, 100, 100, 0, 0).word()))
+    cycles.append(PortCycle(trk_valid=1, trk_data=Item(300, 300, 100, 0, 0, 9).word()))
+    cycles += [boundary(1), PortCycle(trk_valid=1, clu_valid=1, trk_data=track.word(), clu_data=cluster.word())]
+    cycles += [PortCycle()] * 20 + [boundary(2)] + [PortCycle()] * 40
+    records = model.run(cycles).records
+    # deta 4 with w_eta 16 gives 1, bin (1, 1) is bank 3 and its first cluster sits in slot 6
+    assert [(r.track.ident, r.match.score, r.match.slot) for r in records] == [(7, 1, 6)]
+    taken = model.Options(early_words=frozenset({"config", "track", "cluster"}))
+    result = model.run(cycles, options=taken)
+    # the early cluster takes slot 6 with score 0 and the packet sets w_eta 64 for event 1
+    assert [(r.track.ident, r.match.score, r.match.slot) for r in result.records] == [(9, 0xFFFF, 0), (7, 0, 6)]
+    assert result.epochs[0].track_events[0].settings.w_eta == 64
+
+
+def test_event_without_tracks():
+    cycles = prologue() + [boundary(1)]
+    for i in range(20):
+        cycles.append(PortCycle(trk_valid=1, trk_data=Item(100, 100, 100, 0, 0, i).word()))
+    cluster = Item(100, 100, 100, 0, 0)
+    cycles += [boundary(2), PortCycle(clu_valid=1, clu_data=cluster.word()), boundary(3)]
+    cycles += [PortCycle(trk_valid=1, trk_data=Item(100, 100, 100, 0, 0, 99).word())]
+    cycles += [PortCycle()] * 2 + [boundary(4)] + [PortCycle()] * 300
+    # Event 1 closes at 29 and its tracks leave at 32 + BEATS * k. Event 2 pairs at 31 with no
+    # tracks, and the track of event 3 waits for the last track of event 1.
+    for lanes, beats in ((8, 4), (4, 8)):
+        result = model.run(cycles, lanes)
+        events = result.epochs[0].track_events
+        assert [(e.number, e.state, len(e.tracks)) for e in events[:3]] == [(1, "paired", 20), (2, "paired", 0),
+                                                                           (3, "paired", 1)]
+        last = result.records[-1]
+        assert (last.event, last.q, last.mismatch) == (3, 32 + 19 * beats + beats, False)
+
+
 def test_configuration_takes_effect_next_event():
     track = Item(100, 100, 100, 0, 0)
     cluster = Item(110, 100, 100, 0, 0)

@@ -250,6 +250,7 @@ class Options:
     held_at_leave: bool = False      # a track still counts as held in its own leave cycle
     dropped_cluster_moves_bin: bool = True
     unchecked_slack: int = 128       # cycles by which a discard may delay the next pairing
+    early_words: frozenset = frozenset()   # kinds of word kept when they come before the first boundary
 
 
 # Events
@@ -317,6 +318,8 @@ class Epoch:
         self.max_held = 0
         self.sequence = 0
         self.warnings = []
+        self.early_tracks = []
+        self.early_clusters = []
 
     # Track stream
 
@@ -325,12 +328,24 @@ class Epoch:
         if kind == HEADER_BOUNDARY:
             self.track_event = TrackEvent(word & 0xFFF, x, self.shadow)
             self.track_events.append(self.track_event)
+            for arrival, item in self.early_tracks:
+                self.accept_track(arrival, item)
+            self.early_tracks = []
         elif self.track_event is None:
-            return
+            self.early_track_word(x, word)
         elif kind == HEADER_CONFIG:
             self.shadow = self.shadow.written((word >> 56) & 0x3F, word & 0xFFFF)
         elif kind == HEADER_ITEM:
             self.accept_track(x, Item.from_word(word))
+
+    def early_track_word(self, x, word):
+        # Words before the first boundary are discarded. The cases keep them only to show that a
+        # block which took them would give other records.
+        kind = header(word)
+        if kind == HEADER_CONFIG and "config" in self.options.early_words:
+            self.shadow = self.shadow.written((word >> 56) & 0x3F, word & 0xFFFF)
+        elif kind == HEADER_ITEM and "track" in self.options.early_words:
+            self.early_tracks.append((x, Item.from_word(word)))
 
     def held(self, x):
         if self.options.held_at_leave:
@@ -373,8 +388,13 @@ class Epoch:
             buffer = len(self.cluster_events) % 2
             self.cluster_event = ClusterEvent(word & 0xFFF, x, buffer)
             self.cluster_events.append(self.cluster_event)
+            for cluster in self.early_clusters:
+                self.store_cluster(cluster)
+            self.early_clusters = []
         elif kind == HEADER_ITEM and self.cluster_event is not None:
             self.store_cluster(Item.from_word(word))
+        elif kind == HEADER_ITEM and "cluster" in self.options.early_words:
+            self.early_clusters.append(Item.from_word(word))
 
     def store_cluster(self, cluster):
         event = self.cluster_event
