@@ -1,0 +1,78 @@
+TKLink verification
+===================
+
+The block is verified against a bit-exact Python model of the interface
+specification. The model's generator (``model/gen_cases.py``) writes, for each
+case, the stimulus of every clock cycle and the expected records with the
+enabled cycle in which each must appear. The testbench (``tb/tklink_tb.sv``)
+drives the stimulus, checks every record bit for bit and at its position, and
+checks the output rules of the specification in every cycle.
+
+Bench runs
+----------
+
+===================================  ==============================================================
+run                                  what it covers
+===================================  ==============================================================
+``+test=workload``                   six events of 64 tracks every 540 enabled cycles; the power
+                                     workload and the throughput and latency figures
+``+test=workload +stall=8 +seed=1``  the same with random stalls, about one cycle in eight (stall
+                                     transparency)
+``+test=stall_directed``             stalls right after queue reads and back-to-back bank reads, and an
+                                     idle cycle before each kind of word
+``+test=config``                     settings changed in mid-event and in consecutive events
+``+test=reset_mid``                  reset in mid-traffic, words before the first boundary after it, a
+                                     boundary in the first cycle after reset
+``+test=reset_adv_low``              resets with ``adv_en`` held low, also while a track's last beat is
+                                     in the select
+``+test=boundary``                   reset between the two boundaries of a frame, a lost and a
+                                     repeated boundary
+``+test=reuse``                      one bin written in events 0, 2 and 4 of one buffer with other counts
+``+test=skew``                       boundary skew at its bound both ways, with full events
+``+test=overflow``                   a burst beyond the queue, with the sticky flag
+``+test=edges``                      edge bins, phi wrap, ties, energies of 0 and 65535, saturation,
+                                     threshold, windows, full and returning bins, an event with no tracks
+===================================  ==============================================================
+
+Every run passes at eight lanes and on a four-lane build (``make bench``,
+``make bench-lanes4``), where the latency is 18 and 22 enabled cycles and the
+longest event takes 273 and 529 enabled cycles. Unit checks in ``tests/unit``
+compare the log unit with the specification's formula on all 65,536 inputs,
+and the lane and select on random tracks.
+
+Mutants and coverage
+--------------------
+
+The sign-off mutant check caught 26 of 30 drawn mutants (86.7%, against a
+bar of 85%) and 20 of 20 in control logic. Four survivors remain. We found no test for them, for
+these reasons:
+
+================================================  ===============================================
+survivor                                          reason
+================================================  ===============================================
+``tkl_select`` beat flags without reset           the flag clock also runs in reset, so any reset
+                                                  of three or more edges flushes the flags, and the
+                                                  next first beat reloads the running best
+``tkl_rf_64x64`` write gate without ``adv``       in a stalled cycle the skid's head is written
+                                                  again to the same free entry, which changes nothing
+``tkl_config`` copy wait without the issue term   a settings copy can only meet a read of its own
+                                                  copy at four lanes, or with boundaries closer than
+                                                  the stream contract allows, and the mutant check
+                                                  runs on the eight-lane build
+``tkl_fetch`` lane 2 stored bit without access    the lane loads its stored bit only on a beat, and
+                                                  a load in reset is overwritten before use
+================================================  ===============================================
+
+The third survivor is a weakness of the test set. The four-lane build does
+reach the copy wait, but it runs outside the sign-off check. All runs
+together cover 99.6% of the RTL's lines and 99.0% of its branches, against
+bars of 90%.
+
+Four-state reset simulation
+---------------------------
+
+``make xsim`` runs the RTL and the synthesized netlist from an unknown state
+in the four-state simulator, with ``adv_en`` held low through reset in one run
+and toggling in the other. ``lnk_valid`` and ``lnk_data`` must be known from
+the third clock edge after ``rst_n`` falls. A copy of the RTL without the
+reset term in the link output's clock-gate enable fails it.
