@@ -7,3 +7,4 @@ include $(PROJECT_DIR)/flow/Makefile
 include $(PROJECT_DIR)/tb/bench.mk
 -include $(PROJECT_DIR)/checks/ci.mk
 -include $(PROJECT_DIR)/checks/own.mk
+-include $(PROJECT_DIR)/checks/scan/scan.mk

@@ -50,6 +50,16 @@ set link_outputs [get_ports {lnk_valid lnk_data[*]}]
 set_output_delay {*}$outside -max 470 $link_outputs
 set_output_delay {*}$outside -min 0 $link_outputs
 
+# Scan ports
+# The chains do not shift in this mode, but scan_in still reaches each chain's first scan input and the last
+# flip-flop still drives scan_out, so both keep the shift mode's share of the period (30%) to stay timed.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 283 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 283 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
 # Reset
 # rst_n has no clock at the chip level and enters a two-flop synchronizer, so it gets no port budget.
 # We bound the wire from the south pin to the first stage instead, and drop the hold check, which has no
