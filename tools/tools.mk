@@ -14,3 +14,6 @@ LAYOUT_VARS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
 
 # Simulation: the bench is compiled by poppy's Verilator-compatible front end.
 BENCH_COMPILE = poppy verilate
+
+# Clock tree: the router's own tree builder takes a skew bound, which it would otherwise spend on timing.
+CTS_SKEW_ARGS = -max_skew 10
