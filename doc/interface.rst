@@ -106,18 +106,18 @@ bin of its own position.
 Configuration registers
 -----------------------
 
-=========  ===========  =========  ========  =========================================
-address    name         bits       reset     use
-=========  ===========  =========  ========  =========================================
-0x00       ``w_eta``    7:0        16        weight of the squared eta residual
-0x00       ``w_phi``    15:8       16        weight of the squared phi residual
-0x01       ``w_shape0`` 7:0        4         weight of the shape0 residual
-0x01       ``w_shape1`` 15:8       4         weight of the shape1 residual
-0x02       ``win_eta``  9:0        1023      eta search window
-0x03       ``win_phi``  9:0        1023      phi search window
-0x04       ``thresh``   15:0       0xFFFF    match threshold
-0x20-0x3F  ``penalty``  15:0       0         energy penalty table, entry = address - 0x20
-=========  ===========  =========  ========  =========================================
+=========  ============  =========  ========  =========================================
+address    name          bits       reset     use
+=========  ============  =========  ========  =========================================
+0x00       ``w_eta``     7:0        16        weight of the squared eta residual
+0x00       ``w_phi``     15:8       16        weight of the squared phi residual
+0x01       ``w_shape0``  7:0        4         weight of the shape0 residual
+0x01       ``w_shape1``  15:8       4         weight of the shape1 residual
+0x02       ``win_eta``   9:0        1023      eta search window
+0x03       ``win_phi``   9:0        1023      phi search window
+0x04       ``thresh``    15:0       0xFFFF    match threshold
+0x20-0x3F  ``penalty``   15:0       0         energy penalty table, entry = address - 0x20
+=========  ============  =========  ========  =========================================
 
 Writes to other addresses are ignored. Unused data bits of a register are
 ignored.

@@ -18,20 +18,20 @@ carries tracks, configuration packets and boundary words, and the cluster
 stream carries clusters and boundary words. A new event starts every 540
 enabled cycles.
 
-==================  ==============================================================
-unit                job
-==================  ==============================================================
-``tkl_ports``       port registers, the replicated advance enable, the reset synchronizer
-``tkl_config``      packet decode, shadow settings and two active copies
-``tkl_track_queue`` 64-entry ring in the 64x64 register file behind a 4-word skid
-``tkl_bank_writer`` two records per 128-bit word into the buffer of the arriving event
-``tkl_bank`` (x4)   two 256x128 SRAMs, one per event buffer
-``tkl_fetch``       event pairing, queue reads, window, bank addresses, slot validity
-``tkl_lane`` (x8)   one candidate per beat: residuals, squares, weights, shapes, log ratio, penalty
-``tkl_log2``        Q4.6 base-2 logarithm by leading-zero count and a 16-segment table
-``tkl_select``      8-to-1 tree per beat, then the running-best loop
-``tkl_link_out``    record, threshold and flags, registered east outputs
-==================  ==============================================================
+====================  ==============================================================
+unit                  job
+====================  ==============================================================
+``tkl_ports``         port registers, the replicated advance enable, the reset synchronizer
+``tkl_config``        packet decode, shadow settings and two active copies
+``tkl_track_queue``   64-entry ring in the 64x64 register file behind a 4-word skid
+``tkl_bank_writer``   two records per 128-bit word into the buffer of the arriving event
+``tkl_bank`` (x4)     two 256x128 SRAMs, one per event buffer
+``tkl_fetch``         event pairing, queue reads, window, bank addresses, slot validity
+``tkl_lane`` (x8)     one candidate per beat: residuals, squares, weights, shapes, log ratio, penalty
+``tkl_log2``          Q4.6 base-2 logarithm by leading-zero count and a 16-segment table
+``tkl_select``        8-to-1 tree per beat, then the running-best loop
+``tkl_link_out``      record, threshold and flags, registered east outputs
+====================  ==============================================================
 
 During window N the bank writer stores event N's clusters into one buffer
 while the lanes score event N-1 out of the other. Scoring of event N starts
@@ -127,6 +127,60 @@ other registers sit behind ``tkl_clock_gate`` groups whose enable is the
 registered advance enable ANDed with the group's valid, ORed with the
 synchronized reset so that reset reaches gated flip-flops while the link is
 idle.
+
+Clock tree
+~~~~~~~~~~
+
+The tree starts at the ``core_clk`` pin in the middle of the south edge, below
+the keep-out, and reaches both flanks around it. It is built of LVT buffers,
+BUFx4 to BUFx16f with a BUFx24 at the root, so that the SLVT share stays with
+the logic. Seven to nine levels reach the far corners of the die within the
+300 ps insertion budget at SS. The register groups behind clock gates are
+balanced against the free registers by the tree builder. Routed trunk wires
+differ from their placement estimates by 10 to 15% in capacitance, and the
+arrivals move with them. The strong trunk buffers make the arrivals less
+sensitive to that, and we give the builder a skew limit of 10 ps, well below
+the 30 ps budget, for the same reason. While the tree is built, clock wires
+are estimated with M5's resistance (19 ohm/um) rather than the platform's
+average of 51 ohm/um, since the router puts clock nets on M4 and above.
+
+Each SRAM clock gate is placed at the south mouth of its macro's pin channel,
+the nearest rows to the clock pin, which sits at the far north end of the
+channel. The macros' clock pins are taken off their gates while the tree is
+built, because the builder would otherwise give the macros a tree of their
+own. After the tree, the pins are connected again, and each gate drives its
+86 um wire up the channel through a BUFx12f. That wire is drawn on M7 at
+0.16 um, the next width of M7's table, since at the least width its slew was
+72 ps at the typical corner against a limit of 60. The two gates of a bank
+(and the queue's two port gates) then take their clock through one tap buffer
+beside the driver of a trunk net. The trunk is chosen so that the macros'
+clocks arrive about 50 ps, the macros' hold time, before the registers' mean.
+The registers that write the SRAMs then need fewer hold cells, and the paths
+into and out of the macros keep over 250 ps of setup slack. Only nets that
+drive buffers alone are tapped, so the long wires do not load the registers'
+branches.
+
+The functional constraints are read again once the tree stands, so that the
+port budgets count from the registers' mean clock arrival. Setup and hold are
+then repaired at both corners with a hold margin of 10 ps.
+
+===============================  ======  ============  =============
+figure                           limit   tree stage    routed
+===============================  ======  ============  =============
+insertion at SS                  300 ps  269.8 ps      264.7 ps
+insertion at FF                          164.6 ps      160.7 ps
+skew at SS                       30 ps   19.2 ps       24.0 ps
+skew at FF                       30 ps   15.1 ps       15.3 ps
+SRAM clocks from the mean at SS          -32 to +8 ps  -71 to -44 ps
+worst clock pin slew at SS               32.0 ps       48.9 ps
+===============================  ======  ============  =============
+
+Skew is the spread of the registers' clock arrivals, each taken midway
+between its early and late value so that the 5% derates do not count.
+``make clock-report`` measures insertion and skew on the tree stage and on
+the routed layout. The tree-stage figures for the SRAM clocks rest on an
+estimate of their M7 wire at the least width, so they move most once routed.
+The worst routed slew, at the SRAM clock pins, is 38 ps at the typical corner.
 
 Floorplan
 ---------

@@ -1,9 +1,11 @@
-# Synthesis, floorplan and placement
+# Synthesis and the layout stages
 
-BUILD_DIR = $(PROJECT_DIR)/build/flow
+BUILD_DIR ?= $(PROJECT_DIR)/build/flow
 SYNTH_DIR = $(BUILD_DIR)/synth
 NETLIST = $(SYNTH_DIR)/tklink.v
 RESULTS_DIR = $(BUILD_DIR)/results/asap7/tklink/base
+LOG_DIR = $(BUILD_DIR)/logs/asap7/tklink/base
+REPORT_DIR = $(BUILD_DIR)/reports/asap7/tklink/base
 
 # Views
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -11,6 +13,8 @@ LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 CELL_FAMILIES = AO INVBUF OA SEQ SIMPLE
 SLOW_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach family,$(CELL_FAMILIES),\
     $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
+FAST_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach family,$(CELL_FAMILIES),\
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_FF_nldm_*.lib*)))
 MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
 LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -43,7 +47,10 @@ $(NETLIST): $(RTL) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl
 # The stock flow runs on the synthesized netlist. Its stages are called by their do- targets, since a
 # netlist handed in this way would make every call of the flow start again from synthesis.
 # DONT_USE_CELLS goes on the command line because the platform's settings replace the design's.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# It bars the platform's weak cells (x1p and xp) but frees the delay cells HB1xp67 to HB4xp67, with which
+# hold repair pads the scan hops and the port registers, whose inputs have no minimum delay.
+FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+    O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) \
     SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_VARS)
@@ -70,3 +77,73 @@ picture: $(BUILD_DIR)/tklink_place.png
 $(BUILD_DIR)/tklink_place.png: $(RESULTS_DIR)/3_place.odb $(PROJECT_DIR)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(RESULTS_DIR)/3_place.def PICTURE_PNG=$@ \
 	    openroad -no_init -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+
+# Clock tree
+CTS_INPUTS = $(FUNC_SDC) $(PROJECT_DIR)/flow/config.mk $(addprefix $(PROJECT_DIR)/flow/,\
+    wire_rc.tcl clock_prepare.tcl clock_finish.tcl)
+
+.PHONY: cts
+cts: $(RESULTS_DIR)/4_cts.odb
+
+$(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb $(CTS_INPUTS)
+	$(ORFS) do-cts
+	$(call stage_def,4_cts)
+	cat $(REPORT_DIR)/4_cts_summary.txt
+
+# Clock figures of the tree and of the final layout
+CLOCK_REPORT = CLOCK_REPORT_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+    CLOCK_REPORT_FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+    CLOCK_REPORT_SDC=$(FUNC_SDC) CLOCK_REPORT_RC=$(PROJECT_DIR)/flow/wire_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+    $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/checks/clock_report.tcl
+
+.PHONY: clock-report clock-report-cts clock-report-final
+
+clock-report: clock-report-cts clock-report-final
+
+clock-report-cts: $(RESULTS_DIR)/4_cts.odb
+	@CLOCK_REPORT_DB=$< $(CLOCK_REPORT) > $(BUILD_DIR)/clock_report_cts.log 2>&1; \
+	    status=$$?; grep -A8 "^Clock report" $(BUILD_DIR)/clock_report_cts.log; exit $$status
+
+# Routing
+ROUTE_INPUTS = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/fill.tcl $(PROJECT_DIR)/flow/route_report.tcl
+
+.PHONY: route
+route: $(RESULTS_DIR)/5_route.odb
+
+# The congestion report lists the gcells over their adjusted capacity after the last global route, and the
+# detailed router's report lists the violations it left.
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb $(ROUTE_INPUTS)
+	$(ORFS) do-route
+	$(foreach stage,5_1_grt 5_route,$(call stage_def,$(stage)) &&) true
+	@echo "Global route: $$(grep -c 'violation type' $(REPORT_DIR)/congestion_post_recover_power.rpt) congested gcells"
+	@echo "Detailed route: $$(grep -c 'violation type' $(REPORT_DIR)/5_route_drc.rpt) violations"
+	STAGE_DB=$@ $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/flow/route_report.tcl > $(REPORT_DIR)/5_route_keepout.txt 2>&1 || \
+	    (tail -20 $(REPORT_DIR)/5_route_keepout.txt; exit 1)
+	tail -1 $(REPORT_DIR)/5_route_keepout.txt
+
+# Final report, GDS and the hand-off copies of the routed block
+FINAL_DIR = $(BUILD_DIR)/final
+FINAL_INPUTS = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/layer_rc.tcl $(PROJECT_DIR)/flow/final_report.tcl
+
+.PHONY: final
+final: $(FINAL_DIR)/tklink.gds
+
+$(FINAL_DIR)/tklink.gds: $(RESULTS_DIR)/5_route.odb $(FINAL_INPUTS)
+	$(ORFS) do-finish do-gds
+	mkdir -p $(FINAL_DIR)
+	$(foreach view,odb def v spef gds,cp $(RESULTS_DIR)/6_final.$(view) $(FINAL_DIR)/tklink.$(view) &&) true
+	cat $(REPORT_DIR)/6_final_summary.txt
+
+# Clock figures of the final layout, on its extracted parasitics
+clock-report-final: $(FINAL_DIR)/tklink.gds
+	@CLOCK_REPORT_DB=$(FINAL_DIR)/tklink.odb CLOCK_REPORT_SPEF=$(FINAL_DIR)/tklink.spef $(CLOCK_REPORT) \
+	    > $(BUILD_DIR)/clock_report_final.log 2>&1; \
+	    status=$$?; grep -A8 "^Clock report" $(BUILD_DIR)/clock_report_final.log; exit $$status
+
+# Picture of the routed layout, small enough for the README
+.PHONY: picture-final
+picture-final: $(BUILD_DIR)/tklink_final.png
+
+$(BUILD_DIR)/tklink_final.png: $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(FINAL_DIR)/tklink.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	    openroad -no_init -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl > $(BUILD_DIR)/picture_final.log 2>&1

@@ -41,5 +41,38 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# Clock tree
+# The tree is built from LVT buffers, so that the SLVT share stays with the logic: BUFx4 to BUFx16f in the
+# tree and BUFx24 at the root, which reach the far corners of the die from the south-centre pin in seven to
+# nine levels, under 300 ps at SS. The strong trunk buffers matter because routed trunk wires differ from
+# their placement estimates by 10 to 15% in capacitance: without BUFx16f and BUFx24 the routed skew was 31
+# ps against 26 with them. The skew limit of 10 ps is below the 30 ps budget for the same reason, and
+# without a limit the builder trades skew for slack. Clock wires are estimated with M5's values
+# (wire_rc.tcl).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -root_buf BUFx24_ASAP7_75t_L $(CTS_SKEW_ARGS)
+
+# Repair after the tree
+# Port budgets follow the tree, so the tree stage skips its own repair, and clock_finish.tcl reads the
+# constraints again before it repairs setup and hold at both corners. The 10 ps hold margin leaves room
+# for the step from estimated to extracted parasitics, which took up to 3 ps of it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+# Repair after global routing keeps the hold margin of the tree stage.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# Detailed route and fill
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -1,0 +1,25 @@
+# Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the routed block
+
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_SDC = $(VIEW_DIR)/func_nodrive.sdc
+FAST_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach family,$(CELL_FAMILIES),\
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_FF_nldm_*.lib*)))
+
+.PHONY: views
+
+views: $(VIEW_DIR)/tklink_slow.lib $(VIEW_DIR)/tklink_fast.lib
+	cp $(FINAL_DIR)/tklink.gds $(FINAL_DIR)/tklink.spef $(FINAL_DIR)/tklink.v $(VIEW_DIR)/
+	cp $(FINAL_DIR)/tklink.scandef $(VIEW_DIR)/ 2>/dev/null || true
+	ls -l $(VIEW_DIR)
+
+# The chip's top drives the ports itself, so the views are written without the set_driving_cell lines.
+$(VIEW_SDC): $(FUNC_SDC)
+	mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEW_DIR)/tklink_%.lib: $(FINAL_DIR)/tklink.gds $(VIEW_SDC) $(PROJECT_DIR)/flow/views.tcl
+	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(FINAL_DIR)/tklink.odb VIEW_SPEF=$(FINAL_DIR)/tklink.spef \
+	    VIEW_SDC=$(VIEW_SDC) \
+	    VIEW_LIBS="$(if $(filter slow,$*),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS)) $(MACRO_LIBS)" \
+	    $(LAYOUT_COMMAND) $(PROJECT_DIR)/flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
+	    || (tail -20 $(VIEW_DIR)/views_$*.log; exit 1)

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. WNS and TNS
+are setup at SS, hold is the worst hold slack at SS and FF, and overflow
+counts global-route edges over their adjusted capacity (each by one track,
+with the track itself free). Cells and cell area leave out fill, decap and
+tap cells. Runs 002 to 006 used the tree, routing and final stages while they
+were being written, and run 007 used them as committed with this table.
+
+===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
+run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overflow  DRC  area um2  cells
+===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
+001  RTL 7a494a5, flow a89f797  placement   +33.1   0       11.3 / -3.8    n/a       n/a  5,657.4   35,293
+002  RTL 667a46b                clock tree  +20.1   0       23.6 / 10.1    n/a       n/a  n/a       n/a
+003  RTL 667a46b                GDS         +14.5   0       30.1 / 11.3    22        0    5,995.6   38,140
+004  RTL 667a46b                GDS         +11.8   0       29.8 / 11.3    24        0    5,930.7   37,974
+005  RTL 667a46b                GDS         +10.2   0       33.7 / 10.6    25        0    5,943.4   38,415
+006  RTL 667a46b, scan chains   GDS         +32.2   0       18.1 / 7.7     23        0    6,117.9   41,126
+007  f9f42ec                    GDS         +11.5   0       26.0 / 8.9     36        0    6,126.5   41,106
+===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
