@@ -16,4 +16,4 @@ LAYOUT_VARS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
 BENCH_COMPILE = poppy verilate
 
 # Clock tree: the router's own tree builder takes a skew bound, which it would otherwise spend on timing.
-CTS_SKEW_ARGS = -max_skew 10
+export CTS_SKEW_ARGS = -max_skew 10
