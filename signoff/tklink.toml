@@ -31,6 +31,14 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# Scan ports in functional mode: the chains do not shift, but the ports still reach the first and last
+# flip-flop of each chain, so they keep the same 30% share of the functional period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.283]
+output_ns = [0.0, 0.283]
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
