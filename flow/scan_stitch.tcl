@@ -238,4 +238,7 @@ foreach order $chains {
 # since it would buffer every other output a second time.
 buffer_ports -inputs
 
+# New cells
+global_connect
+
 puts "Scan stitch: $flop_total flops in $chain_count chains, scan_en on $enabled_gates clock gates"

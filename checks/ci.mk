@@ -1,0 +1,161 @@
+# Continuous integration steps, each counted as passed or failed
+
+include $(PROJECT_DIR)/tools/equiv.mk
+
+CI_DIR = $(PROJECT_DIR)/build/ci
+UNIT_CHECKS = $(basename $(notdir $(wildcard $(PROJECT_DIR)/tests/unit/*_check.py)))
+CI_STEPS = cases model $(addprefix unit-,$(UNIT_CHECKS)) function flow placed-func placed-shift floorplan \
+    faults equiv early
+PLACED_DB = $(RESULTS_DIR)/3_place.odb
+PLACED_DEF = $(RESULTS_DIR)/3_place.def
+SIGNOFF_CONFIG = $(PROJECT_DIR)/signoff/tklink.toml
+
+.PHONY: ci ci-cases ci-model ci-function ci-flow ci-floorplan ci-faults ci-equiv ci-early
+
+# A failed step does not stop the run, so that one landing shows every fault. Only the flow step may build
+# the layout, so a step that needs it fails at once when the flow did.
+ci:
+	@rm -rf $(CI_DIR)/logs
+	@mkdir -p $(CI_DIR)/logs
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    built="-o $(NETLIST) -o $(PLACED_DB)"; \
+	    [ $$step = flow ] && built=; \
+	    if $(MAKE) --no-print-directory $$built ci-$$step > $(CI_DIR)/logs/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=PASS; lines=12; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; lines=40; \
+	    fi; \
+	    echo "$$verdict $$step, $$(($$(date +%s) - start)) s"; \
+	    tail -n $$lines $(CI_DIR)/logs/$$step.log | sed 's/^/    /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Test cases
+# The generator writes beside its own folder, so a copy of the model under build/ writes its cases there.
+ci-cases:
+	rm -rf $(CI_DIR)/cases
+	mkdir -p $(CI_DIR)/cases/model
+	cp $(PROJECT_DIR)/model/*.py $(CI_DIR)/cases/model/
+	python3 $(CI_DIR)/cases/model/gen_cases.py > $(CI_DIR)/cases/gen_cases.log
+	diff -r -q $(PROJECT_DIR)/tests/cases $(CI_DIR)/cases/tests/cases
+	@echo "The regenerated cases equal the committed ones."
+
+# Model and unit checks
+ci-model:
+	python3 $(PROJECT_DIR)/model/test_model.py
+
+ci-unit-%:
+	python3 $(PROJECT_DIR)/tests/unit/$*.py --out $(CI_DIR)/unit
+
+# Sign-off of the sources
+# An open item is allowed while the pending list covers it, so the verdict may be OPEN or PARTIAL.
+ci-function:
+	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci \
+	    -j $(TOOL_THREADS) > $(CI_DIR)/function.txt 2>&1; status=$$?; \
+	    cat $(CI_DIR)/function.txt; \
+	    grep -q '^SIGNOFF \(PARTIAL\|OPEN\) ' $(CI_DIR)/function.txt && test $$status -eq 0
+
+# Flow through placement
+ci-flow:
+	$(MAKE) --no-print-directory place
+
+# Placed database
+# The checks take the database, then the SDC, or the floorplan's DEF and the flow's settings.
+placed_check = PLACED_DB=$(1) PLACED_SDC=$(2) PLACED_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" \
+    $(LAYOUT_COMMAND) $(PROJECT_DIR)/checks/placed_checks.tcl
+floorplan_check = FLOORPLAN_DB=$(1) FLOORPLAN_DEF=$(or $(2),$(RESULTS_DIR)/2_floorplan.def) \
+    FLOORPLAN_FLOW_CONFIG=$(or $(3),$(PROJECT_DIR)/flow/config.mk) \
+    $(LAYOUT_COMMAND) $(PROJECT_DIR)/checks/floorplan_check.tcl
+
+ci-placed-%:
+	$(call placed_check,$(PLACED_DB),$(PROJECT_DIR)/constraints/$*.sdc)
+
+ci-floorplan:
+	$(call floorplan_check,$(PLACED_DB))
+
+# Faults
+# Each check must fail on a copy of its input with one fault, with the message given here. The balanced
+# chains are no fault: they show that the scan item follows stitched chains and passes them.
+FAULT_DIR = $(CI_DIR)/faults
+DB_FAULTS = keepout_cell keepout_blockage keepout_m8 corridor pin_side sram_orient die_ratio top_layer \
+    scan_long scan_balanced macro_overlap supply_open off_site link_inverted
+FAULT_INPUTS = $(addprefix $(FAULT_DIR)/,$(addsuffix .odb,$(DB_FAULTS)) \
+    bad_port.sdc no_link_delay.sdc thin_floorplan.def top_layer_m8.mk)
+
+define expect_fault
+$(2) > $(FAULT_DIR)/$(1).log 2>&1; status=$$?; \
+if [ $$status -ne 0 ] && grep -q '^FAIL .*$(3)' $(FAULT_DIR)/$(1).log; then \
+    echo "caught $(1): $$(grep -m 1 '^FAIL .*$(3)' $(FAULT_DIR)/$(1).log)"; \
+else \
+    echo "MISSED $(1): exit $$status, no FAIL line with '$(3)'"; echo $(1) >> $(FAULT_DIR)/missed; \
+fi
+endef
+
+ci-faults: $(FAULT_INPUTS)
+	@rm -f $(FAULT_DIR)/missed
+	@$(call expect_fault,keepout_cell,$(call floorplan_check,$(FAULT_DIR)/keepout_cell.odb),overlaps the keep-out)
+	@$(call expect_fault,keepout_blockage,$(call floorplan_check,$(FAULT_DIR)/keepout_blockage.odb),on M3 covers)
+	@$(call expect_fault,keepout_m8,$(call floorplan_check,$(FAULT_DIR)/keepout_m8.odb),M8 shape)
+	@$(call expect_fault,corridor,$(call floorplan_check,$(FAULT_DIR)/corridor.odb),corridor blockage .* on M6)
+	@$(call expect_fault,pin_side,$(call floorplan_check,$(FAULT_DIR)/pin_side.odb),pin lnk_valid is on the west)
+	@$(call expect_fault,sram_orient,$(call floorplan_check,$(FAULT_DIR)/sram_orient.odb),bank 0 is R0 and R0)
+	@$(call expect_fault,die_ratio,$(call floorplan_check,$(FAULT_DIR)/die_ratio.odb),die ratio)
+	@$(call expect_fault,top_layer,$(call floorplan_check,$(FAULT_DIR)/top_layer.odb),routes signals up to)
+	@$(call expect_fault,top_layer_setting,$(call floorplan_check,$(PLACED_DB),,$(FAULT_DIR)/top_layer_m8.mk),top signal layer is .M8.)
+	@$(call expect_fault,utilization,$(call floorplan_check,$(PLACED_DB),$(FAULT_DIR)/thin_floorplan.def),utilization at the floorplan)
+	@$(call expect_fault,scan_long,$(call floorplan_check,$(FAULT_DIR)/scan_long.odb),chain 0 has 950 flops)
+	@$(call expect_fault,macro_overlap,$(call placed_check,$(FAULT_DIR)/macro_overlap.odb,$(FUNC_SDC)),macro .* overlaps)
+	@$(call expect_fault,supply_open,$(call placed_check,$(FAULT_DIR)/supply_open.odb,$(FUNC_SDC)),supply pin)
+	@$(call expect_fault,off_site,$(call placed_check,$(FAULT_DIR)/off_site.odb,$(FUNC_SDC)),check_placement)
+	@$(call expect_fault,bad_port,$(call placed_check,$(PLACED_DB),$(FAULT_DIR)/bad_port.sdc),does not exist)
+	@$(call expect_fault,no_link_delay,$(call placed_check,$(PLACED_DB),$(FAULT_DIR)/no_link_delay.sdc),unconstrained endpoint lnk_)
+	@$(call floorplan_check,$(FAULT_DIR)/scan_balanced.odb) > $(FAULT_DIR)/scan_balanced.log 2>&1 \
+	    && grep '^Scan: chain' $(FAULT_DIR)/scan_balanced.log \
+	    || (echo "MISSED scan_balanced: balanced chains did not pass"; echo scan_balanced >> $(FAULT_DIR)/missed)
+	@$(MAKE) --no-print-directory equiv EQUIV_DB=$(FAULT_DIR)/link_inverted.odb EQUIV_DIR=$(FAULT_DIR)/equiv \
+	    > $(FAULT_DIR)/link_inverted.log 2>&1; \
+	    if [ "$$(cat $(FAULT_DIR)/equiv/check.status 2>/dev/null)" = 1 ]; then \
+	        echo "caught link_inverted: $$(tail -n 1 $(FAULT_DIR)/equiv/check.log)"; \
+	    else \
+	        echo "MISSED link_inverted: the equivalence check found no difference"; \
+	        echo link_inverted >> $(FAULT_DIR)/missed; \
+	    fi
+	@test ! -e $(FAULT_DIR)/missed
+
+$(FAULT_DIR)/%.odb: $(PLACED_DB) $(PROJECT_DIR)/checks/ci/faults.tcl
+	mkdir -p $(FAULT_DIR)
+	FAULT=$* FAULT_IN=$(PLACED_DB) FAULT_OUT=$@ $(LAYOUT_COMMAND) $(PROJECT_DIR)/checks/ci/faults.tcl \
+	    > $@.log 2>&1 || (cat $@.log; exit 1)
+
+$(FAULT_DIR)/bad_port.sdc: $(FUNC_SDC)
+	mkdir -p $(FAULT_DIR)
+	sed 's/{trk_valid /{trk_vld /' $< > $@
+	grep -q trk_vld $@
+
+$(FAULT_DIR)/no_link_delay.sdc: $(FUNC_SDC)
+	mkdir -p $(FAULT_DIR)
+	grep -v 'set_output_delay .*link_outputs' $< > $@
+	! cmp -s $< $@
+
+# Every tenth cell of the floorplan left out
+$(FAULT_DIR)/thin_floorplan.def: $(RESULTS_DIR)/2_floorplan.def
+	mkdir -p $(FAULT_DIR)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && /^ *- / && ++count % 10 == 0)' $< > $@
+
+$(FAULT_DIR)/top_layer_m8.mk: $(PROJECT_DIR)/flow/config.mk
+	mkdir -p $(FAULT_DIR)
+	sed 's/^\(export MAX_ROUTING_LAYER *= *\)M7/\1M8/' $< > $@
+	grep -q 'MAX_ROUTING_LAYER *= *M8' $@
+
+# Equivalence with the RTL
+ci-equiv: equiv
+
+# Early sign-off of the placed block
+ci-early:
+	@signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(TOOL_THREADS) \
+	    > $(CI_DIR)/early.txt 2>&1; status=$$?; \
+	    cat $(CI_DIR)/early.txt; \
+	    grep -q '^SIGNOFF PARTIAL ' $(CI_DIR)/early.txt && test $$status -eq 0
