@@ -105,21 +105,39 @@ clock-report-cts: $(RESULTS_DIR)/4_cts.odb
 	    status=$$?; grep -A8 "^Clock report" $(BUILD_DIR)/clock_report_cts.log; exit $$status
 
 # Routing
-ROUTE_INPUTS = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/fill.tcl $(PROJECT_DIR)/flow/route_report.tcl
+ROUTE_INPUTS = $(PROJECT_DIR)/flow/config.mk $(addprefix $(PROJECT_DIR)/flow/,fill.tcl route_limits.tcl route_report.tcl)
+route_report = STAGE_DB=$(1) $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/flow/route_report.tcl \
+    > $(REPORT_DIR)/$(basename $(notdir $(1)))_keepout.txt 2>&1 || \
+    { tail -20 $(REPORT_DIR)/$(basename $(notdir $(1)))_keepout.txt; exit 1; }; \
+    tail -1 $(REPORT_DIR)/$(basename $(notdir $(1)))_keepout.txt
 
 .PHONY: route
-route: $(RESULTS_DIR)/5_route.odb
+route: $(RESULTS_DIR)/5_3_fillcell.odb
 
-# The congestion report lists the gcells over their adjusted capacity after the last global route, and the
-# detailed router's report lists the violations it left.
-$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/4_cts.odb $(ROUTE_INPUTS)
-	$(ORFS) do-route
-	$(foreach stage,5_1_grt 5_route,$(call stage_def,$(stage)) &&) true
+# The route stage ends with the fill cells. The ECO stage then writes 5_route.odb, which the final stage
+# reads. The congestion report lists the gcells over their adjusted capacity after the last global route,
+# and the detailed router's report lists the violations it left.
+$(RESULTS_DIR)/5_3_fillcell.odb: $(RESULTS_DIR)/4_cts.odb $(ROUTE_INPUTS)
+	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(foreach stage,5_1_grt 5_3_fillcell,$(call stage_def,$(stage)) &&) true
 	@echo "Global route: $$(grep -c 'violation type' $(REPORT_DIR)/congestion_post_recover_power.rpt) congested gcells"
 	@echo "Detailed route: $$(grep -c 'violation type' $(REPORT_DIR)/5_route_drc.rpt) violations"
-	STAGE_DB=$@ $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/flow/route_report.tcl > $(REPORT_DIR)/5_route_keepout.txt 2>&1 || \
-	    (tail -20 $(REPORT_DIR)/5_route_keepout.txt; exit 1)
-	tail -1 $(REPORT_DIR)/5_route_keepout.txt
+	$(call route_report,$@)
+
+# ECO on the routed block
+# It repairs slew, load and hold on extracted parasitics, legalizes only new and resized cells, and routes
+# their nets again.
+ECO_INPUTS = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/route_report.tcl
+
+.PHONY: eco
+eco: $(RESULTS_DIR)/5_route.odb
+
+$(RESULTS_DIR)/5_route.odb: $(RESULTS_DIR)/5_3_fillcell.odb $(ECO_INPUTS)
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call stage_def,5_route)
+	cat $(REPORT_DIR)/5_4_eco_summary.txt
+	@echo "ECO detailed route: $$(grep -c 'violation type' $(REPORT_DIR)/5_4_eco_drc.rpt) violations"
+	$(call route_report,$@)
 
 # Final report, GDS and the hand-off copies of the routed block
 FINAL_DIR = $(BUILD_DIR)/final

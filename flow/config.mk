@@ -68,8 +68,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Global route
-# Repair after global routing keeps the hold margin of the tree stage.
+# Repair after global routing keeps the hold margin of the tree stage, and route_limits.tcl then mends the
+# slew and load of the delay cells that its hold repair added.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_limits.tcl
 
 # Detailed route and fill
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/fill.tcl

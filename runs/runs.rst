@@ -18,5 +18,6 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 005  RTL 667a46b                GDS         +10.2   0       33.7 / 10.6    25        0    5,943.4   38,415
 006  RTL 667a46b, scan chains   GDS         +32.2   0       18.1 / 7.7     23        0    6,117.9   41,126
 007  f9f42ec                    GDS         +11.5   0       26.0 / 8.9     36        0    6,126.5   41,106
-008  1c42e47, sign-off         sign-off    +20.3   0       25.5 / 8.8     n/a       117  6,126.5   41,106
+008  1c42e47, sign-off          sign-off    +20.3   0       25.5 / 8.8     n/a       117  6,126.5   41,106
+009  1c42e47, limits and ECO    GDS         +11.2   0       26.0 / 9.1     36        0    6,128.7   41,133
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
