@@ -215,8 +215,11 @@ south-east                      lanes 4 to 7, select, running-best loop, link ou
 
 Lane *i* reads bank *i*/2, so each lane sits next to its own bank's pin
 channel. Routing uses M1 to M7. M8 and M9 carry only power. The grid has the row
-rails, M5 and M6 straps (M5 also over each SRAM to reach its M4 rails) and an
-M8/M9 mesh whose M9 straps are the block's supply pins.
+rails, M5 and M6 straps at a 5.4 um pitch (M5 also over each SRAM to reach its
+M4 rails), M7 straps that join the M6 straps to M8, and an M8/M9 mesh with one
+strap of each net every 10.8 um. The M9 straps are the block's supply pins.
+The M7 straps take about 8% of the M7 tracks. No via stack runs from M5 to M8,
+since its M6 pads would be wider than M6 allows.
 
 Budgets
 -------

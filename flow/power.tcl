@@ -7,26 +7,39 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Row rails on M1 and M2, M5 and M6 straps at the platform's pitch, and an M8/M9 mesh whose M9 straps
-# are the block's supply pins. M6 and M8 both run east-west, so the mesh is reached from the M5 straps.
-# The keep-out's and the corridor's obstructions cut every strap but M9 there.
+# The M9 straps are the block's supply pins. The keep-out's and the corridor's obstructions cut every
+# strap but M9 there.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Rails and lower straps
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# Each M8 strap lies in a gap between M6 pairs (pitch four M6 periods, its partner two periods on), so
-# that the M6 pads of the M5-M8 stacks never touch an M6 strap of the other net.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.5
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.5
+
+# M7 straps
+# M6 and M8 both run east-west, so M7 straps join them. Via stacks from M5 to M8 are not used, since
+# their M6 pads are as tall as the M8 strap and break M6's 640 nm width limit. The M7 straps also carry
+# the SRAMs' current up from the M6 straps that cross the macros, which before had to run along M6 to
+# the few M5 straps outside them. At 0.288 um, one strap of each net every 10.8 um takes about 8% of the
+# M7 tracks.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.0
+
+# Upper mesh
+# One M8 and one M9 strap of each net every 10.8 um, so that every point lies within 5.4 um of an M9
+# strap of each net.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.5
+
+# Vias
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Cut pitches
-# The default via arrays above M6 break the deck's cut spacing, so the stacks to M8 and the M8-M9 vias
-# get wider cut pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+# The default via arrays above M6 break the deck's cut spacing, so the V6 and V7 cuts stand 0.08 um
+# apart and the V8 cuts 0.114 um.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grids
