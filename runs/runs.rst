@@ -4,9 +4,12 @@ Runs
 Each run that decided something has a record beside this table. WNS and TNS
 are setup at SS, hold is the worst hold slack at SS and FF, and overflow
 counts global-route edges over their adjusted capacity (each by one track,
-with the track itself free). Cells and cell area leave out fill, decap and
-tap cells. Runs 002 to 006 used the tree, routing and final stages while they
-were being written, and run 007 used them as committed with this table.
+with the track itself free), or for runs 010 and 011 the congested gcells of
+the route report. Cells and cell area leave out fill, decap and tap cells.
+Sign-off rows give the sign-off command's slack and its DRC count, and the
+others the flow's own extraction and the router's count. Runs 002 to 006 used
+the tree, routing and final stages while they were being written, and run 007
+used them as committed with this table.
 
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
 run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overflow  DRC  area um2  cells
@@ -20,4 +23,6 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 007  f9f42ec                    GDS         +11.5   0       26.0 / 8.9     36        0    6,126.5   41,106
 008  1c42e47, sign-off          sign-off    +20.3   0       25.5 / 8.8     n/a       117  6,126.5   41,106
 009  1c42e47, limits and ECO    GDS         +11.2   0       26.0 / 9.1     36        0    6,128.7   41,133
+010  7d1d15f, new grid          GDS         +51.5   0       24.8 / 9.7     26        0    6,182.3   41,380
+011  989a569, sign-off          sign-off    +58.2   0       20.5 / 6.5     25        0    6,183.1   41,391
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
