@@ -43,9 +43,11 @@ and the lane and select on random tracks.
 Mutants and coverage
 --------------------
 
-The sign-off mutant check caught 26 of 30 drawn mutants (86.7%, against a
-bar of 85%) and 20 of 20 in control logic. Four survivors remain. We found no test for them, for
-these reasons:
+In the whole sign-off run 011 the mutant check caught 27 of 30 drawn mutants
+(90%, against a bar of 85%) and 20 of 20 in control logic. It proved one more
+equivalent and set three aside by its own rule. Three survivors remain, and a
+fourth survived the first mutant run before the sign-off command set it aside
+in run 011. We found no test for them, for these reasons:
 
 ================================================  ===============================================
 survivor                                          reason
@@ -60,10 +62,10 @@ survivor                                          reason
                                                   the stream contract allows, and the mutant check
                                                   runs on the eight-lane build
 ``tkl_fetch`` lane 2 stored bit without access    the lane loads its stored bit only on a beat, and
-                                                  a load in reset is overwritten before use
+(set aside in run 011)                            a load in reset is overwritten before use
 ================================================  ===============================================
 
-The third survivor is a weakness of the test set. The four-lane build does
+The copy-wait survivor is a weakness of the test set. The four-lane build does
 reach the copy wait, but it runs outside the sign-off check. All runs
 together cover 99.6% of the RTL's lines and 99.0% of its branches, against
 bars of 90%.
