@@ -164,23 +164,26 @@ The functional constraints are read again once the tree stands, so that the
 port budgets count from the registers' mean clock arrival. Setup and hold are
 then repaired at both corners with a hold margin of 10 ps.
 
-===============================  ======  ============  =============
-figure                           limit   tree stage    routed
-===============================  ======  ============  =============
-insertion at SS                  300 ps  269.8 ps      264.7 ps
-insertion at FF                          164.6 ps      160.7 ps
-skew at SS                       30 ps   19.2 ps       24.0 ps
-skew at FF                       30 ps   15.1 ps       15.3 ps
-SRAM clocks from the mean at SS          -32 to +8 ps  -71 to -44 ps
-worst clock pin slew at SS               32.0 ps       48.9 ps
-===============================  ======  ============  =============
+The figures below are those of the signed-off layout, run 011.
+
+===============================  ======  ==============  ===============
+figure                           limit   tree stage      routed
+===============================  ======  ==============  ===============
+insertion at SS                  300 ps  247.0 ps        243.1 ps
+insertion at FF                          153.3 ps        152.5 ps
+skew at SS                       30 ps   17.0 ps         22.2 ps
+skew at FF                       30 ps   10.6 ps         14.8 ps
+SRAM clocks from the mean at SS          -25 to +19 ps   -71 to -36 ps
+worst clock pin slew at SS               31.5 ps         50.2 ps
+===============================  ======  ==============  ===============
 
 Skew is the spread of the registers' clock arrivals, each taken midway
 between its early and late value so that the 5% derates do not count.
 ``make clock-report`` measures insertion and skew on the tree stage and on
 the routed layout. The tree-stage figures for the SRAM clocks rest on an
 estimate of their M7 wire at the least width, so they move most once routed.
-The worst routed slew, at the SRAM clock pins, is 38 ps at the typical corner.
+At the typical corner the sign-off command measured a worst register clock
+slew of 23.1 ps in run 011.
 
 Floorplan
 ---------
