@@ -59,10 +59,13 @@ q+4+b          read data and beat operands in the lane input registers
 q+5 to q+10    lane stages (residuals, squares, products, log, penalty, sum)
 q+11, q+12     select tree (halves, then the final pair)
 q+13 to q+16   running-best loop, one beat per cycle
-q+17           link record at the east port registers
+q+17           link record built and the threshold applied
+q+18           link record at the east port registers
 =============  ============================================================
 
-The record is seen at the port 18 enabled cycles after the queue read, two
+A register loaded at the end of step *m* is seen at the port in enabled
+cycle *m*, because the advance enable is registered at its pin. The record
+is therefore seen 18 enabled cycles after the queue read, two
 below the specification's limit of 16 cycles plus one per beat (20). At four
 lanes the same pipeline gives 22 against a limit of 24. The best-match loop is
 one 16-bit compare and a 21-bit mux (score and slot) and cannot be pipelined,
