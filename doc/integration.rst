@@ -43,8 +43,10 @@ east       ``lnk_valid``, ``lnk_data``
 south      ``core_clk``, ``rst_n``, ``adv_en``, ``scan_en``, ``scan_in``, ``scan_out``
 =========  ===================================================================
 
-The supplies ``VDD`` and ``VSS`` are the block's M9 straps. The top joins its
-own M9 or a higher grid to them. In the top's IR budget the block's drop adds
+The supplies ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, one
+of each net every 10.8 um, with the centres of the ``VSS`` straps at
+x = 3.58 + 10.8k um and those of the ``VDD`` straps at x = 8.98 + 10.8k um.
+The top joins its own M9 or a higher grid to them. In the top's IR budget the block's drop adds
 to the top's, so the 3% per rail of the specification is shared between the
 two levels.
 

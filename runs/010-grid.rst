@@ -11,9 +11,9 @@ reached the M8/M9 mesh only through via stacks from the M5 straps to M8. Each
 stack's M6 pad was as tall as the 1.6 um M8 strap, which is what M6.W.2
 flagged. Over the SRAMs there are no core M5 straps, since the SRAM grid's
 halo removes them, so each macro's current ran along the thin M6 straps to
-the nearest stack outside the flank. Beside the west flank such stacks stood
-only in bank 0's pin channel, at x = 23.2 um, and east of the flank, from
-x = 88 um on.
+the nearest stack outside the flank. Within the flank's height such stacks
+stood only in bank 0's pin channel, at x = 23.2 um, and east of the flank,
+from x = 88 um on.
 
 The new grid joins M6 to M8 through M7 straps of 0.288 um, one of each net
 every 10.8 um, and drops the M5-to-M8 stacks. The V6 and V7 arrays keep a cut
@@ -62,7 +62,9 @@ ran on its final layout.
    PASS  ir           2 of 2 items passed
          pass drop/VDD: 0.57243 % (at most 3), 4.01 mV at u_queue.u_ring.u_rf (106.029, 136.32)
          pass drop/VSS: 0.61757 % (at most 3), 4.32 mV at u_queue.u_ring.u_rf (106.029, 136.32)
-   DRC_RESULT
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 71 of the die's 352 windows; --seed draws others
+         note: 34089 markers lie in 14 rules that stock blocks break too, and are not judged
 
 The worst point is now the track queue's register file, which the SRAM grid
 reaches with two M5 straps of each net. The 256x128 SRAMs drop at most 2.2 mV
@@ -73,8 +75,12 @@ The M7 straps took 8.0% of the global router's M7 resources, and the M6
 resources grew by 1.3% without the stacks' pads. M7 was 12% used before and
 is 12% used here. The global router left 26 gcell edges over their adjusted
 capacity by 26 tracks, against 36 edges by 37 tracks in run 009, each with
-the track itself free. Setup at SS came out 40 ps better on the new
-placement, and hold moved by less than 1.5 ps.
+the track itself free. In the flow's final report, setup at SS came out
+40 ps better on the new placement, and hold moved by less than 1.5 ps.
+Sign-off's slack and electrical checks passed on this layout, with setup at
++58.2 ps at SS and hold at +20.5 ps at SS and +6.5 ps at FF, against +20.3,
++25.5 and +8.8 ps in run 008. The worst slew at SS was 310 ps against the
+320 ps limit.
 
 An earlier run of the same grid on the flow of commit 7d1d15f, before the
 route limits and the ECO stage, gave the same drop to the last digit, and the
@@ -101,5 +107,5 @@ cell area                      6,126.5 um2   6,128.7 um2   6,183.1 um2
 Run 008 is the layout of run 007, and its flow figures are run 007's. Run
 009's are those of its fresh run.
 
-Not checked here: the other sign-off checks on this layout, and the DRC deck
-on the windows that were not drawn.
+Not checked here: the other sign-off checks, which run 011 ran on the same
+layout built again, and the DRC deck on the windows that were not drawn.

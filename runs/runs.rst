@@ -23,6 +23,6 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 007  f9f42ec                    GDS         +11.5   0       26.0 / 8.9     36        0    6,126.5   41,106
 008  1c42e47, sign-off          sign-off    +20.3   0       25.5 / 8.8     n/a       117  6,126.5   41,106
 009  1c42e47, limits and ECO    GDS         +11.2   0       26.0 / 9.1     36        0    6,128.7   41,133
-010  7d1d15f, new grid          GDS         +51.5   0       24.8 / 9.7     26        0    6,182.3   41,380
+010  a32f3ff, new grid          GDS         +50.7   0       24.7 / 9.7     25        0    6,183.1   41,391
 011  989a569, sign-off          sign-off    +58.2   0       20.5 / 6.5     25        0    6,183.1   41,391
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
