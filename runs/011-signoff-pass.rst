@@ -41,6 +41,12 @@ simulation on RTL and netlist, the SLVT share (11.8% against 28%), the clock
 report (243 ps insertion and 22.2 ps skew at SS, 153 and 14.8 ps at FF) and,
 in CI on the placed design, the floorplan and scan check.
 
+``make signoff`` was then run in a fresh clone of commit 3aaf04c with an
+empty build folder. It rebuilt the layout from synthesis to GDS and the
+hand-off views in about 7 minutes, and the sign-off command again gave SIGNOFF
+PASS with the same figures (setup +58.2 ps, hold +6.5 ps, drop 0.62%, 41,391
+cells), followed by passing runs of every project check above.
+
 =================  ===========  ===========
 figure             run 008      run 011
 =================  ===========  ===========
