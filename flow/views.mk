@@ -7,10 +7,15 @@ FAST_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach family,$(CELL_FAMILIES),\
 
 .PHONY: views
 
-views: $(VIEW_DIR)/tklink_slow.lib $(VIEW_DIR)/tklink_fast.lib
+views: $(VIEW_DIR)/tklink_slow.lib $(VIEW_DIR)/tklink_fast.lib $(VIEW_DIR)/tklink.scandef
 	cp $(FINAL_DIR)/tklink.gds $(FINAL_DIR)/tklink.spef $(FINAL_DIR)/tklink.v $(VIEW_DIR)/
-	cp $(FINAL_DIR)/tklink.scandef $(VIEW_DIR)/ 2>/dev/null || true
 	ls -l $(VIEW_DIR)
+
+# Scan definition, traced from the final database, which holds the hold and repair buffers on the chains
+$(VIEW_DIR)/tklink.scandef: $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/flow/scan_def.tcl
+	mkdir -p $(VIEW_DIR)
+	SCAN_DB=$(FINAL_DIR)/tklink.odb SCAN_DEF_FILE=$@ $(LAYOUT_COMMAND) $(PROJECT_DIR)/flow/scan_def.tcl \
+	    > $(VIEW_DIR)/scan_def.log 2>&1 || { rm -f $@; tail -5 $(VIEW_DIR)/scan_def.log; exit 1; }
 
 # The chip's top drives the ports itself, so the views are written without the set_driving_cell lines.
 $(VIEW_SDC): $(FUNC_SDC)

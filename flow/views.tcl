@@ -85,6 +85,7 @@ write_timing_model -library_name tklink_$corner $out/tklink_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef $out/abstract.lef
     cut_lef_holes $out/abstract.lef $out/tklink.lef
+    file delete $out/abstract.lef
     write_verilog $out/tklink.v
     write_sdc -no_timestamp $out/tklink_func.sdc
 }
