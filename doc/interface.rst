@@ -42,20 +42,27 @@ We number clock cycles by the rising edge that ends them. A cycle in which
 2 and so on from the end of reset. Every position on this page is an
 enabled-cycle index.
 
-* A stream word is accepted when its ``valid`` is high in an enabled cycle.
-  Words presented in a cycle with ``adv_en`` low are ignored, whatever
-  their ``valid``.
-* ``adv_en`` is registered at its port, so the block's internal registers
-  advance one cycle after each enabled cycle. The link outputs are
-  registers too. A record that the testbench sees at the output at the end
-  of cycle *k* (``lnk_valid`` high) belongs to enabled cycle *n* when cycle
-  *k* - 1 was enabled cycle *n*. Outputs sampled at the end of a cycle that
-  follows a cycle with ``adv_en`` low are not a new record: they repeat
-  what was there before.
-* ``lnk_valid`` is therefore high for exactly one enabled cycle for each
+Every block that the frame sequencer drives registers ``adv_en`` at its port,
+this one included, so an enabled cycle qualifies the clock cycle after it. We
+call that cycle its *transfer cycle*. Words move at the ports in transfer
+cycles only, in both directions, so a receiver built like this block takes
+every record exactly once.
+
+* The word on an input stream in the transfer cycle of enabled cycle *n* is
+  accepted when its ``valid`` is high, and it is the word of enabled cycle
+  *n*. Words in any other cycle are ignored, whatever their ``valid``.
+* The link outputs are registers. In the transfer cycle of enabled cycle *n*
+  they show the record of enabled cycle *n* when ``lnk_valid`` is high. In
+  other cycles they show the same as in the cycle before.
+* ``lnk_valid`` is therefore high in exactly one transfer cycle for each
   record, although it can stay high over several clock cycles when the
   sequencer stalls. ``lnk_data`` holds the last record until the next one,
   and is 0 after reset.
+
+For example, let ``adv_en`` be high in cycles 9, 10, 12 and 13 and low in
+cycle 11. Cycles 10, 11, 13 and 14 are transfer cycles. Words presented in
+cycle 12 are ignored, and the link outputs show the same in cycle 12 as in
+cycle 11. A transfer cycle can be an enabled cycle too, as cycle 10 is here.
 
 Stall transparency follows from these rules. The same words in the same
 enabled cycles give the same records in the same enabled cycles, however many
@@ -122,12 +129,13 @@ address    name          bits       reset     use
 Writes to other addresses are ignored. Unused data bits of a register are
 ignored.
 
-Packets write a shadow copy. The track boundary word that closes event N
-copies the shadow into the settings that event N+1 is scored with. Event N
-keeps the settings copied at the boundary that opened it, so a packet takes
-effect from the next event on, and no event is ever scored with a mix of old
-and new settings. After reset, the shadow and the settings of the first event
-hold the reset values.
+Packets write a shadow copy. Each track boundary word copies the shadow into
+the settings of the event that it opens, and the event keeps them until it is
+scored. A packet therefore takes effect from the next event on, and no event
+is ever scored with a mix of old and new settings. Reset sets the shadow and
+every settings copy to the reset values. Packets are accepted from enabled
+cycle 0 after reset, also before the first track boundary, so a configuration
+sent ahead of the first event is used by it.
 
 Scoring
 -------
@@ -221,16 +229,12 @@ The upstream keeps to this contract:
   cycles of each other, in either order.
 * The clusters of one bin arrive together, one bin after another in any
   order of bins.
-* While the previous event is scored, tracks arrive no faster than one
-  every ``BEATS`` enabled cycles on average. At most 4 tracks of an event
-  arrive before the cluster boundary that opens it, so that the skid can
-  hold them while the ring is full. Outside that time tracks may arrive in
-  any cycle.
 
-Cluster event N is stored while it arrives. It is *complete* when the cluster
-boundary that closes it has been accepted, and scoring of event N starts then.
-The tracks of track event N are scored in arrival order, as they arrive, until
-the track boundary that closes event N.
+Tracks may come in any enabled cycle, so an event may send all its tracks in
+a burst right after its boundary. Cluster event N is stored while it arrives.
+An event is *complete* on a stream when the boundary that closes it has been
+accepted there. Scoring of event N starts when it is complete on both streams,
+and its tracks are scored in arrival order.
 
 The event numbers of the two streams are compared as events are paired for
 scoring. Number A is *behind* B when ``(B - A) mod 4096`` lies from 1 to 2047.
@@ -242,33 +246,58 @@ flag. Each discard sets the flag once, and a record clears it. Discards before
 the first pairing after reset set no flag, so after reset both streams start
 at the first event number that both have delivered.
 
+The two boundaries that open one event are *partners*. When a boundary is
+accepted on one stream in enabled cycle *t* and the other stream accepts no
+boundary from *t* - 8 to *t* + 8 that is not already a partner, the other
+stream's boundary counts as *lost*. That stream then closes its open event in
+enabled cycle *t* + 9, as if the boundary had come there, and ignores its
+tracks or clusters from *t* + 9 on until its next boundary word, which is
+accepted as usual, also in *t* + 9. Configuration packets are still accepted.
+Every record of an event that was closed this way, on either stream, carries
+the mismatch flag. A stream without an open event closes nothing. A second
+boundary on a stream that still waits for its partner starts a new wait, and
+the first is then never lost.
+
+For example, let track boundary 7 come in enabled cycle 1000 and cluster
+boundary 7 be lost. Cluster event 6 is closed in cycle 1009, and clusters are
+ignored until cluster boundary 8. Track event 6 is scored with the clusters
+that came up to cycle 1008 and every record carries the mismatch flag. Track
+event 7 is discarded at the pairing with cluster event 8, so the next record
+carries the flag too.
+
 Timing
 ------
 
 All positions are enabled cycles. For event N, let ``c`` be the position of the
-cluster boundary that closes it. Track *k* of the event (from 0) arrives at
-``a[k]`` and leaves the queue at
+cluster boundary that closes it and ``b`` that of the track boundary that
+closes it, or the cycle in which a lost boundary closed it. Track *k* of the
+event (from 0) leaves the queue at
 
-* ``q[0] = max(c + 3, a[0] + 2, q_prev + BEATS)``,
-* ``q[k] = max(q[k-1] + BEATS, a[k] + 2)``,
+* ``q[0] = max(c + 4, b + 3, q_prev + BEATS)``,
+* ``q[k] = q[k-1] + BEATS``,
 
 where ``q_prev`` is the leave time of the last track of the event scored
-before. Its record is at the output in enabled cycle ``q[k] + 14 + BEATS``,
-which is 18 at eight lanes and 22 at four. The latency limit of the
-specification, 16 + ``BEATS``, counts from ``q[k]`` to the record.
+before. With the contract kept, every track of the event is in the ring by
+then. Its record is at the output in enabled cycle ``q[k] + 14 + BEATS``,
+that is 18 cycles after it leaves the queue at eight lanes and 22 at four.
+The latency limit of the specification, 16 + ``BEATS``, counts from ``q[k]``
+to the record.
 
 With the contract kept, an event of 64 tracks ends its records at most
-``3 + 63 * BEATS + 14 + BEATS`` enabled cycles after ``c``: 273 at eight lanes
-and 529 at four, both inside the 540-cycle window.
+``8 + 3 + 63 * BEATS + 14 + BEATS`` enabled cycles after ``c``, when its track
+boundary comes 8 cycles after the cluster boundary: 281 at eight lanes and
+537 at four, both inside the 540-cycle window.
 
 Queue rules
 -----------
 
-The queue holds up to 68 tracks: a 64-entry ring in the two-port register
-file and a skid of 4 words ahead of it. A track counts as held from its
-acceptance until it leaves the queue. A track that arrives while 68 tracks are
-held is dropped, and gives no record. The track overflow flag is then set in
-every later record until reset.
+The queue holds up to 128 tracks: a 64-entry ring in the two-port register
+file and a skid of 64 words ahead of it. A track counts as held from its
+acceptance until it leaves the queue. A track that arrives while 128 tracks
+are held is dropped, and gives no record. The track overflow flag is then set
+in every later record until reset. With the contract kept no track is
+dropped, because at most two events are held at once, the one being scored
+and the next, however fast their tracks come.
 
 Bank writer rules
 -----------------
@@ -290,12 +319,13 @@ in event N than in an earlier one gives only the new ones.
 Configuration timing
 --------------------
 
-A packet accepted in track event N is written to the shadow at once. Two
-packets to one address in the same event leave the later one's data. The copy
-into the settings of event N+1 happens at the track boundary that closes event
-N, so a packet and the boundary can never meet on the same cycle with an
-undefined outcome: a packet always precedes or follows the boundary in the
-stream.
+A packet is written to the shadow at once, whatever the state of the track
+stream: before the first boundary after reset, inside an event and while the
+stream ignores tracks after a lost boundary. Two packets to one address leave
+the later one's data. The copy into the settings of the next event happens at
+the track boundary that opens it, so a packet and the boundary can never meet
+on the same cycle with an undefined outcome: a packet always precedes or
+follows the boundary in the stream.
 
 Where requests meet
 -------------------
@@ -313,6 +343,8 @@ configuration packet and its use           the packet's event is scored with the
                                            settings, the next event with the new
 boundary and track, one stream             cannot meet: one word per cycle
 the two boundaries of one event            either order within 8 cycles gives the same records
+lost boundary and a boundary, one stream,  the open event is closed as lost, and the boundary
+one cycle                                  then opens its own event
 =========================================  ==================================================
 
 Reset
@@ -322,10 +354,11 @@ Reset
 synchronously on every register, whatever ``adv_en`` does. The reset takes
 effect from the third rising edge after ``rst_n`` falls, and ends at the second
 rising edge after ``rst_n`` is sampled high. While the block is in reset, no
-word is accepted and ``lnk_valid`` is low. After reset, each stream discards
-words until its first boundary word, which is the first word it accepts. The
-first cycle after reset ends is enabled cycle 0 when ``adv_en`` is high in it,
-and a boundary word presented there is accepted.
+word is accepted and ``lnk_valid`` is low. After reset, each stream ignores
+tracks or clusters until its first boundary word. Configuration packets are
+accepted from the first transfer cycle on. The first cycle after reset ends is
+enabled cycle 0 when ``adv_en`` is high in it, and a word presented in its
+transfer cycle, the next clock cycle, is accepted.
 
 Records of tracks that were in flight when reset asserted are lost, the
 settings return to their reset values and both buffers and the queue are empty.
