@@ -53,7 +53,8 @@
       "+test=reuse",
       "+test=skew",
       "+test=overflow",
-      "+test=edges"
+      "+test=edges",
+      "+test=transfer,burst,config_first,lost"
     ]
   },
   "spec": "doc/interface.rst",

@@ -40,6 +40,45 @@ longest event takes 273 and 529 enabled cycles. Unit checks in ``tests/unit``
 compare the log unit with the specification's formula on all 65,536 inputs,
 and the lane and select on random tracks.
 
+Transfer cycles, bursts and lost boundaries
+-------------------------------------------
+
+The bench drives the words of each stimulus line one clock cycle after the
+line's ``rst_n`` and ``adv_en``, in the line's transfer cycle, so a stall line
+carries the words of the line before it and its own words fall into a cycle
+that the block must ignore. The four directed cases below run one after
+another in a single run (``+test=transfer,burst,config_first,lost``), because
+the sign-off takes at most twelve bench runs. Each case begins in reset and
+prints its own verdict.
+
+======================  =================================================================
+case                    what it covers
+======================  =================================================================
+``transfer``            ``adv_en`` low for single cycles before and after every kind of
+                        word and around the enabled cycles of records, with valid junk on
+                        both streams in every cycle that is not a transfer cycle
+``burst``               16 tracks into the skid behind a full event, and 64-track bursts
+                        right after the boundary that closes a full event, with the track
+                        boundary 8 cycles before and after the cluster boundary
+``config_first``        a configuration from enabled cycle 0 that event 0 is scored with,
+                        a packet in the last reset cycle that is ignored, and a packet
+                        taken while tracks are ignored after a lost boundary
+``lost``                a lost cluster boundary and a lost track boundary between 64-track
+                        events, the discarded partner events, partners 8 cycles late, and
+                        one 9 cycles late that closes the open events of both streams
+======================  =================================================================
+
+The output monitor fails a record that is shown in two transfer cycles, and a
+record that is missing from the transfer cycle of its own enabled cycle.
+The event figure counts every event of a run. Under the stream contract the
+longest event takes 281 enabled cycles at eight lanes and 537 at four, in
+``skew`` and ``burst``, and the latency stays at 18 and 22. Runs that break the
+contract on purpose take longer: the 124-track event of ``overflow`` takes 514
+at eight lanes and 1010 at four, and the combined run with ``lost`` takes 286
+and 546. The four-lane figures are outside the 540-cycle window, as expected for
+traffic that the contract excludes, and the four-lane build is not part of the
+sign-off.
+
 Mutants and coverage
 --------------------
 

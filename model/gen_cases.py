@@ -65,11 +65,27 @@ class Stimulus:
             self.lines.append(Line(track=traffic.track.get(offset), cluster=traffic.cluster.get(offset)))
         return first
 
-    def insert_stalls(self, before):
+    def junk(self, previous):
+        """Valid words on both streams, each of a kind that would change the records if it were taken.
+        One choice repeats the word of the line before."""
+        rng = self.rng
+
+        def pick(stream, echo):
+            choices = [model.boundary_word(rng.randrange(4096)), rng.getrandbits(62)]
+            if stream == "track":
+                address = rng.choice((0x00, 0x01, 0x02, 0x03, 0x04, 0x30))
+                choices.append(model.config_word(address, rng.getrandbits(16)))
+            if echo is not None:
+                choices.append(echo)
+            return rng.choice(choices)
+        return (1, 1, pick("track", previous.track), pick("cluster", previous.cluster))
+
+    def insert_stalls(self, before, junk=False):
         lines = []
         for index, line in enumerate(self.lines):
             for _ in range(before.get(index, 0)):
-                lines.append(Line(line.rst_n, 0, noise=self.noise()))
+                noise = self.junk(self.lines[index - 1]) if junk else self.noise()
+                lines.append(Line(line.rst_n, 0, noise=noise))
             lines.append(line)
         self.lines = lines
 
@@ -460,16 +476,19 @@ def config_case():
                 "a packet right before and right after a boundary", stimulus, report=report)
 
 
-def settings_after_reset_report(old, numbers):
+def settings_after_reset_report(old, early, numbers):
+    """Checks that the events after reset are scored with the reset values and the packets sent
+    before their first boundary, and with nothing from before the reset."""
     def report(results):
         lines = []
         for epoch in results[8].epochs[1:]:
             for event in epoch.track_events:
                 if event.number in numbers and event.state == "paired":
-                    assert event.settings == Settings()
+                    assert event.settings == early
                     moved = sum(rescore(r, event.cluster.bins, old) != outcome(r) for r in event.records)
-                    lines.append(f"event {event.number} after reset: reset settings, {moved} of "
-                                 f"{len(event.records)} records would differ with the settings before it")
+                    lines.append(f"event {event.number} after reset: reset settings and the early packets, "
+                                 f"{moved} of {len(event.records)} records would differ with the settings "
+                                 "before the reset")
                     assert moved > 0
         lines.append(f"records cut off by the reset: {len(results[8].lost)} at 8 lanes, "
                      f"{len(results[4].lost)} at 4")
@@ -497,8 +516,8 @@ def post_reset_events(content, numbers, counts, first=2):
 
 
 def early_words(content, events, kinds, settings):
-    """Words for the lines after a reset and before the first boundaries. Each would change the records
-    if it were taken. The packets load `settings`, and the cluster lies on a track of the first event
+    """Words for the lines after a reset and before the first boundaries. The packets load `settings`
+    and must be taken, the track and cluster must not. The cluster lies on a track of the first event
     that has tracks."""
     words = []
     if "config" in kinds:
@@ -525,23 +544,25 @@ def place_early(traffic, start, words):
 
 
 def early_words_report(kinds, stimulus):
-    """Checks that each word before the first boundaries would change the records if taken."""
+    """Checks that each kind of word before the first boundaries changes the records when it is
+    treated the other way: packets ignored, tracks or clusters taken."""
     def report(results):
         lines = []
         base = [(r.match.score, r.matched, r.data) for r in results[8].records]
         cycles = stimulus.cycles()
         for kind in kinds:
-            other = model.run(cycles, 8, Options(early_words=frozenset({kind})))
+            other = model.run(cycles, 8, Options(early_words=Options().early_words ^ {kind}))
             taken = [(r.match.score, r.matched, r.data) for r in other.records]
             changed = sum(a != b for a, b in zip(base, taken)) + abs(len(base) - len(taken))
             assert changed > 0, kind
-            text = f"{kind} words before the first boundaries would change {changed} records"
             if kind == "config":
                 scores = sum(a[0] != b[0] for a, b in zip(base, taken))
                 flags = sum(a[1] != b[1] for a, b in zip(base, taken))
                 assert scores and flags
-                text += f" ({scores} scores, {flags} matched flags)"
-            lines.append(text)
+                lines.append(f"without the packets before the first boundary, {changed} records would "
+                             f"change ({scores} scores, {flags} matched flags)")
+            else:
+                lines.append(f"{kind} words before the first boundaries would change {changed} records if taken")
         return lines
     return report
 
@@ -549,7 +570,7 @@ def early_words_report(kinds, stimulus):
 def reset_mid():
     old = Settings(w_eta=60, w_phi=5, w_shape0=1, w_shape1=9, win_eta=25, win_phi=90, thresh=400,
                    penalty=bowl(16, 9, 9, floor=30))
-    ignored = Settings(w_eta=48, w_phi=40, thresh=20)
+    early = Settings(w_eta=48, w_phi=40, thresh=20)
     kinds = ("config", "track")
 
     def build(cut):
@@ -566,10 +587,11 @@ def reset_mid():
         stimulus.lines.append(Line(track=model.boundary_word(0x5A5), cluster=model.boundary_word(0x123)))
 
         # The cluster boundary comes in the first line after reset and the track boundary three lines
-        # later, after words that the track stream must discard. Event 200 has clusters but no tracks.
+        # later, after packets that the track stream takes and a track that it ignores. Event 200 has
+        # clusters but no tracks.
         after = Traffic()
         events = post_reset_events(content, (200, 201, 202), (0, 40, 24), first=5)
-        track_at = place_early(after, 0, early_words(content, events, kinds, ignored))
+        track_at = place_early(after, 0, early_words(content, events, kinds, early))
         for k, event in enumerate(events):
             place(after, k * FRAME, event, track_at=track_at)
         place(after, 3 * FRAME, Event(203), track_at=track_at)
@@ -593,11 +615,11 @@ def reset_mid():
         lines.append(f"event 200, the first after reset, pairs with no tracks and {empty[0].cluster.stored} "
                      "clusters")
         lines += early_words_report(kinds, stimulus)(results)
-        return lines + settings_after_reset_report(old, (201, 202))(results)
+        return lines + settings_after_reset_report(old, early, (201, 202))(results)
     return Case("reset_mid", "reset in mid-traffic with records in flight, words during reset, a boundary in "
-                "the last reset line (ignored) and in the first line after reset (accepted), packets and a "
-                "track before the first track boundary (ignored), a first event without tracks, then the "
-                "reset settings", stimulus, reset_end_sensitive=True, report=report)
+                "the last reset line (ignored) and in the first line after reset (accepted), packets (used) "
+                "and a track (ignored) before the first track boundary, a first event without tracks, then "
+                "the reset settings with the early packets", stimulus, reset_end_sensitive=True, report=report)
 
 
 def choose_cut(build, candidates, wanted):
@@ -621,7 +643,7 @@ def choose_cut(build, candidates, wanted):
 def reset_adv_low():
     old = Settings(w_eta=50, w_phi=50, w_shape0=8, w_shape1=8, win_eta=40, win_phi=40, thresh=300,
                    penalty=bowl(15, 5, 8, floor=12))
-    ignored = Settings(w_eta=40, w_phi=30, w_shape0=1, thresh=20)
+    early = Settings(w_eta=40, w_phi=30, w_shape0=1, thresh=20)
     kinds = ("config", "track", "cluster")
     # adv_en falls in the enabled cycle q + 15 or q + 16 of the first track of an event, with q its
     # leave time. At eight lanes its last beat is then in the flags of the best-match select, and a
@@ -629,7 +651,7 @@ def reset_adv_low():
     interrupts = [(22, 16, 1), (30, 15, 2)]
 
     def interrupt(stimulus, traffic, close, phase, low):
-        stimulus.traffic(traffic, close + 3 + phase)
+        stimulus.traffic(traffic, close + 4 + phase)
         stall = stimulus.add(3, adv_en=0, noise=True)
         stimulus.reset(low, 3, adv_en=0, noise=True)
         return stall
@@ -647,11 +669,11 @@ def reset_adv_low():
         stimulus.add(8, adv_en=0, noise=True)
         stimulus.reset(5, 12, adv_en=0, noise=True)
 
-        # Words to discard before the first boundaries, then events 20 and 21 with the reset settings
-        # and event 22, cut off when its first track is in the select
+        # Packets to take and items to ignore before the first boundaries, then events 20 and 21 with the
+        # early settings and event 22, cut off when its first track is in the select
         after = Traffic()
         events = post_reset_events(content, (20, 21, 22), (32, 16, 8), first=6)
-        start = place_early(after, 0, early_words(content, events, kinds, ignored))
+        start = place_early(after, 0, early_words(content, events, kinds, early))
         for k, event in enumerate(events):
             place(after, k * FRAME, event, track_at=start, cluster_at=start)
         place(after, 3 * FRAME, Event(23), track_at=start, cluster_at=start)
@@ -698,11 +720,11 @@ def reset_adv_low():
             lines.append(f"event {number}: adv_en falls at q + {phase} of its first track, then rst_n is low "
                          f"for {low} lines, and its {len(event.records)} records are lost at both lane counts")
         lines += early_words_report(kinds, stimulus)(results)
-        return lines + settings_after_reset_report(old, (20, 21))(results)
+        return lines + settings_after_reset_report(old, early, (20, 21))(results)
     return Case("reset_adv_low", "adv_en held low over a whole reset, with a record at the port at four lanes "
-                "and the tracks of the next event queued, then words to discard before the first boundaries "
-                "and traffic with the reset settings, and two short resets under adv_en low while the first "
-                "track of an event is in the select", stimulus, report=report)
+                "and the tracks of the next event queued, then packets to use and items to ignore before the "
+                "first boundaries, and two short resets under adv_en low while the first track of an event "
+                "is in the select", stimulus, report=report)
 
 
 def boundary_case():
@@ -719,8 +741,10 @@ def boundary_case():
     # Cluster boundary 4093 falls in reset, the track boundary after it
     place(traffic, 0, event(4093, 12), track_at=4, cluster_at=0)
     place(traffic, FRAME, event(4094, 16), track_at=0, cluster_at=2)
-    # Track boundary 4095 is lost; its tracks join track event 4094
-    place(traffic, 2 * FRAME, event(4095, 10), track_number=None)
+    # Track boundary 4095 is lost, so track event 4094 is closed nine cycles after cluster boundary 4095.
+    # The first track of event 4095 comes before that and joins event 4094, the second comes in the
+    # closing cycle and is ignored with the rest.
+    place(traffic, 2 * FRAME, event(4095, 10, first=1), track_number=None)
     # Cluster boundary 4095 comes again instead of 0
     place(traffic, 3 * FRAME, event(0, 12), track_at=4, cluster_number=4095)
     place(traffic, 4 * FRAME, event(1, 14), track_at=3, cluster_at=0)
@@ -742,11 +766,20 @@ def boundary_case():
         for epoch in results[8].epochs:
             discards = ", ".join(f"{kind} {number} at {x}" for x, kind, number in epoch.discards)
             lines.append(f"epoch {epoch.index}: discards {discards}")
+        epoch = results[8].epochs[0]
+        lost = next(e for e in epoch.track_events if e.number == 4094)
+        # The cluster stream has no open event when track boundary 4093 finds no partner after reset
+        assert [(stream, number) for _, stream, number in epoch.losses] == [("cluster", None), ("track", 4094)]
+        assert lost.lost_boundary and lost.closed == epoch.losses[1][0] and epoch.ignored["track"] == 9
+        lines.append(f"track event 4094 closed as lost in {lost.closed} with {len(lost.tracks)} tracks, the last "
+                     f"one from event 4095; {epoch.ignored['track']} tracks ignored after it")
         flagged = [(r.event, r.track.ident) for r in results[8].records if r.mismatch]
+        assert all(r.mismatch for r in lost.records)
         lines.append(f"records with the mismatch flag (event, id): {flagged}")
         return lines
     return Case("boundary", "reset released between the boundaries of a frame in both orders, a lost track "
-                "boundary and a repeated cluster boundary across the 12-bit wrap", stimulus, report=report)
+                "boundary that closes its stream's event, and a repeated cluster boundary across the 12-bit "
+                "wrap", stimulus, report=report)
 
 
 REGION = [(5, 9), (6, 9), (5, 10), (6, 10)]
@@ -827,8 +860,9 @@ def skew():
         tracks = content.tracks(event.clusters(), 64)
         start = track_times[k] - k * spacing
         if leads[k] > 0:
-            # Four tracks before the cluster boundary closes the previous event fill the skid
-            offsets = [start + 1 + i for i in range(4)] + [start + 16 + 8 * i for i in range(60)]
+            # A burst right after the track boundary, half of it before the cluster boundary that
+            # closes the previous event
+            offsets = [start + 1 + i for i in range(16)] + [start + 24 + 8 * i for i in range(48)]
         else:
             offsets = [start + 2 + 8 * i for i in range(64)]
         if leads[k + 1] < 0:
@@ -846,8 +880,8 @@ def skew():
     def report(results):
         return [f"largest number of tracks held: {results[8].epochs[0].max_held} at 8 lanes, "
                 f"{results[4].epochs[0].max_held} at 4; dropped {len(results[4].epochs[0].drops)}"]
-    return Case("skew", "64-track events with the track boundary 8 cycles early and 8 cycles late, four "
-                "tracks of the next event ahead of the cluster boundary, no drop", stimulus, report=report)
+    return Case("skew", "64-track events with the track boundary 8 cycles early and 8 cycles late, a burst "
+                "of 16 tracks after an early track boundary, no drop", stimulus, report=report)
 
 
 def overflow():
@@ -856,16 +890,17 @@ def overflow():
     stimulus.reset(6, 8)
     settings = Settings(w_eta=20, w_phi=20, w_shape0=4, w_shape1=4, win_eta=64, win_phi=64,
                         penalty=bowl(16, 2, 2, floor=3))
-    track_times = [0, 540, 1088, 1636, 2176]
-    cluster_times = [0, 548, 1096, 1636, 2176]
+    # Event 51 takes 124 * 8 cycles to score at four lanes, so its buffer is reused only well after
+    track_times = [0, 540, 1080, 2160, 2700]
+    cluster_times = [0, 540, 1088, 2160, 2700]
 
     def event(number, bins=16):
         return Event(number, content.groups(content.random_bins(bins), 2, 6, twins=1))
 
-    events = [event(50), event(51), event(52), event(53)]
+    events = [event(50), event(51, 24), event(52), event(53)]
     events[0].tracks = spaced(content.tracks(events[0].clusters(), 8), 2, 8)
-    # A burst of 64 once event 50 is done, then ten more of event 52 before scoring starts
-    events[1].tracks = spaced(content.tracks(events[1].clusters(), 64), 160, 1)
+    # A burst of 124, more than an event may carry, then ten of event 52 before scoring starts
+    events[1].tracks = spaced(content.tracks(events[1].clusters(), 124), 160, 1)
     early = spaced(content.tracks(events[2].clusters(), 10), 1, 1)
     events[2].tracks = early + spaced(content.tracks(events[2].clusters(), 20), 24, 12)
     events[3].tracks = spaced(content.tracks(events[3].clusters(), 16), 2, 8)
@@ -891,14 +926,16 @@ def overflow():
         for lanes in LANES:
             epoch = results[lanes].epochs[0]
             flagged = sum(r.track_overflow for r in results[lanes].records)
+            assert epoch.max_held == model.QUEUE_DEPTH and len(epoch.drops) == 6
             lines.append(f"{lanes} lanes: dropped at cycles {epoch.drops}, most held {epoch.max_held}, "
                          f"{flagged} records flagged")
         after_reset = [r for r in results[8].records if r.epoch == 1]
         assert after_reset and not any(r.track_overflow for r in after_reset)
         lines.append(f"after the reset: {len(after_reset)} records, none flagged")
         return lines
-    return Case("overflow", "a 64-track burst and ten more tracks before scoring starts, so six are "
-                "dropped; the flag stays to the reset and clears after it", stimulus, report=report)
+    return Case("overflow", "a burst of 124 tracks in one event and ten more of the next event before "
+                "scoring starts, so 128 are held and six are dropped; the flag stays to the reset and clears "
+                "after it", stimulus, report=report)
 
 
 def edges():
@@ -1095,6 +1132,313 @@ def edges():
                 "comes back, an event without tracks, zero weights", stimulus, report=report)
 
 
+def word_kind(stream, word):
+    return {0: stream, 1: "boundary", 2: "configuration"}.get(model.header(word), "ignored")
+
+
+def transfer():
+    content = Content(1101)
+    stimulus = Stimulus(1102)
+    stimulus.reset(6, 8)
+    settings = Settings(w_eta=22, w_phi=18, w_shape0=5, w_shape1=3, win_eta=56, win_phi=48,
+                        penalty=bowl(16, 3, 3, floor=2))
+    events = []
+    for k in range(4):
+        event = Event(90 + k, content.groups(content.random_bins(16), 2, 6, twins=1))
+        event.tracks = spaced(content.tracks(event.clusters(), 24), 3, 8)
+        events.append(event)
+    settings = replace(settings, thresh=pick_thresh(events[1:], settings, 0.5))
+    later = replace(settings, w_phi=34, win_eta=30, thresh=pick_thresh(events[3:], settings, 0.4))
+    events[0].packets = [(7 + 8 * i, word) for i, word in enumerate(packets(settings))]
+    events[2].packets = [(5 + 8 * i, word) for i, word in enumerate(packets(later, settings))]
+    traffic = Traffic()
+    for k, event in enumerate(events):
+        place(traffic, k * FRAME, event)
+    place(traffic, len(events) * FRAME, Event(90 + len(events)))
+    traffic.pad(len(events) * FRAME + 360)
+    stimulus.traffic(traffic)
+
+    # One stall line before or after words of every kind and the enabled cycles of records at
+    # both lane counts. A dictionary keeps every stall one line long.
+    cycles = stimulus.cycles()
+    enabled_lines = [i for i, cycle in enumerate(cycles) if cycle.adv_en]
+    before = {}
+    kinds = Counter()
+
+    def stall(line, kind):
+        if line not in before:
+            before[line] = 1
+            kinds[kind] += 1
+
+    seen = Counter()
+    for index, line in enumerate(stimulus.lines):
+        for stream, word in (("track", line.track), ("cluster", line.cluster)):
+            if word is None:
+                continue
+            kind = word_kind(stream, word)
+            count = seen[kind]
+            seen[kind] += 1
+            if count % 3 != 1:
+                stall(index, f"before a {kind} word")
+            if count % 3 != 0:
+                stall(index + 1, f"after a {kind} word")
+    for lanes in LANES:
+        for k, record in enumerate(model.run(cycles, lanes).records):
+            line = enabled_lines[record.pos]
+            if k % 4 in (0, 2):
+                stall(line, "before the enabled cycle of a record")
+            if k % 4 in (1, 2):
+                stall(line + 1, "after the enabled cycle of a record")
+    assert min(before) >= PROLOGUE
+    stimulus.insert_stalls(before, junk=True)
+
+    def report(results):
+        cycles = stimulus.cycles()
+        low = [i for i, c in enumerate(cycles) if not c.adv_en]
+        assert all(cycles[i - 1].adv_en and cycles[i + 1].adv_en for i in low)
+        assert all(cycles[i].trk_valid and cycles[i].clu_valid for i in low)
+        # The junk must matter: taken as words of enabled cycles, it changes the records
+        taken = [replace(c, adv_en=1) for c in cycles]
+        changed = [r.data for r in model.run(taken, 8).records] != [r.data for r in results[8].records]
+        assert changed
+        return [f"{len(low)} single stall lines with valid junk on both streams: " +
+                ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())),
+                "the junk would change the records if it were taken"]
+    return Case("transfer", "adv_en low for one cycle at a time before and after every kind of word and "
+                "around the enabled cycles of records, with valid junk on both streams in every stall line",
+                stimulus, report=report)
+
+
+def burst():
+    content = Content(1201)
+    stimulus = Stimulus(1202)
+    stimulus.reset(6, 8)
+    settings = Settings(w_eta=20, w_phi=22, w_shape0=4, w_shape1=5, win_eta=60, win_phi=60,
+                        penalty=bowl(16, 3, 2, floor=2))
+    # Track boundary early (+) or late (-) against the cluster boundary
+    leads = [0, 0, 0, 8, -8, 0, 0]
+    spacing = FRAME + 8
+    track_times = [k * spacing + max(0, -lead) for k, lead in enumerate(leads)]
+    cluster_times = [k * spacing + max(0, lead) for k, lead in enumerate(leads)]
+    events = []
+    for k in range(len(leads) - 1):
+        event = Event(110 + k, content.groups(content.random_bins(20), 2, 7, twins=2))
+        start = track_times[k] - k * spacing
+        if k == 1:
+            # Sixteen tracks in a row and none for the next 48, while the ring is full of event 110
+            offsets = [start + 1 + i for i in range(16)]
+        elif k in (3, 4):
+            offsets = [start + 1 + i for i in range(64)]
+        elif k == 5:
+            offsets = [start + 2 + 8 * i for i in range(8)]
+        else:
+            offsets = [start + 2 + 8 * i for i in range(64)]
+        event.tracks = list(zip(offsets, content.tracks(event.clusters(), len(offsets))))
+        events.append(event)
+    settings = replace(settings, thresh=pick_thresh(events, settings, 0.5))
+    events[0].packets = [(7 + 8 * i, word) for i, word in enumerate(packets(settings))]
+    traffic = Traffic()
+    for k, event in enumerate(events + [Event(110 + len(events))]):
+        place(traffic, k * spacing, event, track_times[k] - k * spacing, cluster_times[k] - k * spacing)
+    traffic.pad(len(events) * spacing + FRAME + 8)
+    stimulus.traffic(traffic)
+
+    def report(results):
+        lines = []
+        for lanes in LANES:
+            epoch = results[lanes].epochs[0]
+            sent = sum(len(e.tracks) for e in events)
+            records = results[lanes].records
+            assert len(records) == sent and not epoch.drops and epoch.skid_waits == 0
+            assert not any(r.track_overflow or r.mismatch for r in records)
+            assert epoch.max_held > 68
+            lines.append(f"{lanes} lanes: {len(records)} records for {sent} tracks, most held {epoch.max_held}, "
+                         "no drop")
+        return lines
+    return Case("burst", "a full event, then 16 tracks in a row into the skid behind it, and 64-track bursts "
+                "right after the boundary that closes a full event, with the track boundary 8 cycles before "
+                "and 8 cycles after the cluster boundary", stimulus, report=report)
+
+
+def config_first():
+    content = Content(1301)
+    stimulus = Stimulus(1302)
+    rise = stimulus.reset(6, 2)
+    penalty = [0] * 32
+    for index, value in ((10, 900), (12, 500), (13, 260), (14, 90), (18, 70), (19, 220), (20, 480), (22, 850)):
+        penalty[index] = value
+    settings = Settings(w_eta=36, w_phi=12, w_shape0=7, w_shape1=2, win_eta=40, win_phi=70,
+                        penalty=tuple(penalty))
+    events = []
+    for k in range(5):
+        event = Event(k, content.groups(content.random_bins(18), 2, 6, twins=1))
+        event.tracks = spaced(content.tracks(event.clusters(), 32, energy_sigma=1.0), 2, 8)
+        events.append(event)
+    settings = replace(settings, thresh=pick_thresh(events[:1], settings, 0.5))
+
+    # Weights, windows, penalty entries and then the threshold, from enabled cycle 0 on. The packet in
+    # the last line of reset, to entry 16, must be ignored. The cluster boundary opens event 0 four
+    # cycles before the track boundary, and the first track, which comes between them, is ignored.
+    words = [model.config_word(address, data) for address, data in settings.packets()[:4]]
+    words += [model.config_word(0x20 + i, value) for i, value in enumerate(penalty) if value]
+    words.append(model.config_word(0x04, settings.thresh))
+    traffic = Traffic()
+    traffic.put("track", 0, model.config_word(0x30, 0x2000))
+    for offset, word in enumerate(words, 1):
+        traffic.put("track", offset, word)
+    start = len(words) + 1
+
+    # Track boundary 3 is lost: track event 2 closes 9 cycles after cluster boundary 3, and a packet
+    # comes 3 cycles after that while the track stream ignores tracks
+    lost_at = 3
+    changed = replace(settings, w_eta=8)
+    events[lost_at].packets = [(12, model.config_word(0x00, changed.w_eta | changed.w_phi << 8))]
+    for k, event in enumerate(events):
+        place(traffic, start + k * FRAME, event, cluster_at=0, track_at=4 if k == 0 else 0,
+              track_number=None if k == lost_at else "same")
+    place(traffic, start + len(events) * FRAME, Event(len(events)))
+    traffic.pad(start + len(events) * FRAME + 360)
+    first = stimulus.traffic(traffic)
+    assert first == rise + 2
+
+    def report(results):
+        lines = []
+        epoch = results[8].epochs[0]
+        scored = {e.number: e for e in epoch.track_events if e.state == "paired"}
+        assert scored[0].settings == settings
+        moved = sum(rescore(r, scored[0].cluster.bins, Settings()) != outcome(r) for r in scored[0].records)
+        assert moved > 0
+        lines.append(f"event 0 is scored with the packets sent before it; {moved} of {len(scored[0].records)} "
+                     "records would differ with the reset settings")
+        assert [(stream, number) for _, stream, number in epoch.losses] == [("track", 2)]
+        assert scored[2].lost_boundary and lost_at not in scored and scored[4].settings == changed
+        moved = sum(rescore(r, scored[4].cluster.bins, scored[2].settings) != outcome(r) for r in scored[4].records)
+        assert moved > 0
+        lines.append(f"the packet sent while tracks are ignored is used by event 4: {moved} of "
+                     f"{len(scored[4].records)} records would differ without it")
+        return lines
+    return Case("config_first", "weights, windows, penalty entries and threshold from the first enabled cycle "
+                "after reset, before boundary 0, a packet in the last reset line (ignored), and a packet while "
+                "the track stream ignores tracks after a lost boundary", stimulus, reset_end_sensitive=True,
+                report=report)
+
+
+def lost():
+    content = Content(1401)
+    stimulus = Stimulus(1402)
+    stimulus.reset(6, 8)
+    settings = Settings(w_eta=24, w_phi=24, w_shape0=4, w_shape1=4, win_eta=64, win_phi=64,
+                        penalty=bowl(16, 3, 3, floor=1))
+    numbers = list(range(10, 21))
+    # Frame starts, and the track and cluster boundaries in each frame
+    # Frame 4 comes 100 cycles late, so the timing of event 13 is checked after the discard of event 11
+    # at four lanes as well
+    starts = [0, FRAME, 2 * FRAME, 3 * FRAME, 4 * FRAME + 100, 5 * FRAME + 140, 6 * FRAME + 140,
+              7 * FRAME + 148, 8 * FRAME + 156, 9 * FRAME + 172, 10 * FRAME + 172]
+    track_at = {6: 8}
+    cluster_at = {7: 8, 8: 9}
+    lost_track, lost_cluster = 4, 1
+
+    # Cluster event 11 begins with eight clusters of one bin, the seventh in the last cycle before
+    # cluster event 10 is closed and the eighth in the closing cycle. Two tracks of event 10 lie on them.
+    e11 = Event(11, content.groups(content.random_bins(16), 8, 8, twins=0)[:1])
+    probe_bin = e11.groups[0][0]
+    avoid = {((probe_bin[0] + i) % 16, (probe_bin[1] + j) % 16) for i in (-1, 0, 1) for j in (-1, 0, 1)}
+    e11.groups += content.groups(content.random_bins(14, avoid), 2, 6)
+    events = []
+    for k, number in enumerate(numbers[:-1]):
+        event = e11 if number == 11 else Event(number, content.groups(content.random_bins(18, avoid), 2, 7,
+                                                                      twins=1))
+        count = 2 if k == 8 else 64
+        first = 2 + track_at.get(k, 0)
+        tracks = content.tracks(event.clusters(), count)
+        if number == 10:
+            probes = [content.track_near(cluster, spread=1.0, energy_sigma=0.1, shape_spread=1)
+                      for cluster in e11.groups[0][1][6:8]]
+            tracks = tracks[:62] + probes
+        if k == lost_track:
+            # Tracks of event 14 right before and in the cycle that closes track event 13
+            offsets = [8, 9] + [17 + 8 * i for i in range(count - 2)]
+        elif k == 8:
+            offsets = [2, 10] + [18 + 8 * i for i in range(40)]
+            tracks += content.tracks(event.clusters(), 40)
+        else:
+            offsets = [first + 8 * i for i in range(count)]
+        event.tracks = list(zip(offsets, tracks))
+        events.append(event)
+    settings = replace(settings, thresh=pick_thresh(events, settings, 0.5))
+
+    # The settings go before the first boundary
+    traffic = Traffic()
+    early = packets(settings)
+    for offset, word in enumerate(early):
+        traffic.put("track", offset, word)
+    base = len(early) + 2
+    for k, event in enumerate(events + [Event(numbers[-1])]):
+        place(traffic, base + starts[k], event, track_at.get(k, 0), cluster_at.get(k, 0),
+              track_number=None if k == lost_track else "same",
+              cluster_number=None if k == lost_cluster else "same")
+    traffic.pad(base + starts[-1] + FRAME)
+    first_line = stimulus.traffic(traffic)
+    origin = sum(1 for line in stimulus.lines[:first_line] if line.adv_en) + base
+
+    def report(results):
+        lines = []
+        for lanes in LANES:
+            result = results[lanes]
+            epoch = result.epochs[0]
+            at = {k: origin + starts[k] for k in range(len(starts))}
+            assert epoch.losses == [(at[1] + 9, "cluster", 10), (at[4] + 9, "track", 13),
+                                    (at[8] + 9, "cluster", 17), (at[8] + 18, "track", 18)], epoch.losses
+            assert epoch.discards == [(at[3], "track", 11), (at[5], "cluster", 14)], epoch.discards
+            assert not epoch.drops
+            by_event = {}
+            for record in result.records:
+                by_event.setdefault(record.event, []).append(record)
+            for number, records in by_event.items():
+                if number in (10, 13, 17, 18):
+                    assert all(r.mismatch for r in records), number
+                elif number in (12, 15):
+                    assert records[0].mismatch and not any(r.mismatch for r in records[1:]), number
+                else:
+                    assert not any(r.mismatch for r in records), number
+            assert 11 not in by_event and 14 not in by_event
+            assert len(by_event[13]) == 65 and len(by_event[18]) == 2
+        epoch = results[8].epochs[0]
+        scored = {e.number: e for e in epoch.track_events if e.state == "paired"}
+
+        # Event 10 sees the seventh cluster of event 11 and not the eighth
+        bins = scored[10].cluster.bins
+        assert len(bins[probe_bin]) == 7 and epoch.ignored["cluster"] > 0
+        seventh, eighth = e11.groups[0][1][6:8]
+        records = {r.track.ident: r for r in scored[10].records}
+        with_eighth = dict(bins)
+        with_eighth[probe_bin] = bins[probe_bin] + [eighth]
+        without_seventh = dict(bins)
+        without_seventh[probe_bin] = bins[probe_bin][:6]
+        probes = [records[t.ident] for _, t in events[0].tracks[62:]]
+        assert rescore(probes[0], without_seventh, scored[10].settings) != outcome(probes[0])
+        assert rescore(probes[1], with_eighth, scored[10].settings) != outcome(probes[1])
+        lines.append(f"event 10: {scored[10].cluster.stored} clusters, 7 of them from event 11 before the close; "
+                     f"{epoch.ignored['cluster']} clusters ignored after it; each probe track changes with one "
+                     "cluster more or less")
+        assert scored[12].cluster.stored == len(events[2].clusters())
+        lines.append(f"event 12, after the lost cluster boundary 11: all {scored[12].cluster.stored} clusters, "
+                     f"buffer {scored[12].cluster.buffer} after buffer {scored[10].cluster.buffer}")
+        late = [t for offset, t in events[lost_track].tracks if offset == 8][0]
+        closing = [t for offset, t in events[lost_track].tracks if offset == 9][0]
+        idents = {r.track.ident for r in scored[13].records}
+        assert late.ident in idents and closing.ident not in idents
+        lines.append(f"event 13: 65 records, the last from a track of event 14 one cycle before the close; "
+                     f"{epoch.ignored['track']} tracks ignored")
+        lines.append("boundary partners 8 cycles late in events 16 and 17; 9 cycles late in event 18, which "
+                     "closes cluster event 17 and then, unpartnered itself, track event 18 after its second track")
+        return lines
+    return Case("lost", "a lost cluster boundary and a lost track boundary between 64-track events, the "
+                "discarded partner events, partners 8 cycles late, and one 9 cycles late that closes both "
+                "streams' events", stimulus, report=report)
+
+
 # Checks and files
 
 def signature(result):
@@ -1141,9 +1485,10 @@ def statistics(result):
     checked = [r for r in records if r.checked]
     latency = [r.pos - r.q for r in checked]
     visible = {id(r) for r in records}
+    # As in the bench, records with a mismatch or track overflow flag do not count for the event figure
     spans = []
     for event in events:
-        seen = [r for r in event.records if id(r) in visible]
+        seen = [r for r in event.records if id(r) in visible and not r.mismatch and not r.track_overflow]
         if event.state == "paired" and event.checked and seen:
             spans.append(max(r.pos for r in seen) - event.cluster.completed)
     return {
@@ -1156,6 +1501,10 @@ def statistics(result):
         "track drops": sum(len(epoch.drops) for epoch in result.epochs),
         "cluster drops": sum(c.dropped for c in clusters),
         "discards": sum(len(epoch.discards) for epoch in result.epochs),
+        "lost boundaries": sum(len(epoch.losses) for epoch in result.epochs),
+        "ignored t/c": "/".join(str(sum(epoch.ignored[stream] for epoch in result.epochs))
+                                for stream in ("track", "cluster")),
+        "skid waits": sum(epoch.skid_waits for epoch in result.epochs),
         "unchecked": len(records) - len(checked),
         "lost at reset": len(result.lost),
         "latency": f"{min(latency)}..{max(latency)}" if latency else "-",
@@ -1178,6 +1527,8 @@ def finish(case):
         last = result.epochs[-1]
         if any(r.epoch == last.index for r in result.lost):
             problems.append(f"{lanes} lanes: the stimulus ends before every record is out")
+        if any(t.q is None and not t.discarded for e in last.track_events for t in e.tracks):
+            problems.append(f"{lanes} lanes: the stimulus ends before every track is scored")
         for name, options in VARIANTS.items():
             if signature(model.run(cycles, lanes, options)) != signature(result):
                 problems.append(f"{lanes} lanes: records depend on the reading '{name}'")
@@ -1221,7 +1572,7 @@ def write(path, lines):
 
 
 BUILDERS = [workload, stall_directed, config_case, reset_mid, reset_adv_low, boundary_case, reuse, skew,
-            overflow, edges]
+            overflow, edges, transfer, burst, config_first, lost]
 
 
 def main(names):

@@ -3,6 +3,7 @@
 import math
 import os
 import sys
+from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -128,9 +129,39 @@ def test_record_at_both_lane_counts():
     # deta 10, dphi -10, position 12, shape 16, slot 2, eta_low 1, phi_low 2
     expected = (5 << 82 | 100 << 72 | 200 << 62 | 1000 << 46 | 28 << 30 | 2 << 25 | 1 << 21 | 2 << 17
                 | 3 << 5 | 1 << 4 | 1 << 3)
-    for lanes, pos in ((8, 20 + 3 + 18), (4, 20 + 3 + 22)):
+    for lanes, pos in ((8, 20 + 4 + 18), (4, 20 + 4 + 22)):
         result = model.run(cycles, lanes)
-        assert [(r.q, r.pos, r.data) for r in result.records] == [(20 + 3, pos, expected)]
+        assert [(r.q, r.pos, r.data) for r in result.records] == [(20 + 4, pos, expected)]
+
+
+def test_leave_waits_for_both_boundaries():
+    track = Item(100, 100, 100, 0, 0)
+    cycles = prologue() + [boundary(1), PortCycle(trk_valid=1, trk_data=track.word())]
+    cycles += [PortCycle()] * 10
+    # Cluster boundary 2 in 20, track boundary 2 in 20 + late
+    for late, leave in ((0, 24), (1, 24), (2, 25), (8, 31)):
+        lines = cycles + [PortCycle(clu_valid=1, clu_data=model.boundary_word(2))] + [PortCycle()] * late
+        lines[20 + late] = replace(lines[20 + late], trk_valid=1, trk_data=model.boundary_word(2))
+        lines += [PortCycle()] * 40
+        assert [r.q for r in model.run(lines).records] == [leave], late
+
+
+def test_words_of_stalled_lines_are_ignored():
+    track = Item(100, 100, 100, 0, 0, 3)
+    cluster = Item(104, 100, 100, 0, 0)
+    cycles = prologue() + [boundary(1), PortCycle(trk_valid=1, clu_valid=1, trk_data=track.word(),
+                                                  clu_data=cluster.word())]
+    cycles += [PortCycle()] * 20 + [boundary(2)] + [PortCycle()] * 40
+    junk = [model.boundary_word(9), model.config_word(0x00, 0), Item(104, 100, 100, 0, 0, 8).word()]
+    stalled = []
+    for i, cycle in enumerate(cycles):
+        if i >= 8:
+            word = junk[i % 3]
+            stalled.append(PortCycle(adv_en=0, trk_valid=1, clu_valid=1, trk_data=word, clu_data=word))
+        stalled.append(cycle)
+    plain = model.run(cycles).records
+    assert [(r.track.ident, r.match.score) for r in plain] == [(3, 1)]
+    assert [r.data for r in model.run(stalled).records] == [r.data for r in plain]
 
 
 def test_reset_end_and_first_boundary():
@@ -144,7 +175,7 @@ def test_reset_end_and_first_boundary():
     assert [r.event for r in result.records] == [1]
 
 
-def test_words_before_first_boundary_are_discarded():
+def test_words_before_first_boundary():
     track = Item(100, 100, 100, 0, 0, 7)
     cluster = Item(104, 100, 100, 0, 0)
     cycles = prologue()
@@ -153,14 +184,17 @@ def test_words_before_first_boundary_are_discarded():
     cycles.append(PortCycle(trk_valid=1, trk_data=Item(300, 300, 100, 0, 0, 9).word()))
     cycles += [boundary(1), PortCycle(trk_valid=1, clu_valid=1, trk_data=track.word(), clu_data=cluster.word())]
     cycles += [PortCycle()] * 20 + [boundary(2)] + [PortCycle()] * 40
-    records = model.run(cycles).records
-    # deta 4 with w_eta 16 gives 1, bin (1, 1) is bank 3 and its first cluster sits in slot 6
-    assert [(r.track.ident, r.match.score, r.match.slot) for r in records] == [(7, 1, 6)]
+    result = model.run(cycles)
+    # The packet sets w_eta 64 for event 1, so deta 4 scores 4. The track and the cluster are
+    # ignored, and bin (1, 1) is bank 3, whose first cluster sits in slot 6.
+    assert [(r.track.ident, r.match.score, r.match.slot) for r in result.records] == [(7, 4, 6)]
+    assert result.epochs[0].track_events[0].settings.w_eta == 64
+    without = model.Options(early_words=frozenset())
+    assert [r.match.score for r in model.run(cycles, options=without).records] == [1]
     taken = model.Options(early_words=frozenset({"config", "track", "cluster"}))
     result = model.run(cycles, options=taken)
-    # the early cluster takes slot 6 with score 0 and the packet sets w_eta 64 for event 1
+    # the early cluster then takes slot 6 with score 0
     assert [(r.track.ident, r.match.score, r.match.slot) for r in result.records] == [(9, 0xFFFF, 0), (7, 0, 6)]
-    assert result.epochs[0].track_events[0].settings.w_eta == 64
 
 
 def test_event_without_tracks():
@@ -171,7 +205,7 @@ def test_event_without_tracks():
     cycles += [boundary(2), PortCycle(clu_valid=1, clu_data=cluster.word()), boundary(3)]
     cycles += [PortCycle(trk_valid=1, trk_data=Item(100, 100, 100, 0, 0, 99).word())]
     cycles += [PortCycle()] * 2 + [boundary(4)] + [PortCycle()] * 300
-    # Event 1 closes at 29 and its tracks leave at 32 + BEATS * k. Event 2 pairs at 31 with no
+    # Event 1 closes at 29 and its tracks leave at 33 + BEATS * k. Event 2 pairs at 31 with no
     # tracks, and the track of event 3 waits for the last track of event 1.
     for lanes, beats in ((8, 4), (4, 8)):
         result = model.run(cycles, lanes)
@@ -179,7 +213,7 @@ def test_event_without_tracks():
         assert [(e.number, e.state, len(e.tracks)) for e in events[:3]] == [(1, "paired", 20), (2, "paired", 0),
                                                                            (3, "paired", 1)]
         last = result.records[-1]
-        assert (last.event, last.q, last.mismatch) == (3, 32 + 19 * beats + beats, False)
+        assert (last.event, last.q, last.mismatch) == (3, 33 + 19 * beats + beats, False)
 
 
 def test_configuration_takes_effect_next_event():
@@ -200,32 +234,50 @@ def test_configuration_takes_effect_next_event():
     assert scores == [6, 25, 25]
 
 
+def tracks(count, first_ident=0):
+    return [PortCycle(trk_valid=1, trk_data=Item(100, 100, 100, 0, 0, first_ident + i).word())
+            for i in range(count)]
+
+
 def test_queue_drop_and_sticky_flag():
-    cycles = prologue() + [boundary(1)]
-    for i in range(70):
-        cycles.append(PortCycle(trk_valid=1, trk_data=Item(100, 100, 100, 0, 0, i).word()))
-    cycles += [PortCycle()] * 20 + [boundary(2)] + [PortCycle()] * 320
+    # Nothing leaves before the event is complete, so the tracks in 137 to 148 find 128 held
+    cycles = prologue() + [boundary(1)] + tracks(140)
+    cycles += [PortCycle()] * 20 + [boundary(2)] + [PortCycle()] * 600
     result = model.run(cycles)
     records = result.records
-    assert len(records) == 68 and result.epochs[0].drops == [77, 78]
-    assert [r.track.ident for r in records] == list(range(68))
+    assert len(records) == 128 and result.epochs[0].drops == list(range(137, 149))
+    assert [r.track.ident for r in records] == list(range(128))
     assert all(r.track_overflow for r in records)
+    assert result.epochs[0].skid_waits == 0
+
+
+def test_two_full_events_fit():
+    # Track boundary 2 in 548 with a burst of 64 right after it, and cluster boundary 2 in 556. Event 1
+    # leaves from 560 on, so 14 of its tracks have left at eight lanes and 7 at four when the burst
+    # ends in 612.
+    cycles = prologue() + [boundary(1)] + tracks(64) + [PortCycle()] * 475
+    cycles.append(PortCycle(trk_valid=1, trk_data=model.boundary_word(2)))
+    cycles += tracks(64, 100)
+    cycles[556] = replace(cycles[556], clu_valid=1, clu_data=model.boundary_word(2))
+    cycles += [PortCycle()] * 475 + [boundary(3)] + [PortCycle()] * 600
+    for lanes, most in ((8, 114), (4, 121)):
+        result = model.run(cycles, lanes)
+        epoch = result.epochs[0]
+        assert epoch.max_held == most and not epoch.drops and not result.warnings
+        assert len(result.records) == 128 and not any(r.track_overflow for r in result.records)
 
 
 def test_queue_place_freed_in_leave_cycle():
-    cycles = prologue() + [boundary(1)]
-    for i in range(68):
-        cycles.append(PortCycle(trk_valid=1, trk_data=Item(100, 100, 100, 0, 0, i).word()))
-    # Event 1 is complete at 77, so its tracks leave at 80, 84, 88 and so on
+    cycles = prologue() + [boundary(1)] + tracks(128)
+    # Event 1 is complete at 137, so its tracks leave at 141, 145, 149 and so on
     cycles.append(boundary(2))
-    for i in range(13):
-        cycles.append(PortCycle(trk_valid=1, trk_data=Item(100, 100, 100, 0, 0, 100 + i).word()))
-    cycles += [PortCycle()] * 30 + [boundary(3)] + [PortCycle()] * 320
+    cycles += tracks(13, 200)
+    cycles += [PortCycle()] * 30 + [boundary(3)] + [PortCycle()] * 600
     epoch = model.run(cycles).epochs[0]
     accepted = [t.arrival for t in epoch.track_events[1].tracks]
-    assert accepted == [80, 84, 88] and len(epoch.drops) == 10
+    assert accepted == [141, 145, 149] and len(epoch.drops) == 10
     epoch = model.run(cycles, options=model.Options(held_at_leave=True)).epochs[0]
-    assert [t.arrival for t in epoch.track_events[1].tracks] == [81, 85, 89]
+    assert [t.arrival for t in epoch.track_events[1].tracks] == [142, 146, 150]
 
 
 def test_cluster_drops():
@@ -287,11 +339,105 @@ def test_mismatch_discards():
         cycles += frame(track_number, cluster_number)
     result = model.run(cycles)
     events = [(r.event, r.mismatch, r.checked) for r in result.records]
-    # event 2 takes the tracks of two frames, cluster 3, the second cluster 4 and track event 5 are
-    # discarded, and event 6 is paired in the same step as the last discard
-    assert events == [(1, False, True), (2, False, True), (2, False, True), (4, True, True),
+    # Track event 2 is closed by the lost boundary nine cycles after cluster boundary 3, after it took
+    # the track of that frame. Cluster 3, the second cluster 4 and track event 5 are discarded, and
+    # event 6 is paired in the same step as the last discard.
+    assert events == [(1, False, True), (2, True, True), (2, True, True), (4, True, True),
                       (6, True, False)]
     assert [kind for _, kind, _ in result.epochs[0].discards] == ["cluster", "cluster", "track"]
+    assert result.epochs[0].losses == [(8 + 2 * 62 + 9, "track", 2)]
+
+
+# Lost boundaries
+
+def frames(plan):
+    """The prologue, then each entry: a list of lines, or a count of idle lines."""
+    cycles = prologue()
+    for entry in plan:
+        cycles += entry if isinstance(entry, list) else [PortCycle()] * entry
+    return cycles
+
+
+def words(track=None, cluster=None):
+    return PortCycle(trk_valid=track is not None, clu_valid=cluster is not None, trk_data=track or 0,
+                     clu_data=cluster or 0)
+
+
+def test_lost_cluster_boundary():
+    track = Item(100, 100, 100, 0, 0)
+    far = Item(110, 100, 100, 0, 0)
+    near = Item(108, 100, 100, 0, 0)
+    exact = Item(100, 100, 100, 0, 0)
+    # Track boundary 7 in 70, and the cluster one never comes. The cluster in 78 still belongs to
+    # cluster event 6, the one in 79 is ignored.
+    cycles = frames([[boundary(6), words(track.word(), far.word())], 60, [words(track=model.boundary_word(7))],
+                     7, [words(cluster=near.word())], [words(cluster=exact.word())],
+                     [words(track=track.word())], 60, [boundary(8)], [words(track.word(), far.word())], 60,
+                     [boundary(9)], 60])
+    result = model.run(cycles)
+    epoch = result.epochs[0]
+    assert epoch.losses == [(79, "cluster", 6)]
+    assert epoch.cluster_events[0].completed == 79 and epoch.cluster_events[0].stored == 2
+    assert epoch.ignored["cluster"] == 1
+    # Event 6 leaves at 79 + 4 with a score of 64 / 256 = 4 (deta 8 against 10), and track event 7
+    # is discarded when cluster event 8 completes in 203
+    assert [(r.event, r.q, r.mismatch, r.match.score) for r in result.records] == \
+        [(6, 83, True, 4), (8, 207, True, 6)]
+    assert epoch.discards == [(203, "track", 7)]
+
+
+def test_partner_window():
+    track = Item(100, 100, 100, 0, 0, 1)
+    cluster = Item(100, 100, 100, 0, 0)
+
+    def late(delay):
+        plan = [[boundary(1), words(track.word(), cluster.word())], 60,
+                [words(track=model.boundary_word(2), cluster=cluster.word())], delay - 1]
+        plan += [[words(cluster=model.boundary_word(2))], [words(track.word(), cluster.word())], 60,
+                 [boundary(3)], 60]
+        return model.run(frames(plan))
+
+    # Eight cycles late: partners
+    result = late(8)
+    assert result.epochs[0].losses == []
+    assert [(r.event, r.mismatch) for r in result.records] == [(1, False), (2, False)]
+    # Nine: cluster event 1 is closed as lost in 79, when the late boundary also opens cluster event 2.
+    # That boundary has no partner either, so track event 2 is closed in 88 and its records carry the
+    # flag, while the track boundary 3 opens an event as usual.
+    result = late(9)
+    epoch = result.epochs[0]
+    assert epoch.losses == [(79, "cluster", 1), (88, "track", 2)]
+    assert [(r.event, r.mismatch) for r in result.records] == [(1, True), (2, True)]
+    assert epoch.cluster_events[0].completed == 79 and epoch.cluster_events[0].stored == 2
+
+
+def test_second_boundary_restarts_wait():
+    # Track boundaries 2 in 70 and 3 in 75, cluster boundary 3 in 83: partners of the second, and
+    # nothing is lost
+    plan = [[boundary(1)], 61, [words(track=model.boundary_word(2))], 4, [words(track=model.boundary_word(3))],
+            7, [words(cluster=model.boundary_word(3))], 60, [boundary(4)], 60]
+    epoch = model.run(frames(plan)).epochs[0]
+    assert epoch.losses == []
+    assert [(e.number, e.state) for e in epoch.track_events[:3]] == [(1, "paired"), (2, "discarded"),
+                                                                     (3, "paired")]
+
+
+def test_lost_track_boundary_and_packet_while_ignoring():
+    track = Item(100, 100, 100, 0, 0)
+    cluster = Item(110, 100, 100, 0, 0)
+    packet = words(track=model.config_word(0x00, 0x0040))
+    # Cluster boundary 2 in 70, track event 1 is closed in 79, the track in 79 is ignored and the packet
+    # in 80 is used by event 3
+    plan = [[boundary(1), words(track.word(), cluster.word())], 60, [words(cluster=model.boundary_word(2))],
+            8, [words(track=track.word())], [packet], 60, [boundary(3), words(track.word(), cluster.word())], 60,
+            [boundary(4)], 60]
+    result = model.run(frames(plan))
+    epoch = result.epochs[0]
+    assert epoch.losses == [(79, "track", 1)] and epoch.ignored["track"] == 1
+    assert epoch.discards == [(141, "cluster", 2)]
+    # w_eta 16 then 64: 1600 / 256 = 6, 6400 / 256 = 25
+    assert [(r.event, r.q, r.mismatch, r.match.score) for r in result.records] == \
+        [(1, 82, True, 6), (3, 207, True, 25)]
 
 
 if __name__ == "__main__":

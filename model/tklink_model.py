@@ -3,7 +3,9 @@
 from collections import deque
 from dataclasses import dataclass, field, replace
 
-QUEUE_DEPTH = 68
+QUEUE_DEPTH = 128
+RING_DEPTH = 64
+PARTNER_WINDOW = 8
 BIN_DEPTH = 8
 SCORE_MAX = 0xFFFF
 UNCHECKED = 0xFFFFFFFF
@@ -206,6 +208,7 @@ class Record:
     checked: bool
     arrival: int
     epoch: int
+    lost_boundary: bool = False
     track_overflow: bool = False
     mismatch: bool = False
 
@@ -250,7 +253,8 @@ class Options:
     held_at_leave: bool = False      # a track still counts as held in its own leave cycle
     dropped_cluster_moves_bin: bool = True
     unchecked_slack: int = 128       # cycles by which a discard may delay the next pairing
-    early_words: frozenset = frozenset()   # kinds of word kept when they come before the first boundary
+    # Kinds of word taken when they come before the first boundary after reset
+    early_words: frozenset = frozenset({"config"})
 
 
 # Events
@@ -262,6 +266,7 @@ class Track:
     event: "TrackEvent" = field(repr=False)
     index: int
     q: int = None
+    entry: int = None
     discarded: bool = False
 
 
@@ -273,8 +278,11 @@ class TrackEvent:
     tracks: list = field(default_factory=list)
     dropped: int = 0
     state: str = "waiting"
+    closed: int = None
+    lost_boundary: bool = False
     cluster: "ClusterEvent" = None
     paired_at: int = None
+    discarded_at: int = None
     checked: bool = True
     sequence: int = None
     records: list = field(default_factory=list)
@@ -286,6 +294,7 @@ class ClusterEvent:
     opened: int
     buffer: int
     completed: int = None
+    lost_boundary: bool = False
     bins: dict = field(default_factory=dict)
     closed_bins: set = field(default_factory=set)
     current_bin: tuple = None
@@ -308,7 +317,13 @@ class Epoch:
         self.complete = deque()
         self.next_track = 0
         self.paired_once = False
+        self.scoring = deque()
+        self.waits = {"track": None, "cluster": None}
+        self.losses = []
+        self.ignored = {"track": 0, "cluster": 0}
         self.live = []
+        self.ring = []
+        self.skid_waits = 0
         self.last_q = None
         self.last_q_checked = True
         self.records = []
@@ -321,31 +336,79 @@ class Epoch:
         self.early_tracks = []
         self.early_clusters = []
 
+    def cycle(self, x, track_word, cluster_word):
+        self.expire(x)
+        boundaries = []
+        if track_word is not None and self.track_word(x, track_word):
+            boundaries.append("track")
+        if cluster_word is not None and self.cluster_word(x, cluster_word):
+            boundaries.append("cluster")
+        for stream in boundaries:
+            self.partner(x, stream)
+        self.pair(x)
+        self.start()
+
+    # Partner boundaries
+
+    def partner(self, x, stream):
+        other = "cluster" if stream == "track" else "track"
+        if self.waits[other] is not None:
+            if self.waits[stream] is not None:
+                self.warn(x, "both streams wait for a partner")
+            self.waits[other] = None
+        else:
+            self.waits[stream] = x
+
+    def expire(self, x):
+        for stream, other in (("track", "cluster"), ("cluster", "track")):
+            since = self.waits[stream]
+            if since is not None and x > since + PARTNER_WINDOW:
+                self.waits[stream] = None
+                if other == "track" and self.track_event is not None:
+                    self.losses.append((x, other, self.track_event.number))
+                    self.close_track_event(x, lost=True)
+                elif other == "cluster" and self.cluster_event is not None:
+                    self.losses.append((x, other, self.cluster_event.number))
+                    self.close_cluster_event(x, lost=True)
+                else:
+                    self.losses.append((x, other, None))
+
     # Track stream
 
     def track_word(self, x, word):
         kind = header(word)
         if kind == HEADER_BOUNDARY:
+            if self.track_event is not None:
+                self.close_track_event(x)
             self.track_event = TrackEvent(word & 0xFFF, x, self.shadow)
             self.track_events.append(self.track_event)
             for arrival, item in self.early_tracks:
                 self.accept_track(arrival, item)
             self.early_tracks = []
-        elif self.track_event is None:
+            return True
+        if not self.track_events:
             self.early_track_word(x, word)
         elif kind == HEADER_CONFIG:
             self.shadow = self.shadow.written((word >> 56) & 0x3F, word & 0xFFFF)
-        elif kind == HEADER_ITEM:
+        elif kind == HEADER_ITEM and self.track_event is not None:
             self.accept_track(x, Item.from_word(word))
+        elif kind == HEADER_ITEM:
+            self.ignored["track"] += 1
+        return False
 
     def early_track_word(self, x, word):
-        # Words before the first boundary are discarded. The cases keep them only to show that a
-        # block which took them would give other records.
+        # The cases send words before the first boundary to show that a block which treated them
+        # otherwise would give other records
         kind = header(word)
         if kind == HEADER_CONFIG and "config" in self.options.early_words:
             self.shadow = self.shadow.written((word >> 56) & 0x3F, word & 0xFFFF)
         elif kind == HEADER_ITEM and "track" in self.options.early_words:
             self.early_tracks.append((x, Item.from_word(word)))
+
+    def close_track_event(self, x, lost=False):
+        self.track_event.closed = x
+        self.track_event.lost_boundary = lost
+        self.track_event = None
 
     def held(self, x):
         if self.options.held_at_leave:
@@ -357,7 +420,7 @@ class Epoch:
     def accept_track(self, x, item):
         event = self.track_event
         held = self.held(x)
-        if held >= 60:
+        if held >= QUEUE_DEPTH - 8:
             if any(e.state == "discarded" and e.tracks for e in self.track_events):
                 self.warn(x, "queue near full after a track event was discarded")
             if any(t.q is not None and not t.event.checked for t in self.live):
@@ -368,10 +431,7 @@ class Epoch:
             return
         track = Track(item, x, event, len(event.tracks))
         event.tracks.append(track)
-        if event.state == "paired":
-            self.assign(event, track)
-            self.live.append(track)
-        elif event.state == "discarded":
+        if event.state == "discarded":
             track.discarded = True
         else:
             self.live.append(track)
@@ -383,18 +443,30 @@ class Epoch:
         kind = header(word)
         if kind == HEADER_BOUNDARY:
             if self.cluster_event is not None:
-                self.cluster_event.completed = x
-                self.complete.append(self.cluster_event)
+                self.close_cluster_event(x)
             buffer = len(self.cluster_events) % 2
             self.cluster_event = ClusterEvent(word & 0xFFF, x, buffer)
             self.cluster_events.append(self.cluster_event)
             for cluster in self.early_clusters:
                 self.store_cluster(cluster)
             self.early_clusters = []
-        elif kind == HEADER_ITEM and self.cluster_event is not None:
+            return True
+        if kind != HEADER_ITEM:
+            return False
+        if self.cluster_event is not None:
             self.store_cluster(Item.from_word(word))
-        elif kind == HEADER_ITEM and "cluster" in self.options.early_words:
-            self.early_clusters.append(Item.from_word(word))
+        elif not self.cluster_events:
+            if "cluster" in self.options.early_words:
+                self.early_clusters.append(Item.from_word(word))
+        else:
+            self.ignored["cluster"] += 1
+        return False
+
+    def close_cluster_event(self, x, lost=False):
+        self.cluster_event.completed = x
+        self.cluster_event.lost_boundary = lost
+        self.complete.append(self.cluster_event)
+        self.cluster_event = None
 
     def store_cluster(self, cluster):
         event = self.cluster_event
@@ -429,8 +501,7 @@ class Epoch:
                 self.sequence += 1
                 track_event.checked = not involved and x == cluster_event.completed
                 self.paired_once = True
-                for track in track_event.tracks:
-                    self.assign(track_event, track)
+                self.scoring.append(track_event)
                 involved = False
                 continue
             distance = (cluster_event.number - track_event.number) % 4096
@@ -438,6 +509,7 @@ class Epoch:
                 self.warn(x, "event numbers 2048 apart, neither is behind")
             if 1 <= distance <= 2047:
                 track_event.state = "discarded"
+                track_event.discarded_at = x
                 for track in track_event.tracks:
                     track.discarded = True
                 self.next_track += 1
@@ -450,26 +522,50 @@ class Epoch:
             self.sequence += 1
             involved = True
 
-    def assign(self, event, track):
-        if track.index > 0:
-            q = max(event.tracks[track.index - 1].q + self.beats, track.arrival + 2)
-        else:
-            start = max(event.cluster.completed + 3, track.arrival + 2)
-            if self.last_q is not None:
-                if not self.last_q_checked and self.last_q + self.beats + self.options.unchecked_slack > start:
-                    event.checked = False
-                start = max(start, self.last_q + self.beats)
-            q = start
-        track.q = q
-        self.last_q = q
-        self.last_q_checked = event.checked
-        match = best_match(track.item, event.cluster.bins, event.settings)
-        record = Record(track=track.item, event=event.number, match=match,
-                        matched=match.found and match.score <= event.settings.thresh,
-                        cluster_overflow=event.cluster.dropped > 0, q=q, pos=q + 14 + self.beats,
-                        checked=event.checked, arrival=track.arrival, epoch=self.index)
-        event.records.append(record)
-        self.records.append(record)
+    def start(self):
+        # Scoring starts once the event is complete on both streams, in pairing order
+        while self.scoring and self.scoring[0].closed is not None:
+            self.schedule(self.scoring.popleft())
+
+    def ring_entry(self, track):
+        # Earliest cycle in which the track is in the ring, one entry per cycle in acceptance
+        # order, and the place of the track 64 ahead is free only after that track has left
+        entry = track.arrival + 2
+        if self.ring:
+            entry = max(entry, self.ring[-1].entry + 1)
+        if len(self.ring) >= RING_DEPTH:
+            entry = max(entry, self.ring[-RING_DEPTH].q + 1)
+        return entry
+
+    def schedule(self, event):
+        cluster = event.cluster
+        q = max(cluster.completed + 4, event.closed + 3)
+        if self.last_q is not None:
+            if not self.last_q_checked and self.last_q + self.beats + self.options.unchecked_slack > q:
+                event.checked = False
+            q = max(q, self.last_q + self.beats)
+        for track in event.tracks:
+            track.entry = self.ring_entry(track)
+            if q < track.entry + 1:
+                # Still in the skid when its turn comes, so when it can leave depends on the ring
+                # entry rule, which is not part of the ports' timing rules
+                q = track.entry + 1
+                event.checked = False
+                self.skid_waits += 1
+            track.q = q
+            self.ring.append(track)
+            match = best_match(track.item, cluster.bins, event.settings)
+            record = Record(track=track.item, event=event.number, match=match,
+                            matched=match.found and match.score <= event.settings.thresh,
+                            cluster_overflow=cluster.dropped > 0, q=q, pos=q + 14 + self.beats,
+                            checked=event.checked, arrival=track.arrival, epoch=self.index,
+                            lost_boundary=event.lost_boundary or cluster.lost_boundary)
+            event.records.append(record)
+            self.records.append(record)
+            self.last_q = q
+            q += self.beats
+        if event.tracks:
+            self.last_q_checked = event.checked
 
     def warn(self, x, text):
         self.warnings.append(f"epoch {self.index} cycle {x}: {text}")
@@ -490,12 +586,19 @@ class Epoch:
             while index < len(pending) and pending[index] < record.pos:
                 flagged = True
                 index += 1
-            record.mismatch = flagged
+            record.mismatch = flagged or record.lost_boundary
         for moment, sequence in self.flag_discards:
             for event in self.track_events:
                 if event.sequence is not None and event.sequence < sequence:
                     if any(r.pos >= moment - 2 for r in event.records):
                         self.warn(moment, f"discard while records of event {event.number} were in flight")
+        # A track event that is discarded while still open may be dropped only when it closes
+        for event in self.track_events:
+            if event.discarded_at is not None and (event.closed is None or event.closed > event.discarded_at):
+                end = event.closed if event.closed is not None else event.discarded_at
+                if any(event.discarded_at - 2 <= r.pos <= end + 4 for r in self.records):
+                    self.warn(event.discarded_at, f"open track event {event.number} discarded while records "
+                              "were due")
         for event in self.track_events:
             if event.cluster is None:
                 continue
@@ -540,6 +643,9 @@ def reset_lines(cycles, options):
 
 
 def run(cycles, lanes=8, options=Options()):
+    """Records of a stimulus. Line i holds rst_n and adv_en of clock cycle i and the words that the
+    block sees in the transfer cycle of that line, so a word counts when its own line is enabled
+    and out of reset."""
     assert lanes in (4, 8)
     in_reset = reset_lines(cycles, options)
     enabled_lines = [i for i, c in enumerate(cycles) if c.adv_en]
@@ -557,11 +663,8 @@ def run(cycles, lanes=8, options=Options()):
             epochs.append(epoch)
         if cycle.adv_en:
             if epoch is not None:
-                if cycle.trk_valid:
-                    epoch.track_word(enabled, cycle.trk_data)
-                if cycle.clu_valid:
-                    epoch.cluster_word(enabled, cycle.clu_data)
-                epoch.pair(enabled)
+                epoch.cycle(enabled, cycle.trk_data if cycle.trk_valid else None,
+                            cycle.clu_data if cycle.clu_valid else None)
             enabled += 1
     if epoch is not None:
         ends.append(len(cycles))

@@ -58,17 +58,20 @@ module tklink_tb;
   real         period_ns;
   int          period_ps;
   logic [63:0] random_state;
+  real         deadline_ns;
 
   // Cycle history
   int          cycle_index;
   int          enabled_count;
   logic [3:0]  rst_history;
+  logic [129:0] words_pending;
   logic        adv_previous;
   int          enabled_previous;
   logic        reset_seen;
   logic        reset_previous;
   logic        valid_previous;
   logic [95:0] data_previous;
+  logic        transfer_valid;
 
   // Results
   int          errors;
@@ -78,6 +81,8 @@ module tklink_tb;
   int          mismatches;
   int          first_mismatch;
   int          extra_records;
+  int          repeated_records;
+  int          unshown_records;
   int          latency_max;
   bit          latency_measured;
   int          event_max;
@@ -243,13 +248,36 @@ module tklink_tb;
           complain($sformatf("outputs changed after a stalled clock cycle %0d (enabled cycle %0d)", cycle_index,
                              enabled_previous));
       end
-      else if (lnk_valid)
-        take_record(lnk_data, enabled_previous);
-      else if (lnk_data !== data_previous)
-        complain($sformatf("lnk_data changed without lnk_valid after clock cycle %0d (enabled cycle %0d)",
-                           cycle_index, enabled_previous));
+      else if (lnk_valid) begin
+        // Records leave at least BEATS enabled cycles apart, so two transfer cycles in a row never
+        // both carry one. The same data again is taken as one record shown twice.
+        if (transfer_valid) begin
+          complain($sformatf("lnk_valid high in the transfer cycles of enabled cycles %0d and %0d: %s",
+                             enabled_previous - 1, enabled_previous, describe(lnk_data)));
+          if (lnk_data === data_previous)
+            repeated_records++;
+          else
+            take_record(lnk_data, enabled_previous);
+        end
+        else
+          take_record(lnk_data, enabled_previous);
+      end
+      else begin
+        if (lnk_data !== data_previous)
+          complain($sformatf("lnk_data changed without lnk_valid after clock cycle %0d (enabled cycle %0d)",
+                             cycle_index, enabled_previous));
+        if (records_seen < expect_count && expect_words[records_seen][127:96] == 32'(enabled_previous)) begin
+          unshown_records++;
+          complain($sformatf("record %0d not shown in the transfer cycle of enabled cycle %0d: %s", records_seen,
+                             enabled_previous, describe(expect_words[records_seen][95:0])));
+        end
+      end
     end
 
+    if (reset_now)
+      transfer_valid = 1'b0;
+    else if (adv_previous)
+      transfer_valid = lnk_valid;
     valid_previous = lnk_valid;
     data_previous = lnk_data;
     reset_previous = reset_now;
@@ -269,15 +297,15 @@ module tklink_tb;
     end
   endtask
 
+  // The words of a line go to the ports one clock cycle after its rst_n and adv_en, in the transfer
+  // cycle of the line when it is enabled
   task automatic run_cycle(logic [131:0] line);
     int position;
 
     rst_n = line[131];
     adv_en = line[130];
-    trk_valid = line[129];
-    clu_valid = line[128];
-    trk_data = line[127:64];
-    clu_data = line[63:0];
+    {trk_valid, clu_valid, trk_data, clu_data} = words_pending;
+    words_pending = line[129:0];
 
     rst_history = {rst_history[2:0], line[131]};
     position = enabled_count;
@@ -329,27 +357,16 @@ module tklink_tb;
     end
   endtask
 
-  initial begin : main
-    bit ok;
-    int stim_enabled;
-    int last_position;
-    int drain_lines;
-    int missing;
-    logic last_reset;
-    real watchdog_ns;
-
-    ok = 1'b1;
-    errors = 0;
+  // State of one case, while the figures cover the whole run
+  function void clear_case();
     messages = 0;
     records_seen = 0;
     records_checked = 0;
     mismatches = 0;
     first_mismatch = -1;
     extra_records = 0;
-    latency_max = 0;
-    latency_measured = 1'b0;
-    event_max = 0;
-    event_measured = 1'b0;
+    repeated_records = 0;
+    unshown_records = 0;
     cluster_open = 1'b0;
     cluster_open_event = '0;
     foreach (close_known[i])
@@ -357,12 +374,102 @@ module tklink_tb;
     cycle_index = 0;
     enabled_count = 0;
     rst_history = '0;
+    words_pending = '0;
     adv_previous = 1'b0;
     enabled_previous = 0;
     reset_seen = 1'b0;
     reset_previous = 1'b0;
     valid_previous = 1'b0;
     data_previous = '0;
+    transfer_valid = 1'b0;
+  endfunction
+
+  // Every case begins in reset, so the cases of one run follow each other without a gap
+  task automatic run_case(string name);
+    int errors_before;
+    int stim_enabled;
+    int last_position;
+    int drain_lines;
+    int missing;
+    logic last_reset;
+
+    errors_before = errors;
+    clear_case();
+    case_dir = {"tests/cases/", name};
+    if (!load_case()) begin
+      errors++;
+      $display("case %s: failed", name);
+      return;
+    end
+    $display("case %s: %0d stimulus lines, %0d records in %s, LANES %0d, period %0d ps, stall %0d, seed %0d",
+             name, stim_count, expect_count, expect_name, LANES, period_ps, stall_period, seed);
+
+    // Drain long enough for a full event after the last line, and for every expected position
+    stim_enabled = 0;
+    for (int i = 0; i < stim_count; i++)
+      stim_enabled += int'(stim_words[i][130]);
+    last_position = 0;
+    for (int i = 0; i < expect_count; i++)
+      if (expect_words[i][127:96] != UNCHECKED && int'(expect_words[i][127:96]) > last_position)
+        last_position = int'(expect_words[i][127:96]);
+    drain_lines = DRAIN_MIN;
+    if (last_position + 64 - stim_enabled > drain_lines)
+      drain_lines = last_position + 64 - stim_enabled;
+    last_reset = stim_words[stim_count - 1][131];
+    deadline_ns = $realtime + real'(stim_count + drain_lines) * real'(1 + STALL_RUN_MAX) * period_ps / 1000.0
+                  + 1000.0;
+
+    for (int i = 0; i < stim_count; i++) begin
+      maybe_stall(i, last_reset);
+      run_cycle(stim_words[i][131:0]);
+    end
+    for (int i = 0; i < drain_lines; i++) begin
+      maybe_stall(stim_count + i, last_reset);
+      run_cycle({last_reset, 1'b1, 1'b0, 1'b0, 128'd0});
+    end
+
+    if (messages > 4 * REPORT_MAX)
+      $display("(%0d further errors not shown)", messages - 4 * REPORT_MAX);
+    missing = expect_count - records_seen;
+    if (missing > 0) begin
+      string text;
+      text = $sformatf("%0d records missing, the first is record %0d\n  expected pos %s q %s %s", missing,
+                       records_seen, position_text(expect_words[records_seen][127:96]),
+                       position_text(expect_words[records_seen][159:128]),
+                       describe(expect_words[records_seen][95:0]));
+      errors++;
+      $display("ERROR: %s", text);
+    end
+    else
+      missing = 0;
+    if (!reset_seen) begin
+      errors++;
+      $display("ERROR: the reset never acted, so no output was judged");
+    end
+
+    $display("clock cycles %0d, enabled cycles %0d", cycle_index, enabled_count);
+    $display("records checked %0d of %0d expected, %0d mismatched, %0d extra, %0d missing", records_checked,
+             expect_count, mismatches, extra_records, missing);
+    if (repeated_records > 0 || unshown_records > 0)
+      $display("%0d records shown twice, %0d not shown in their own transfer cycle", repeated_records,
+               unshown_records);
+    if (mismatches > 0)
+      $display("first mismatch at record %0d", first_mismatch);
+    $display("case %s: %s", name, errors == errors_before ? "passed" : "failed");
+  endtask
+
+  initial begin : main
+    bit ok;
+    string names[$];
+    int from;
+
+    ok = 1'b1;
+    errors = 0;
+    latency_max = 0;
+    latency_measured = 1'b0;
+    event_max = 0;
+    event_measured = 1'b0;
+    clear_case();
 
     // Plusargs
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -385,8 +492,20 @@ module tklink_tb;
       ok = 1'b0;
     end
 
+    // +test=NAME, or several names separated by commas
     if (!$value$plusargs("test=%s", test_name)) begin
       $display("ERROR: no +test=NAME given");
+      ok = 1'b0;
+    end
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (i > from)
+          names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    if (ok && names.size() == 0) begin
+      $display("ERROR: +test gives no case");
       ok = 1'b0;
     end
     if (period_ps < 2) begin
@@ -394,91 +513,42 @@ module tklink_tb;
       ok = 1'b0;
     end
 
-    if (ok) begin
-      case_dir = {"tests/cases/", test_name};
-      ok = load_case();
-    end
-
     if (!ok) begin
       $display("BENCH FAIL");
       $finish;
     end
-    else begin
-      $display("case %s: %0d stimulus lines, %0d records in %s, LANES %0d, period %0d ps, stall %0d, seed %0d",
-               test_name, stim_count, expect_count, expect_name, LANES, period_ps, stall_period, seed);
 
-      // Drain long enough for a full event after the last line, and for every expected position
-      stim_enabled = 0;
-      for (int i = 0; i < stim_count; i++)
-        stim_enabled += int'(stim_words[i][130]);
-      last_position = 0;
-      for (int i = 0; i < expect_count; i++)
-        if (expect_words[i][127:96] != UNCHECKED && int'(expect_words[i][127:96]) > last_position)
-          last_position = int'(expect_words[i][127:96]);
-      drain_lines = DRAIN_MIN;
-      if (last_position + 64 - stim_enabled > drain_lines)
-        drain_lines = last_position + 64 - stim_enabled;
-      last_reset = stim_words[stim_count - 1][131];
-
-      // Clock and watchdog
-      watchdog_ns = real'(stim_count + drain_lines) * real'(1 + STALL_RUN_MAX) * period_ps / 1000.0 + 1000.0;
-      fork
-        forever begin
-          #(real'(period_ps - period_ps / 2) / 1000.0) core_clk = 1'b1;
-          #(real'(period_ps / 2) / 1000.0) core_clk = 1'b0;
-        end
-        begin
-          #(watchdog_ns);
-          $display("ERROR: watchdog expired at %0.1f ns after %0d clock cycles", $realtime, cycle_index);
+    // Clock, and a watchdog on each case's own deadline
+    deadline_ns = 1.0e9;
+    fork
+      forever begin
+        #(real'(period_ps - period_ps / 2) / 1000.0) core_clk = 1'b1;
+        #(real'(period_ps / 2) / 1000.0) core_clk = 1'b0;
+      end
+      forever begin
+        #(1000.0);
+        if ($realtime > deadline_ns) begin
+          $display("ERROR: watchdog expired at %0.1f ns after %0d clock cycles of the case", $realtime,
+                   cycle_index);
           $display("BENCH FAIL");
           $finish;
         end
-      join_none
+      end
+    join_none
 
-      for (int i = 0; i < stim_count; i++) begin
-        maybe_stall(i, last_reset);
-        run_cycle(stim_words[i][131:0]);
-      end
-      for (int i = 0; i < drain_lines; i++) begin
-        maybe_stall(stim_count + i, last_reset);
-        run_cycle({last_reset, 1'b1, 1'b0, 1'b0, 128'd0});
-      end
+    foreach (names[i])
+      run_case(names[i]);
 
-      if (messages > 4 * REPORT_MAX)
-        $display("(%0d further errors not shown)", messages - 4 * REPORT_MAX);
-      missing = expect_count - records_seen;
-      if (missing > 0) begin
-        string text;
-        text = $sformatf("%0d records missing, the first is record %0d\n  expected pos %s q %s %s", missing,
-                         records_seen, position_text(expect_words[records_seen][127:96]),
-                         position_text(expect_words[records_seen][159:128]),
-                         describe(expect_words[records_seen][95:0]));
-        errors++;
-        $display("ERROR: %s", text);
-      end
-      else
-        missing = 0;
-      if (!reset_seen) begin
-        errors++;
-        $display("ERROR: the reset never acted, so no output was judged");
-      end
-
-      $display("clock cycles %0d, enabled cycles %0d", cycle_index, enabled_count);
-      $display("FIGURE lanes %0d", LANES);
-      if (latency_measured)
-        $display("FIGURE latency_cycles %0d", latency_max);
-      if (event_measured)
-        $display("FIGURE event_cycles %0d", event_max);
-      $display("records checked %0d of %0d expected, %0d mismatched, %0d extra, %0d missing", records_checked,
-               expect_count, mismatches, extra_records, missing);
-      if (mismatches > 0)
-        $display("first mismatch at record %0d", first_mismatch);
-      if (errors == 0)
-        $display("BENCH PASS");
-      else
-        $display("BENCH FAIL");
-      $finish;
-    end
+    $display("FIGURE lanes %0d", LANES);
+    if (latency_measured)
+      $display("FIGURE latency_cycles %0d", latency_max);
+    if (event_measured)
+      $display("FIGURE event_cycles %0d", event_max);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
   end
 
 endmodule
