@@ -2,7 +2,9 @@
 // records to a bank word, and each record carries the event number mod 4 in
 // place of the header. A bin that ends with fewer than 8 clusters gets a
 // closing record tagged (N + 2) mod 4, so a reader stops there, and a touched
-// bit per bin and buffer marks the bins of the current event.
+// bit per bin and buffer marks the bins of the current event. A lost boundary
+// closes the open event like a boundary but opens none, and the next boundary
+// then opens its event in the other buffer.
 module tkl_bank_writer (
   input  logic             clk,
   input  logic             rst,
@@ -10,6 +12,7 @@ module tkl_bank_writer (
   input  logic             scan_en,
   input  logic             clu_cluster,
   input  logic             clu_boundary,
+  input  logic             clu_cut,
   input  logic [61:0]      clu_word,
   output logic             open_valid,
   output logic [11:0]      open_num,
@@ -17,6 +20,7 @@ module tkl_bank_writer (
   output logic [11:0]      done_num,
   output logic             done_buffer,
   output logic             done_overflow,
+  output logic             done_cut,
   output logic [1:0][255:0] touched,
   output logic             write,
   output logic             write_buffer,
@@ -49,6 +53,7 @@ module tkl_bank_writer (
   logic write_pair;
   logic write_next;
   logic next_buffer;
+  logic close;
 
   // Incoming cluster and its bin
   assign word_bin = {clu_word[51:48], clu_word[61:58]};
@@ -62,7 +67,8 @@ module tkl_bank_writer (
   assign drop       = clu_cluster & ~store_same & ~store_new;
 
   // Word writes
-  assign close_bin  = (clu_boundary | (clu_cluster & ~same_bin)) & bin_valid & bin_live
+  assign close      = clu_boundary | clu_cut;
+  assign close_bin  = (close | (clu_cluster & ~same_bin)) & bin_valid & bin_live
                       & (bin_count != 4'd8);
   assign write_pair = store_same & bin_count[0];
   assign write_next = write_pair | close_bin;
@@ -91,16 +97,20 @@ module tkl_bank_writer (
       done_num      <= '0;
       done_buffer   <= 1'b0;
       done_overflow <= 1'b0;
+      done_cut      <= 1'b0;
       write         <= 1'b0;
     end else begin
-      done  <= clu_boundary & open_valid;
+      done  <= close & open_valid;
       write <= write_next;
-      if (clu_boundary) begin
+      if (close) begin
         done_num      <= open_num;
         done_buffer   <= buffer;
         done_overflow <= overflow;
-        open_valid    <= 1'b1;
-        open_num      <= clu_word[11:0];
+        done_cut      <= clu_cut;
+        open_valid    <= clu_boundary;
+        if (clu_boundary) begin
+          open_num <= clu_word[11:0];
+        end
         buffer        <= next_buffer;
         overflow      <= 1'b0;
         bin_valid     <= 1'b0;

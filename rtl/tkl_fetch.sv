@@ -1,7 +1,8 @@
 // We pair the oldest complete cluster event with the oldest track event that is
-// not scored yet, and discard whichever of the two is behind. While an event is
-// scored, a track leaves the queue as soon as it is in the ring, at least BEATS
-// steps after the previous one, and is then read from the register file, placed
+// not scored yet, once that one is complete too, and discard whichever of the
+// two is behind. If either was closed by a lost boundary, every record of the
+// pair is flagged. While an event is scored, a track leaves the queue at least
+// BEATS steps after the previous one, and is then read from the register file, placed
 // in its 2x2 window of bins and sent to the lanes in BEATS beats, one bank word
 // of each bank in a beat. The stored-valid bit of each slot comes from the
 // record tags, the touched bits and a chain through the slots of each bin.
@@ -18,11 +19,13 @@ module tkl_fetch #(
   input  logic [11:0]              clu_done_num,
   input  logic                     clu_done_buffer,
   input  logic                     clu_done_overflow,
+  input  logic                     clu_done_cut,
   input  logic [1:0][255:0]        touched,
   input  logic                     head_valid,
   input  logic [11:0]              head_num,
   input  logic                     head_copy,
   input  logic                     head_closed,
+  input  logic                     head_cut,
   input  logic                     head_avail,
   input  logic                     head_empty,
   output logic                     issue,
@@ -82,9 +85,11 @@ module tkl_fetch #(
   logic [11:0] ready_num;
   logic ready_buffer;
   logic ready_overflow;
+  logic ready_cut;
   logic [11:0] score_num;
   logic score_buffer;
   logic score_overflow;
+  logic score_cut;
   logic paired;
   logic mismatch;
   logic [BEAT_BITS-1:0] spacing;
@@ -168,7 +173,7 @@ module tkl_fetch #(
   assign ready_lead = ready_num - head_num;
   assign open_lead  = open_num - head_num;
 
-  assign pair         = (state == IDLE) & ready_valid & head_valid & (ready_lead == 12'd0);
+  assign pair         = (state == IDLE) & ready_valid & head_closed & (ready_lead == 12'd0);
   assign drop_cluster = (state == IDLE) & ready_valid & head_valid & ready_lead[11];
   assign drop_track   = (state == IDLE) & head_valid
                         & ((ready_valid & (ready_lead != 12'd0) & ~ready_lead[11])
@@ -192,9 +197,11 @@ module tkl_fetch #(
       ready_num      <= '0;
       ready_buffer   <= 1'b0;
       ready_overflow <= 1'b0;
+      ready_cut      <= 1'b0;
       score_num      <= '0;
       score_buffer   <= 1'b0;
       score_overflow <= 1'b0;
+      score_cut      <= 1'b0;
       paired         <= 1'b0;
       mismatch       <= 1'b0;
       spacing        <= '0;
@@ -208,6 +215,7 @@ module tkl_fetch #(
         ready_num      <= clu_done_num;
         ready_buffer   <= clu_done_buffer;
         ready_overflow <= clu_done_overflow;
+        ready_cut      <= clu_done_cut;
       end else if (pair || drop_cluster) begin
         ready_valid <= 1'b0;
       end
@@ -220,6 +228,7 @@ module tkl_fetch #(
             score_num      <= ready_num;
             score_buffer   <= ready_buffer;
             score_overflow <= ready_overflow;
+            score_cut      <= ready_cut | head_cut;
             paired         <= 1'b1;
           end else if (drop_track) begin
             state <= DISCARD;
@@ -264,7 +273,7 @@ module tkl_fetch #(
         issued_num      <= score_num;
         issued_buffer   <= score_buffer;
         issued_overflow <= score_overflow;
-        issued_mismatch <= mismatch;
+        issued_mismatch <= mismatch | score_cut;
         issued_copy     <= head_copy;
       end
       track_valid <= issued;

@@ -1,9 +1,10 @@
-// Accepted tracks enter a 4-word skid of flops and move on into the 64-entry
+// Accepted tracks enter a 64-word skid of flops and move on into the 64-entry
 // ring of the register file one step later whenever the ring has room, so the
-// queue holds 68 tracks and a track can be read two steps after it arrived.
-// Each track event has a descriptor with its number, settings copy and track
-// count, and the head descriptor tells the fetch which tracks are its own.
-// A track that arrives while 68 are held is dropped and the overflow sticks.
+// queue holds 128 tracks, two full events, and a track can be read two steps
+// after it arrived. Each track event has a descriptor with its number,
+// settings copy, track count and lost-boundary mark, and the head descriptor
+// tells the fetch which tracks are its own. A track that arrives while 128 are
+// held is dropped and the overflow sticks.
 module tkl_track_queue (
   input  logic        clk,
   input  logic        rst,
@@ -11,6 +12,7 @@ module tkl_track_queue (
   input  logic        scan_en,
   input  logic        trk_track,
   input  logic        trk_boundary,
+  input  logic        trk_cut,
   input  logic [61:0] trk_word,
   output logic        open_copy,
   output logic        drop,
@@ -19,6 +21,7 @@ module tkl_track_queue (
   output logic [11:0] head_num,
   output logic        head_copy,
   output logic        head_closed,
+  output logic        head_cut,
   output logic        head_avail,
   output logic        head_empty,
   input  logic        issue,
@@ -28,7 +31,7 @@ module tkl_track_queue (
 );
 
   localparam int RING = 64;
-  localparam int SKID = 4;
+  localparam int SKID = 64;
   localparam int HOLD = RING + SKID;
   localparam int DESCRIPTORS = 4;
 
@@ -36,9 +39,9 @@ module tkl_track_queue (
 
   // Skid and ring state
   logic [SKID-1:0][61:0] skid_word;
-  logic [1:0] skid_head;
-  logic [1:0] skid_tail;
-  logic [2:0] skid_used;
+  logic [5:0] skid_head;
+  logic [5:0] skid_tail;
+  logic [6:0] skid_used;
   logic [5:0] ring_head;
   logic [5:0] ring_tail;
   logic [6:0] ring_used;
@@ -53,6 +56,7 @@ module tkl_track_queue (
   logic [6:0] open_count;
   logic [DESCRIPTORS-1:0][11:0] closed_num;
   logic [DESCRIPTORS-1:0] closed_copy;
+  logic [DESCRIPTORS-1:0] closed_cut;
   logic [DESCRIPTORS-1:0][6:0] closed_count;
   logic [1:0] closed_head;
   logic [1:0] closed_tail;
@@ -70,18 +74,19 @@ module tkl_track_queue (
   );
 
   // Drop rule
-  assign held = {5'd0, skid_used} + {1'b0, ring_used};
+  assign held = {1'b0, skid_used} + {1'b0, ring_used};
   assign drop = trk_track & (held >= 8'(HOLD));
   assign push = trk_track & ~drop;
 
   // Skid into ring
-  assign drain = (skid_used != 3'd0) & (ring_used != 7'(RING));
+  assign drain = (skid_used != 7'd0) & (ring_used != 7'(RING));
 
   // Head descriptor
   assign head_valid  = (closed_used != 3'd0) | open_valid;
   assign head_closed = closed_used != 3'd0;
   assign head_num    = head_closed ? closed_num[closed_head] : open_num;
   assign head_copy   = head_closed ? closed_copy[closed_head] : open_copy;
+  assign head_cut    = head_closed & closed_cut[closed_head];
   assign head_count  = head_closed ? closed_count[closed_head] : open_count;
   assign head_left   = head_count - head_read;
   assign head_empty  = head_left == 7'd0;
@@ -97,7 +102,7 @@ module tkl_track_queue (
     end
   end
 
-  assign close_event = trk_boundary & open_valid & (closed_used != 3'(DESCRIPTORS));
+  assign close_event = (trk_boundary | trk_cut) & open_valid & (closed_used != 3'(DESCRIPTORS));
 
   // Skid words
   for (genvar i = 0; i < SKID; i++) begin : g_skid
@@ -106,7 +111,7 @@ module tkl_track_queue (
 
     tkl_clock_gate u_skid_gate (
       .clk       (clk),
-      .enable    ((adv & push & (skid_tail == 2'(i))) | rst),
+      .enable    ((adv & push & (skid_tail == 6'(i))) | rst),
       .scan_en   (scan_en),
       .gated_clk (skid_clk)
     );
@@ -130,13 +135,13 @@ module tkl_track_queue (
       overflow  <= 1'b0;
     end else begin
       if (push) begin
-        skid_tail <= skid_tail + 2'd1;
+        skid_tail <= skid_tail + 6'd1;
       end
       if (drain) begin
-        skid_head <= skid_head + 2'd1;
+        skid_head <= skid_head + 6'd1;
         ring_tail <= ring_tail + 6'd1;
       end
-      skid_used <= skid_used + 3'(push) - 3'(drain);
+      skid_used <= skid_used + 7'(push) - 7'(drain);
       ring_head <= ring_head + pop_count[5:0];
       ring_used <= ring_used + 7'(drain) - pop_count;
       if (drop) begin
@@ -146,7 +151,8 @@ module tkl_track_queue (
   end
 
   // Open event and closed descriptors. A boundary that finds every descriptor
-  // taken keeps the open event open, and its tracks join that event.
+  // taken keeps the open event open, and its tracks join that event. A lost
+  // boundary closes the open event without opening another.
   always_ff @(posedge control_clk) begin
     if (rst) begin
       open_valid  <= 1'b0;
@@ -163,6 +169,8 @@ module tkl_track_queue (
         open_num   <= trk_word[11:0];
         open_copy  <= ~open_copy;
         open_count <= '0;
+      end else if (close_event) begin
+        open_valid <= 1'b0;
       end else if (push) begin
         open_count <= open_count + 7'd1;
       end
@@ -187,10 +195,12 @@ module tkl_track_queue (
         closed_num[i]   <= '0;
         closed_copy[i]  <= 1'b0;
         closed_count[i] <= '0;
+        closed_cut[i]   <= 1'b0;
       end else if (close_event && closed_tail == 2'(i)) begin
         closed_num[i]   <= open_num;
         closed_copy[i]  <= open_copy;
         closed_count[i] <= open_count;
+        closed_cut[i]   <= trk_cut;
       end
     end
   end

@@ -26,6 +26,8 @@ module tklink (
   logic clu_cluster;
   logic clu_boundary;
   logic [61:0] clu_word;
+  logic trk_cut;
+  logic clu_cut;
 
   // Queue
   logic open_copy;
@@ -35,6 +37,7 @@ module tklink (
   logic [11:0] head_num;
   logic head_copy;
   logic head_closed;
+  logic head_cut;
   logic head_avail;
   logic head_empty;
   logic issue;
@@ -61,6 +64,7 @@ module tklink (
   logic [11:0] clu_done_num;
   logic clu_done_buffer;
   logic clu_done_overflow;
+  logic clu_done_cut;
   logic [1:0][255:0] touched;
   logic write;
   logic write_buffer;
@@ -135,7 +139,9 @@ module tklink (
     .trk_word     (trk_word),
     .clu_cluster  (clu_cluster),
     .clu_boundary (clu_boundary),
-    .clu_word     (clu_word)
+    .clu_word     (clu_word),
+    .trk_cut      (trk_cut),
+    .clu_cut      (clu_cut)
   );
 
   tkl_track_queue u_queue (
@@ -145,6 +151,7 @@ module tklink (
     .scan_en      (scan_en),
     .trk_track    (trk_track),
     .trk_boundary (trk_boundary),
+    .trk_cut      (trk_cut),
     .trk_word     (trk_word),
     .open_copy    (open_copy),
     .drop         (drop),
@@ -153,11 +160,12 @@ module tklink (
     .head_num     (head_num),
     .head_copy    (head_copy),
     .head_closed  (head_closed),
+    .head_cut     (head_cut),
     .head_avail   (head_avail),
     .head_empty   (head_empty),
     .issue        (issue),
     .discard      (discard),
-    .head_release      (head_release),
+    .head_release (head_release),
     .read_word    (read_word)
   );
 
@@ -193,6 +201,7 @@ module tklink (
     .scan_en       (scan_en),
     .clu_cluster   (clu_cluster),
     .clu_boundary  (clu_boundary),
+    .clu_cut       (clu_cut),
     .clu_word      (clu_word),
     .open_valid    (clu_open_valid),
     .open_num      (clu_open_num),
@@ -200,6 +209,7 @@ module tklink (
     .done_num      (clu_done_num),
     .done_buffer   (clu_done_buffer),
     .done_overflow (clu_done_overflow),
+    .done_cut      (clu_done_cut),
     .touched       (touched),
     .write         (write),
     .write_buffer  (write_buffer),
@@ -238,16 +248,18 @@ module tklink (
     .clu_done_num      (clu_done_num),
     .clu_done_buffer   (clu_done_buffer),
     .clu_done_overflow (clu_done_overflow),
+    .clu_done_cut      (clu_done_cut),
     .touched           (touched),
     .head_valid        (head_valid),
     .head_num          (head_num),
     .head_copy         (head_copy),
     .head_closed       (head_closed),
+    .head_cut          (head_cut),
     .head_avail        (head_avail),
     .head_empty        (head_empty),
     .issue             (issue),
     .discard           (discard),
-    .head_release           (head_release),
+    .head_release      (head_release),
     .issue_copy        (issue_copy),
     .read_word         (read_word),
     .copy_pending      (copy_pending),
