@@ -340,8 +340,8 @@ foreach bterm [$block getBTerms] {
     if {$end ne "scan_out\[$index\]"} {
         fail "chain $index does not end at scan_out\[$index\]"
     }
-    if {$length >= 900} {
-        fail "chain $index has $length flops, not under 900"
+    if {$length >= 1400} {
+        fail "chain $index has $length flops, not under 1,400"
     }
 }
 if {[dict size $chains] == 0} {

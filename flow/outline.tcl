@@ -1,4 +1,4 @@
-# Die and core from the netlist's area
+# Die and core, and the utilization that the netlist gives them
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -23,27 +23,17 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + $area}]
 }
 
-# Core at 54% of cells and macros, die 1.4:1 wide
-set utilization 0.54
-set aspect 1.4
-set core_target [expr {($scan_area + $macro_area) / $utilization}]
+# The outline was sized at RTL freeze, from that netlist at 54% of cells and macros and 1.4:1 wide, and is
+# fixed since then. Later netlists fill it further.
+set die_width 212.058
+set die_height 151.470
 
-# The margin is four rows, and the die is snapped to rows and sites so that the core is too.
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} break
 }
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set site_width [ord::dbu_to_microns [$site getWidth]]
 set margin [expr {4 * $row_height}]
-
-# Solve (aspect * H - 2 * margin) * (H - 2 * margin) = core_target for the die height H.
-set a $aspect
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
-set die_width [expr {round($aspect * $die_height / $site_width) * $site_width}]
 
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
@@ -55,7 +45,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 puts "Outline: standard cells [format %.1f $cell_area] um2 in the netlist, [format %.1f $scan_area] um2 after the scan swap"
 puts "Outline: macros [format %.1f $macro_area] um2"
-puts "Outline: core [format %.1f $core_target] um2 for [expr {round($utilization * 100)}]% utilization"
 puts "Outline: die [format %.3f $die_width] x [format %.3f $die_height] um (ratio [format %.3f [expr {$die_width / $die_height}]])"
 puts "Outline: core [format %.3f $core_width] x [format %.3f $core_height] um, [format %.1f $core_area] um2,\
     utilization [format %.2f [expr {100.0 * ($scan_area + $macro_area) / $core_area}]]%"
