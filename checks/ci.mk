@@ -83,7 +83,7 @@ FAULT_DIR = $(CI_DIR)/faults
 DB_FAULTS = keepout_cell keepout_blockage keepout_m8 corridor pin_side sram_orient die_ratio top_layer \
     scan_long scan_balanced macro_overlap supply_open off_site link_inverted
 FAULT_INPUTS = $(addprefix $(FAULT_DIR)/,$(addsuffix .odb,$(DB_FAULTS)) \
-    bad_port.sdc no_link_delay.sdc thin_floorplan.def top_layer_m8.mk)
+    bad_port.sdc no_link_delay.sdc outline.mk top_layer_m8.mk)
 
 define expect_fault
 $(2) > $(FAULT_DIR)/$(1).log 2>&1; status=$$?; \
@@ -105,8 +105,8 @@ ci-faults: $(FAULT_INPUTS)
 	@$(call expect_fault,die_ratio,$(call floorplan_check,$(FAULT_DIR)/die_ratio.odb),die ratio)
 	@$(call expect_fault,top_layer,$(call floorplan_check,$(FAULT_DIR)/top_layer.odb),routes signals up to)
 	@$(call expect_fault,top_layer_setting,$(call floorplan_check,$(PLACED_DB),,$(FAULT_DIR)/top_layer_m8.mk),top signal layer is .M8.)
-	@$(call expect_fault,utilization,$(call floorplan_check,$(PLACED_DB),$(FAULT_DIR)/thin_floorplan.def),utilization at the floorplan)
-	@$(call expect_fault,scan_long,$(call floorplan_check,$(FAULT_DIR)/scan_long.odb),chain 0 has 950 flops)
+	@$(call expect_fault,outline,$(call floorplan_check,$(PLACED_DB),,$(FAULT_DIR)/outline.mk),not the outline 212.058 x 148.470 um)
+	@$(call expect_fault,scan_long,$(call floorplan_check,$(FAULT_DIR)/scan_long.odb),chain 0 has 1450 flops)
 	@$(call expect_fault,macro_overlap,$(call placed_check,$(FAULT_DIR)/macro_overlap.odb,$(FUNC_SDC)),macro .* overlaps)
 	@$(call expect_fault,supply_open,$(call placed_check,$(FAULT_DIR)/supply_open.odb,$(FUNC_SDC)),supply pin)
 	@$(call expect_fault,off_site,$(call placed_check,$(FAULT_DIR)/off_site.odb,$(FUNC_SDC)),check_placement)
@@ -140,10 +140,11 @@ $(FAULT_DIR)/no_link_delay.sdc: $(FUNC_SDC)
 	grep -v 'set_output_delay .*link_outputs' $< > $@
 	! cmp -s $< $@
 
-# Every tenth cell of the floorplan left out
-$(FAULT_DIR)/thin_floorplan.def: $(RESULTS_DIR)/2_floorplan.def
+# An outline 3 um lower than the one the layout was built with
+$(FAULT_DIR)/outline.mk: $(PROJECT_DIR)/flow/config.mk
 	mkdir -p $(FAULT_DIR)
-	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } !(inside && /^ *- / && ++count % 10 == 0)' $< > $@
+	sed 's/^\(export OUTLINE *= *[0-9.]*\) 151.470/\1 148.470/' $< > $@
+	grep -q '^export OUTLINE = 212.058 148.470' $@
 
 $(FAULT_DIR)/top_layer_m8.mk: $(PROJECT_DIR)/flow/config.mk
 	mkdir -p $(FAULT_DIR)

@@ -29,10 +29,23 @@ if {abs($ratio - 1.4) > 0.005} {
     fail [format "die ratio %.4f, not 1.4 within 0.005" $ratio]
 }
 
-# Utilization at the floorplan
-# The floorplan's cells are read from its DEF, and the core from the placed database, since placement
-# leaves the core as it was. Taps and end caps do not count, as the outline is sized before they exist.
-# We allow half a point around 54%, since the outline rounds the die up to whole rows.
+# Outline and utilization
+# The outline was sized at RTL freeze for 54% utilization and is fixed since then, so the die must be the
+# one that the flow's settings give, and the utilization is only reported. The floorplan's cells are read
+# from its DEF, and the core from the placed database, since placement leaves the core as it was. Taps and
+# end caps do not count, as the outline is sized before they exist.
+set outline {}
+set settings [open $::env(FLOORPLAN_FLOW_CONFIG)]
+while {[gets $settings line] >= 0} {
+    regexp {^\s*(?:export\s+)?OUTLINE\s*[:?]?=\s*(\S+\s+\S+)} $line -> outline
+}
+close $settings
+if {[llength $outline] != 2} {
+    fail "the flow's settings give no OUTLINE of width and height"
+} elseif {abs($die_width - [lindex $outline 0]) > 0.001 || abs($die_height - [lindex $outline 1]) > 0.001} {
+    fail [format "die %.3f x %.3f um, not the outline %s x %s um fixed at RTL freeze" $die_width $die_height \
+        [lindex $outline 0] [lindex $outline 1]]
+}
 set cell_area 0.0
 set in_components 0
 set def [open $::env(FLOORPLAN_DEF)]
@@ -54,9 +67,6 @@ while {[gets $def line] >= 0} {
 close $def
 set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
 puts [format "Utilization at the floorplan: %.2f%%" $utilization]
-if {abs($utilization - 54.0) > 0.5} {
-    fail [format "utilization at the floorplan %.2f%%, not 54%% within half a point" $utilization]
-}
 
 # Keep-out
 # The square is computed from the die, not taken from the floorplan's blockages, so that a blockage in

@@ -25,7 +25,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # Floorplan
-# The die is sized by outline.tcl from the netlist, so no utilization is set here.
+# The outline was sized at RTL freeze for 54% utilization at 1.4:1 and is fixed since then, so later
+# netlists fill it further. outline.tcl sets the die and core from it.
+export OUTLINE = 212.058 151.470
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -23,10 +23,7 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + $area}]
 }
 
-# The outline was sized at RTL freeze, from that netlist at 54% of cells and macros and 1.4:1 wide, and is
-# fixed since then. Later netlists fill it further.
-set die_width 212.058
-set die_height 151.470
+lassign $::env(OUTLINE) die_width die_height
 
 foreach lib [$db getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]

@@ -254,11 +254,11 @@ module tklink_xsim_tb;
       check_outputs();
     end
 
-    // Random traffic, with random stalls in the toggling run
+    // Random traffic, with random stalls in the toggling run. A planned word goes out in the cycle after an
+    // enabled cycle, and every other cycle carries junk.
     position = 0;
+    enabled = adv_en;
     while (position < POSITIONS) begin
-      enabled = (adv_mode == "low") || ($urandom_range(0, 3) != 0);
-      adv_en = enabled;
       if (enabled) begin
         {trk_valid, trk_data} = trk_plan[position];
         {clu_valid, clu_data} = clu_plan[position];
@@ -268,6 +268,8 @@ module tklink_xsim_tb;
         {trk_valid, trk_data} = {1'($urandom_range(0, 1)), random_word()};
         {clu_valid, clu_data} = {1'($urandom_range(0, 1)), random_word()};
       end
+      enabled = (adv_mode == "low") || ($urandom_range(0, 3) != 0);
+      adv_en = enabled;
       @(negedge core_clk);
       check_outputs();
     end
