@@ -38,9 +38,11 @@ plan and the test or run that covers it. Bench runs are named by their
      - Stream port registers gated by the registered enable miss the word that
        follows an idle cycle.
      - high
-     - Stream port registers and the enable register are clocked every cycle. A
-       word is accepted when its registered valid and registered enable are both high.
-     - ``stall_directed`` (an idle cycle before each kind of word)
+     - At first the stream port registers were clocked every cycle. Since S1 they
+       advance on the registered enable, which for the edge that takes a word is
+       the enable of that word's own enabled cycle, so a word after an idle cycle
+       is still taken.
+     - ``stall_directed`` (an idle cycle before each kind of word), ``transfer``
    * - R4
      - A packet in window 5 was copied into the active settings at the boundary
        that opens window 6, while event 5 itself is scored, so it took effect one
@@ -78,12 +80,12 @@ plan and the test or run that covers it. Bench runs are named by their
      - With 64 tracks of event N queued, tracks of event N+1 arriving before the
        first queue read are dropped, and a lagging boundary drops more.
      - high
-     - Scoring of event N starts when the cluster stream closes it and reads
-       tracks as they arrive. The interface bounds the boundary skew and the track
-       rate, and a 4-word skid covers start-up and skew. A burst beyond that is
-       dropped and flagged, since the 64-entry ring cannot hold it.
-     - ``skew`` (skew at its bound both ways, no drop), ``overflow`` (flag set,
-       every other record correct)
+     - The interface bounds the boundary skew, and a 64-word skid ahead of the
+       64-entry ring holds two full events (S2). At first a 4-word skid and a
+       bound on the track rate stood here. Tracks beyond 128 held are dropped and
+       flagged.
+     - ``skew`` (skew at its bound both ways, no drop), ``burst``, ``overflow``
+       (flag set, every other record correct)
    * - R9
      - The keep-out blocked only M1 to M4 while block signals on M5 to M7 and the
        M8/M9 mesh covered it, so the top could not wire its diode and monitor out.
@@ -95,5 +97,59 @@ plan and the test or run that covers it. Bench runs are named by their
 
 Two further points were judged not to be faults. Event spacing is 540 enabled
 cycles, because the frame sequencer stops the block on idle words, so four
-lanes still fit (529 cycles for a full event). The IR limit is judged at the
-sign-off typical corner with the specification's macro powers.
+lanes still fit (537 cycles for a full event with the track boundary 8 cycles
+late). The IR limit is judged at the sign-off typical corner with the
+specification's macro powers.
+
+Second review
+-------------
+
+A second review of the plan and the requirements, after the first layout was
+signed off, brought four more cases. Each held for the plan at least in part,
+and each now has a bench run. That run failed on the RTL of the first
+sign-off and passes on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Input words counted in their own enabled cycle, while link records move
+       on the registered enable one cycle later. With ``adv_en`` low only in cycle
+       11, a receiver that samples as the block does loses the record shown in
+       cycle 11 and takes the one shown in cycles 12 and 13 twice.
+     - high
+     - Words move at every port in the cycle after an enabled cycle. The stream
+       port registers advance on the registered enable like all other registers,
+       so scoring starts one enabled cycle later than before.
+     - ``transfer``
+   * - S2
+     - With the ring full of event N, 16 tracks of event N+1 in 16 consecutive
+       cycles overflow the 4-word skid, and the requirements set no rate limit.
+     - high
+     - A 64-word skid of flip-flops, so the queue holds 128 tracks, which are two
+       full events. The rate rule left the stream contract.
+     - ``burst``
+   * - S3
+     - Configuration sent after reset and before the first boundary was dropped,
+       so event 0 ran with the reset settings and no flag.
+     - high
+     - Packets are accepted from the first transfer cycle after reset, and also
+       while a stream ignores tracks after a lost boundary.
+     - ``config_first``
+   * - S4
+     - A lost boundary merged two events on its stream. A lost cluster boundary
+       let event N+1's clusters into event N, and a lost track boundary let N+1's
+       tracks be scored against N's clusters, with no flag on those records. The
+       reported clash of events N and N+2 in one buffer did not occur, because
+       buffers alternate by boundary and not by event number.
+     - medium
+     - A boundary still missing 8 enabled cycles after its partner counts as lost.
+       Its stream closes the open event, ignores its items until its next
+       boundary, and every record of the closed event carries the mismatch flag.
+     - ``lost``

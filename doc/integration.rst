@@ -64,20 +64,24 @@ for the top's wires to the diode and monitor.
 Clock, reset and enable
 -----------------------
 
-``core_clk`` reaches the registers about 250 ps after the pin at SS and 153
-ps at FF (mean insertion of the routed tree). The port budgets count from that
+``core_clk`` reaches the registers about 243 ps after the pin at SS and 146
+ps at FF (mean insertion of the routed tree in sign-off run 012). The port budgets count from that
 mean arrival, so the top's clock tree should reach the nine blocks' pins with
 equal latency.
 
 ``adv_en`` comes from the chip's frame sequencer and is registered at its
-pin. It has 470 ps of the period outside the block. ``rst_n`` is synchronized
+pin. It has 470 ps of the period outside the block. Words move at the stream
+ports only in the cycle after a cycle with ``adv_en`` high, in both
+directions. The propagator, the clusterizer and the particle-flow builder
+must therefore register ``adv_en`` at their own ports in the same way, so that
+each word is taken exactly once across a stall. ``rst_n`` is synchronized
 inside by two flip-flops, so it can come from any clock. Its wire from the
 pin to the first stage is bounded to 300 ps.
 
 Scan
 ----
 
-The block has 8 scan chains of 861 and 862 flip-flops from ``scan_in[i]``
+The block has 8 scan chains of 1,330 and 1,331 flip-flops from ``scan_in[i]``
 to ``scan_out[i]``, shifted with ``scan_en`` high at up to 100 MHz. Every
 element's output is inverted, and ``tklink.scandef`` gives the inversion of
 each. ``scan_en`` must be static during capture, since its buffer tree is not

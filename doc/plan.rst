@@ -21,9 +21,10 @@ enabled cycles.
 ====================  ==============================================================
 unit                  job
 ====================  ==============================================================
-``tkl_ports``         port registers, the replicated advance enable, the reset synchronizer
+``tkl_ports``         port registers, the replicated advance enable, the reset synchronizer,
+                      lost-boundary watch
 ``tkl_config``        packet decode, shadow settings and two active copies
-``tkl_track_queue``   64-entry ring in the 64x64 register file behind a 4-word skid
+``tkl_track_queue``   64-entry ring in the 64x64 register file behind a 64-word skid
 ``tkl_bank_writer``   two records per 128-bit word into the buffer of the arriving event
 ``tkl_bank`` (x4)     two 256x128 SRAMs, one per event buffer
 ``tkl_fetch``         event pairing, queue reads, window, bank addresses, slot validity
@@ -35,8 +36,12 @@ unit                  job
 
 During window N the bank writer stores event N's clusters into one buffer
 while the lanes score event N-1 out of the other. Scoring of event N starts
-when the cluster stream closes it. The fetch unit then reads event N's tracks
-in arrival order. For each track it reads word *b* of all four banks in beat
+when both streams have closed it. The fetch unit then reads event N's tracks
+in arrival order. Tracks of event N+1 may come in a burst meanwhile, so the
+queue holds two full events: 64 in the register file and 64 in a skid of
+flip-flops ahead of it. The skid is the largest single unit after the lanes
+(about 4,000 flip-flops), since the requirements fix the register file at
+64 entries and give the track stream no rate limit. For each track it reads word *b* of all four banks in beat
 *b*, so the 2x2 window's 32 slots arrive in four beats of eight candidates.
 Lane *i* takes record *i* mod 2 of bank *i*/2. Every 2x2 window hits each bank
 exactly once because the bank number is ``{phi_bin[0], eta_bin[0]}``.
@@ -72,11 +77,12 @@ one 16-bit compare and a 21-bit mux (score and slot) and cannot be pipelined,
 so it sits in a stage of its own.
 
 Throughput follows from the same table. The first track of an event leaves
-the queue 3 enabled cycles after the closing cluster boundary and the last of
-64 tracks 63 beats of four cycles later, so the last record of a full event
-comes 3 + 252 + 18 = 273 enabled cycles after that boundary, about half of the
-540-cycle window. At four lanes the figure is 3 + 504 + 22 = 529, which still
-fits, with 11 cycles to spare.
+the queue 4 enabled cycles after the closing cluster boundary, or 3 after the
+closing track boundary when that comes later, and the last of 64 tracks 63
+beats of four cycles later. With the track boundary at the contract's 8 cycles
+late, the last record of a full event comes 8 + 3 + 252 + 18 = 281 enabled
+cycles after the cluster boundary, about half of the 540-cycle window. At four
+lanes the figure is 8 + 3 + 504 + 22 = 537, which still fits.
 
 Memories
 --------
@@ -125,11 +131,12 @@ reaches every clock-gate enable, including the nine SRAM clock gates, in the
 next cycle. It is registered in several copies so that each copy drives one
 region of the die.
 
-Stream port registers and the enable register are clocked every cycle. All
-other registers sit behind ``tkl_clock_gate`` groups whose enable is the
-registered advance enable ANDed with the group's valid, ORed with the
+The enable register is clocked every cycle. All other registers, the stream
+port registers included, sit behind ``tkl_clock_gate`` groups whose enable is
+the registered advance enable ANDed with the group's valid, ORed with the
 synchronized reset so that reset reaches gated flip-flops while the link is
-idle.
+idle. A stream word therefore counts in the cycle after an enabled cycle, the
+same cycle in which a receiver takes a link record.
 
 Clock tree
 ~~~~~~~~~~
@@ -167,17 +174,17 @@ The functional constraints are read again once the tree stands, so that the
 port budgets count from the registers' mean clock arrival. Setup and hold are
 then repaired at both corners with a hold margin of 10 ps.
 
-The figures below are those of the signed-off layout, run 011.
+The figures below are those of the signed-off layout, run 012.
 
 ===============================  ======  ==============  ===============
 figure                           limit   tree stage      routed
 ===============================  ======  ==============  ===============
-insertion at SS                  300 ps  247.0 ps        243.1 ps
-insertion at FF                          153.3 ps        152.5 ps
-skew at SS                       30 ps   17.0 ps         22.2 ps
-skew at FF                       30 ps   10.6 ps         14.8 ps
-SRAM clocks from the mean at SS          -25 to +19 ps   -71 to -36 ps
-worst clock pin slew at SS               31.5 ps         50.2 ps
+insertion at SS                  300 ps  258.9 ps        258.4 ps
+insertion at FF                          156.6 ps        158.2 ps
+skew at SS                       30 ps   18.5 ps         28.4 ps
+skew at FF                       30 ps   15.5 ps         23.2 ps
+SRAM clocks from the mean at SS          -41 to +7 ps    -55 to -47 ps
+worst register clock pin slew            32.1 ps         32.2 ps
 ===============================  ======  ==============  ===============
 
 Skew is the spread of the registers' clock arrivals, each taken midway
@@ -185,8 +192,8 @@ between its early and late value so that the 5% derates do not count.
 ``make clock-report`` measures insertion and skew on the tree stage and on
 the routed layout. The tree-stage figures for the SRAM clocks rest on an
 estimate of their M7 wire at the least width, so they move most once routed.
-At the typical corner the sign-off command measured a worst register clock
-slew of 23.1 ps in run 011.
+Insertion is the latest register's arrival. At the typical corner the
+sign-off command measured a worst register clock slew of 23.3 ps in run 012.
 
 Floorplan
 ---------
@@ -234,7 +241,7 @@ Budgets
 item               plan
 =================  ==================================================================
 cells              about 48,000 placed, set by ``LANES`` after the first synthesis
-flip-flops         about 7,000, in 8 scan chains of under 900
+flip-flops         about 10,600, in 8 scan chains of under 1,400
 clock              insertion under 300 ps at SS, skew under 30 ps
 threshold voltage  LVT throughout, SLVT at most 28% of cells
 IR drop            3% per rail, with 3.5 mW per 256x128 and 1.5 mW for the 64x64

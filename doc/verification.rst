@@ -11,32 +11,35 @@ checks the output rules of the specification in every cycle.
 Bench runs
 ----------
 
-===================================  ==============================================================
-run                                  what it covers
-===================================  ==============================================================
-``+test=workload``                   six events of 64 tracks every 540 enabled cycles; the power
-                                     workload and the throughput and latency figures
-``+test=workload +stall=8 +seed=1``  the same with random stalls, about one cycle in eight (stall
-                                     transparency)
-``+test=stall_directed``             stalls right after queue reads and back-to-back bank reads, and an
-                                     idle cycle before each kind of word
-``+test=config``                     settings changed in mid-event and in consecutive events
-``+test=reset_mid``                  reset in mid-traffic, words before the first boundary after it, a
-                                     boundary in the first cycle after reset
-``+test=reset_adv_low``              resets with ``adv_en`` held low, also while a track's last beat is
-                                     in the select
-``+test=boundary``                   reset between the two boundaries of a frame, a lost and a
-                                     repeated boundary
-``+test=reuse``                      one bin written in events 0, 2 and 4 of one buffer with other counts
-``+test=skew``                       boundary skew at its bound both ways, with full events
-``+test=overflow``                   a burst beyond the queue, with the sticky flag
-``+test=edges``                      edge bins, phi wrap, ties, energies of 0 and 65535, saturation,
-                                     threshold, windows, full and returning bins, an event with no tracks
-===================================  ==============================================================
+===========================================  ==============================================================
+run                                          what it covers
+===========================================  ==============================================================
+``+test=workload``                           six events of 64 tracks every 540 enabled cycles; the power
+                                             workload and the throughput and latency figures
+``+test=workload +stall=8 +seed=1``          the same with random stalls, about one cycle in eight (stall
+                                             transparency)
+``+test=stall_directed``                     stalls right after queue reads and back-to-back bank reads, and an
+                                             idle cycle before each kind of word
+``+test=config``                             settings changed in mid-event and in consecutive events
+``+test=reset_mid``                          reset in mid-traffic, a boundary in the last reset cycle (ignored)
+                                             and in the first cycle after reset, packets (used) and a track
+                                             (ignored) before the first track boundary
+``+test=reset_adv_low``                      resets with ``adv_en`` held low, also while a track's last beat is
+                                             in the select
+``+test=boundary``                           reset between the two boundaries of a frame, a lost track boundary
+                                             that closes its stream's event, a repeated cluster boundary
+``+test=reuse``                              one bin written in events 0, 2 and 4 of one buffer with other counts
+``+test=skew``                               boundary skew at its bound both ways, with full events, and a
+                                             burst of 16 tracks after an early track boundary
+``+test=overflow``                           124 tracks in one event and 10 of the next before scoring starts,
+                                             so 128 are held and 6 dropped, with the sticky flag
+``+test=edges``                              edge bins, phi wrap, ties, energies of 0 and 65535, saturation,
+                                             threshold, windows, full and returning bins, an event with no tracks
+``+test=transfer,burst,config_first,lost``   the four cases of the second review, below
+===========================================  ==============================================================
 
 Every run passes at eight lanes and on a four-lane build (``make bench``,
-``make bench-lanes4``), where the latency is 18 and 22 enabled cycles and the
-longest event takes 273 and 529 enabled cycles. Unit checks in ``tests/unit``
+``make bench-lanes4``), where the latency is 18 and 22 enabled cycles. Unit checks in ``tests/unit``
 compare the log unit with the specification's formula on all 65,536 inputs,
 and the lane and select on random tracks.
 
@@ -82,11 +85,11 @@ sign-off.
 Mutants and coverage
 --------------------
 
-In the whole sign-off run 011 the mutant check caught 27 of 30 drawn mutants
+In the whole sign-off run 012 the mutant check caught 27 of 30 drawn mutants
 (90%, against a bar of 85%) and 20 of 20 in control logic. It proved one more
-equivalent and set three aside by its own rule. Three survivors remain, and a
-fourth survived the first mutant run before the sign-off command set it aside
-in run 011. We found no test for them, for these reasons:
+equivalent and set one aside by its own rule. The three survivors are the same
+as in run 011, and a fourth survived the first mutant run before the sign-off
+command set it aside in run 011. We found no test for them, for these reasons:
 
 ================================================  ===============================================
 survivor                                          reason
@@ -106,8 +109,10 @@ survivor                                          reason
 
 The copy-wait survivor is a weakness of the test set. The four-lane build does
 reach the copy wait, but it runs outside the sign-off check. All runs
-together cover 99.6% of the RTL's lines and 99.0% of its branches, against
-bars of 90%.
+together cover 99.65% of the RTL's lines and 99.10% of its branches, against
+bars of 90% (run 012). The lines not covered are the copy wait itself, and the
+branch not covered is the queue's discard count when more of the event is in
+the ring than is left of it.
 
 Four-state reset simulation
 ---------------------------
