@@ -254,9 +254,10 @@ enabled cycle *t* + 9, as if the boundary had come there, and ignores its
 tracks or clusters from *t* + 9 on until its next boundary word, which is
 accepted as usual, also in *t* + 9. Configuration packets are still accepted.
 Every record of an event that was closed this way, on either stream, carries
-the mismatch flag. A stream without an open event closes nothing. A second
-boundary on a stream that still waits for its partner starts a new wait, and
-the first is then never lost.
+the mismatch flag. A stream without an open event closes nothing. Two
+boundaries in the same cycle are partners of each other. A second boundary on
+a stream that still waits for its partner starts a new wait, and the first is
+then never lost.
 
 For example, let track boundary 7 come in enabled cycle 1000 and cluster
 boundary 7 be lost. Cluster event 6 is closed in cycle 1009, and clusters are
