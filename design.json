@@ -54,7 +54,7 @@
       "+test=skew",
       "+test=overflow",
       "+test=edges",
-      "+test=transfer,burst,config_first,lost"
+      "+test=transfer,burst,config_first,lost,copy_wait"
     ]
   },
   "spec": "doc/interface.rst",

@@ -11,48 +11,48 @@ checks the output rules of the specification in every cycle.
 Bench runs
 ----------
 
-===========================================  ==============================================================
-run                                          what it covers
-===========================================  ==============================================================
-``+test=workload``                           six events of 64 tracks every 540 enabled cycles; the power
-                                             workload and the throughput and latency figures
-``+test=workload +stall=8 +seed=1``          the same with random stalls, about one cycle in eight (stall
-                                             transparency)
-``+test=stall_directed``                     stalls right after queue reads and back-to-back bank reads, and an
-                                             idle cycle before each kind of word
-``+test=config``                             settings changed in mid-event and in consecutive events
-``+test=reset_mid``                          reset in mid-traffic, a boundary in the last reset cycle (ignored)
-                                             and in the first cycle after reset, packets (used) and a track
-                                             (ignored) before the first track boundary
-``+test=reset_adv_low``                      resets with ``adv_en`` held low, also while a track's last beat is
-                                             in the select
-``+test=boundary``                           reset between the two boundaries of a frame, a lost track boundary
-                                             that closes its stream's event, a repeated cluster boundary
-``+test=reuse``                              one bin written in events 0, 2 and 4 of one buffer with other counts
-``+test=skew``                               boundary skew at its bound both ways, with full events, and a
-                                             burst of 16 tracks after an early track boundary
-``+test=overflow``                           124 tracks in one event and 10 of the next before scoring starts,
-                                             so 128 are held and 6 dropped, with the sticky flag
-``+test=edges``                              edge bins, phi wrap, ties, energies of 0 and 65535, saturation,
-                                             threshold, windows, full and returning bins, an event with no tracks
-``+test=transfer,burst,config_first,lost``   the four cases of the second review, below
-===========================================  ==============================================================
+====================================================  ==============================================================
+run                                                   what it covers
+====================================================  ==============================================================
+``+test=workload``                                    six events of 64 tracks every 540 enabled cycles; the power
+                                                      workload and the throughput and latency figures
+``+test=workload +stall=8 +seed=1``                   the same with random stalls, about one cycle in eight (stall
+                                                      transparency)
+``+test=stall_directed``                              stalls right after queue reads and back-to-back bank reads, and an
+                                                      idle cycle before each kind of word
+``+test=config``                                      settings changed in mid-event and in consecutive events
+``+test=reset_mid``                                   reset in mid-traffic, a boundary in the last reset cycle (ignored)
+                                                      and in the first cycle after reset, packets (used) and a track
+                                                      (ignored) before the first track boundary
+``+test=reset_adv_low``                               resets with ``adv_en`` held low, also while a track's last beat is
+                                                      in the select
+``+test=boundary``                                    reset between the two boundaries of a frame, a lost track boundary
+                                                      that closes its stream's event, a repeated cluster boundary
+``+test=reuse``                                       one bin written in events 0, 2 and 4 of one buffer with other counts
+``+test=skew``                                        boundary skew at its bound both ways, with full events, and a
+                                                      burst of 16 tracks after an early track boundary
+``+test=overflow``                                    124 tracks in one event and 10 of the next before scoring starts,
+                                                      so 128 are held and 6 dropped, with the sticky flag
+``+test=edges``                                       edge bins, phi wrap, ties, energies of 0 and 65535, saturation,
+                                                      threshold, windows, full and returning bins, an event with no tracks
+``+test=transfer,burst,config_first,lost,copy_wait``  the four cases of the second review and the copy wait, below
+====================================================  ==============================================================
 
 Every run passes at eight lanes and on a four-lane build (``make bench``,
 ``make bench-lanes4``), where the latency is 18 and 22 enabled cycles. Unit checks in ``tests/unit``
 compare the log unit with the specification's formula on all 65,536 inputs,
 and the lane and select on random tracks.
 
-Transfer cycles, bursts and lost boundaries
--------------------------------------------
+Transfer cycles, bursts, lost boundaries and the copy wait
+----------------------------------------------------------
 
 The bench drives the words of each stimulus line one clock cycle after the
 line's ``rst_n`` and ``adv_en``, in the line's transfer cycle, so a stall line
 carries the words of the line before it and its own words fall into a cycle
-that the block must ignore. The four directed cases below run one after
-another in a single run (``+test=transfer,burst,config_first,lost``), because
-the sign-off takes at most twelve bench runs. Each case begins in reset and
-prints its own verdict.
+that the block must ignore. The five directed cases below run one after
+another in a single run (``+test=transfer,burst,config_first,lost,copy_wait``),
+because the sign-off takes at most twelve bench runs. Each case begins in reset
+and prints its own verdict.
 
 ======================  =================================================================
 case                    what it covers
@@ -69,7 +69,47 @@ case                    what it covers
 ``lost``                a lost cluster boundary and a lost track boundary between 64-track
                         events, the discarded partner events, partners 8 cycles late, and
                         one 9 cycles late that closes the open events of both streams
+``copy_wait``           boundaries far closer than the contract allows, with new weights,
+                        windows and threshold in every event, and the boundary two events
+                        after a one-track event at every offset from 3 cycles before its
+                        leave time to 32 after, with odd and even event counts, then
+                        between the reads of a three-track event and followed at once by
+                        packets
 ======================  =================================================================
+
+In ``copy_wait`` each group holds three track events. The first carries one
+track (three in four groups), the second only a track boundary, and the third
+opens a given number of cycles after the second, with its cluster boundary in
+the same cycle. The cluster stream sees no boundary for the second event, so
+cluster event one is closed as lost 9 cycles after the second track boundary and
+the first event's track leaves the queue 4 cycles later. The first event's
+records carry the mismatch flag for the lost boundary, and the first record of
+the third event carries it for the discarded second event. The generator checks
+that the third event's settings would change every record of the first event,
+and that its threshold alone would change the first record. The record
+positions are not checked, because the discards leave the model's leave times
+open, but the contents of every record are.
+
+The block keeps two settings copies, and a track boundary writes the copy that
+the event two before it used. The case first failed on the RTL of run 012, in
+21 records at eight lanes and 23 at four, for two reasons that the
+specification rules out:
+
+* A copy waited only for tracks between their queue read and their record.
+  Tracks still in the queue were scored with the new settings, which happened
+  when the boundary came 2 or 3 cycles before the first event's track left, or
+  between the reads of a three-track event (records 0, 4, 8 and 12, and 289 to
+  308).
+* A copy that waited took the shadow when it was made rather than at its
+  boundary, so packets sent right after the boundary while the first event's
+  track was in flight reached the third event (records 313 to 327).
+
+The second fault was reachable inside the stream contract at four lanes,
+where a boundary can come 5 cycles before the last record of the event two
+before it. The settings unit now also waits for queued events of the copy,
+holds the shadow aside in a snapshot of the copy at the boundary, and keeps
+the new event's reads back until the copy is made. ``copy_wait`` passes at
+both lane counts since then.
 
 The output monitor fails a record that is shown in two transfer cycles, and a
 record that is missing from the transfer cycle of its own enabled cycle.
@@ -99,20 +139,24 @@ survivor                                          reason
                                                   next first beat reloads the running best
 ``tkl_rf_64x64`` write gate without ``adv``       in a stalled cycle the skid's head is written
                                                   again to the same free entry, which changes nothing
-``tkl_config`` copy wait without the issue term   a settings copy can only meet a read of its own
-                                                  copy at four lanes, or with boundaries closer than
-                                                  the stream contract allows, and the mutant check
-                                                  runs on the eight-lane build
+``tkl_config`` copy wait without the issue term   since the settings unit also waits for the
+                                                  queued events of a copy, a read of the copy in
+                                                  the boundary's cycle always comes from such an
+                                                  event, so the term no longer changes anything
 ``tkl_fetch`` lane 2 stored bit without access    the lane loads its stored bit only on a beat, and
 (set aside in run 011)                            a load in reset is overwritten before use
 ================================================  ===============================================
 
-The copy-wait survivor is a weakness of the test set. The four-lane build does
-reach the copy wait, but it runs outside the sign-off check. All runs
-together cover 99.65% of the RTL's lines and 99.10% of its branches, against
-bars of 90% (run 012). The lines not covered are the copy wait itself, and the
-branch not covered is the queue's discard count when more of the event is in
-the ring than is left of it.
+Before the settings unit changed, the copy-wait survivor was a weakness of
+the test set: apart from ``copy_wait`` no run makes a settings copy wait, at
+either lane count, and against the RTL of run 012 with this mutant
+``copy_wait`` failed one record more. Against the current RTL the mutant
+passes every run, for the reason in the table, while a copy of the RTL
+without the wait fails ``copy_wait``. In run 012 all runs together cover
+99.65% of the RTL's lines and 99.10% of its branches, against bars of 90%.
+The lines not covered were the copy wait itself, and the branch not covered
+is the queue's discard count when the ring holds more than the rest of the
+discarded event.
 
 Four-state reset simulation
 ---------------------------

@@ -1439,6 +1439,129 @@ def lost():
                 "streams' events", stimulus, report=report)
 
 
+def copy_wait():
+    content = Content(1501)
+    stimulus = Stimulus(1502)
+    stimulus.reset(6, 8)
+    rng = content.rng
+    penalty = bowl(16, 3, 3, floor=1)
+
+    def weights():
+        return Settings(w_eta=rng.randint(8, 60), w_phi=rng.randint(8, 60), w_shape0=rng.randint(1, 10),
+                        w_shape1=rng.randint(1, 10), win_eta=rng.randint(24, 90), win_phi=rng.randint(24, 90),
+                        penalty=penalty)
+
+    def probe(event, bins, settings):
+        while True:
+            track = content.track_near(rng.choice(event.clusters()), spread=4.0, energy_sigma=0.3, shape_spread=4)
+            match = model.best_match(track, bins, settings)
+            if match.found and match.score > 24:
+                return track, match.score
+
+    # Each group holds three track events. The first has one track (three in some groups), the second
+    # only a boundary, and the third opens at a given offset after the second, while the first event's
+    # tracks leave the queue or are in flight. The third event's cluster boundary comes with it, so the
+    # second has none and cluster event one is closed as lost. The sweep takes every offset twice, once
+    # with an odd and once with an even count of events since reset. The groups after it put the boundary
+    # between the reads of a three-track event, or send the next settings right after the boundary.
+    opening = 30
+    span = 80
+    sweep = [(10 + k // 2, 1, False) for k in range(72)]
+    plans = sweep + [(14, 3, False)] * 2 + [(18, 3, False)] * 2 + [(15, 1, True)] * 2 + [(19, 1, True)] * 2
+    plans.append((22, 1, False))
+    groups = []
+    settings = weights()
+    for k, (offset, count, at_once) in enumerate(plans):
+        number = 0x100 + 3 * k
+        first = Event(number, content.groups(content.random_bins(4), 2, 4))
+        bins = first.bins()
+        tracks = [probe(first, bins, settings) for _ in range(count)]
+        first.tracks = [(2 + i, track) for i, (track, _) in enumerate(tracks)]
+        score = tracks[0][1]
+        matched = k % 4 < 2
+        spread = rng.randint(0, 20)
+        settings = replace(settings, thresh=score + spread if matched else score - 1 - spread)
+
+        middle = replace(settings, w_eta=rng.randint(8, 60), w_phi=rng.randint(8, 60), thresh=rng.randrange(65536))
+        third = replace(weights(), thresh=score - 1 - spread if matched else score + spread)
+        first.packets = [(8 + i, word) for i, word in enumerate(packets(middle, settings))]
+        second = Event(number + 1)
+        second.packets = [(1 + i, word) for i, word in enumerate(packets(third, middle))]
+        last = Event(number + 2, content.groups(content.random_bins(4), 2, 4))
+        last.tracks = spaced(content.tracks(last.clusters(), 3, near=1.0, spread=3.0), 2, 4)
+        groups.append((first, second, last, settings, third, offset, at_once))
+        settings = weights()
+
+    traffic = Traffic()
+    early = packets(groups[0][3])
+    for position, word in enumerate(early):
+        traffic.put("track", position, word)
+    start = len(early) + 2
+    for k, (first, second, last, _, third, offset, at_once) in enumerate(groups):
+        if k + 1 < len(groups):
+            # The next settings come right after the third boundary, or late in the third event, once
+            # every record of the first is out
+            ahead = packets(groups[k + 1][3], third)
+            delay = 1 if at_once else span - offset - 12
+            last.packets = [(delay + i, word) for i, word in enumerate(ahead)]
+        place(traffic, start, first)
+        place(traffic, start + opening, second, cluster_number=None)
+        place(traffic, start + opening + offset, last)
+        start += opening + span
+    place(traffic, start, Event(groups[-1][2].number + 1))
+    traffic.pad(start + 200)
+    stimulus.traffic(traffic)
+
+    def report(results):
+        lines = []
+        for lanes in LANES:
+            epoch = results[lanes].epochs[0]
+            events = {e.number: e for e in epoch.track_events}
+            beats = 32 // lanes
+            seen = {}
+            between = 0
+            for k, (first, second, last, settings, third, offset, at_once) in enumerate(groups):
+                scored = events[first.number]
+                opened = events[last.number]
+                assert scored.state == "paired" and scored.settings == settings
+                assert events[second.number].state == "discarded" and not events[second.number].tracks
+                assert opened.state == "paired" and opened.settings == third
+                assert len(scored.records) == len(first.tracks) and all(r.mismatch for r in scored.records)
+                assert opened.records[0].mismatch and not any(r.mismatch for r in opened.records[1:])
+
+                # The third event's settings change every record of the first, and its threshold alone
+                # changes the first record
+                bins = scored.cluster.bins
+                assert all(rescore(r, bins, third) != outcome(r) for r in scored.records)
+                record = scored.records[0]
+                assert (record.match.score <= third.thresh) != record.matched
+                assert any(rescore(r, opened.cluster.bins, settings) != outcome(r) for r in opened.records)
+                if at_once:
+                    after = groups[k + 1][3]
+                    assert any(rescore(r, opened.cluster.bins, after) != outcome(r) for r in opened.records)
+                lead = opened.opened - record.q
+                if k < len(sweep):
+                    seen.setdefault(lead, set()).add(k % 2)
+                elif len(scored.records) > 1:
+                    assert any(r.q < opened.opened < s.q for r, s in zip(scored.records, scored.records[1:]))
+                    between += 1
+            leads = sorted(seen)
+            both = [lead for lead in leads if seen[lead] == {0, 1}]
+            assert both == list(range(leads[0], leads[-1] + 1)), seen
+            assert leads[0] <= -3 and leads[-1] >= 14 + beats + 2, (leads[0], leads[-1])
+            lines.append(f"{lanes} lanes: sweep of the third boundary from {leads[0]} to {leads[-1]} cycles after "
+                         f"the first event's track leaves the queue (record at {14 + beats}), each offset with "
+                         f"an odd and an even event count; {between} groups with it between two reads")
+        lines.append(f"{len(groups)} groups; every record of a first event would change with the third event's "
+                     "settings, and the first record by its threshold alone; four third events would change "
+                     "with the packets sent right after their boundary")
+        return lines
+    return Case("copy_wait", "boundaries far closer than the contract allows: the boundary two events after a "
+                "one-track event swept over that track's leave cycle and its time in flight, the boundary "
+                "between the reads of a three-track event, and packets right after the boundary, with new "
+                "weights, windows and threshold in every event", stimulus, report=report)
+
+
 # Checks and files
 
 def signature(result):
@@ -1572,7 +1695,7 @@ def write(path, lines):
 
 
 BUILDERS = [workload, stall_directed, config_case, reset_mid, reset_adv_low, boundary_case, reuse, skew,
-            overflow, edges, transfer, burst, config_first, lost]
+            overflow, edges, transfer, burst, config_first, lost, copy_wait]
 
 
 def main(names):

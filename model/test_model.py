@@ -440,6 +440,23 @@ def test_lost_track_boundary_and_packet_while_ignoring():
         [(1, 82, True, 6), (3, 207, True, 25)]
 
 
+def test_settings_held_when_boundaries_crowd():
+    track = Item(100, 100, 100, 0, 0)
+    cluster = Item(110, 100, 100, 0, 0)
+    # Track boundary 2 in 20 has no partner, so cluster event 1 closes in 29 and its track leaves in 33.
+    # Boundary 3 comes before that, in 30, and the packet right after it is for event 4 only.
+    plan = [[boundary(1), words(track.word(), cluster.word()), words(track=model.config_word(0x00, 0x0040))],
+            9, [words(track=model.boundary_word(2))], 9,
+            [boundary(3), words(track=model.config_word(0x00, 0x0080)), words(track.word(), cluster.word())],
+            27, [boundary(4), words(track.word(), cluster.word())], 20, [boundary(5)], 40]
+    result = model.run(frames(plan))
+    assert result.epochs[0].losses == [(29, "cluster", 1)]
+    assert [e.state for e in result.epochs[0].track_events[:4]] == ["paired", "discarded", "paired", "paired"]
+    # w_eta 16, then 64 from event 2 on and 128 from event 4: 1600 / 256 = 6, 6400 / 256 = 25, 12800 / 256 = 50
+    assert [(r.event, r.q, r.mismatch, r.match.score) for r in result.records[:1]] == [(1, 33, True, 6)]
+    assert [(r.event, r.mismatch, r.match.score) for r in result.records[1:]] == [(3, True, 25), (4, False, 50)]
+
+
 if __name__ == "__main__":
     failures = 0
     for name, function in sorted(globals().items()):
