@@ -328,6 +328,13 @@ the track boundary that opens it, so a packet and the boundary can never meet
 on the same cycle with an undefined outcome: a packet always precedes or
 follows the boundary in the stream.
 
+This holds also when boundaries come faster than the contract allows. One
+case far outside it is the exception: when the track boundary of event N comes
+before event N-4, or an earlier event, has been scored to its last record,
+event N is scored with the settings of event N-2. Leave times of events whose
+boundaries come that close are not given by the timing rules, since an event
+may then wait for the settings of its boundary.
+
 Where requests meet
 -------------------
 

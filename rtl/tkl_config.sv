@@ -1,7 +1,9 @@
 // Packets write the shadow at once. Each track boundary copies the shadow into
-// the settings copy of the event it opens. We count the tracks of each copy
-// between their queue read and their record, and a copy waits while any of its
-// tracks is still in flight, so no track ever sees its settings change.
+// the settings copy of the event it opens. A copy waits while an older event of
+// the same copy is still queued or has tracks between their queue read and their
+// record, so no track ever sees its settings change. The shadow is then held
+// aside in a snapshot of that copy, so that packets after the boundary stay out
+// of it, and the new event's reads wait until the copy is made.
 module tkl_config (
   input  logic                  clk,
   input  logic                  rst,
@@ -16,7 +18,10 @@ module tkl_config (
   input  logic                  issue_copy,
   input  logic                  retire,
   input  logic                  retire_copy,
-  output logic [1:0]            copy_pending,
+  input  logic [1:0][2:0]       queued_events,
+  input  logic                  release_event,
+  input  logic                  release_copy,
+  output logic [1:0]            copy_blocked,
   output logic [1:0][7:0]       w_eta,
   output logic [1:0][7:0]       w_phi,
   output logic [1:0][7:0]       w_shape0,
@@ -52,8 +57,15 @@ module tkl_config (
   logic [15:0] shadow_thresh;
   logic [31:0][15:0] shadow_penalty;
 
+  localparam int SETTINGS_BITS = 4 * 8 + 2 * 10 + 16 + 32 * 16;
+
+  logic [SETTINGS_BITS-1:0] shadow_all;
   logic [1:0][3:0] in_flight;
+  logic [1:0][2:0] older;
+  logic [1:0][2:0] older_next;
+  logic [1:0] copy_pending;
   logic [1:0] copy_target;
+  logic [1:0] copy_released;
   logic [1:0] copy_free;
   logic [1:0] copy_now;
 
@@ -102,6 +114,9 @@ module tkl_config (
     end
   end
 
+  assign shadow_all = {shadow_w_eta, shadow_w_phi, shadow_w_shape0, shadow_w_shape1, shadow_win_eta,
+                       shadow_win_phi, shadow_thresh, shadow_penalty};
+
   // Copy scheduling
   tkl_clock_gate u_control_gate (
     .clk       (clk),
@@ -112,18 +127,32 @@ module tkl_config (
 
   for (genvar c = 0; c < 2; c++) begin : g_copy
     logic copy_clk;
+    logic snapshot_clk;
+    logic [SETTINGS_BITS-1:0] snapshot;
+    logic [SETTINGS_BITS-1:0] source;
 
-    assign copy_target[c] = trk_boundary & (open_copy != 1'(c));
-    assign copy_free[c]   = (in_flight[c] == 4'd0) & ~(issue & (issue_copy == 1'(c)));
-    assign copy_now[c]    = (copy_target[c] | copy_pending[c]) & copy_free[c];
+    // Older events of this copy. At the boundary they are the queued events of
+    // the copy, since the event it closes has the other copy. Later we count
+    // them down as the queue releases them. A boundary that finds a copy still
+    // waiting leaves the waiting settings in place.
+    assign copy_target[c]   = trk_boundary & (open_copy != 1'(c));
+    assign copy_released[c] = release_event & (release_copy == 1'(c));
+    assign older_next[c]    = (copy_target[c] & ~copy_pending[c]) ? queued_events[c] - 3'(copy_released[c])
+                            : older[c] - 3'(copy_released[c] & (older[c] != 3'd0));
+    assign copy_free[c]     = (older_next[c] == 3'd0) & (in_flight[c] == 4'd0)
+                              & ~(issue & (issue_copy == 1'(c)));
+    assign copy_now[c]      = (copy_target[c] | copy_pending[c]) & copy_free[c];
+    assign copy_blocked[c]  = copy_pending[c] & (older[c] == 3'd0);
 
     always_ff @(posedge control_clk) begin
       if (rst) begin
         in_flight[c]    <= '0;
+        older[c]        <= '0;
         copy_pending[c] <= 1'b0;
       end else begin
         in_flight[c] <= in_flight[c] + 4'(issue & (issue_copy == 1'(c)))
                                      - 4'(retire & (retire_copy == 1'(c)));
+        older[c] <= older_next[c];
         if (copy_now[c]) begin
           copy_pending[c] <= 1'b0;
         end else if (copy_target[c]) begin
@@ -131,6 +160,20 @@ module tkl_config (
         end
       end
     end
+
+    // Settings held aside while the copy waits
+    tkl_clock_gate u_snapshot_gate (
+      .clk       (clk),
+      .enable    ((adv & copy_target[c] & ~copy_free[c] & ~copy_pending[c]) | rst),
+      .scan_en   (scan_en),
+      .gated_clk (snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk) begin
+      snapshot <= shadow_all;
+    end
+
+    assign source = copy_pending[c] ? snapshot : shadow_all;
 
     // Settings copy
     tkl_clock_gate u_copy_gate (
@@ -160,14 +203,7 @@ module tkl_config (
         thresh_q   <= RESET_THRESH;
         penalty_q  <= '0;
       end else begin
-        w_eta_q    <= shadow_w_eta;
-        w_phi_q    <= shadow_w_phi;
-        w_shape0_q <= shadow_w_shape0;
-        w_shape1_q <= shadow_w_shape1;
-        win_eta_q  <= shadow_win_eta;
-        win_phi_q  <= shadow_win_phi;
-        thresh_q   <= shadow_thresh;
-        penalty_q  <= shadow_penalty;
+        {w_eta_q, w_phi_q, w_shape0_q, w_shape1_q, win_eta_q, win_phi_q, thresh_q, penalty_q} <= source;
       end
     end
 

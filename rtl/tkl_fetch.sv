@@ -33,7 +33,7 @@ module tkl_fetch #(
   output logic                     head_release,
   output logic                     issue_copy,
   input  logic [61:0]              read_word,
-  input  logic [1:0]               copy_pending,
+  input  logic [1:0]               copy_blocked,
   output logic [3:0]               bank_read,
   output logic [3:0][7:0]          bank_addr,
   output logic                     bank_buffer,
@@ -182,7 +182,7 @@ module tkl_fetch #(
   assign mismatch_set  = paired & (drop_track | drop_cluster | replace_ready);
 
   // Queue requests
-  assign issue      = (state == SCORE) & head_avail & (spacing == '0) & ~copy_pending[head_copy];
+  assign issue      = (state == SCORE) & head_avail & (spacing == '0) & ~copy_blocked[head_copy];
   assign issue_copy = head_copy;
   assign discard    = state == DISCARD;
   assign finish     = (state != IDLE) & head_closed & head_empty;

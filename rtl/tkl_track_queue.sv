@@ -24,6 +24,7 @@ module tkl_track_queue (
   output logic        head_cut,
   output logic        head_avail,
   output logic        head_empty,
+  output logic [1:0][2:0] queued_events,
   input  logic        issue,
   input  logic        discard,
   input  logic        head_release,
@@ -103,6 +104,22 @@ module tkl_track_queue (
   end
 
   assign close_event = (trk_boundary | trk_cut) & open_valid & (closed_used != 3'(DESCRIPTORS));
+
+  // Closed events of each settings copy
+  logic [DESCRIPTORS-1:0] closed_valid;
+
+  for (genvar i = 0; i < DESCRIPTORS; i++) begin : g_closed_valid
+    assign closed_valid[i] = 3'(2'(i) - closed_head) < closed_used;
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_queued
+    always_comb begin
+      queued_events[c] = '0;
+      for (int i = 0; i < DESCRIPTORS; i++) begin
+        queued_events[c] = queued_events[c] + 3'(closed_valid[i] & (closed_copy[i] == 1'(c)));
+      end
+    end
+  end
 
   // Skid words
   for (genvar i = 0; i < SKID; i++) begin : g_skid

@@ -47,7 +47,8 @@ module tklink (
   logic [61:0] read_word;
 
   // Configuration
-  logic [1:0] copy_pending;
+  logic [1:0] copy_blocked;
+  logic [1:0][2:0] queued_events;
   logic [1:0][7:0] w_eta;
   logic [1:0][7:0] w_phi;
   logic [1:0][7:0] w_shape0;
@@ -163,6 +164,7 @@ module tklink (
     .head_cut     (head_cut),
     .head_avail   (head_avail),
     .head_empty   (head_empty),
+    .queued_events (queued_events),
     .issue        (issue),
     .discard      (discard),
     .head_release (head_release),
@@ -183,7 +185,10 @@ module tklink (
     .issue_copy   (issue_copy),
     .retire       (retire),
     .retire_copy  (retire_copy),
-    .copy_pending (copy_pending),
+    .queued_events (queued_events),
+    .release_event (head_release),
+    .release_copy (head_copy),
+    .copy_blocked (copy_blocked),
     .w_eta        (w_eta),
     .w_phi        (w_phi),
     .w_shape0     (w_shape0),
@@ -262,7 +267,7 @@ module tklink (
     .head_release      (head_release),
     .issue_copy        (issue_copy),
     .read_word         (read_word),
-    .copy_pending      (copy_pending),
+    .copy_blocked      (copy_blocked),
     .bank_read         (bank_read),
     .bank_addr         (bank_addr),
     .bank_buffer       (bank_buffer),
