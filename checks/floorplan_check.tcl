@@ -350,8 +350,8 @@ foreach bterm [$block getBTerms] {
     if {$end ne "scan_out\[$index\]"} {
         fail "chain $index does not end at scan_out\[$index\]"
     }
-    if {$length >= 1400} {
-        fail "chain $index has $length flops, not under 1,400"
+    if {$length >= 1500} {
+        fail "chain $index has $length flops, not under 1,500"
     }
 }
 if {[dict size $chains] == 0} {

@@ -23,7 +23,7 @@ unit                  job
 ====================  ==============================================================
 ``tkl_ports``         port registers, the replicated advance enable, the reset synchronizer,
                       lost-boundary watch
-``tkl_config``        packet decode, shadow settings and two active copies
+``tkl_config``        packet decode, shadow settings, two active copies and a snapshot for each
 ``tkl_track_queue``   64-entry ring in the 64x64 register file behind a 64-word skid
 ``tkl_bank_writer``   two records per 128-bit word into the buffer of the arriving event
 ``tkl_bank`` (x4)     two 256x128 SRAMs, one per event buffer
@@ -241,7 +241,7 @@ Budgets
 item               plan
 =================  ==================================================================
 cells              about 48,000 placed, set by ``LANES`` after the first synthesis
-flip-flops         about 10,600, in 8 scan chains of under 1,400
+flip-flops         about 11,800, in 8 scan chains of under 1,500
 clock              insertion under 300 ps at SS, skew under 30 ps
 threshold voltage  LVT throughout, SLVT at most 28% of cells
 IR drop            3% per rail, with 3.5 mW per 256x128 and 1.5 mW for the 64x64

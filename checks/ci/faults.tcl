@@ -125,7 +125,7 @@ switch $::env(FAULT) {
         puts "Fault: [$driver getName] is now $inverter"
     }
     scan_balanced - scan_long {
-        # Chains stitched in name order, eight of equal length, or with the first one 1450 flops long
+        # Chains stitched in name order, eight of equal length, or with the first one 1550 flops long
         set flops {}
         foreach inst [$block getInsts] {
             if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
@@ -135,9 +135,9 @@ switch $::env(FAULT) {
         set flops [lsort $flops]
         set count [llength $flops]
         if {$::env(FAULT) eq "scan_long"} {
-            set starts [list 0 1450]
+            set starts [list 0 1550]
             for {set chain 2} {$chain < 8} {incr chain} {
-                lappend starts [expr {1450 + ($chain - 1) * ($count - 1450) / 7}]
+                lappend starts [expr {1550 + ($chain - 1) * ($count - 1550) / 7}]
             }
         } else {
             set starts {}
