@@ -64,8 +64,8 @@ for the top's wires to the diode and monitor.
 Clock, reset and enable
 -----------------------
 
-``core_clk`` reaches the registers about 243 ps after the pin at SS and 146
-ps at FF (mean insertion of the routed tree in sign-off run 012). The port budgets count from that
+``core_clk`` reaches the registers about 257 ps after the pin at SS and 155
+ps at FF (mean insertion of the routed tree in sign-off run 013). The port budgets count from that
 mean arrival, so the top's clock tree should reach the nine blocks' pins with
 equal latency.
 
@@ -81,7 +81,7 @@ pin to the first stage is bounded to 300 ps.
 Scan
 ----
 
-The block has 8 scan chains of 1,330 and 1,331 flip-flops from ``scan_in[i]``
+The block has 8 scan chains of 1,475 and 1,476 flip-flops from ``scan_in[i]``
 to ``scan_out[i]``, shifted with ``scan_en`` high at up to 100 MHz. Every
 element's output is inverted, and ``tklink.scandef`` gives the inversion of
 each. ``scan_en`` must be static during capture, since its buffer tree is not

@@ -174,17 +174,17 @@ The functional constraints are read again once the tree stands, so that the
 port budgets count from the registers' mean clock arrival. Setup and hold are
 then repaired at both corners with a hold margin of 10 ps.
 
-The figures below are those of the signed-off layout, run 012.
+The figures below are those of the signed-off layout, run 013.
 
 ===============================  ======  ==============  ===============
 figure                           limit   tree stage      routed
 ===============================  ======  ==============  ===============
-insertion at SS                  300 ps  258.9 ps        258.4 ps
-insertion at FF                          156.6 ps        158.2 ps
-skew at SS                       30 ps   18.5 ps         28.4 ps
-skew at FF                       30 ps   15.5 ps         23.2 ps
-SRAM clocks from the mean at SS          -41 to +7 ps    -55 to -47 ps
-worst register clock pin slew            32.1 ps         32.2 ps
+insertion at SS                  300 ps  269.2 ps        275.8 ps
+insertion at FF                          161.8 ps        171.4 ps
+skew at SS                       30 ps   20.6 ps         29.7 ps
+skew at FF                       30 ps   13.8 ps         25.5 ps
+SRAM clocks from the mean at SS          -21 to +5 ps    -59 to -44 ps
+worst register clock pin slew            32.7 ps         32.4 ps
 ===============================  ======  ==============  ===============
 
 Skew is the spread of the registers' clock arrivals, each taken midway
@@ -193,7 +193,9 @@ between its early and late value so that the 5% derates do not count.
 the routed layout. The tree-stage figures for the SRAM clocks rest on an
 estimate of their M7 wire at the least width, so they move most once routed.
 Insertion is the latest register's arrival. At the typical corner the
-sign-off command measured a worst register clock slew of 23.3 ps in run 012.
+sign-off command measured a worst register clock slew of 24.1 ps in run 013.
+Its own skew figure for that run is 30.2 ps, 0.2 ps over the budget, while the
+clock report gives 29.7 ps by the measure above.
 
 Floorplan
 ---------

@@ -125,11 +125,11 @@ sign-off.
 Mutants and coverage
 --------------------
 
-In the whole sign-off run 012 the mutant check caught 27 of 30 drawn mutants
-(90%, against a bar of 85%) and 20 of 20 in control logic. It proved one more
-equivalent and set one aside by its own rule. The three survivors are the same
-as in run 011, and a fourth survived the first mutant run before the sign-off
-command set it aside in run 011. We found no test for them, for these reasons:
+In the whole sign-off run 013 the mutant check caught 26 of 30 drawn mutants
+(86.7%, against a bar of 85%) and 20 of 20 in control logic, and proved one
+more equivalent. Four mutants survive. Three are those of runs 011 and 012,
+and the fourth, which run 011 had set aside, is drawn again. We found no test
+for them, for these reasons:
 
 ================================================  ===============================================
 survivor                                          reason
@@ -144,7 +144,7 @@ survivor                                          reason
                                                   the boundary's cycle always comes from such an
                                                   event, so the term no longer changes anything
 ``tkl_fetch`` lane 2 stored bit without access    the lane loads its stored bit only on a beat, and
-(set aside in run 011)                            a load in reset is overwritten before use
+                                                  a load in reset is overwritten before use
 ================================================  ===============================================
 
 Before the settings unit changed, the copy-wait survivor was a weakness of
@@ -152,11 +152,9 @@ the test set: apart from ``copy_wait`` no run makes a settings copy wait, at
 either lane count, and against the RTL of run 012 with this mutant
 ``copy_wait`` failed one record more. Against the current RTL the mutant
 passes every run, for the reason in the table, while a copy of the RTL
-without the wait fails ``copy_wait``. In run 012 all runs together cover
-99.65% of the RTL's lines and 99.10% of its branches, against bars of 90%.
-The lines not covered were the copy wait itself, and the branch not covered
-is the queue's discard count when the ring holds more than the rest of the
-discarded event.
+without the wait fails ``copy_wait``. In run 013 all runs together cover
+every line and branch of the RTL (576 lines, 227 branches), against bars of
+90%.
 
 Four-state reset simulation
 ---------------------------

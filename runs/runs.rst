@@ -4,7 +4,7 @@ Runs
 Each run that decided something has a record beside this table. WNS and TNS
 are setup at SS, hold is the worst hold slack at SS and FF, and overflow
 counts global-route edges over their adjusted capacity (each by one track,
-with the track itself free), or for runs 010 to 012 the congested gcells of
+with the track itself free), or for runs 010 to 013 the congested gcells of
 the route report. Cells and cell area leave out fill, decap and tap cells.
 Sign-off rows give the sign-off command's slack and its DRC count, and the
 others the flow's own extraction and the router's count. Runs 002 to 006 used
@@ -26,4 +26,5 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 010  a32f3ff, new grid          GDS         +50.7   0       24.7 / 9.7     25        0    6,183.1   41,391
 011  989a569, sign-off          sign-off    +58.2   0       20.5 / 6.5     25        0    6,183.1   41,391
 012  e2ec68a, second review     sign-off    +52.7   0       26.1 / 9.0     60        0    8,209.1   52,271
+013  e8caf50, snapshots         sign-off    +32.5   0       23.0 / 8.4     79        0    8,971.7   57,960
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
