@@ -76,6 +76,14 @@ check first failed all 8 chains against the old bound of 1,400 flip-flops,
 which the snapshots had outgrown, and passed once the bound followed the plan
 to 1,500.
 
+``make signoff`` was then run in a fresh clone of commit e274b23 with an
+empty build folder. It rebuilt the layout from synthesis to GDS with the same
+57,960 cells, and the sign-off command gave SIGNOFF PASS with 29 checks
+passed, the record check among them (19 of 19 figures within 2% of run 013).
+Every project check above passed again. CI (``.ci/run``) on a fresh clone of
+the same commit, with an empty home folder, gave 12 steps passed and none
+failed in 19 minutes at 4 threads.
+
 Weaker than before, or not checked:
 
 * The clock skew figure of the sign-off command, 30.2 ps, is 0.2 ps over the
