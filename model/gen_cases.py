@@ -311,7 +311,6 @@ def stall_directed():
     counts = [32, 40, 24, 36]
     settings = Settings(w_eta=20, w_phi=24, w_shape0=5, w_shape1=5, win_eta=60, win_phi=60,
                         penalty=bowl(16, 3, 3, floor=1))
-    traffic = Traffic()
     events = []
     for k, count in enumerate(counts):
         event = Event(20 + k, content.groups(content.random_bins(14), 2, 7, twins=2))
@@ -321,11 +320,7 @@ def stall_directed():
     events[0].packets = [(7 + 8 * i, word) for i, word in enumerate(packets(settings))]
     later = replace(settings, w_eta=30, win_phi=44)
     events[2].packets = [(5 + 8 * i, word) for i, word in enumerate(packets(later, settings))]
-    for k, event in enumerate(events):
-        place(traffic, k * FRAME, event)
-    place(traffic, len(events) * FRAME, Event(20 + len(events)))
-    traffic.pad(len(events) * FRAME + 360)
-    stimulus.traffic(traffic)
+    stimulus.traffic(frames(events, Event(20 + len(events))))
 
     # Stalls after queue reads and bank reads, from the leave times at eight lanes
     cycles = stimulus.cycles()
@@ -443,12 +438,7 @@ def config_case():
         for index in rng.sample(edges, 3) + [edges[0] + 1]:
             event.ignored[index] = rng.choice((2, 3)) << 62 | rng.getrandbits(62)
 
-    traffic = Traffic()
-    for k, event in enumerate(events):
-        place(traffic, k * FRAME, event)
-    place(traffic, len(events) * FRAME, Event(45))
-    traffic.pad(len(events) * FRAME + 360)
-    stimulus.traffic(traffic)
+    stimulus.traffic(frames(events, Event(45)))
     cut = {40: middle, 41: middle}
 
     def report(results):
@@ -531,6 +521,17 @@ def early_words(content, events, kinds, settings):
         twin = Item(track.eta, track.phi, track.energy, track.shape0, track.shape1, content.rng.randrange(16384))
         words.append(("cluster", twin.word()))
     return words
+
+
+def frames(events, closing):
+    """Traffic with each event in a frame of its own, then the boundaries of `closing`, padded to
+    let the last event's records out."""
+    traffic = Traffic()
+    for k, event in enumerate(events):
+        place(traffic, k * FRAME, event)
+    place(traffic, len(events) * FRAME, closing)
+    traffic.pad(len(events) * FRAME + 360)
+    return traffic
 
 
 def place_early(traffic, start, words):
@@ -807,12 +808,7 @@ def reuse():
     settings = Settings(w_eta=12, w_phi=12, w_shape0=3, w_shape1=3, penalty=bowl(16, 2, 2))
     settings = replace(settings, thresh=pick_thresh(events[1:], settings, 0.5))
     events[0].packets = [(6 + 8 * i, word) for i, word in enumerate(packets(settings))]
-    traffic = Traffic()
-    for k, event in enumerate(events):
-        place(traffic, k * FRAME, event)
-    place(traffic, len(events) * FRAME, Event(len(events)))
-    traffic.pad(len(events) * FRAME + 360)
-    stimulus.traffic(traffic)
+    stimulus.traffic(frames(events, Event(len(events))))
 
     def report(results):
         lines = []
@@ -1151,12 +1147,7 @@ def transfer():
     later = replace(settings, w_phi=34, win_eta=30, thresh=pick_thresh(events[3:], settings, 0.4))
     events[0].packets = [(7 + 8 * i, word) for i, word in enumerate(packets(settings))]
     events[2].packets = [(5 + 8 * i, word) for i, word in enumerate(packets(later, settings))]
-    traffic = Traffic()
-    for k, event in enumerate(events):
-        place(traffic, k * FRAME, event)
-    place(traffic, len(events) * FRAME, Event(90 + len(events)))
-    traffic.pad(len(events) * FRAME + 360)
-    stimulus.traffic(traffic)
+    stimulus.traffic(frames(events, Event(90 + len(events))))
 
     # One stall line before or after words of every kind and the enabled cycles of records at
     # both lane counts. A dictionary keeps every stall one line long.
