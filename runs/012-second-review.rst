@@ -88,6 +88,17 @@ The longest event in the goal is now 514 enabled cycles, because the bench
 counts every event and ``overflow`` sends a 124-track event, beyond the
 contract. Under the contract the longest event takes 281 cycles.
 
+Two of the project's own checks failed on this layout at first, and both
+failures were in the checks. The four-state reset simulation's run with a
+toggling ``adv_en`` saw 7 of 192 records, because its stimulus still gave
+words in their enabled cycle. Once it drove them in transfer cycles, all four
+runs saw 192 of 192. The floorplan check failed the utilization at the
+floorplan (59.30%, not 54% within half a point), which no longer holds once
+the netlist grew inside the frozen outline. It now holds the die to that
+outline instead (commit b52e42c). The scan shift through the 8 chains of
+1,330 and 1,331 flip-flops, the SLVT share (7.7%) and the clock report
+passed from the start.
+
 Not fully checked, or weaker than before:
 
 * The proof of the final netlist against the RTL left 621 of 33,286 compare
