@@ -66,3 +66,8 @@ max = 540
 figure = "latency_beyond_beats"
 value = "bench_max_latency_cycles - 32.0 / bench_lanes"
 max = 16
+
+# Outline, fixed at RTL freeze: a die of 212.058 x 151.470 um (1.4:1), from the frozen netlist at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 32121
