@@ -310,6 +310,27 @@ a bin whose clusters already arrived earlier in the event and were followed by
 another bin, is dropped. A drop sets the cluster overflow flag in every record
 of event N.
 
+A buffer is held from the cluster boundary that opens its event until the
+event has been read for scoring, that is up to enabled cycle
+``q + BEATS + 1``, where ``q`` is the leave time of the event's last track, or
+until the event is discarded. An event without tracks holds its buffer up to
+enabled cycle ``max(c, b) + 3``, with ``c`` and ``b`` as in the timing rules,
+when no earlier event is still read then. With the contract kept, the buffer that the next
+cluster event takes is always free by its boundary. A cluster boundary that
+finds that buffer still held, which only boundaries closer than the contract
+allows can do, closes the open event as usual but opens none. Clusters are
+then ignored until the next cluster boundary, which takes the same buffer if
+it is free by then. Since no cluster event of that boundary's number is ever
+complete, its track event is discarded at the next pairing, and the next
+record carries the mismatch flag.
+
+For example, at eight lanes let cluster boundary 7 close a full event 6 in
+enabled cycle 1000 and track boundary 7 follow in cycle 1004, so that event 6
+is read from its buffer until about cycle 1260. A second cluster boundary word
+7 in cycle 1012 closes the 12-cycle cluster event 7 in the other buffer and
+finds event 6's buffer held, so it opens nothing, and every record of event 6
+is unchanged.
+
 A slot of a bin holds a cluster of event N when the bin received clusters in
 event N and the slot is below the number it received. The stored record
 format (tag, closing record, touched bitmap) belongs to the implementation
@@ -342,7 +363,8 @@ Where requests meet
 requests                                   outcome
 =========================================  ==================================================
 bank write and bank read, one bank         never meet: event N is read from one buffer while
-                                           event N+1 is written to the other
+                                           event N+1 is written to the other, and a boundary
+                                           that finds its buffer held opens no event
 queue write and queue read, one entry      never meet: an entry is read at least 2 enabled
                                            cycles after its track was accepted, and written
                                            again only after it was read
@@ -362,7 +384,9 @@ Reset
 synchronously on every register, whatever ``adv_en`` does. The reset takes
 effect from the third rising edge after ``rst_n`` falls, and ends at the second
 rising edge after ``rst_n`` is sampled high. While the block is in reset, no
-word is accepted and ``lnk_valid`` is low. After reset, each stream ignores
+word is accepted and ``lnk_valid`` is low. A word presented in the last cycle
+of reset, or in any cycle before the transfer cycle of enabled cycle 0, is
+never accepted. After reset, each stream ignores
 tracks or clusters until its first boundary word. Configuration packets are
 accepted from the first transfer cycle on. The first cycle after reset ends is
 enabled cycle 0 when ``adv_en`` is high in it, and a word presented in its

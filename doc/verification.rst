@@ -35,22 +35,24 @@ run                                                   what it covers
                                                       so 128 are held and 6 dropped, with the sticky flag
 ``+test=edges``                                       edge bins, phi wrap, ties, energies of 0 and 65535, saturation,
                                                       threshold, windows, full and returning bins, an event with no tracks
-``+test=transfer,burst,config_first,lost,copy_wait``  the four cases of the second review and the copy wait, below
+``+test=transfer,...,settings_corner``                the nine directed cases of the later reviews, below
 ====================================================  ==============================================================
 
 Every run passes at eight lanes and on a four-lane build (``make bench``,
-``make bench-lanes4``), where the latency is 18 and 22 enabled cycles. Unit checks in ``tests/unit``
-compare the log unit with the specification's formula on all 65,536 inputs,
-and the lane and select on random tracks.
+``make bench-lanes4``), where the latency is 18 and 22 enabled cycles.
+Unit checks in ``tests/unit`` compare the log unit with the specification's
+formula on all 65,536 inputs, and the lane and select on random tracks.
 
-Transfer cycles, bursts, lost boundaries and the copy wait
-----------------------------------------------------------
+The directed cases of the last run
+----------------------------------
 
 The bench drives the words of each stimulus line one clock cycle after the
 line's ``rst_n`` and ``adv_en``, in the line's transfer cycle, so a stall line
 carries the words of the line before it and its own words fall into a cycle
-that the block must ignore. The five directed cases below run one after
-another in a single run (``+test=transfer,burst,config_first,lost,copy_wait``),
+that the block must ignore. A word meant for a given clock cycle therefore goes
+with the line before, and this is how ``reset_last`` puts words into the last
+cycle of the synchronized reset. The nine directed cases below run one after another in a single
+run (``+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner``),
 because the sign-off takes at most twelve bench runs. Each case begins in reset
 and prints its own verdict.
 
@@ -75,6 +77,23 @@ case                    what it covers
                         leave time to 32 after, with odd and even event counts, then
                         between the reads of a three-track event and followed at once by
                         packets
+``reset_last``          three resets, each with one word in the last cycle of the
+                        synchronized reset and the two cycles after it, all before the
+                        transfer cycle of enabled cycle 0: track boundary 7 in a reset
+                        during traffic, with cluster boundary 7 three enabled cycles
+                        later, so that the records begin with event 8, then a packet that
+                        sets the threshold to 0, and a cluster boundary, all ignored
+``held_buffer``         the example of the specification, cluster boundary 7 repeated 12
+                        cycles after it closed the full event 6, which keeps every record,
+                        and a new event number whose cluster boundary finds its buffer
+                        still read, so its track event is discarded
+``held_edge``           a repeated cluster boundary in the last cycle that its buffer is
+                        held, ``q + BEATS + 1``, and in the cycle after, at eight lanes and
+                        at four, and cluster boundaries three and four cycles after the
+                        pairing of an event without tracks
+``settings_corner``     track boundary N before the last record of event N - 4, so that
+                        event N is scored with the settings of event N - 2, and the same
+                        events with the boundary after that record
 ======================  =================================================================
 
 In ``copy_wait`` each group holds three track events. The first carries one
@@ -111,16 +130,63 @@ holds the shadow aside in a snapshot of the copy at the boundary, and keeps
 the new event's reads back until the copy is made. ``copy_wait`` passes at
 both lane counts since then.
 
+The first enabled cycle after reset is the third clock cycle after ``rst_n`` is
+sampled high, and its transfer cycle the fourth. In ``reset_last`` each reset
+puts its word into the three clock cycles before that transfer cycle. The first
+of them is the last cycle in which the synchronized reset is asserted, and the
+RTL of run 013 took the word presented there: track boundary 7 opened an event,
+which was scored, so the case failed from record 32 on at both lane counts. The
+generator checks that each word, taken in enabled cycle 0 instead, would change
+the records, and that the threshold of 0 would clear 20 of the 24 matched bits
+of event 20.
+
+The RTL of run 013 also opened a cluster event in a buffer that was still read.
+In ``held_buffer`` event 6 was then scored against the bins of the new event,
+from record 17 on at eight lanes and 16 at four. In ``held_edge`` the full event
+closes in cycle c and its track boundary follows in c + 4, so its buffer is held
+up to ``c + 8 + 64 * BEATS``, and the closing cluster boundary comes again in
+that cycle or the next. Whether it opened an event shows only in the mismatch flag of
+the first record of the next event, because the second cluster event is
+discarded. For the two boundaries that fall in the hold at four lanes but not at
+eight, that record differs between the lane counts (events 24 and 26). No other
+record of the case differs between the two expected files, apart from the
+positions.
+
+The first draft of the bank writer rules held a buffer one cycle longer,
+up to ``q + BEATS + 2``, and up to the cycle after the pairing of an event
+without tracks. Against it the RTL with held buffers failed ``held_edge`` at
+both lane counts in 17 records, since the block frees the buffer in the cycle
+after the last bank read of its event. That is the safe edge, so the rules now
+give the block's cycles, ``q + BEATS + 1`` and ``max(c, b) + 3``, and the case
+passes.
+
+Under the bank writer rules, the settings corner can be reached only when the
+boundaries of events N - 2 and N - 1 find their buffer held, because the cluster
+boundary of event N needs the buffer of event N - 2, which is free only after
+its reads. In ``settings_corner`` both come 5 and 8 cycles after boundary N - 3
+closes the one-track event N - 4, and their track events are discarded. Track
+boundary N follows 17 cycles after boundary N - 3, which is before the record of
+event N - 4 at both lane counts, and in the second group 31 cycles after it,
+which is after that record. The generator checks that the settings of the other
+event would change all 6 records of event N. The positions of those records are
+not checked, because the specification leaves their leave times open. The RTL of
+run 013 failed the case from record 16 on, in the record of event N - 4, since
+boundary N - 2 took its buffer while it was read. The RTL with held buffers
+passes it.
+
 The output monitor fails a record that is shown in two transfer cycles, and a
 record that is missing from the transfer cycle of its own enabled cycle.
 The event figure counts every event of a run. Under the stream contract the
 longest event takes 281 enabled cycles at eight lanes and 537 at four, in
 ``skew`` and ``burst``, and the latency stays at 18 and 22. Runs that break the
 contract on purpose take longer: the 124-track event of ``overflow`` takes 514
-at eight lanes and 1010 at four, and the combined run with ``lost`` takes 286
-and 546. The four-lane figures are outside the 540-cycle window, as expected for
-traffic that the contract excludes, and the four-lane build is not part of the
-sign-off.
+at eight lanes and 1010 at four, and the last run takes 286 and 574, the latter
+in ``held_buffer``, where event 10 waits for the full event 9. While
+``held_edge`` fails, the last run's latency figure reads 558 at eight lanes,
+because the bench then compares shifted records. The four-lane figures are
+outside the 540-cycle window, as expected for traffic that the contract
+excludes. ``make signoff`` runs the four-lane build and fails when one of its
+runs fails, but no bar applies to its figures.
 
 Mutants and coverage
 --------------------

@@ -59,6 +59,16 @@ class Stimulus:
         self.add(max(high - 2, 0), adv_en=adv_en)
         return rise
 
+    def present(self, cycle, track=None, cluster=None):
+        """Words on the ports in clock cycle `cycle`. The bench drives a line's words one cycle after
+        the line, so they go with the line before."""
+        line = self.lines[cycle - 1]
+        line.noise = None
+        if track is not None:
+            line.track = track
+        if cluster is not None:
+            line.cluster = cluster
+
     def traffic(self, traffic, length=None):
         first = len(self.lines)
         for offset in range(traffic.length if length is None else length):
@@ -268,6 +278,7 @@ class Case:
     stimulus: Stimulus
     reset_end_sensitive: bool = False
     report: object = None
+    lane_specific: bool = False     # records may differ between the lane counts, their number not
 
 
 def workload():
@@ -1553,6 +1564,367 @@ def copy_wait():
                 "weights, windows and threshold in every event", stimulus, report=report)
 
 
+def reset_last():
+    before = Settings(w_eta=30, w_phi=26, w_shape0=3, w_shape1=7, win_eta=50, win_phi=45, thresh=350,
+                      penalty=bowl(16, 4, 6, floor=9))
+    tail_words = [("track", model.boundary_word(7)), ("track", model.config_word(0x04, 0)),
+                  ("cluster", model.boundary_word(30))]
+
+    def build(cut):
+        content = Content(1601)
+        stimulus = Stimulus(1602)
+        stimulus.reset(6, 8)
+        traffic = Traffic()
+        for k, event in enumerate(pre_reset_events(content, 1, before)):
+            place(traffic, k * FRAME, event)
+        stimulus.traffic(traffic, cut)
+
+        # Each reset holds one word in the last cycle of the synchronized reset and the two cycles after
+        # it, before the transfer cycle of enabled cycle 0. The first reset sends track boundary 7, with
+        # cluster boundary 7 three enabled cycles after reset and the tracks of event 7 after it. The
+        # second sends a packet setting the threshold to 0 and the third cluster boundary 30, which is
+        # also the number of the event that follows. Their first events open in enabled cycle 2, which
+        # leaves enabled cycle 0 free for the words taken there in the report.
+        stimulus.tails = []
+        plans = [((7, 8, 9), (12, 24, 16)), ((20, 21), (24, 16)), ((30, 31), (24, 16))]
+        for (stream, word), (numbers, counts) in zip(tail_words, plans):
+            rise = stimulus.reset(5, 3)
+            for cycle in range(rise + 1, rise + 4):
+                stimulus.present(cycle, **{stream: word})
+            after = Traffic()
+            events = post_reset_events(content, numbers, counts)
+            for k, event in enumerate(events):
+                if event.number == 7:
+                    place(after, 0, event, track_number=None, cluster_at=3)
+                else:
+                    place(after, k * FRAME + (2 if k == 0 else 0), event)
+            place(after, len(events) * FRAME, Event(numbers[-1] + 1))
+            after.pad(len(events) * FRAME + 360)
+            first = stimulus.traffic(after)
+            assert first == rise + 3
+            stimulus.tails.append((rise, stream, word, numbers))
+        return stimulus
+
+    # Reset falls while the first tracks of event 2 are between the queue and the port
+    def in_flight(result, cut):
+        return any(r.event == 2 and r.q < PROLOGUE + cut for r in result.lost)
+    stimulus = choose_cut(build, range(2 * FRAME + 19, 2 * FRAME + 3, -1), in_flight)
+
+    def taken(index):
+        """The stimulus with the words of one reset's tail in enabled cycle 0 instead."""
+        cycles = stimulus.cycles()
+        rise, stream, word, _ = stimulus.tails[index]
+        moved = [replace(c) for c in cycles]
+        for line in range(rise, rise + 3):
+            if stream == "track":
+                moved[line] = replace(moved[line], trk_valid=0)
+            else:
+                moved[line] = replace(moved[line], clu_valid=0)
+        line = rise + 3
+        if stream == "track":
+            assert not moved[line].trk_valid
+            moved[line] = replace(moved[line], trk_valid=1, trk_data=word)
+        else:
+            assert not moved[line].clu_valid
+            moved[line] = replace(moved[line], clu_valid=1, clu_data=word)
+        return moved
+
+    def report(results):
+        lines = []
+        for lanes in LANES:
+            result = results[lanes]
+            epochs = result.epochs
+            assert len(epochs) == 4
+            lost = sum(r.event == 2 for r in result.lost)
+            first = [r for r in result.records if r.epoch == 1]
+            assert first[0].event == 8 and not any(r.event == 7 or r.mismatch for r in first)
+            assert [kind for _, kind, _ in epochs[1].discards] == ["cluster"]
+            assert [(stream, number) for _, stream, number in epochs[1].losses] == [("track", None)]
+            lines.append(f"{lanes} lanes: {lost} records of event 2 cut off by the first reset; after it "
+                         "the records begin with event 8, unflagged")
+        for index, (rise, stream, word, numbers) in enumerate(stimulus.tails):
+            other = model.run(taken(index), 8)
+            ours = [r for r in results[8].records if r.epoch == index + 1]
+            theirs = [r for r in other.records if r.epoch == index + 1]
+            changed = sum(a.data != b.data for a, b in zip(ours, theirs)) + abs(len(ours) - len(theirs))
+            assert changed > 0
+            kind = "boundary" if model.header(word) == model.HEADER_BOUNDARY else "packet"
+            lines.append(f"reset {index + 1}: {kind} on the "
+                         f"{stream} stream in clock cycles {rise + 1} to {rise + 3}; taken in enabled cycle 0 "
+                         f"it would change {changed} records")
+        epoch = results[8].epochs[2]
+        scored = next(e for e in epoch.track_events if e.number == 20)
+        assert scored.settings == Settings()
+        flipped = sum(rescore(r, scored.cluster.bins, replace(Settings(), thresh=0))[3] != r.matched
+                      for r in scored.records)
+        assert flipped > 0
+        lines.append(f"event 20: {flipped} of {len(scored.records)} matched bits would clear with threshold 0")
+        return lines
+    return Case("reset_last", "words from the last cycle of the synchronized reset up to the transfer cycle of "
+                "enabled cycle 0: "
+                "track boundary 7 in a mid-traffic reset with cluster boundary 7 three enabled cycles after it, "
+                "a packet setting the threshold to 0, and a cluster boundary, all ignored", stimulus,
+                reset_end_sensitive=True, report=report)
+
+
+def read_events(content, traffic):
+    """Helpers for the cases of held buffers: an event of random bins and tracks, and clusters of a bin
+    of their own, to be ignored after a boundary that opened nothing."""
+    def event(number, count, first=2, step=8, bins=16):
+        plan = Event(number, content.groups(content.random_bins(bins), 2, 6, twins=1))
+        plan.tracks = spaced(content.tracks(plan.clusters(), count), first, step)
+        return plan
+
+    def stray(at, count):
+        coarse_bin = content.random_bins(1)[0]
+        for i in range(count):
+            traffic.put("cluster", at + i, content.cluster_in(coarse_bin).word())
+    return event, stray
+
+
+def held_buffer():
+    content = Content(1701)
+    stimulus = Stimulus(1702)
+    stimulus.reset(6, 8)
+    assert len(stimulus.lines) == PROLOGUE
+    settings = Settings(w_eta=22, w_phi=20, w_shape0=4, w_shape1=5, win_eta=60, win_phi=60,
+                        penalty=bowl(16, 3, 3, floor=1))
+    traffic = Traffic()
+    for offset, word in enumerate(packets(settings)):
+        traffic.put("track", offset, word)
+    event, stray = read_events(content, traffic)
+
+    # Cluster boundary 7 in enabled cycle 1000 closes the full event 6, track boundary 7 follows in 1004,
+    # and cluster boundary 7 comes again in 1012. Event 7 keeps the tracks up to its lost close in 1021.
+    origin = 1000 - PROLOGUE
+    place(traffic, 60, event(5, 16))
+    place(traffic, origin - 540, event(6, 64))
+    seven = Event(7, content.groups(content.random_bins(3), 2, 3))
+    seven.tracks = [(offset, track) for offset, track in
+                    zip((6, 10, 14, 18, 24), content.tracks(seven.clusters(), 5, near=1.0, spread=3.0))]
+    place(traffic, origin, seven, track_at=4)
+    traffic.put("cluster", origin + 12, model.boundary_word(7, 0x5A5A5))
+    stray(origin + 13, 3)
+    place(traffic, origin + 540, event(8, 24))
+
+    # Boundary 11 comes 20 cycles after boundary 10, while event 9 is read
+    start = origin + 1080
+    place(traffic, start, event(9, 64))
+    place(traffic, start + 540, event(10, 8, first=2, step=1, bins=3))
+    place(traffic, start + 560, event(11, 8, first=2, step=2))
+    place(traffic, start + 1080, event(12, 16))
+    place(traffic, start + 1620, Event(13))
+    traffic.pad(start + 1620 + 360)
+    stimulus.traffic(traffic)
+
+    def report(results):
+        lines = []
+        for lanes in LANES:
+            epoch = results[lanes].epochs[0]
+            beats = 32 // lanes
+            events = {e.number: e for e in epoch.track_events}
+            refused = {number: x for x, number, _ in epoch.refusals}
+            clusters = {}
+            for cluster_event in epoch.cluster_events:
+                clusters.setdefault(cluster_event.number, []).append(cluster_event)
+
+            six, seven, eight = events[6], events[7], events[8]
+            assert refused.get(7) == 1012 and seven.cluster is clusters[7][0] and len(clusters[7]) == 1
+            assert six.records[0].q == 1007 and six.records[-1].q == 1007 + 63 * beats
+            assert all(r.checked and not r.mismatch for r in six.records)
+            assert (1021, "track", 7) in epoch.losses and len(seven.records) == 4
+            assert all(r.mismatch for r in seven.records) and seven.cluster.stored == len(seven_clusters)
+            assert eight.cluster.buffer == six.cluster.buffer and not any(r.mismatch for r in eight.records)
+            lines.append(f"{lanes} lanes: event 6 leaves the queue from 1007 to {six.records[-1].q}; cluster "
+                         f"boundary 7 again in 1012 opens nothing; event 7 is closed as lost in 1021 with 4 "
+                         f"tracks and {seven.cluster.stored} clusters; event 8 takes the buffer of event 6")
+
+            assert refused.get(11) == events[11].opened and events[11].state == "discarded" and events[11].tracks
+            assert events[12].records[0].mismatch and not any(r.mismatch for r in events[12].records[1:])
+            assert clusters[12][0].buffer == clusters[9][0].buffer
+            lines.append(f"{lanes} lanes: boundary 11 in {refused[11]} opens nothing; its 8 tracks are discarded "
+                         "and the first record of event 12, which takes the buffer of event 9, is flagged")
+        return lines
+    seven_clusters = seven.clusters()
+    return Case("held_buffer", "the example of the specification, a cluster boundary 7 repeated while the full "
+                "event 6 is read, and a new event number whose boundary finds its buffer held", stimulus,
+                report=report)
+
+
+def held_edge():
+    content = Content(1901)
+    stimulus = Stimulus(1902)
+    stimulus.reset(6, 8)
+    settings = Settings(w_eta=18, w_phi=24, w_shape0=5, w_shape1=3, win_eta=60, win_phi=60,
+                        penalty=bowl(16, 3, 3, floor=1))
+    traffic = Traffic()
+    for offset, word in enumerate(packets(settings)):
+        traffic.put("track", offset, word)
+    event, stray = read_events(content, traffic)
+
+    # A full event closes in c and its track boundary follows in c + 4, so its last track leaves in
+    # c + 7 + 63 * BEATS and its buffer is held up to c + 8 + 64 * BEATS. The closing boundary comes again
+    # in the last held cycle and in the first free one, at eight lanes and at four.
+    repeats = [264, 265, 520, 521]
+    start = 60
+    number = 20
+    edges = []
+    for delay in repeats:
+        place(traffic, start, event(number, 64))
+        probe = Event(number + 1, content.groups(content.random_bins(3), 2, 3))
+        probe.tracks = spaced(content.tracks(probe.clusters(), 2, near=1.0, spread=3.0), 6, 4)
+        place(traffic, start + 540, probe, track_at=4)
+        traffic.put("cluster", start + 540 + delay, model.boundary_word(number + 1, 0x3C3C3))
+        stray(start + 540 + delay + 1, 2)
+        edges.append((number + 1, PROLOGUE + start + 540 + delay, delay))
+        number += 2
+        start += 1140
+
+    # Two events without tracks, and a boundary three cycles and then four cycles after the second pairs
+    trackless = []
+    for gap in (3, 4):
+        place(traffic, start, event(number, 64))
+        place(traffic, start + 540, Event(number + 1, content.groups(content.random_bins(4), 2, 3)))
+        place(traffic, start + 1080, Event(number + 2))
+        place(traffic, start + 1080 + gap, event(number + 3, 8, first=2, step=3))
+        trackless.append((number + 1, number + 3, gap))
+        number += 4
+        start += 1080 + gap + 540
+    place(traffic, start, event(number, 16))
+    place(traffic, start + 540, Event(number + 1))
+    traffic.pad(start + 540 + 360)
+    stimulus.traffic(traffic)
+
+    def report(results):
+        lines = []
+        for lanes in LANES:
+            epoch = results[lanes].epochs[0]
+            beats = 32 // lanes
+            events = {e.number: e for e in epoch.track_events}
+            refused = {number: x for x, number, _ in epoch.refusals}
+            for probe, repeat, delay in edges:
+                full = events[probe - 1]
+                end = full.records[-1].q + beats + 1
+                assert all(r.checked for r in full.records) and not any(r.mismatch for r in full.records[1:])
+                assert events[probe].cluster.completed == repeat
+                inside = repeat <= end
+                assert (refused.get(probe) == repeat) == inside
+                assert events[probe + 1].records[0].mismatch == (not inside)
+                if (lanes == 8) == (delay < 400):
+                    assert repeat - end in (0, 1)
+                    lines.append(f"{lanes} lanes: repeated boundary {probe} in the last held cycle, {end}, opens "
+                                 "nothing" if inside else f"{lanes} lanes: repeated boundary {probe} in {repeat}, "
+                                 "the first free cycle, opens an event that is discarded")
+            for first, probe, gap in trackless:
+                paired = events[first].paired_at
+                assert events[first].state == "paired" and not events[first].tracks
+                assert events[first].closed == paired and events[probe].opened == paired + gap
+                assert (probe in refused) == (gap == 3) == (events[probe].state == "discarded")
+        differing = sorted({a.event for a, b in zip(results[8].records, results[4].records) if a.data != b.data})
+        assert differing == [probe + 1 for probe, _, delay in edges if delay in (265, 520)], differing
+        lines.append(f"records that differ between the lane counts: the first of events {differing}, whose "
+                     "mismatch flag shows the discarded second cluster event")
+        lines.append(f"events {[t[0] for t in trackless]} without tracks: a boundary three cycles after the "
+                     "pairing opens nothing, four cycles after it opens its event")
+        return lines
+    return Case("held_edge", "a repeated cluster boundary in the last cycle that its buffer is held and in the "
+                "first free cycle, at both lane counts, and boundaries three and four cycles after the pairing of "
+                "an event without tracks", stimulus, report=report, lane_specific=True)
+
+
+def settings_corner():
+    content = Content(1801)
+    stimulus = Stimulus(1802)
+    stimulus.reset(6, 8)
+    rng = content.rng
+
+    def weights():
+        return Settings(w_eta=rng.randint(8, 60), w_phi=rng.randint(8, 60), w_shape0=rng.randint(1, 10),
+                        w_shape1=rng.randint(1, 10), win_eta=rng.randint(30, 90), win_phi=rng.randint(30, 90),
+                        penalty=bowl(16, 3, 3, floor=1))
+
+    def event(number, count, bins=12, first=2, step=8):
+        plan = Event(number, content.groups(content.random_bins(bins), 2, 5))
+        plan.tracks = spaced(content.tracks(plan.clusters(), count, near=1.0, spread=8.0), first, step)
+        return plan
+
+    def send(at, words):
+        for i, word in enumerate(words):
+            traffic.put("track", at + i, word)
+
+    traffic = Traffic()
+    current = weights()
+    send(0, packets(current))
+    start = 60
+    number = 50
+    groups = []
+
+    # Event A has one track, which leaves 4 cycles after boundary B closes A in cycle c, and its record
+    # shows in c + 18 + BEATS. Boundaries C and D follow in c + 5 and c + 8 and find the buffer of A still
+    # read, so their track events are discarded later. Track boundary E comes in c + 17, before the record
+    # of A, or in c + 31, after it. Its cluster boundary follows 3 cycles later and takes the buffer of A.
+    for opening in (17, 31):
+        place(traffic, start, event(number, 16))
+        place(traffic, start + 540, event(number + 1, 1))
+        second = replace(weights(), thresh=rng.randrange(100, 3000))
+        send(start + 560, packets(second, current))
+        c = start + 740
+        near = Event(number + 2, content.groups(content.random_bins(1), 3, 3))
+        near.tracks = [(1, content.track_near(near.clusters()[0]))]
+        place(traffic, c, near)
+        last = event(number + 5, 6, first=1, step=1)
+        bins = last.bins()
+        third = replace(second, w_eta=rng.randint(8, 60), w_phi=rng.randint(8, 60), w_shape0=rng.randint(1, 10),
+                        w_shape1=rng.randint(1, 10))
+        third = replace(third, thresh=pick_thresh([last], third, 0.5))
+        fourth = replace(third, thresh=rng.randrange(100, 3000))
+        fifth = replace(weights(), penalty=third.penalty)
+        fifth = replace(fifth, thresh=pick_thresh([last], fifth, 0.5))
+        send(c + 2, packets(third, second))
+        place(traffic, c + 5, Event(number + 3, tracks=[(1, content.track_anywhere())]))
+        send(c + 7, packets(fourth, third))
+        place(traffic, c + 8, Event(number + 4, tracks=[(1, content.track_anywhere())]))
+        send(c + 10, packets(fifth, fourth))
+        place(traffic, c + opening, last, cluster_at=3)
+        groups.append((number, opening, third, fifth, bins))
+        current = fifth
+        number += 6
+        start = c + opening + 540
+    place(traffic, start, event(number, 8))
+    place(traffic, start + 540, Event(number + 1))
+    traffic.pad(start + 540 + 360)
+    stimulus.traffic(traffic)
+
+    def report(results):
+        lines = []
+        for lanes in LANES:
+            epoch = results[lanes].epochs[0]
+            events = {e.number: e for e in epoch.track_events}
+            refused = [number for _, number, _ in epoch.refusals]
+            for first, opening, third, fifth, bins in groups:
+                single, corner = events[first + 1], events[first + 5]
+                done = single.records[-1].pos
+                assert refused == [n for g in groups for n in (g[0] + 3, g[0] + 4)]
+                assert events[first + 3].state == events[first + 4].state == "discarded"
+                assert corner.state == "paired" and corner.records[0].mismatch
+                assert corner.borrowed == (corner.opened < done)
+                assert corner.settings == (third if corner.borrowed else fifth)
+                lines.append(f"{lanes} lanes: track boundary {first + 5} in {corner.opened}, the record of "
+                             f"{first + 1} in {done}: settings of event "
+                             f"{first + 3 if corner.borrowed else first + 5}")
+        for first, opening, third, fifth, bins in groups:
+            corner = next(e for e in results[8].epochs[0].track_events if e.number == first + 5)
+            other = fifth if corner.borrowed else third
+            moved = sum(rescore(r, bins, other) != outcome(r) for r in corner.records)
+            assert moved > 0
+            lines.append(f"event {first + 5}: {moved} of {len(corner.records)} records would differ with the "
+                         f"settings of event {first + 5 if corner.borrowed else first + 3}")
+        return lines
+    return Case("settings_corner", "track boundary N before the last record of event N - 4, so that event N is "
+                "scored with the settings of event N - 2, and the same group with the boundary after that "
+                "record", stimulus, report=report)
+
+
 # Checks and files
 
 def signature(result):
@@ -1615,6 +1987,8 @@ def statistics(result):
         "track drops": sum(len(epoch.drops) for epoch in result.epochs),
         "cluster drops": sum(c.dropped for c in clusters),
         "discards": sum(len(epoch.discards) for epoch in result.epochs),
+        "refused": sum(len(epoch.refusals) for epoch in result.epochs),
+        "borrowed": sum(e.borrowed for e in events),
         "lost boundaries": sum(len(epoch.losses) for epoch in result.epochs),
         "ignored t/c": "/".join(str(sum(epoch.ignored[stream] for epoch in result.epochs))
                                 for stream in ("track", "cluster")),
@@ -1652,7 +2026,10 @@ def finish(case):
         sensitive = signature(model.run(cycles, lanes, Options(reset_end=2))) != signature(result)
         if sensitive != case.reset_end_sensitive:
             problems.append(f"{lanes} lanes: sensitivity to the first line after reset is {sensitive}")
-    if [r.data for r in results[8].records] != [r.data for r in results[4].records]:
+    if case.lane_specific:
+        if len(results[8].records) != len(results[4].records):
+            problems.append("the lane counts give different numbers of records")
+    elif [r.data for r in results[8].records] != [r.data for r in results[4].records]:
         problems.append("records differ between 8 and 4 lanes")
 
     folder = CASES / case.name
@@ -1686,7 +2063,8 @@ def write(path, lines):
 
 
 BUILDERS = [workload, stall_directed, config_case, reset_mid, reset_adv_low, boundary_case, reuse, skew,
-            overflow, edges, transfer, burst, config_first, lost, copy_wait]
+            overflow, edges, transfer, burst, config_first, lost, copy_wait, reset_last, held_buffer,
+            held_edge, settings_corner]
 
 
 def main(names):

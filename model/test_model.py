@@ -204,16 +204,160 @@ def test_event_without_tracks():
     cluster = Item(100, 100, 100, 0, 0)
     cycles += [boundary(2), PortCycle(clu_valid=1, clu_data=cluster.word()), boundary(3)]
     cycles += [PortCycle(trk_valid=1, trk_data=Item(100, 100, 100, 0, 0, 99).word())]
-    cycles += [PortCycle()] * 2 + [boundary(4)] + [PortCycle()] * 300
-    # Event 1 closes at 29 and its tracks leave at 33 + BEATS * k. Event 2 pairs at 31 with no
-    # tracks, and the track of event 3 waits for the last track of event 1.
+    cycles += [PortCycle()] * 2 + [boundary(4)] + [PortCycle()] * 214
+    cycles += [boundary(5), PortCycle(trk_valid=1, clu_valid=1, trk_data=Item(100, 100, 100, 0, 0, 98).word(),
+                                      clu_data=cluster.word())]
+    cycles += [PortCycle()] * 48 + [boundary(6)] + [PortCycle()] * 60
+    # Event 1 closes at 29 and its tracks leave at 33 + BEATS * k. Event 2 pairs at 31 with no tracks.
+    # Cluster boundaries 3 in 31 and 4 in 35 find the buffer of event 1 still read and open nothing, so
+    # track events 3 and 4 are discarded when cluster event 5 completes in 300, and its record is flagged.
     for lanes, beats in ((8, 4), (4, 8)):
         result = model.run(cycles, lanes)
-        events = result.epochs[0].track_events
-        assert [(e.number, e.state, len(e.tracks)) for e in events[:3]] == [(1, "paired", 20), (2, "paired", 0),
-                                                                           (3, "paired", 1)]
-        last = result.records[-1]
-        assert (last.event, last.q, last.mismatch) == (3, 33 + 19 * beats + beats, False)
+        epoch = result.epochs[0]
+        assert [(e.number, e.state, len(e.tracks)) for e in epoch.track_events[:5]] == \
+            [(1, "paired", 20), (2, "paired", 0), (3, "discarded", 1), (4, "discarded", 0), (5, "paired", 1)]
+        assert epoch.refusals == [(31, 3, 0), (35, 4, 0)]
+        assert [(r.event, r.q, r.mismatch) for r in result.records[-2:]] == [(1, 33 + 19 * beats, False),
+                                                                               (5, 304, True)]
+
+
+def test_held_buffer_edge():
+    track = Item(100, 100, 100, 0, 0)
+    cluster = Item(104, 100, 100, 0, 0)
+
+    def lines(length, at):
+        cycles = prologue() + [PortCycle()] * (length - 8)
+        for index, cycle in at.items():
+            cycles[index] = cycle
+        return cycles
+
+    def frame(number):
+        return {0: boundary(number), 1: words(track.word(), cluster.word())}
+
+    # Event 1 closes in 20 and its track leaves in 24, so buffer 0 is held up to 24 + BEATS + 1. Cluster
+    # boundary 3 asks for it in that cycle or in the next.
+    for lanes, beats in ((8, 4), (4, 8)):
+        for late in (0, 1):
+            x = 24 + beats + 1 + late
+            at = {}
+            for number, line in ((1, 8), (2, 20), (3, x), (4, 100), (5, 160)):
+                at.update({line + k: cycle for k, cycle in frame(number).items()})
+            result = model.run(lines(230, at), lanes)
+            assert result.epochs[0].refusals == ([] if late else [(x, 3, 0)])
+            expected = [(1, False), (2, False), (3, False), (4, False)] if late else [(1, False), (2, False),
+                                                                                     (4, True)]
+            assert [(r.event, r.mismatch) for r in result.records] == expected, (lanes, late)
+
+
+def test_held_buffer_without_tracks():
+    track = Item(100, 100, 100, 0, 0)
+    cluster = Item(104, 100, 100, 0, 0)
+    # Event 1 has no tracks and pairs in 20, so its buffer is held up to 23. Cluster boundary 3 asks for
+    # it in 23 or in 24.
+    for gap in (3, 4):
+        cycles = prologue() + [PortCycle()] * 200
+        cycles[8], cycles[9] = boundary(1), words(cluster=cluster.word())
+        cycles[20] = boundary(2)
+        cycles[20 + gap], cycles[21 + gap] = boundary(3), words(track.word(), cluster.word())
+        cycles[100], cycles[101] = boundary(4), words(track.word(), cluster.word())
+        cycles[160] = boundary(5)
+        result = model.run(cycles)
+        epoch = result.epochs[0]
+        assert epoch.track_events[0].paired_at == 20 and not epoch.track_events[0].tracks
+        assert epoch.refusals == ([(23, 3, 0)] if gap == 3 else [])
+        assert [(r.event, r.mismatch) for r in result.records] == \
+            ([(4, True)] if gap == 3 else [(3, False), (4, False)])
+
+
+def test_repeated_cluster_boundary():
+    cluster = Item(100, 100, 100, 0, 0)
+
+    def track(ident):
+        return Item(100 + ident % 7, 100, 100, 0, 0, ident)
+    # The example of the specification: cluster boundary 7 in 1000 closes the full event 6, track
+    # boundary 7 follows in 1004 and cluster boundary 7 again in 1012. It finds the buffer of event 6
+    # held and opens nothing, and as its partner never comes, track event 7 is closed as lost in 1021.
+    cycles = prologue() + [PortCycle()] * 2300
+    cycles[8] = boundary(6)
+    for i in range(64):
+        cycles[9 + i] = words(track(i).word(), cluster.word() if i < 4 else None)
+    cycles[1000] = words(cluster=model.boundary_word(7))
+    cycles[1001] = words(cluster=Item(300, 300, 100, 0, 0).word())
+    cycles[1004] = words(track=model.boundary_word(7))
+    cycles[1006] = words(track=track(100).word())
+    cycles[1010] = words(track=track(101).word())
+    cycles[1012] = words(cluster=model.boundary_word(7))
+    cycles[1013] = words(cluster=Item(300, 300, 100, 0, 0).word())
+    cycles[1015] = words(track=track(102).word())
+    cycles[1025] = words(track=track(103).word())
+    cycles[1600], cycles[1601] = boundary(8), words(track(104).word(), cluster.word())
+    cycles[2200] = boundary(9)
+    for lanes, beats in ((8, 4), (4, 8)):
+        result = model.run(cycles, lanes)
+        epoch = result.epochs[0]
+        assert epoch.refusals == [(1012, 7, 0)] and epoch.losses == [(1021, "track", 7)]
+        assert epoch.ignored == {"track": 1, "cluster": 1} and not epoch.discards
+        six = [r for r in result.records if r.event == 6]
+        assert [r.q for r in six] == [1007 + beats * k for k in range(64)]
+        assert not any(r.mismatch for r in six) and all(r.match.found for r in six)
+        assert [(r.event, r.track.ident, r.mismatch) for r in result.records[64:]] == \
+            [(7, 100, True), (7, 101, True), (7, 102, True), (8, 104, False)]
+        assert [(c.number, c.buffer) for c in epoch.cluster_events] == [(6, 0), (7, 1), (8, 0), (9, 1)]
+
+
+def test_settings_of_event_two_before():
+    track = Item(100, 100, 100, 0, 0)
+    cluster = Item(110, 100, 100, 0, 0)
+
+    def weight(value):
+        return words(track=model.config_word(0x00, value))
+
+    # Event 1 has one track that leaves in 24, with its record in 42 at eight lanes and 46 at four.
+    # Cluster boundaries 3 in 23 and 4 in 26 find its buffer held. Track boundary 5 comes in 37, before
+    # that record, or in 50, after it, and its cluster boundary 3 cycles later.
+    for opening in (37, 50):
+        cycles = prologue() + [PortCycle()] * 240
+        cycles[8], cycles[9] = boundary(1), words(track.word(), cluster.word())
+        cycles[20], cycles[21] = boundary(2), words(track.word(), cluster.word())
+        cycles[22], cycles[23], cycles[24] = weight(0x20), boundary(3), weight(0x30)
+        cycles[26], cycles[27] = boundary(4), weight(0x40)
+        cycles[opening] = words(track=model.boundary_word(5))
+        cycles[opening + 3] = words(cluster=model.boundary_word(5))
+        cycles[opening + 4] = words(track.word(), cluster.word())
+        cycles[150] = boundary(6)
+        for lanes in (8, 4):
+            result = model.run(cycles, lanes)
+            epoch = result.epochs[0]
+            assert not result.warnings
+            fifth = epoch.track_events[4]
+            assert fifth.borrowed == (opening == 37) and [n for _, n, _ in epoch.refusals] == [3, 4]
+            # w_eta 32 from event 3 or 64 of its own, against deta 10: 3200 / 256 = 12, 6400 / 256 = 25
+            assert fifth.settings.w_eta == (0x20 if opening == 37 else 0x40)
+            assert [(r.event, r.match.score, r.mismatch) for r in result.records] == \
+                [(1, 6, False), (2, 6, False), (5, 12 if opening == 37 else 25, True)]
+
+
+def test_words_in_last_reset_cycles():
+    track = Item(100, 100, 100, 0, 0, 5)
+    cluster = Item(104, 100, 100, 0, 0)
+    # rst_n rises in line 4, the block is in reset up to line 6 and line 7 is enabled cycle 0. Each line
+    # puts its words on the port a cycle later, so lines 4 to 6 fill the last reset cycles and the
+    # cycle before the transfer cycle of enabled cycle 0. Cluster boundary 7 comes in enabled cycle 3
+    # after reset and has no partner, so its event is discarded before the first pairing.
+    tails = [words(track=model.boundary_word(7)), words(track=model.config_word(0x04, 0)),
+             words(cluster=model.boundary_word(8))]
+    for tail in tails:
+        cycles = [PortCycle(rst_n=0)] * 4 + [tail] * 3 + [PortCycle()] * 3
+        cycles += [words(cluster=model.boundary_word(7)), PortCycle(), words(track.word(), cluster.word())]
+        cycles += [PortCycle()] * 27 + [boundary(8), words(track.word(), cluster.word())]
+        cycles += [PortCycle()] * 38 + [boundary(9)] + [PortCycle()] * 40
+        result = model.run(cycles)
+        # deta 4 scores 1, which matches under the reset threshold
+        assert [(r.event, r.mismatch, r.matched) for r in result.records] == [(8, False, True)]
+        assert [kind for _, kind, _ in result.epochs[0].discards] == ["cluster"]
+        # Taken from line 5 on, the same words would change the records
+        taken = model.run(cycles, options=model.Options(reset_end=1))
+        assert [(r.event, r.mismatch, r.matched) for r in taken.records] != [(8, False, True)]
 
 
 def test_configuration_takes_effect_next_event():

@@ -253,6 +253,7 @@ class Options:
     held_at_leave: bool = False      # a track still counts as held in its own leave cycle
     dropped_cluster_moves_bin: bool = True
     unchecked_slack: int = 128       # cycles by which a discard may delay the next pairing
+    held_slack: int = 8              # cycles by which an unchecked leave time may delay a buffer's release
     # Kinds of word taken when they come before the first boundary after reset
     early_words: frozenset = frozenset({"config"})
 
@@ -286,6 +287,7 @@ class TrackEvent:
     checked: bool = True
     sequence: int = None
     records: list = field(default_factory=list)
+    borrowed: bool = False          # scored with the settings of the event two before
 
 
 @dataclass(eq=False)
@@ -300,6 +302,9 @@ class ClusterEvent:
     current_bin: tuple = None
     stored: int = 0
     dropped: int = 0
+    track: "TrackEvent" = None
+    discarded_at: int = None
+    discard_sequence: int = None
 
 
 class Epoch:
@@ -335,6 +340,8 @@ class Epoch:
         self.warnings = []
         self.early_tracks = []
         self.early_clusters = []
+        self.next_buffer = 0
+        self.refusals = []
 
     def cycle(self, x, track_word, cluster_word):
         self.expire(x)
@@ -380,7 +387,12 @@ class Epoch:
         if kind == HEADER_BOUNDARY:
             if self.track_event is not None:
                 self.close_track_event(x)
-            self.track_event = TrackEvent(word & 0xFFF, x, self.shadow)
+            index = len(self.track_events)
+            if index >= 4 and self.scoring_behind(x, self.track_events[:index - 3]):
+                settings = self.track_events[index - 2].settings
+                self.track_event = TrackEvent(word & 0xFFF, x, settings, borrowed=True)
+            else:
+                self.track_event = TrackEvent(word & 0xFFF, x, self.shadow)
             self.track_events.append(self.track_event)
             for arrival, item in self.early_tracks:
                 self.accept_track(arrival, item)
@@ -444,9 +456,15 @@ class Epoch:
         if kind == HEADER_BOUNDARY:
             if self.cluster_event is not None:
                 self.close_cluster_event(x)
-            buffer = len(self.cluster_events) % 2
+            buffer = self.next_buffer
+            if self.buffer_held(x, buffer):
+                # The boundary opens nothing, so clusters are ignored until the next one, which asks
+                # for the same buffer again
+                self.refusals.append((x, word & 0xFFF, buffer))
+                return True
             self.cluster_event = ClusterEvent(word & 0xFFF, x, buffer)
             self.cluster_events.append(self.cluster_event)
+            self.next_buffer = 1 - buffer
             for cluster in self.early_clusters:
                 self.store_cluster(cluster)
             self.early_clusters = []
@@ -496,6 +514,7 @@ class Epoch:
                 self.next_track += 1
                 track_event.state = "paired"
                 track_event.cluster = cluster_event
+                cluster_event.track = track_event
                 track_event.paired_at = x
                 track_event.sequence = self.sequence
                 self.sequence += 1
@@ -516,6 +535,8 @@ class Epoch:
                 self.discards.append((x, "track", track_event.number))
             else:
                 self.complete.popleft()
+                cluster_event.discarded_at = x
+                cluster_event.discard_sequence = self.sequence
                 self.discards.append((x, "cluster", cluster_event.number))
             if self.paired_once:
                 self.flag_discards.append((x, self.sequence))
@@ -544,6 +565,8 @@ class Epoch:
             if not self.last_q_checked and self.last_q + self.beats + self.options.unchecked_slack > q:
                 event.checked = False
             q = max(q, self.last_q + self.beats)
+        if event.tracks and self.copy_may_wait(event, q):
+            event.checked = False
         for track in event.tracks:
             track.entry = self.ring_entry(track)
             if q < track.entry + 1:
@@ -566,6 +589,91 @@ class Epoch:
             q += self.beats
         if event.tracks:
             self.last_q_checked = event.checked
+
+    # Buffers
+
+    def buffer_held(self, x, buffer):
+        held = False
+        for event in self.cluster_events:
+            if event.buffer == buffer:
+                end = self.held_until(event, x)
+                held = held or end is None or x <= end
+        return held
+
+    def held_until(self, event, x):
+        """Last cycle in which the event holds its buffer, or None while that is not known yet."""
+        if event.discarded_at is not None:
+            # The block drops a cluster event only once the fetch is free, so the release is exact only
+            # when no earlier event was still leaving the queue
+            earlier = self.paired_before(event.discard_sequence)
+            if any(e.tracks[-1].q is None for e in earlier):
+                self.warn(x, f"buffer of discarded cluster event {event.number} asked for while earlier "
+                          "events wait to be scored")
+            elif earlier and max(e.tracks[-1].q for e in earlier) + self.beats + 4 >= x:
+                self.warn(x, f"buffer of discarded cluster event {event.number} asked for while an earlier "
+                          "event was read")
+            return event.discarded_at
+        track_event = event.track
+        if track_event is None or track_event.closed is None:
+            return None
+        if track_event.tracks:
+            if track_event.tracks[-1].q is None:
+                return None
+            end = track_event.tracks[-1].q + self.beats + 1
+            if not track_event.checked and end < x <= end + self.options.held_slack:
+                self.warn(x, f"buffer of event {track_event.number} asked for just after its unchecked reads")
+            return end
+        # Without tracks the pairing gives the release, and the block pairs only once the fetch is free
+        end = max(track_event.paired_at, track_event.closed) + 3
+        if track_event.closed > track_event.paired_at and track_event.paired_at + 1 < x <= end + 2:
+            self.warn(x, f"buffer of event {track_event.number}, without tracks, asked for between its pairing "
+                      "and its close")
+        earlier = [e for e in self.paired_before(track_event.sequence) if e.tracks[-1].q is not None]
+        if earlier and end < x <= max(e.tracks[-1].q for e in earlier) + self.beats + 4:
+            self.warn(x, f"buffer of event {track_event.number}, without tracks, asked for while an earlier "
+                      "event was read")
+        return end
+
+    def paired_before(self, sequence):
+        return [e for e in self.track_events if e.state == "paired" and e.tracks and e.sequence < sequence]
+
+    # Settings copies
+
+    def scored_at(self, event):
+        """Cycle of the event's last record, whether that is exact, or None while it is to come."""
+        if event.state == "discarded":
+            return event.discarded_at, False
+        if event.state != "paired" or event.closed is None:
+            return None, True
+        if event.tracks:
+            if event.tracks[-1].q is None:
+                return None, True
+            return event.records[-1].pos, event.checked
+        return max(event.paired_at, event.closed), False
+
+    def scoring_behind(self, x, events):
+        """Whether one of the events still has records to come at cycle x."""
+        behind = False
+        for event in events:
+            done, exact = self.scored_at(event)
+            if done is None or x < done:
+                behind = True
+            # The block counts a track as done a cycle or two before its record shows, and releases
+            # discarded events and events without tracks when the fetch reaches them
+            margin = 3 if exact else self.options.held_slack
+            if done is not None and abs(x - done) <= margin:
+                self.warn(x, f"track boundary near the end of event {event.number}, four or more before it")
+        return behind
+
+    def copy_may_wait(self, event, q):
+        """Whether the event may wait for its settings copy beyond its leave time."""
+        if event.borrowed:
+            return True
+        index = self.track_events.index(event)
+        if index < 2:
+            return False
+        done, _ = self.scored_at(self.track_events[index - 2])
+        return done is None or (event.opened < done and q <= done + 4)
 
     def warn(self, x, text):
         self.warnings.append(f"epoch {self.index} cycle {x}: {text}")
@@ -599,13 +707,6 @@ class Epoch:
                 if any(event.discarded_at - 2 <= r.pos <= end + 4 for r in self.records):
                     self.warn(event.discarded_at, f"open track event {event.number} discarded while records "
                               "were due")
-        for event in self.track_events:
-            if event.cluster is None:
-                continue
-            later = [c for c in self.cluster_events if c.buffer == event.cluster.buffer
-                     and c.opened > event.cluster.opened]
-            if later and any(r.q + self.beats + 4 >= later[0].opened for r in event.records):
-                self.warn(later[0].opened, f"event {event.number} read after its buffer was reopened")
 
 
 @dataclass

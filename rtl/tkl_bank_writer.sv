@@ -4,7 +4,9 @@
 // closing record tagged (N + 2) mod 4, so a reader stops there, and a touched
 // bit per bin and buffer marks the bins of the current event. A lost boundary
 // closes the open event like a boundary but opens none, and the next boundary
-// then opens its event in the other buffer.
+// then opens its event in the other buffer. So does a boundary that finds the
+// buffer it would take still held by an event being read for scoring, which
+// only boundaries closer than the stream contract allows can do.
 module tkl_bank_writer (
   input  logic             clk,
   input  logic             rst,
@@ -14,6 +16,7 @@ module tkl_bank_writer (
   input  logic             clu_boundary,
   input  logic             clu_cut,
   input  logic [61:0]      clu_word,
+  input  logic [1:0]       held,
   output logic             open_valid,
   output logic [11:0]      open_num,
   output logic             done,
@@ -54,26 +57,33 @@ module tkl_bank_writer (
   logic write_next;
   logic next_buffer;
   logic close;
+  logic open_event;
+  logic cluster;
 
   // Incoming cluster and its bin
   assign word_bin = {clu_word[51:48], clu_word[61:58]};
   assign record   = {open_num[1:0], clu_word[61:0]};
   assign closing  = {open_num[1:0] + 2'd2, 62'd0};
 
+  assign cluster    = clu_cluster & open_valid;
   assign same_bin   = bin_valid & (word_bin == bin);
   assign bin_seen   = touched[buffer][word_bin];
-  assign store_same = clu_cluster & same_bin & bin_live & (bin_count != 4'd8);
-  assign store_new  = clu_cluster & ~same_bin & ~bin_seen;
-  assign drop       = clu_cluster & ~store_same & ~store_new;
+  assign store_same = cluster & same_bin & bin_live & (bin_count != 4'd8);
+  assign store_new  = cluster & ~same_bin & ~bin_seen;
+  assign drop       = cluster & ~store_same & ~store_new;
 
   // Word writes
   assign close      = clu_boundary | clu_cut;
-  assign close_bin  = (close | (clu_cluster & ~same_bin)) & bin_valid & bin_live
+  assign close_bin  = (close | (cluster & ~same_bin)) & bin_valid & bin_live
                       & (bin_count != 4'd8);
   assign write_pair = store_same & bin_count[0];
   assign write_next = write_pair | close_bin;
 
   assign next_buffer = open_valid ? ~buffer : buffer;
+
+  // The buffer just closed is held too until the reader has taken its event.
+  assign open_event = clu_boundary & ~held[next_buffer]
+                      & ~(done & (done_buffer == next_buffer));
 
   tkl_clock_gate u_control_gate (
     .clk       (clk),
@@ -107,15 +117,15 @@ module tkl_bank_writer (
         done_buffer   <= buffer;
         done_overflow <= overflow;
         done_cut      <= clu_cut;
-        open_valid    <= clu_boundary;
-        if (clu_boundary) begin
+        open_valid    <= open_event;
+        if (open_event) begin
           open_num <= clu_word[11:0];
         end
         buffer        <= next_buffer;
         overflow      <= 1'b0;
         bin_valid     <= 1'b0;
         bin_live      <= 1'b0;
-      end else if (clu_cluster) begin
+      end else if (cluster) begin
         if (drop) begin
           overflow <= 1'b1;
         end
@@ -150,7 +160,7 @@ module tkl_bank_writer (
 
     tkl_clock_gate u_touched_gate (
       .clk       (clk),
-      .enable    ((adv & (clu_boundary | (store_new & (buffer == 1'(b))))) | rst),
+      .enable    ((adv & (open_event | (store_new & (buffer == 1'(b))))) | rst),
       .scan_en   (scan_en),
       .gated_clk (touched_clk)
     );
@@ -158,7 +168,7 @@ module tkl_bank_writer (
     always_ff @(posedge touched_clk) begin
       if (rst) begin
         bin_flags <= '0;
-      end else if (clu_boundary) begin
+      end else if (open_event) begin
         if (next_buffer == 1'(b)) begin
           bin_flags <= '0;
         end

@@ -38,6 +38,7 @@ module tkl_fetch #(
   output logic [3:0][7:0]          bank_addr,
   output logic                     bank_buffer,
   output logic                     data_buffer,
+  output logic [1:0]               held,
   input  logic [3:0][127:0]        bank_data,
   output logic                     in_beat,
   output logic                     in_first,
@@ -435,6 +436,15 @@ module tkl_fetch #(
   end
 
   assign data_buffer = access_buffer;
+
+  // Buffers held by an event that waits, is scored or still has reads in flight
+  for (genvar b = 0; b < 2; b++) begin : g_held
+    assign held[b] = ((state == SCORE) & (score_buffer == 1'(b)))
+                     | (ready_valid & (ready_buffer == 1'(b)))
+                     | (issued & (issued_buffer == 1'(b)))
+                     | (beat_go & (track_buffer == 1'(b)))
+                     | (address_valid & (address_buffer == 1'(b)));
+  end
 
   // Track operands
   tkl_clock_gate u_operand_gate (

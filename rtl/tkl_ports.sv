@@ -71,11 +71,18 @@ module tkl_ports #(
     .gated_clk (port_clk)
   );
 
+  // The valid bits clear in reset, its last cycle included, so that no word
+  // presented then is held into the first enabled cycle.
   always_ff @(posedge port_clk) begin
-    trk_valid_q <= trk_valid;
-    trk_data_q  <= trk_data;
-    clu_valid_q <= clu_valid;
-    clu_data_q  <= clu_data;
+    if (rst) begin
+      trk_valid_q <= 1'b0;
+      clu_valid_q <= 1'b0;
+    end else begin
+      trk_valid_q <= trk_valid;
+      clu_valid_q <= clu_valid;
+    end
+    trk_data_q <= trk_data;
+    clu_data_q <= clu_data;
   end
 
   // Stream synchronization after reset

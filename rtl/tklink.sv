@@ -78,6 +78,7 @@ module tklink (
   logic [3:0][7:0] bank_addr;
   logic bank_buffer;
   logic data_buffer;
+  logic [1:0] buffer_held;
   logic [3:0][127:0] bank_data;
 
   // Lane inputs
@@ -208,6 +209,7 @@ module tklink (
     .clu_boundary  (clu_boundary),
     .clu_cut       (clu_cut),
     .clu_word      (clu_word),
+    .held          (buffer_held),
     .open_valid    (clu_open_valid),
     .open_num      (clu_open_num),
     .done          (clu_done),
@@ -272,6 +274,7 @@ module tklink (
     .bank_addr         (bank_addr),
     .bank_buffer       (bank_buffer),
     .data_buffer       (data_buffer),
+    .held              (buffer_held),
     .bank_data         (bank_data),
     .in_beat           (in_beat),
     .in_first          (in_first),
