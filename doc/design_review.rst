@@ -153,3 +153,57 @@ sign-off and passes on the current RTL.
        Its stream closes the open event, ignores its items until its next
        boundary, and every record of the closed event carries the mismatch flag.
      - ``lost``
+
+Review of the changed architecture
+----------------------------------
+
+The changes of the second review (transfer cycles, the 128-track queue,
+configuration before the first boundary, lost boundaries, and the copy wait
+and snapshots of the settings unit) were reviewed against the requirements,
+the interface specification and the plan. The review reported two cases, and
+verification added a third from a test weakness. Each now has a directed
+bench case, run first on the RTL of run 013 and then on the current RTL at
+eight lanes and at four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The stream port registers were clocked in reset and kept their valid
+       bits, so the word of the last reset cycle was accepted in the first
+       enabled cycle. A track boundary there opened event 7, whose partner was
+       never sent, and the block emitted records that must not appear. A packet
+       there changed the first event's settings.
+     - high
+     - The valid bits clear while reset is high. The specification states that
+       no word of the last reset cycle, or of the cycles before the transfer
+       cycle of enabled cycle 0, is accepted.
+     - ``reset_last`` (a track boundary, a packet and a cluster boundary in
+       each of the last reset cycle and the two cycles after it)
+   * - T2
+     - A repeated cluster boundary 12 cycles after the one that closed a full
+       event opened an event in the buffer that the full event was still read
+       from. Its touched bits were cleared and its bins rewritten, and about 63
+       of its records came out wrong and unflagged.
+     - medium
+     - A buffer is held from its event's boundary until the event has been
+       read or discarded. A cluster boundary that finds its buffer held closes
+       its event but opens none, so its track event is discarded and the next
+       record is flagged. The specification gives the held cycles exactly.
+     - ``held_buffer`` (the reported case), ``held_edge`` (the last held cycle
+       and the first free one, with and without tracks)
+   * - T3
+     - The specification gives event N the settings of event N - 2 when its
+       track boundary comes before event N - 4 has been scored, but the model
+       did not implement it and no case reached it.
+     - low
+     - The model implements the rule. Under the held-buffer rule the corner is
+       reached only when the boundaries of events N - 2 and N - 1 are refused.
+       The RTL needed no change.
+     - ``settings_corner``
