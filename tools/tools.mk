@@ -7,6 +7,9 @@ SYNTH_COMMAND = gatesyn $(PROJECT_DIR)/tools/synth.tcl
 SYNTH_EFFORT = high
 SYNTH_ENV = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SDC_DIR=/opt/signoff
 
+# Cell area by unit: the same synthesis through unit_area.tcl, which sources synth.tcl.
+UNIT_AREA_COMMAND = gatesyn $(PROJECT_DIR)/tools/unit_area.tcl
+
 # Layout: the flow's stages run in laypnr, which takes OpenROAD's scripts.
 LAYOUT_EXE = /usr/local/bin/laypnr
 LAYOUT_COMMAND = $(LAYOUT_EXE) -exit
