@@ -8,14 +8,15 @@ include $(PROJECT_DIR)/flow/views.mk
 include $(PROJECT_DIR)/tb/bench.mk
 -include $(PROJECT_DIR)/checks/ci.mk
 -include $(PROJECT_DIR)/checks/own.mk
+-include $(PROJECT_DIR)/checks/unit_area.mk
 -include $(PROJECT_DIR)/checks/scan/scan.mk
 
 # Whole sign-off: the layout from a clean checkout to GDS and the hand-off views, then the sign-off command
-# and the project's own checks. The command's verdict does not stop the checks, but a failure of either
-# fails the target.
+# and the project's own checks, the four-lane testbench among them. The command's verdict does not stop the
+# checks, but a failure of either fails the target.
 .PHONY: signoff
 signoff: views
 	status=0; \
 	signoff run signoff/tklink.toml || status=1; \
-	$(MAKE) --no-print-directory -k xsim slvt-share scan-sim clock-report ci-floorplan || status=1; \
+	$(MAKE) --no-print-directory -k xsim slvt-share scan-sim clock-report ci-floorplan bench-lanes4 views-check || status=1; \
 	exit $$status

@@ -1,4 +1,4 @@
-# Reset from unknown state in four-state simulation, and the SLVT share of the layout
+# Reset from unknown state in four-state simulation, the SLVT share of the layout and the hand-off views
 
 include $(PROJECT_DIR)/tools/xsim.mk
 
@@ -115,3 +115,86 @@ slvt-share-bad: slvt-share
 	test -n "$$limit" && ! SLVT_SHARE_LIMIT=$$limit $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile \
 	    slvt-share SLVT_DIR=$(SLVT_DIR)/bad
 	grep -q 'SLVT share .* over$$' $(SLVT_DIR)/bad/slvt_share.txt
+
+# Read-back of the hand-off views
+# The top's view of each timing model, in a session of its own, is held against the block's own timing at
+# the same corner, the netlist's chains against the scan definition and the shift bench, and the abstract
+# against the GDS and the routed database. VIEWS_INTERPOLATION is the allowance in ps for the models'
+# tables, on top of the wires that they lump at the pins (design plan, Read-back of the views).
+VIEWS_CHECK_DIR ?= $(PROJECT_DIR)/build/own-views
+VIEWS_INTERPOLATION = 1.5
+VIEWS_TECH_LEF = $(firstword $(LEFS))
+VIEWS_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+
+define views_timing
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@rm -f $(VIEWS_CHECK_DIR)/block_$(1).txt
+	@VIEWS_CORNER=$(1) VIEWS_DB=$(FINAL_DIR)/tklink.odb VIEWS_SPEF=$(FINAL_DIR)/tklink.spef VIEWS_SDC=$(FUNC_SDC) \
+	    VIEWS_LIBS="$(2) $(MACRO_LIBS)" VIEWS_FIGURES=$(VIEWS_CHECK_DIR)/block_$(1).txt \
+	    $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/checks/views/block_timing.tcl \
+	    > $(VIEWS_CHECK_DIR)/block_$(1).log 2>&1 || { tail -n 5 $(VIEWS_CHECK_DIR)/block_$(1).log; exit 1; }
+	@VIEWS_CORNER=$(1) VIEWS_INTERPOLATION=$(VIEWS_INTERPOLATION) VIEWS_FIGURES=$(VIEWS_CHECK_DIR)/block_$(1).txt \
+	    VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEW_DIR)/tklink.lef VIEWS_MODEL=$(VIEW_DIR)/tklink_$(1).lib \
+	    VIEWS_DRIVER_LIBS="$(2)" VIEWS_SDC=$(VIEW_DIR)/tklink_func.sdc VIEWS_FUNC_SDC=$(FUNC_SDC) \
+	    VIEWS_REPORT=$(VIEWS_CHECK_DIR)/model_$(1).txt \
+	    $(LAYOUT_COMMAND) $(PROJECT_DIR)/checks/views/model_timing.tcl > $(VIEWS_CHECK_DIR)/model_$(1).log 2>&1; \
+	status=$$?; \
+	sed -n '/^Model timing/,$$p' $(VIEWS_CHECK_DIR)/model_$(1).log | grep -v '^FAIL'; \
+	grep -m 12 '^FAIL' $(VIEWS_CHECK_DIR)/model_$(1).log; \
+	grep -q '^Model timing at $(1): PASS' $(VIEWS_CHECK_DIR)/model_$(1).log && test $$status -eq 0
+endef
+
+.PHONY: views-check views-check-slow views-check-fast views-check-scan views-check-abstract views-check-bad
+
+views-check: views-check-slow views-check-fast views-check-scan views-check-abstract
+
+views-check-slow:
+	$(call views_timing,slow,$(SLOW_CELL_LIBS))
+
+views-check-fast:
+	$(call views_timing,fast,$(FAST_CELL_LIBS))
+
+# The chain tables are those that scan-sim shifts.
+views-check-scan:
+	@$(MAKE) --no-print-directory $(SCAN_SIM_DIR)/scan_chains.svh > /dev/null
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@python3 $(PROJECT_DIR)/checks/views/scan_netlist.py $(VIEW_DIR)/tklink.v $(VIEW_DIR)/tklink.scandef \
+	    $(SCAN_SIM_DIR)/scan_chains.svh > $(VIEWS_CHECK_DIR)/scan.log 2>&1; \
+	status=$$?; grep -v '^chain [1-7]:' $(VIEWS_CHECK_DIR)/scan.log; exit $$status
+
+views-check-abstract:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@rm -f $(VIEWS_CHECK_DIR)/db_shapes.txt
+	@VIEWS_DB=$(FINAL_DIR)/tklink.odb VIEWS_SHAPES=$(VIEWS_CHECK_DIR)/db_shapes.txt \
+	    $(LAYOUT_COMMAND) $(PROJECT_DIR)/checks/views/db_shapes.tcl > $(VIEWS_CHECK_DIR)/db_shapes.log 2>&1 \
+	    || { tail -n 5 $(VIEWS_CHECK_DIR)/db_shapes.log; exit 1; }
+	@$(PYTHON_EXE) $(PROJECT_DIR)/checks/views/abstract_check.py $(VIEW_DIR)/tklink.lef $(VIEW_DIR)/tklink.gds \
+	    $(VIEWS_CHECK_DIR)/db_shapes.txt $(VIEWS_LAYER_MAP) > $(VIEWS_CHECK_DIR)/abstract.log 2>&1; \
+	status=$$?; grep -m 12 '^FAIL' $(VIEWS_CHECK_DIR)/abstract.log; tail -n 2 $(VIEWS_CHECK_DIR)/abstract.log; \
+	exit $$status
+
+# Bad views
+# A copy of the views in which the slow model is written without the parasitics, one pin of the LEF is
+# moved by 1 um and two neighbouring elements of scan chain 0 trade places in the netlist.
+# views-check-bad passes only when the timing, abstract and scan checks each fail on their fault.
+VIEWS_BAD_DIR = $(VIEWS_CHECK_DIR)/bad
+VIEWS_BAD_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile VIEW_DIR=$(VIEWS_BAD_DIR)/views \
+    VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/check
+
+views-check-bad:
+	rm -rf $(VIEWS_BAD_DIR)
+	mkdir -p $(VIEWS_BAD_DIR)/views
+	ln -s $(addprefix $(VIEW_DIR)/,tklink.gds tklink.scandef tklink_func.sdc) $(VIEWS_BAD_DIR)/views/
+	VIEW_DB=$(FINAL_DIR)/tklink.odb VIEW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" VIEW_SDC=$(VIEW_DIR)/func_nodrive.sdc \
+	    VIEW_MODEL=$(VIEWS_BAD_DIR)/views/tklink_slow.lib $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) \
+	    $(PROJECT_DIR)/checks/views/no_parasitics.tcl > $(VIEWS_BAD_DIR)/no_parasitics.log 2>&1
+	python3 $(PROJECT_DIR)/checks/views/move_pin.py $(VIEW_DIR)/tklink.lef $(VIEWS_BAD_DIR)/views/tklink.lef
+	! $(VIEWS_BAD_MAKE) views-check-slow
+	grep -q '^FAIL .* through the model' $(VIEWS_BAD_DIR)/check/model_slow.log
+	! $(VIEWS_BAD_MAKE) views-check-abstract
+	grep -q '^FAIL pin lnk_data\[0\] has .* in the LEF' $(VIEWS_BAD_DIR)/check/abstract.log
+	python3 $(PROJECT_DIR)/checks/scan/swap_elements.py $(VIEW_DIR)/tklink.scandef $(VIEW_DIR)/tklink.v \
+	    $(VIEWS_BAD_DIR)/views/tklink.v
+	! $(VIEWS_BAD_MAKE) views-check-scan
+	grep -q '^FAIL chain 0: .* first difference at position' $(VIEWS_BAD_DIR)/check/scan.log

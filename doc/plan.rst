@@ -197,14 +197,106 @@ sign-off command measured a worst register clock slew of 24.1 ps in run 013.
 Its own skew figure for that run is 30.2 ps, 0.2 ps over the budget, while the
 clock report gives 29.7 ps by the measure above.
 
+Size
+----
+
+Synthesis keeps every unit as a group of cells while it optimizes logic
+across their borders, so each cell of the flat netlist belongs to exactly one
+unit. ``make unit-area`` runs the same synthesis on the same RTL, libraries
+and constraints, writes the table below to ``build/unit-area/unit_area.txt``,
+and fails unless its units add up to the flow's own synthesis of that RTL.
+On the RTL of commit 5cea2e2 the two agree exactly (42,890 cells with the nine
+macros, 11,807 registers, 18,071.490 um2), and their flat netlists are
+identical.
+
+============================  =========  ========  ======  ==========
+unit                          instances  area um2  cells   flip-flops
+============================  =========  ========  ======  ==========
+lanes (``tkl_lane``)          8          3,023.4   21,002  3,039
+track queue with its skid     1          1,529.4   6,611   4,126
+settings unit with snapshots  1          1,156.0   6,690   2,916
+bank writer                   1          379.9     2,430   761
+fetch                         1          247.6     1,963   270
+link output                   1          173.9     857     458
+select                        1          82.3      626     91
+ports                         1          45.2      175     146
+banks, logic at the SRAMs     4          11.0      110     0
+clock gates                   169        59.4      344     0
+top level, between units      1          126.5     2,073   0
+synthesized                              6,834.6   42,881  11,807
+scan swap (derived)                      860.7
+with scan flip-flops                     7,695.4   42,881  11,807
+============================  =========  ========  ======  ==========
+
+Lane 0 is 388.4 um2 and the other lanes 376.4 um2 each, because only lane 0
+carries the beat flags. The clock gates are counted apart from the units that
+hold them, including those of the SRAMs. The scan row is derived rather than
+synthesized. The layout swaps each DFFHQN flip-flop for its SDFH twin after
+the floorplan, and in the kit's Liberty every twin is 0.0729 um2 larger than
+its plain flip-flop (0.3645 against 0.2916 um2 at x1). Over 11,807 flip-flops
+that adds 860.7 um2 and no cells. The nine SRAM macros add 11,469.9 um2 by
+their LEF outlines.
+
+The layout adds port and repair buffers, the clock tree and hold cells. The
+table follows run 013, whose RTL (commit e8caf50) synthesized to 42,861 cells
+and 6,831.7 um2. Taps, fill and decap are not counted.
+
+================================  ======  =============
+stage of run 013                  cells   cell area um2
+================================  ======  =============
+synthesis                         42,861  6,831.7
+after the scan swap (derived)     42,861  7,692.5
+placement                         45,893  8,014.7
+routed, with tree and hold cells  57,960  8,971.7
+================================  ======  =============
+
+The specification estimates about 48,000 placed cells. The RTL as frozen
+(commit 917b1a0) placed 41,391 (run 011), under that estimate. Two later
+changes took the design over it, and both are required. The second design
+review (S2) asked for a skid of 64 words ahead of the register file, because
+the requirements fix the register file at 64 entries and give the track
+stream no rate limit. The settings unit then gained a snapshot of each of its
+two copies, so that a copy which has to wait cannot take settings meant for a
+later event (run 013). ``make unit-area`` on each commit's RTL gives exactly
+the synthesized totals that the runs recorded:
+
+==================  ===========  ==========  =================  =================  ======
+RTL                 synthesized  flip-flops  track queue        settings unit      placed
+                    cells                    cells, flip-flops  cells, flip-flops  cells
+==================  ===========  ==========  =================  =================  ======
+917b1a0, frozen     33,223       6,895       1,003, 390         3,203, 1,750       41,391
+6379c5d, review     39,826       10,641      6,581, 4,126       3,673, 1,750       52,271
+e8caf50, snapshots  42,861       11,807      6,600, 4,126       6,664, 2,916       57,960
+==================  ===========  ==========  =================  =================  ======
+
+The skid's 60 added words of 62 bits are 3,720 of the queue's 3,736 added
+flip-flops, and two snapshots of the 580 settings bits are 1,160 of the
+settings unit's 1,166. The queue grew by 5,597 cells and the snapshots added
+2,991, which is 8,588 of the 9,638 cells that the design gained after the
+freeze. The layout also adds more cells for each synthesized cell than before,
+1.35 in run 013 against 1.25 in run 011. We have not traced which units the
+added buffers and hold cells serve. The estimate is kept as the specification
+gives it, and the design is sized by its function and neither padded nor cut
+to meet it.
+
 Floorplan
 ---------
 
-The outline is a rectangle 1.4 times as wide as it is high. It is sized so
-that standard cells plus macros fill 54% of the core at the first floorplan.
-With about 6,200 um2 of cells and 11,470 um2 of macros that gives a core of
-about 214 x 153 um, and the floorplan script derives the exact figure from the
-synthesized netlist.
+The outline is a rectangle 1.4 times as wide as it is high. It was sized at
+the RTL freeze so that standard cells after the scan swap plus macros filled
+54% of the core at the first floorplan. The frozen netlist had 5,429 um2 of
+such cells and the macros 11,470 um2, which gave a die of 212.058 x 151.470 um
+and a core of 209.898 x 149.310 um (31,339.9 um2). The outline has been fixed
+since then, and the larger design fills it further. Utilization counts cells,
+taps (58.3 um2, from placement on) and macros over the core.
+
+=========================  ===============  ===========
+stage of run 013           cells, um2       utilization
+=========================  ===============  ===========
+floorplan, after the swap  7,692.5          61.1%
+placement                  8,014.7          62.4%
+routed                     8,971.7          65.4%
+=========================  ===============  ===========
 
 The keep-out is a square of 5% of the die area, about 40 um on a side, centred
 at half the width and a third of the height from the south edge. The chip top
@@ -239,13 +331,70 @@ since its M6 pads would be wider than M6 allows.
 Budgets
 -------
 
-=================  ==================================================================
+=================  ====================================================================================
 item               plan
-=================  ==================================================================
-cells              about 48,000 placed, set by ``LANES`` after the first synthesis
-flip-flops         about 11,800, in 8 scan chains of under 1,500
+=================  ====================================================================================
+cells              about 48,000 placed in the specification's estimate, 57,960 placed in run 013 (Size)
+flip-flops         about 11,800 (11,807 in run 013), in 8 scan chains of under 1,500
 clock              insertion under 300 ps at SS, skew under 30 ps
 threshold voltage  LVT throughout, SLVT at most 28% of cells
 IR drop            3% per rail, with 3.5 mW per 256x128 and 1.5 mW for the 64x64
 timing             setup at SS with 5% OCV and 28 ps uncertainty, hold at SS and FF with 8 ps
-=================  ==================================================================
+=================  ====================================================================================
+
+Read-back of the views
+----------------------
+
+The chip's top times the block through its Liberty model and its LEF, so
+``make views-check`` builds a top that holds nothing but the block, reads one
+model at a time into it and compares each port's setup and hold slack, and the
+earliest and latest clock arrival, with the block's own timing of the routed
+database at the same corner. Both sides take the functional constraints with
+their port drivers and loads, and the budgets count from the arrivals of the
+block's reference register. The model cannot credit the clock path that this
+register shares with a port's register, so the block's slack is taken without
+that credit. On run 013's layout the credit is up to 38.9 ps at SS (hold at
+``scan_out[4]``) and 12.8 ps at FF, and the top sees that much less slack than
+the block's own timing. The model's clock figures carry no derates, so the
+block's arrivals are measured without them too.
+
+What is left is what the model approximates. It lumps the capacitance of each
+port's wire at the pin, while in the block the wire's resistance hides part of
+that capacitance from the driver. At the top the driver therefore sees more
+load, and the wire inside the model was characterized behind an ideal ramp.
+The delay moved between driver and wire is the driver's resistance times the
+hidden capacitance. The hidden share shrinks as the wire's resistance over the
+driver's, so the error stays below the wire's own delay. It enters every arc
+through the clock pin and the arcs of each input through its own pin. The
+model's tables add their interpolation between samples. Where a table bends
+one way, a value read off between two samples lies between the chord and the
+neighbouring interval's line extended, and that gap bounds the error. At the
+top's loads (10 fF) and slews (19 to 39 ps at the clock pin, up to 96 ps at
+the inputs) the gap is at most 1.4 ps in the models of run 013's layout, on
+the input slew axis of the SS setup and hold tables.
+
+A port's allowance is therefore the delay of the wire from ``core_clk`` to the
+root buffer, plus that of the wire from the port to its first cell for an
+input, plus 1.5 ps. The clock pin's arrivals get the first and the last of
+these. On the routed layout of run 013 the clock wire takes 1.8 ps at SS and
+2.0 ps at FF, and the longest input wire runs about 100 um from
+``clu_data[10]`` to its input buffer and takes 12.5 ps at SS. A model written
+without the parasitics misses 478 of the 488 port checks at SS by up to
+152 ps, and gives a latest clock arrival 81 ps early.
+
+=====================================  ===============  ===============
+figure on run 013's layout             SS               FF
+=====================================  ===============  ===============
+largest difference at an output        -1.04 ps         -0.93 ps
+largest difference at an input         +3.19 ps         +3.59 ps
+latest clock arrival, block and model  283.66, 284.13   175.52, 176.11
+earliest, block and model              191.56, 191.95   112.66, 113.19
+largest share of an allowance used     31%              27%
+=====================================  ===============  ===============
+
+The largest input differences are those of ``clu_data[10]``, whose hold slack
+is 3.19 ps higher through the model at SS, on the optimistic side. Hold at the
+top should keep that margin on the stream inputs with long wires. The
+functional mode alone is read back. ``scan_en`` is constant in it, and reset
+is left out because its bound ignores the clock latency, which the model's
+arcs include.

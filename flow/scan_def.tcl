@@ -4,28 +4,24 @@ read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 set chain_count 8
 
+source [file join [file dirname [info script]] buffer_walk.tcl]
+
 # Scan successors
-# Returns the scan inputs and scan output ports that a net reaches through buffers and inverters, each
-# with the inversion on the way. Clock inverters count too, since the repair also uses them on plain nets.
+# The scan inputs and scan output ports that a net reaches through buffers and inverters, each with the
+# inversion on the way
 proc scan_successors {net inverted} {
     set found {}
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
-            lappend found [list port $bterm $inverted]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                set flip [regexp {^(CK)?INV} $master]
-                lappend found {*}[scan_successors $output [expr {$inverted ^ $flip}]]
+    foreach item [buffer_walk $net $inverted] {
+        lassign $item kind object item_inverted
+        if {$kind eq "port"} {
+            if {[$object getIoType] eq "OUTPUT" && [string match scan_out* [$object getName]]} {
+                lappend found [list port $object $item_inverted]
             }
-        } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-            lappend found [list flop $inst $inverted]
+        } elseif {$kind eq "pin"} {
+            set inst [$object getInst]
+            if {[string match SDFH* [[$inst getMaster] getName]] && [[$object getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst $item_inverted]
+            }
         }
     }
     return $found
@@ -112,45 +108,37 @@ foreach inst [$block getInsts] {
 
 # Scan enable tree
 # Every scan flop and clock gate must see scan_en uninverted, through a buffer at the port.
-set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+set port_net [[$block findBTerm scan_en] getNet]
+set port_loads [$port_net getITerms]
 if {[llength $port_loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
     error "scan_en drives [llength $port_loads] pins and not a single buffer"
 }
 set tree_cells 0
 set tree_depth 0
-set widest 0
+set widest [$port_net getITermCount]
 set enabled_flops 0
 set enabled_gates 0
-set level [list [list [[$block findBTerm scan_en] getNet] 0]]
-set depth 0
-while {[llength $level]} {
-    set next_level {}
-    foreach entry $level {
-        lassign $entry net inverted
-        set widest [expr {max($widest, [$net getITermCount])}]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-                incr tree_cells
-                set tree_depth [expr {max($tree_depth, $depth + 1)}]
-                set flip [regexp {^(CK)?INV} $master]
-                lappend next_level [list [[$inst findITerm Y] getNet] [expr {$inverted ^ $flip}]]
-            } elseif {[[$iterm getMTerm] getName] eq "SE"} {
-                if {$inverted} {
-                    error "[plain_name [$inst getName]] gets scan_en inverted"
-                }
-                if {[string match SDFH* $master]} {
-                    incr enabled_flops
-                } elseif {[string match ICG* $master]} {
-                    incr enabled_gates
-                }
-            }
+foreach item [buffer_walk $port_net 0] {
+    lassign $item kind object inverted depth
+    if {$kind eq "cell"} {
+        incr tree_cells
+        set tree_depth [expr {max($tree_depth, $depth)}]
+        set output [[$object findITerm Y] getNet]
+        if {$output ne "NULL"} {
+            set widest [expr {max($widest, [$output getITermCount])}]
+        }
+    } elseif {$kind eq "pin" && [[$object getMTerm] getName] eq "SE"} {
+        set inst [$object getInst]
+        if {$inverted} {
+            error "[plain_name [$inst getName]] gets scan_en inverted"
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            incr enabled_flops
+        } elseif {[string match ICG* $master]} {
+            incr enabled_gates
         }
     }
-    set level $next_level
-    incr depth
 }
 set gate_total 0
 foreach inst [$block getInsts] {

@@ -3,27 +3,7 @@
 set block [ord::get_db_block]
 set chain_count 8
 
-# Buffers and inverters
-# Returns the loads that a net reaches through buffers and inverters, each with its inversion. The
-# repair also uses clock inverters on plain nets, so those count as inverters too.
-proc loads_through_buffers {net inverted} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL"} {
-                set flip [regexp {^(CK)?INV} $master]
-                lappend loads {*}[loads_through_buffers $output [expr {$inverted ^ $flip}]]
-            }
-        } else {
-            lappend loads [list $iterm $inverted]
-        }
-    }
-    return $loads
-}
+source [file join [file dirname [info script]] buffer_walk.tcl]
 
 # Scan flops
 set flops {}

@@ -1,30 +1,46 @@
-# Hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC of the routed block
+# Hand-off views: GDS, LEF, Liberty at SS and FF, netlist with scan definition, SPEF and SDC of the routed block
 
 VIEW_DIR = $(BUILD_DIR)/views
-VIEW_SDC = $(VIEW_DIR)/func_nodrive.sdc
-FAST_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach family,$(CELL_FAMILIES),\
-    $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_FF_nldm_*.lib*)))
+VIEW_FILES = tklink.gds tklink.lef tklink_slow.lib tklink_fast.lib tklink.v tklink.scandef tklink.spef \
+    tklink_func.sdc tklink_shift.sdc
+VIEW_INPUTS = $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/flow/views.tcl
 
 .PHONY: views
 
-views: $(VIEW_DIR)/tklink_slow.lib $(VIEW_DIR)/tklink_fast.lib $(VIEW_DIR)/tklink.scandef
-	cp $(FINAL_DIR)/tklink.gds $(FINAL_DIR)/tklink.spef $(FINAL_DIR)/tklink.v $(VIEW_DIR)/
-	ls -l $(VIEW_DIR)
+views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
+	ls -l $^
+
+# Copies of the final stage
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+$(VIEW_DIR)/tklink.gds $(VIEW_DIR)/tklink.v $(VIEW_DIR)/tklink.spef: $(VIEW_DIR)/%: $(FINAL_DIR)/tklink.gds
+	mkdir -p $(VIEW_DIR)
+	cp $(FINAL_DIR)/$* $@
 
 # Scan definition, traced from the final database, which holds the hold and repair buffers on the chains
-$(VIEW_DIR)/tklink.scandef: $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/flow/scan_def.tcl
+$(VIEW_DIR)/tklink.scandef: $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/flow/scan_def.tcl $(PROJECT_DIR)/flow/buffer_walk.tcl
 	mkdir -p $(VIEW_DIR)
 	SCAN_DB=$(FINAL_DIR)/tklink.odb SCAN_DEF_FILE=$@ $(LAYOUT_COMMAND) $(PROJECT_DIR)/flow/scan_def.tcl \
 	    > $(VIEW_DIR)/scan_def.log 2>&1 || { rm -f $@; tail -5 $(VIEW_DIR)/scan_def.log; exit 1; }
 
 # The chip's top drives the ports itself, so the views are written without the set_driving_cell lines.
-$(VIEW_SDC): $(FUNC_SDC)
+$(VIEW_DIR)/%_nodrive.sdc: $(PROJECT_DIR)/constraints/%.sdc
 	mkdir -p $(VIEW_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_DIR)/tklink_%.lib: $(FINAL_DIR)/tklink.gds $(VIEW_SDC) $(PROJECT_DIR)/flow/views.tcl
-	VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(FINAL_DIR)/tklink.odb VIEW_SPEF=$(FINAL_DIR)/tklink.spef \
-	    VIEW_SDC=$(VIEW_SDC) \
-	    VIEW_LIBS="$(if $(filter slow,$*),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS)) $(MACRO_LIBS)" \
-	    $(LAYOUT_COMMAND) $(PROJECT_DIR)/flow/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
-	    || (tail -20 $(VIEW_DIR)/views_$*.log; exit 1)
+view_session = VIEW_DB=$(FINAL_DIR)/tklink.odb VIEW_SPEF=$(FINAL_DIR)/tklink.spef VIEW_LIBS="$(1) $(MACRO_LIBS)" \
+    VIEW_SDC=$(VIEW_DIR)/$(2)_nodrive.sdc $(3) $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/flow/views.tcl \
+    > $(VIEW_DIR)/views_$(4).log 2>&1 || { tail -20 $(VIEW_DIR)/views_$(4).log; exit 1; }
+
+# SS session: the slow model, the functional constraints and the abstract
+$(VIEW_DIR)/tklink_slow.lib $(VIEW_DIR)/tklink_func.sdc $(VIEW_DIR)/tklink.lef &: $(VIEW_INPUTS) \
+        $(VIEW_DIR)/func_nodrive.sdc
+	$(call view_session,$(SLOW_CELL_LIBS),func,VIEW_MODEL=$(VIEW_DIR)/tklink_slow.lib \
+	    VIEW_SDC_OUT=$(VIEW_DIR)/tklink_func.sdc VIEW_LEF=$(VIEW_DIR)/tklink.lef,slow)
+
+# FF session: the fast model alone
+$(VIEW_DIR)/tklink_fast.lib: $(VIEW_INPUTS) $(VIEW_DIR)/func_nodrive.sdc
+	$(call view_session,$(FAST_CELL_LIBS),func,VIEW_MODEL=$@,fast)
+
+# Shift mode constraints
+$(VIEW_DIR)/tklink_shift.sdc: $(VIEW_INPUTS) $(VIEW_DIR)/shift_nodrive.sdc
+	$(call view_session,$(SLOW_CELL_LIBS),shift,VIEW_SDC_OUT=$@,shift)

@@ -1,10 +1,35 @@
-# Hand-off views of the routed block for one corner
-# Each corner is written in a session of its own. With both corners loaded, the fast model took the slow
-# clock-to-output, which would hide hold misses at the chip's top.
+# Hand-off views of the routed block, in one session for each corner or mode
 
-# The abstract's merged obstructions close the keep-out and the corridor, which belong to the chip's top.
-# We cut every obstruction that the layout itself has there (keep-out on M1 to M7, corridor on M5 to M7)
-# out of the abstract's obstructions on the same layer, and on M8 and the implant layers for the keep-out.
+foreach library $::env(VIEW_LIBS) {
+    read_liberty $library
+}
+read_db $::env(VIEW_DB)
+
+# Constraints without the driving cells, which the model would otherwise count into every arc. The
+# reference register of the port budgets is picked on extracted timing, and the output loads are timed
+# only once the parasitics are read after them, so the SPEF is read on both sides of the SDC.
+read_spef $::env(VIEW_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(VIEW_SPEF)
+
+# Timing model
+# Only this session's corner is loaded. With both corners loaded, the fast model took the slow
+# clock-to-output, which would hide hold misses at the chip's top.
+if {[info exists ::env(VIEW_MODEL)]} {
+    write_timing_model -library_name [file rootname [file tail $::env(VIEW_MODEL)]] $::env(VIEW_MODEL)
+}
+
+# Constraints as timed, with each budget's reference register named
+if {[info exists ::env(VIEW_SDC_OUT)]} {
+    write_sdc -no_timestamp $::env(VIEW_SDC_OUT)
+}
+
+# Abstract
+# Every layer that the block uses is obstructed over the whole die, less three kinds of hole. The
+# keep-out is open on M1 to M8 and on the threshold implants, and the corridor on M5 to M7, for the top's
+# wires. Each pin is open on its own layer, with the layer's spacing around it, so that the top's wire
+# can land on it without meeting the obstruction.
 proc rect_minus {rect hole} {
     lassign $rect x0 y0 x1 y1
     lassign $hole hx0 hy0 hx1 hy1
@@ -21,22 +46,43 @@ proc rect_minus {rect hole} {
     return $pieces
 }
 
-proc cut_lef_holes {in_file out_file} {
+if {[info exists ::env(VIEW_LEF)]} {
     set block [ord::get_db_block]
+    set die [$block getDieArea]
     set holes [dict create]
+
+    # Keep-out and corridor, as the floorplan's obstructions give them
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
         set layer [[$box getTechLayer] getName]
-        dict lappend holes $layer [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-            [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend holes $layer $rect
+        if {$layer eq "M8"} {
+            set keepout $rect
+        }
     }
-    set keepout [lindex [dict get $holes M1] 0]
-    foreach layer {M8 LVTN LVTP SLVTN SLVTP} {
+    foreach layer {LVTN LVTP SLVTN SLVTP} {
         dict lappend holes $layer $keepout
     }
 
-    set input [open $in_file r]
-    set output [open $out_file w]
+    # Pins
+    foreach bterm [$block getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                set space [$layer getSpacing]
+                dict lappend holes [$layer getName] [list \
+                    [expr {max([$die xMin], [$box xMin] - $space)}] [expr {max([$die yMin], [$box yMin] - $space)}] \
+                    [expr {min([$die xMax], [$box xMax] + $space)}] [expr {min([$die yMax], [$box yMax] + $space)}]]
+            }
+        }
+    }
+
+    set unit [$block getDbUnitsPerMicron]
+    set whole_lef [file rootname $::env(VIEW_LEF)]_whole.lef
+    write_abstract_lef -bloat_occupied_layers $whole_lef
+    set input [open $whole_lef r]
+    set output [open $::env(VIEW_LEF) w]
     set in_obs 0
     set layer ""
     while {[gets $input line] >= 0} {
@@ -46,8 +92,9 @@ proc cut_lef_holes {in_file out_file} {
             set in_obs 0
         } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
             set layer $name
-        } elseif {$in_obs && [dict exists $holes $layer] && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
-            set rects [list [list $x0 $y0 $x1 $y1]]
+        } elseif {$in_obs && [dict exists $holes $layer] \
+                && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
+            set rects [list [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $unit)}}]]
             foreach hole [dict get $holes $layer] {
                 set remaining {}
                 foreach rect $rects {
@@ -56,7 +103,7 @@ proc cut_lef_holes {in_file out_file} {
                 set rects $remaining
             }
             foreach rect $rects {
-                puts $output "${indent}RECT [join $rect { }] ;"
+                puts $output "${indent}RECT [join [lmap value $rect {format %.3f [expr {double($value) / $unit}]}]] ;"
             }
             continue
         }
@@ -64,28 +111,5 @@ proc cut_lef_holes {in_file out_file} {
     }
     close $input
     close $output
-}
-
-set corner $::env(VIEW_CORNER)
-set out $::env(VIEW_DIR)
-
-read_db $::env(VIEW_DB)
-foreach lib $::env(VIEW_LIBS) {
-    read_liberty $lib
-}
-
-# Constraints without the driving cells, which the model would otherwise count into every arc
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-read_spef $::env(VIEW_SPEF)
-
-write_timing_model -library_name tklink_$corner $out/tklink_$corner.lib
-
-# Corner-free views, written once
-if {$corner eq "slow"} {
-    write_abstract_lef $out/abstract.lef
-    cut_lef_holes $out/abstract.lef $out/tklink.lef
-    file delete $out/abstract.lef
-    write_verilog $out/tklink.v
-    write_sdc -no_timestamp $out/tklink_func.sdc
+    file delete $whole_lef
 }

@@ -15,7 +15,7 @@ SCAN_SEED ?= 1
 # Scan definition
 scan-def: $(SCAN_DEF_FILE)
 
-$(SCAN_DEF_FILE): $(SCAN_DB) $(PROJECT_DIR)/flow/scan_def.tcl
+$(SCAN_DEF_FILE): $(SCAN_DB) $(PROJECT_DIR)/flow/scan_def.tcl $(PROJECT_DIR)/flow/buffer_walk.tcl
 	@test -n "$(SCAN_DB)" || { echo "No placed or final database in $(RESULTS_DIR)"; exit 1; }
 	SCAN_DB=$(SCAN_DB) SCAN_DEF_FILE=$@ $(LAYOUT_COMMAND) $(PROJECT_DIR)/flow/scan_def.tcl > $@.log 2>&1 \
 	    || { rm -f $@; tail -5 $@.log; exit 1; }
