@@ -35,7 +35,7 @@ run                                                   what it covers
                                                       so 128 are held and 6 dropped, with the sticky flag
 ``+test=edges``                                       edge bins, phi wrap, ties, energies of 0 and 65535, saturation,
                                                       threshold, windows, full and returning bins, an event with no tracks
-``+test=transfer,...,settings_corner``                the nine directed cases of the later reviews, below
+``+test=transfer,...,boundary_pair``                  the ten directed cases below
 ====================================================  ==============================================================
 
 Every run passes at eight lanes and on a four-lane build (``make bench``,
@@ -51,8 +51,8 @@ line's ``rst_n`` and ``adv_en``, in the line's transfer cycle, so a stall line
 carries the words of the line before it and its own words fall into a cycle
 that the block must ignore. A word meant for a given clock cycle therefore goes
 with the line before, and this is how ``reset_last`` puts words into the last
-cycle of the synchronized reset. The nine directed cases below run one after another in a single
-run (``+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner``),
+cycle of the synchronized reset. The ten directed cases below run one after another in a single
+run (``+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair``),
 because the sign-off takes at most twelve bench runs. Each case begins in reset
 and prints its own verdict.
 
@@ -94,6 +94,12 @@ case                    what it covers
 ``settings_corner``     track boundary N before the last record of event N - 4, so that
                         event N is scored with the settings of event N - 2, and the same
                         events with the boundary after that record
+``boundary_pair``       a full event closed by cluster boundary N in enabled cycle t, four
+                        cycles after its track boundary, and a second cluster boundary, N
+                        again or N + 1, in t + 1, t + 2 or t + 3 and in either buffer, so
+                        that it finds the full event's buffer held while the event is on
+                        its way to scoring, opens nothing, and every record of the full
+                        event is kept unflagged
 ======================  =================================================================
 
 In ``copy_wait`` each group holds three track events. The first carries one

@@ -1925,6 +1925,113 @@ def settings_corner():
                 "record", stimulus, report=report)
 
 
+def boundary_pair():
+    content = Content(2001)
+    stimulus = Stimulus(2002)
+    stimulus.reset(6, 8)
+    traffic = Traffic()
+    event, stray = read_events(content, traffic)
+
+    # A full event N - 1 is closed by cluster boundary N in t, and a second cluster boundary follows in t + 1,
+    # t + 2 or t + 3, while event N - 1 is on its way to scoring. It asks for the buffer of event N - 1 and must
+    # open nothing. The track boundary N comes four cycles before t, so event N - 1 pairs as it completes and
+    # before the short cluster event N does. The second boundary is N again, or N + 1 with its track boundary,
+    # whose track event is then discarded when the short event N + 2 completes. A group of the second kind
+    # moves the full events to the other buffer, so every gap is taken in both.
+    plans = [(1, "again"), (2, "again"), (3, "again"), (1, "next"), (1, "again"), (2, "again"), (3, "again"),
+             (2, "next"), (3, "next")]
+    start = 60
+    number = 100
+    groups = []
+    fulls = []
+    for gap, form in plans:
+        full = event(number, 64, bins=36)
+        place(traffic, start, full)
+        fulls.append(full)
+        t = start + FRAME
+        opened = Event(number + 1, content.groups(content.random_bins(1), gap - 1, gap - 1) if gap > 1 else [])
+        tracks = content.tracks(opened.clusters() or full.clusters(), 3, near=1.0, spread=3.0)
+        if form == "again":
+            second = number + 1
+            opened.tracks = [(1, tracks[0]), (gap + 6, tracks[1]), (gap + 16, tracks[2])]
+            place(traffic, t - 4, opened, cluster_at=4, cluster_gap=1)
+            traffic.put("cluster", t + gap, model.boundary_word(second, 0x5A5A5))
+            stray(t + gap + 1, 3)
+            start = t + FRAME
+            number += 2
+        else:
+            second = number + 2
+            opened.tracks = [(1, tracks[0])]
+            place(traffic, t - 4, opened, cluster_at=4, cluster_gap=1)
+            refused = Event(second, content.groups(content.random_bins(1), 3, 3))
+            refused.tracks = [(2, tracks[1]), (12, tracks[2])]
+            place(traffic, t + gap, refused, cluster_gap=1)
+            place(traffic, t + FRAME, event(number + 3, 4, bins=4))
+            start = t + 2 * FRAME
+            number += 4
+        groups.append((full, second, PROLOGUE + t, gap, form))
+    place(traffic, start, Event(number))
+    traffic.pad(start + 360)
+
+    settings = Settings(w_eta=20, w_phi=22, w_shape0=5, w_shape1=4, win_eta=56, win_phi=56,
+                        penalty=bowl(16, 3, 3, floor=1))
+    settings = replace(settings, thresh=pick_thresh(fulls, settings, 0.5))
+    for offset, word in enumerate(packets(settings)):
+        traffic.put("track", offset, word)
+    stimulus.traffic(traffic)
+
+    def report(results):
+        lines = []
+        for lanes in LANES:
+            epoch = results[lanes].epochs[0]
+            beats = 32 // lanes
+            events = {e.number: e for e in epoch.track_events}
+            refused = {(x, n): buffer for x, n, buffer in epoch.refusals}
+            assert len(epoch.refusals) == len(groups), epoch.refusals
+            for plan, second, t, gap, form in groups:
+                full, opened = events[plan.number], events[plan.number + 1]
+                assert full.state == "paired" and full.cluster.completed == t and full.closed == t - 4
+                assert full.cluster.stored == len(plan.clusters()) and len(full.records) == 64
+                assert [r.q for r in full.records] == [t + 4 + beats * k for k in range(64)]
+                assert all(r.checked and not (r.mismatch or r.cluster_overflow or r.track_overflow)
+                           for r in full.records)
+                assert refused.get((t + gap, second)) == full.cluster.buffer
+                assert opened.state == "paired" and opened.cluster.stored == gap - 1
+                if form == "again":
+                    assert (t + gap + 9, "track", opened.number) in epoch.losses
+                    assert len(opened.records) == 2 and all(r.mismatch for r in opened.records)
+                else:
+                    after = events[second + 1]
+                    assert events[second].state == "discarded" and len(events[second].tracks) == 2
+                    assert len(opened.records) == 1 and not opened.records[0].mismatch
+                    assert after.records[0].mismatch and not any(r.mismatch for r in after.records[1:])
+            assert epoch.ignored["cluster"] == 3 * len(groups)
+            taken = {(gap, refused[(t + gap, second)]) for _, second, t, gap, _ in groups}
+            assert taken == {(gap, buffer) for gap in (1, 2, 3) for buffer in (0, 1)}, taken
+            lines.append(f"{lanes} lanes: second cluster boundaries in t + 1, t + 2 and t + 3, in both buffers, "
+                         f"open nothing; the {len(groups)} full events keep all 64 records, unflagged, leaving "
+                         f"from t + 4 to t + {4 + 63 * beats}")
+
+        # A block that opened an event in the held buffer would score the full events without their clusters
+        cycles = stimulus.cycles()
+        for lanes in LANES:
+            other = model.run(cycles, lanes, Options(refuse_held_buffer=False))
+            assert len(other.epochs[0].takeovers) == len(groups) and not other.epochs[0].refusals
+            theirs = {(r.event, r.track.ident): r.data for r in other.records}
+            ours = {(r.event, r.track.ident): r.data for r in results[lanes].records}
+            moved = []
+            for plan, second, t, gap, form in groups:
+                idents = [track.ident for _, track in plan.tracks]
+                moved.append(sum(theirs.get((plan.number, ident)) != ours[(plan.number, ident)] for ident in idents))
+            assert all(moved), moved
+            lines.append(f"{lanes} lanes: with the second boundary opening an event in the held buffer, "
+                         f"records of each full event that would differ: {moved}")
+        return lines
+    return Case("boundary_pair", "a full event closed by cluster boundary N in t and a second cluster boundary, N "
+                "again or N + 1, in t + 1, t + 2 or t + 3, which finds the buffer of the full event held and opens "
+                "nothing", stimulus, report=report)
+
+
 # Checks and files
 
 def signature(result):
@@ -2064,7 +2171,7 @@ def write(path, lines):
 
 BUILDERS = [workload, stall_directed, config_case, reset_mid, reset_adv_low, boundary_case, reuse, skew,
             overflow, edges, transfer, burst, config_first, lost, copy_wait, reset_last, held_buffer,
-            held_edge, settings_corner]
+            held_edge, settings_corner, boundary_pair]
 
 
 def main(names):

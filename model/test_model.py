@@ -269,6 +269,30 @@ def test_held_buffer_without_tracks():
             ([(4, True)] if gap == 3 else [(3, False), (4, False)])
 
 
+def test_boundary_right_after_close():
+    track = Item(100, 100, 100, 0, 0)
+    cluster = Item(104, 100, 100, 0, 0)
+    stray = Item(600, 600, 100, 0, 0)
+    # Cluster boundary 2 in 20 closes event 1, whose track leaves in 24. Cluster boundary 2 comes again one,
+    # two or three cycles later and finds the buffer of event 1 held, so it opens nothing and the cluster
+    # after it is ignored. A block that opened an event there would score the track without its cluster.
+    for gap in (1, 2, 3):
+        cycles = prologue() + [PortCycle()] * 200
+        cycles[8], cycles[9] = boundary(1), words(track.word(), cluster.word())
+        cycles[20] = boundary(2)
+        cycles[20 + gap], cycles[21 + gap] = words(cluster=model.boundary_word(2)), words(cluster=stray.word())
+        cycles[100] = boundary(3)
+        for lanes in (8, 4):
+            result = model.run(cycles, lanes)
+            epoch = result.epochs[0]
+            assert epoch.refusals == [(20 + gap, 2, 0)] and epoch.ignored["cluster"] == 1
+            assert epoch.losses == [(29 + gap, "track", 2)]
+            assert [(r.event, r.q, r.match.found, r.mismatch) for r in result.records] == [(1, 24, True, False)]
+            other = model.run(cycles, lanes, model.Options(refuse_held_buffer=False))
+            assert [c.opened for c in other.epochs[0].takeovers] == [20 + gap] and not other.epochs[0].refusals
+            assert [(r.event, r.q, r.match.found) for r in other.records] == [(1, 24, False)]
+
+
 def test_repeated_cluster_boundary():
     cluster = Item(100, 100, 100, 0, 0)
 

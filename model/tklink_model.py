@@ -256,6 +256,8 @@ class Options:
     held_slack: int = 8              # cycles by which an unchecked leave time may delay a buffer's release
     # Kinds of word taken when they come before the first boundary after reset
     early_words: frozenset = frozenset({"config"})
+    # Off only to show that a case tells apart a block that opens an event in a held buffer
+    refuse_held_buffer: bool = True
 
 
 # Events
@@ -342,6 +344,7 @@ class Epoch:
         self.early_clusters = []
         self.next_buffer = 0
         self.refusals = []
+        self.takeovers = []
 
     def cycle(self, x, track_word, cluster_word):
         self.expire(x)
@@ -457,13 +460,16 @@ class Epoch:
             if self.cluster_event is not None:
                 self.close_cluster_event(x)
             buffer = self.next_buffer
-            if self.buffer_held(x, buffer):
+            held = self.buffer_held(x, buffer)
+            if held and self.options.refuse_held_buffer:
                 # The boundary opens nothing, so clusters are ignored until the next one, which asks
                 # for the same buffer again
                 self.refusals.append((x, word & 0xFFF, buffer))
                 return True
             self.cluster_event = ClusterEvent(word & 0xFFF, x, buffer)
             self.cluster_events.append(self.cluster_event)
+            if held:
+                self.takeovers.append(self.cluster_event)
             self.next_buffer = 1 - buffer
             for cluster in self.early_clusters:
                 self.store_cluster(cluster)
@@ -637,6 +643,19 @@ class Epoch:
     def paired_before(self, sequence):
         return [e for e in self.track_events if e.state == "paired" and e.tracks and e.sequence < sequence]
 
+    def taken_over(self):
+        """Records of events whose buffer a later event took while they were read. Each track that leaves
+        the queue from the takeover on finds the later event's clusters only."""
+        for newer in self.takeovers:
+            for event in self.track_events:
+                older = event.cluster
+                if older is None or older is newer or older.buffer != newer.buffer or older.opened > newer.opened:
+                    continue
+                for record in event.records:
+                    if record.q >= newer.opened:
+                        record.match = best_match(record.track, newer.bins, event.settings)
+                        record.matched = record.match.found and record.match.score <= event.settings.thresh
+
     # Settings copies
 
     def scored_at(self, event):
@@ -681,6 +700,7 @@ class Epoch:
     # Flags that depend on output order
 
     def settle(self):
+        self.taken_over()
         self.records.sort(key=lambda r: r.pos)
         first_drop = self.drops[0] if self.drops else None
         for record in self.records:
