@@ -246,6 +246,13 @@ flag. Each discard sets the flag once, and a record clears it. Discards before
 the first pairing after reset set no flag, so after reset both streams start
 at the first event number that both have delivered.
 
+The block keeps one complete cluster event waiting for its pairing. A cluster
+event that becomes complete while another still waits takes its place, and
+the waiting one is discarded, which flags the next record like any discard.
+With the contract kept an event waits for its pairing no longer than the
+scoring of the event before it, so this needs boundaries closer than the
+contract allows.
+
 The two boundaries that open one event are *partners*. When a boundary is
 accepted on one stream in enabled cycle *t* and the other stream accepts no
 boundary from *t* - 8 to *t* + 8 that is not already a partner, the other

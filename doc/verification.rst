@@ -35,7 +35,7 @@ run                                                   what it covers
                                                       so 128 are held and 6 dropped, with the sticky flag
 ``+test=edges``                                       edge bins, phi wrap, ties, energies of 0 and 65535, saturation,
                                                       threshold, windows, full and returning bins, an event with no tracks
-``+test=transfer,...,boundary_pair``                  the ten directed cases below
+``+test=transfer,...,pair_wait``                      the eleven directed cases below
 ====================================================  ==============================================================
 
 Every run passes at eight lanes and on a four-lane build (``make bench``,
@@ -51,8 +51,8 @@ line's ``rst_n`` and ``adv_en``, in the line's transfer cycle, so a stall line
 carries the words of the line before it and its own words fall into a cycle
 that the block must ignore. A word meant for a given clock cycle therefore goes
 with the line before, and this is how ``reset_last`` puts words into the last
-cycle of the synchronized reset. The ten directed cases below run one after another in a single
-run (``+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair``),
+cycle of the synchronized reset. The eleven directed cases below run one after another in a single
+run (``+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair,pair_wait``),
 because the sign-off takes at most twelve bench runs. Each case begins in reset
 and prints its own verdict.
 
@@ -100,6 +100,12 @@ case                    what it covers
                         that it finds the full event's buffer held while the event is on
                         its way to scoring, opens nothing, and every record of the full
                         event is kept unflagged
+``pair_wait``           a full event closed by cluster boundary N in enabled cycle t, its
+                        track boundary N in t + 4, and a second cluster boundary N in
+                        t + 1, t + 2 or t + 3 and in either buffer, so that the short
+                        cluster event N completes while the full event still waits for
+                        its pairing and takes its place, and the full event leaves no
+                        record
 ======================  =================================================================
 
 In ``copy_wait`` each group holds three track events. The first carries one
@@ -179,6 +185,21 @@ not checked, because the specification leaves their leave times open. The RTL of
 run 013 failed the case from record 16 on, in the record of event N - 4, since
 boundary N - 2 took its buffer while it was read. The RTL with held buffers
 passes it.
+
+In ``pair_wait`` the full event N - 1 is complete on the cluster stream in t,
+but its track event closes only in t + 4, so the event still waits for its
+pairing when the second cluster boundary completes the short event N. Event N
+takes its place, event N - 1 is discarded on both streams and none of its 64
+records appears, and the first record of event N carries the mismatch flag. In
+the first group nothing has been paired since reset, so that record stays
+unflagged. One group of the ``boundary_pair`` kind moves the full events to the
+other buffer, so every gap is taken in both with the flag. The second boundary finds the buffer of the waiting
+event held and opens nothing, as in ``boundary_pair``, where the track boundary
+comes before t and the full event pairs as it completes. A model that queued
+every complete cluster event would score the seven waiting full events, and
+with its expected records the case fails on the RTL at both lane counts, with
+their 448 records missing. The generator checks this difference, and the case
+passes with the rule of the specification.
 
 The output monitor fails a record that is shown in two transfer cycles, and a
 record that is missing from the transfer cycle of its own enabled cycle.

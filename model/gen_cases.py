@@ -1925,11 +1925,10 @@ def settings_corner():
                 "record", stimulus, report=report)
 
 
-def boundary_pair():
-    content = Content(2001)
-    stimulus = Stimulus(2002)
-    stimulus.reset(6, 8)
-    traffic = Traffic()
+def boundary_groups(content, traffic, plans):
+    """Groups of a full event N - 1 closed by cluster boundary N in t and a second cluster boundary in t + gap,
+    with the packets of settings fitted to the full events. Returns (full event, second number, t, gap, form)
+    for each group."""
     event, stray = read_events(content, traffic)
 
     # A full event N - 1 is closed by cluster boundary N in t, and a second cluster boundary follows in t + 1,
@@ -1937,9 +1936,10 @@ def boundary_pair():
     # open nothing. The track boundary N comes four cycles before t, so event N - 1 pairs as it completes and
     # before the short cluster event N does. The second boundary is N again, or N + 1 with its track boundary,
     # whose track event is then discarded when the short event N + 2 completes. A group of the second kind
-    # moves the full events to the other buffer, so every gap is taken in both.
-    plans = [(1, "again"), (2, "again"), (3, "again"), (1, "next"), (1, "again"), (2, "again"), (3, "again"),
-             (2, "next"), (3, "next")]
+    # moves the full events to the other buffer.
+    # In a late group the track boundary N comes in t + 4 instead, so event N - 1 still waits for its pairing
+    # when the short cluster event N completes. That one takes its place, event N - 1 is discarded on both
+    # streams and the first record of event N carries the flag, unless nothing was paired before.
     start = 60
     number = 100
     groups = []
@@ -1951,10 +1951,14 @@ def boundary_pair():
         t = start + FRAME
         opened = Event(number + 1, content.groups(content.random_bins(1), gap - 1, gap - 1) if gap > 1 else [])
         tracks = content.tracks(opened.clusters() or full.clusters(), 3, near=1.0, spread=3.0)
-        if form == "again":
+        if form in ("again", "late"):
             second = number + 1
-            opened.tracks = [(1, tracks[0]), (gap + 6, tracks[1]), (gap + 16, tracks[2])]
-            place(traffic, t - 4, opened, cluster_at=4, cluster_gap=1)
+            if form == "again":
+                opened.tracks = [(1, tracks[0]), (gap + 6, tracks[1]), (gap + 16, tracks[2])]
+                place(traffic, t - 4, opened, cluster_at=4, cluster_gap=1)
+            else:
+                opened.tracks = [(6, tracks[0]), (gap + 10, tracks[1]), (gap + 20, tracks[2])]
+                place(traffic, t, opened, track_at=4, cluster_gap=1)
             traffic.put("cluster", t + gap, model.boundary_word(second, 0x5A5A5))
             stray(t + gap + 1, 3)
             start = t + FRAME
@@ -1978,39 +1982,65 @@ def boundary_pair():
     settings = replace(settings, thresh=pick_thresh(fulls, settings, 0.5))
     for offset, word in enumerate(packets(settings)):
         traffic.put("track", offset, word)
+    return groups
+
+
+def check_groups(result, groups):
+    """Asserts the outcome of each group at one lane count."""
+    epoch = result.epochs[0]
+    beats = 32 // result.lanes
+    events = {e.number: e for e in epoch.track_events}
+    clusters = {c.number: c for c in epoch.cluster_events if c.completed is not None}
+    refused = {(x, n): buffer for x, n, buffer in epoch.refusals}
+    numbers = {r.event for r in result.records}
+    assert len(epoch.refusals) == len(groups), epoch.refusals
+    assert epoch.replacements == [(t + gap, plan.number, second) for plan, second, t, gap, form in groups
+                                  if form == "late"], epoch.replacements
+    assert epoch.ignored["cluster"] == 3 * len(groups)
+    for plan, second, t, gap, form in groups:
+        full, opened = events[plan.number], events[plan.number + 1]
+        assert clusters[plan.number].completed == t and clusters[plan.number].stored == len(plan.clusters())
+        assert refused.get((t + gap, second)) == clusters[plan.number].buffer
+        assert opened.state == "paired" and opened.cluster.stored == gap - 1
+        if form == "late":
+            paired_before = any(e.state == "paired" and e.paired_at < t + gap for e in epoch.track_events)
+            assert full.state == "discarded" and full.discarded_at == t + gap and len(full.tracks) == 64
+            assert clusters[plan.number].discarded_at == t + gap and plan.number not in numbers
+            assert len(opened.records) == 3 and opened.records[0].mismatch == paired_before
+            assert not any(r.mismatch for r in opened.records[1:])
+            continue
+        assert full.state == "paired" and full.closed == t - 4 and len(full.records) == 64
+        assert [r.q for r in full.records] == [t + 4 + beats * k for k in range(64)]
+        assert all(r.checked and not (r.mismatch or r.cluster_overflow or r.track_overflow) for r in full.records)
+        if form == "again":
+            assert (t + gap + 9, "track", opened.number) in epoch.losses
+            assert len(opened.records) == 2 and all(r.mismatch for r in opened.records)
+        else:
+            after = events[second + 1]
+            assert events[second].state == "discarded" and len(events[second].tracks) == 2
+            assert len(opened.records) == 1 and not opened.records[0].mismatch
+            assert after.records[0].mismatch and not any(r.mismatch for r in after.records[1:])
+    return {(gap, refused[(t + gap, second)]) for _, second, t, gap, _ in groups}
+
+
+def boundary_pair():
+    content = Content(2001)
+    stimulus = Stimulus(2002)
+    stimulus.reset(6, 8)
+    traffic = Traffic()
+    plans = [(1, "again"), (2, "again"), (3, "again"), (1, "next"), (1, "again"), (2, "again"), (3, "again"),
+             (2, "next"), (3, "next")]
+    groups = boundary_groups(content, traffic, plans)
     stimulus.traffic(traffic)
 
     def report(results):
         lines = []
         for lanes in LANES:
-            epoch = results[lanes].epochs[0]
-            beats = 32 // lanes
-            events = {e.number: e for e in epoch.track_events}
-            refused = {(x, n): buffer for x, n, buffer in epoch.refusals}
-            assert len(epoch.refusals) == len(groups), epoch.refusals
-            for plan, second, t, gap, form in groups:
-                full, opened = events[plan.number], events[plan.number + 1]
-                assert full.state == "paired" and full.cluster.completed == t and full.closed == t - 4
-                assert full.cluster.stored == len(plan.clusters()) and len(full.records) == 64
-                assert [r.q for r in full.records] == [t + 4 + beats * k for k in range(64)]
-                assert all(r.checked and not (r.mismatch or r.cluster_overflow or r.track_overflow)
-                           for r in full.records)
-                assert refused.get((t + gap, second)) == full.cluster.buffer
-                assert opened.state == "paired" and opened.cluster.stored == gap - 1
-                if form == "again":
-                    assert (t + gap + 9, "track", opened.number) in epoch.losses
-                    assert len(opened.records) == 2 and all(r.mismatch for r in opened.records)
-                else:
-                    after = events[second + 1]
-                    assert events[second].state == "discarded" and len(events[second].tracks) == 2
-                    assert len(opened.records) == 1 and not opened.records[0].mismatch
-                    assert after.records[0].mismatch and not any(r.mismatch for r in after.records[1:])
-            assert epoch.ignored["cluster"] == 3 * len(groups)
-            taken = {(gap, refused[(t + gap, second)]) for _, second, t, gap, _ in groups}
+            taken = check_groups(results[lanes], groups)
             assert taken == {(gap, buffer) for gap in (1, 2, 3) for buffer in (0, 1)}, taken
             lines.append(f"{lanes} lanes: second cluster boundaries in t + 1, t + 2 and t + 3, in both buffers, "
                          f"open nothing; the {len(groups)} full events keep all 64 records, unflagged, leaving "
-                         f"from t + 4 to t + {4 + 63 * beats}")
+                         f"from t + 4 to t + {4 + 63 * (32 // lanes)}")
 
         # A block that opened an event in the held buffer would score the full events without their clusters
         cycles = stimulus.cycles()
@@ -2030,6 +2060,58 @@ def boundary_pair():
     return Case("boundary_pair", "a full event closed by cluster boundary N in t and a second cluster boundary, N "
                 "again or N + 1, in t + 1, t + 2 or t + 3, which finds the buffer of the full event held and opens "
                 "nothing", stimulus, report=report)
+
+
+def pair_wait():
+    content = Content(2101)
+    stimulus = Stimulus(2102)
+    stimulus.reset(6, 8)
+    traffic = Traffic()
+    # The first group comes before any pairing, and the group of the second kind moves the full events to the
+    # other buffer, so every gap is taken in both with a flag
+    plans = [(1, "late"), (1, "late"), (2, "late"), (3, "late"), (1, "next"), (1, "late"), (2, "late"),
+             (3, "late")]
+    groups = boundary_groups(content, traffic, plans)
+    stimulus.traffic(traffic)
+    late = [group for group in groups if group[4] == "late"]
+
+    def report(results):
+        lines = []
+        for lanes in LANES:
+            check_groups(results[lanes], groups)
+            epoch = results[lanes].epochs[0]
+            refused = {(x, n): buffer for x, n, buffer in epoch.refusals}
+            flagged = {(gap, refused[(t + gap, second)]) for _, second, t, gap, form in late[1:]}
+            assert flagged == {(gap, buffer) for gap in (1, 2, 3) for buffer in (0, 1)}, flagged
+            first = next(e for e in epoch.track_events if e.number == late[0][1])
+            assert not first.records[0].mismatch
+            lines.append(f"{lanes} lanes: in {len(late)} groups the short cluster event N completes in t + 1, "
+                         "t + 2 or t + 3, before track boundary N in t + 4, and replaces the waiting full event "
+                         "N - 1, which leaves no record; the first record of event N is flagged in both buffers, "
+                         "except in the group before the first pairing")
+
+        # A block that queued every complete cluster event would score the waiting full events
+        cycles = stimulus.cycles()
+        for lanes in LANES:
+            ours = {(r.event, r.track.ident): r for r in results[lanes].records}
+            queued = model.run(cycles, lanes, Options(replace_waiting=False))
+            assert not queued.epochs[0].replacements and not queued.warnings
+            theirs = {(r.event, r.track.ident): r for r in queued.records}
+            extra = []
+            for index, (plan, second, t, gap, form) in enumerate(late):
+                kept = [r for key, r in theirs.items() if key[0] == plan.number]
+                assert len(kept) == 64 and not any(r.mismatch for r in kept)
+                assert not any(key[0] == plan.number for key in ours)
+                first = next(r for r in queued.records if r.event == second)
+                assert not first.mismatch and ours[(second, first.track.ident)].mismatch == (index > 0)
+                extra.append(len(kept))
+            assert len(queued.records) == len(results[lanes].records) + sum(extra)
+            lines.append(f"{lanes} lanes: with every complete cluster event queued, the late groups would give "
+                         f"{extra} records of the full events and unflagged first records of event N")
+        return lines
+    return Case("pair_wait", "a full event closed by cluster boundary N in t, its track boundary N in t + 4 and a "
+                "second cluster boundary N in t + 1, t + 2 or t + 3, which completes the short event N while the "
+                "full event waits for its pairing and so replaces it", stimulus, report=report)
 
 
 # Checks and files
@@ -2171,7 +2253,7 @@ def write(path, lines):
 
 BUILDERS = [workload, stall_directed, config_case, reset_mid, reset_adv_low, boundary_case, reuse, skew,
             overflow, edges, transfer, burst, config_first, lost, copy_wait, reset_last, held_buffer,
-            held_edge, settings_corner, boundary_pair]
+            held_edge, settings_corner, boundary_pair, pair_wait]
 
 
 def main(names):

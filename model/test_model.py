@@ -293,6 +293,62 @@ def test_boundary_right_after_close():
             assert [(r.event, r.q, r.match.found) for r in other.records] == [(1, 24, False)]
 
 
+def framed(number, position, ident):
+    """Boundary lines of both streams, then a track and a cluster 4 apart in eta."""
+    return boundary(number), words(Item(position, position, 100, 0, 0, ident).word(),
+                                   Item(position + 4, position, 100, 0, 0).word())
+
+
+def test_waiting_cluster_event_replaced():
+    stray = Item(800, 800, 100, 0, 0)
+    # Cluster boundary 3 in 120 completes event 2, whose track boundary 3 follows in 124, and cluster
+    # boundary 3 comes again in 120 + gap. Before 124 the short cluster event 3 takes the place of event 2,
+    # which is discarded on both streams, and the record of event 3 is flagged. From 124 on event 2 is paired.
+    for gap in (1, 2, 3, 4, 5):
+        cycles = prologue() + [PortCycle()] * 320
+        cycles[8], cycles[9] = framed(1, 100, 1)
+        cycles[60], cycles[61] = framed(2, 300, 2)
+        cycles[120] = words(cluster=model.boundary_word(3))
+        cycles[124] = words(track=model.boundary_word(3))
+        cycles[126] = words(track=Item(500, 500, 100, 0, 0, 3).word())
+        cycles[120 + gap] = replace(cycles[120 + gap], clu_valid=1, clu_data=model.boundary_word(3))
+        cycles[121 + gap] = replace(cycles[121 + gap], clu_valid=1, clu_data=stray.word())
+        cycles[200], cycles[201] = framed(4, 700, 4)
+        cycles[260] = boundary(5)
+        for lanes in (8, 4):
+            result = model.run(cycles, lanes)
+            epoch = result.epochs[0]
+            assert epoch.refusals == [(120 + gap, 3, 1)]
+            queued = model.run(cycles, lanes, model.Options(replace_waiting=False))
+            assert [(r.event, r.match.found, r.mismatch) for r in queued.records[:2]] == [(1, True, False),
+                                                                                          (2, True, False)]
+            if gap >= 4:
+                assert not epoch.replacements and not epoch.discards
+                assert [(r.event, r.q, r.match.found, r.mismatch) for r in result.records[:2]] == \
+                    [(1, 64, True, False), (2, 124 + 3, True, False)]
+                continue
+            assert epoch.replacements == [(120 + gap, 2, 3)]
+            assert epoch.discards == [(120 + gap, "cluster", 2), (120 + gap, "track", 2)]
+            assert [(r.event, r.q, r.match.found, r.mismatch) for r in result.records] == \
+                [(1, 64, True, False), (3, 203, False, True), (4, 264, True, False)]
+            assert [(r.event, r.mismatch) for r in queued.records[2:]] == [(3, False), (4, False)]
+
+
+def test_replaced_before_first_pairing_sets_no_flag():
+    # Event 1 waits for its track boundary in 24 and is replaced by the short event 2 in 21, before any
+    # pairing, so the record of event 2 carries no flag
+    cycles = prologue() + [PortCycle()] * 200
+    cycles[8], cycles[9] = framed(1, 100, 1)
+    cycles[20] = words(cluster=model.boundary_word(2))
+    cycles[21] = words(cluster=model.boundary_word(2))
+    cycles[24] = words(track=model.boundary_word(2))
+    cycles[26] = words(track=Item(500, 500, 100, 0, 0, 2).word())
+    cycles[100] = boundary(3)
+    result = model.run(cycles)
+    assert result.epochs[0].replacements == [(21, 1, 2)] and not result.epochs[0].flag_discards
+    assert [(r.event, r.mismatch) for r in result.records] == [(2, False)]
+
+
 def test_repeated_cluster_boundary():
     cluster = Item(100, 100, 100, 0, 0)
 

@@ -258,6 +258,8 @@ class Options:
     early_words: frozenset = frozenset({"config"})
     # Off only to show that a case tells apart a block that opens an event in a held buffer
     refuse_held_buffer: bool = True
+    # Off only to show that a case tells apart a block that queues every complete cluster event
+    replace_waiting: bool = True
 
 
 # Events
@@ -307,6 +309,8 @@ class ClusterEvent:
     track: "TrackEvent" = None
     discarded_at: int = None
     discard_sequence: int = None
+    reached: int = None             # first comparison with the track event of its number
+    prompt: bool = False            # that comparison came as it completed, after no discard
 
 
 class Epoch:
@@ -345,6 +349,7 @@ class Epoch:
         self.next_buffer = 0
         self.refusals = []
         self.takeovers = []
+        self.replacements = []
 
     def cycle(self, x, track_word, cluster_word):
         self.expire(x)
@@ -511,11 +516,29 @@ class Epoch:
     # Pairing
 
     def pair(self, x):
-        involved = False
+        # The event completed in this cycle comes last, so that an older one whose track event closed in
+        # this cycle too is paired first and is not replaced
+        fresh = [e for e in self.complete if e.completed == x]
+        self.complete = deque(e for e in self.complete if e.completed != x)
+        involved = self.compare(x, False)
+        for cluster_event in fresh:
+            if self.complete and self.options.replace_waiting:
+                self.replace(x, self.complete.popleft(), cluster_event)
+                involved = True
+            self.complete.append(cluster_event)
+            involved = self.compare(x, involved)
+
+    def compare(self, x, involved):
         while self.complete and self.next_track < len(self.track_events):
             cluster_event = self.complete[0]
             track_event = self.track_events[self.next_track]
             if cluster_event.number == track_event.number:
+                if cluster_event.reached is None:
+                    cluster_event.reached = x
+                    cluster_event.prompt = not involved and x == cluster_event.completed
+                # The pair waits until the track event is complete too
+                if track_event.closed is None:
+                    break
                 self.complete.popleft()
                 self.next_track += 1
                 track_event.state = "paired"
@@ -524,7 +547,7 @@ class Epoch:
                 track_event.paired_at = x
                 track_event.sequence = self.sequence
                 self.sequence += 1
-                track_event.checked = not involved and x == cluster_event.completed
+                track_event.checked = cluster_event.prompt
                 self.paired_once = True
                 self.scoring.append(track_event)
                 involved = False
@@ -539,15 +562,28 @@ class Epoch:
                     track.discarded = True
                 self.next_track += 1
                 self.discards.append((x, "track", track_event.number))
+                self.flag_discard(x)
             else:
                 self.complete.popleft()
-                cluster_event.discarded_at = x
-                cluster_event.discard_sequence = self.sequence
-                self.discards.append((x, "cluster", cluster_event.number))
-            if self.paired_once:
-                self.flag_discards.append((x, self.sequence))
-            self.sequence += 1
+                self.drop_cluster_event(x, cluster_event)
             involved = True
+        return involved
+
+    def replace(self, x, waiting, newer):
+        # The block keeps one complete cluster event waiting, so the newer one overwrites it
+        self.replacements.append((x, waiting.number, newer.number))
+        self.drop_cluster_event(x, waiting)
+
+    def drop_cluster_event(self, x, cluster_event):
+        cluster_event.discarded_at = x
+        cluster_event.discard_sequence = self.sequence
+        self.discards.append((x, "cluster", cluster_event.number))
+        self.flag_discard(x)
+
+    def flag_discard(self, x):
+        if self.paired_once:
+            self.flag_discards.append((x, self.sequence))
+        self.sequence += 1
 
     def start(self):
         # Scoring starts once the event is complete on both streams, in pairing order
@@ -631,9 +667,10 @@ class Epoch:
             return end
         # Without tracks the pairing gives the release, and the block pairs only once the fetch is free
         end = max(track_event.paired_at, track_event.closed) + 3
-        if track_event.closed > track_event.paired_at and track_event.paired_at + 1 < x <= end + 2:
-            self.warn(x, f"buffer of event {track_event.number}, without tracks, asked for between its pairing "
-                      "and its close")
+        reached = event.reached
+        if track_event.closed > reached and reached + 1 < x <= end + 2:
+            self.warn(x, f"buffer of event {track_event.number}, without tracks, asked for between its cluster "
+                      "close and its track close")
         earlier = [e for e in self.paired_before(track_event.sequence) if e.tracks[-1].q is not None]
         if earlier and end < x <= max(e.tracks[-1].q for e in earlier) + self.beats + 4:
             self.warn(x, f"buffer of event {track_event.number}, without tracks, asked for while an earlier "
