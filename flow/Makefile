@@ -124,6 +124,14 @@ $(RESULTS_DIR)/5_3_fillcell.odb: $(RESULTS_DIR)/4_cts.odb $(ROUTE_INPUTS)
 	@echo "Detailed route: $$(grep -c 'violation type' $(REPORT_DIR)/5_route_drc.rpt) violations"
 	$(call route_report,$@)
 
+# Picture of the placed cells by unit, with the gcells that global routing left over capacity in red
+.PHONY: congestion-picture
+congestion-picture: $(BUILD_DIR)/congestion.png
+
+$(BUILD_DIR)/congestion.png: $(RESULTS_DIR)/5_3_fillcell.odb $(PROJECT_DIR)/flow/congestion_map.py
+	python3 $(PROJECT_DIR)/flow/congestion_map.py $(addprefix --lef ,$(filter %fakeram_256x128.lef %fakeregfile_64x64.lef,$(LEFS))) \
+	    $(RESULTS_DIR)/5_1_grt.def $(REPORT_DIR)/congestion_post_recover_power.rpt $@
+
 # ECO on the routed block
 # It repairs slew, load and hold on extracted parasitics, legalizes only new and resized cells, and routes
 # their nets again.
