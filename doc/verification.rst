@@ -35,7 +35,7 @@ run                                                   what it covers
                                                       so 128 are held and 6 dropped, with the sticky flag
 ``+test=edges``                                       edge bins, phi wrap, ties, energies of 0 and 65535, saturation,
                                                       threshold, windows, full and returning bins, an event with no tracks
-``+test=transfer,...,pair_wait``                      the eleven directed cases below
+``+test=transfer,...,partner_restart``                the twelve directed cases below
 ====================================================  ==============================================================
 
 Every run passes at eight lanes and on a four-lane build (``make bench``,
@@ -51,8 +51,8 @@ line's ``rst_n`` and ``adv_en``, in the line's transfer cycle, so a stall line
 carries the words of the line before it and its own words fall into a cycle
 that the block must ignore. A word meant for a given clock cycle therefore goes
 with the line before, and this is how ``reset_last`` puts words into the last
-cycle of the synchronized reset. The eleven directed cases below run one after another in a single
-run (``+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair,pair_wait``),
+cycle of the synchronized reset. The twelve directed cases below run one after another in a single
+run (``+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair,pair_wait,partner_restart``),
 because the sign-off takes at most twelve bench runs. Each case begins in reset
 and prints its own verdict.
 
@@ -106,6 +106,11 @@ case                    what it covers
                         cluster event N completes while the full event still waits for
                         its pairing and takes its place, and the full event leaves no
                         record
+``partner_restart``     boundary N twice on one stream, 1, 4, 8 or 9 cycles apart, with
+                        the other stream's boundary N in the cycle of the second, one
+                        cycle before it or one after, and both boundaries twice, so that
+                        the second boundary restarts the wait and a boundary of its own
+                        cycle is its partner
 ======================  =================================================================
 
 In ``copy_wait`` each group holds three track events. The first carries one
@@ -200,6 +205,36 @@ every complete cluster event would score the seven waiting full events, and
 with its expected records the case fails on the RTL at both lane counts, with
 their 448 records missing. The generator checks this difference, and the case
 passes with the rule of the specification.
+
+In ``partner_restart`` each group closes a 16-track event N - 1 with boundaries
+N from enabled cycle t on. In the first three groups cluster boundary N comes in
+t and again in t + 1, t + 4 or t + 8, in the same cycle as track boundary N.
+The repeated boundary restarts the wait, and the track boundary of its own cycle
+is its partner, so nothing is lost. The model used to pair that track boundary
+with the waiting cluster boundary of t and let the restarted wait run out, so it
+closed track event N as lost 9 cycles after the restart. A probe of the pattern
+with single-track events failed on the RTL at both lane counts in the record of
+event 3. At eight lanes the model expected it at position 153 with the mismatch
+flag, and the block gave it unflagged at 220. The block follows the
+specification, where two boundaries in one cycle are partners, and the model
+now pairs them first. With the former reading the case fails on the RTL at both
+lane counts from record 16 on (191 records expected, 175 of them mismatched and
+12 extra). The generator checks that the former reading changes the records of
+those three groups and of no other.
+
+The other groups take the neighbouring patterns, on which both readings agree.
+A track boundary one cycle after the restart is its partner, and the short
+cluster event N replaces the waiting event N - 1 as in ``pair_wait``. One cycle
+before the restart it is the partner of the first boundary, so the restarted
+wait runs out and track event N is closed as lost 9 cycles after the restart.
+In t + 9 the first wait has run out already and closes track event N - 1, whose
+records are flagged. Three groups swap the streams, and two send both boundaries
+twice. The groups come 200 cycles apart rather than a frame, because a restart
+completes cluster event N long before its track event closes, and a frame apart
+its records would end beyond the 540-cycle window that the event figure is held
+to. The second track events and the replaced events are discarded, so the model
+leaves the positions of the records after them open (74 of the 203 records at
+eight lanes and 75 at four), and the bench checks their contents only.
 
 The output monitor fails a record that is shown in two transfer cycles, and a
 record that is missing from the transfer cycle of its own enabled cycle.

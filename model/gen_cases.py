@@ -2114,6 +2114,137 @@ def pair_wait():
                 "full event waits for its pairing and so replaces it", stimulus, report=report)
 
 
+def partner_restart():
+    content = Content(2201)
+    stimulus = Stimulus(2202)
+    stimulus.reset(6, 8)
+    traffic = Traffic()
+    event, _ = read_events(content, traffic)
+
+    # Each group closes a 16-track event N - 1 with boundaries N at the offsets below from t. A stream that
+    # sends boundary N twice restarts its wait, and the other stream's boundary in the cycle of the restart
+    # is its partner, so nothing is lost (the first three groups, then with the streams swapped). One cycle
+    # after the restart the other boundary is a partner too, but one cycle before it is the partner of the
+    # first boundary, so the restarted wait runs out and the other stream closes event N as lost. In t + 9
+    # the first wait has run out already and closes event N - 1. Two groups send both boundaries twice. A
+    # repeated cluster boundary finds the buffer of event N - 1 held and opens nothing.
+    # (cluster boundaries, track boundaries, lost boundary as (offset, stream, event N - 1 or N))
+    plans = [((0, 4), (4,), None), ((0, 1), (1,), None), ((0, 8), (8,), None),
+             ((4,), (0, 4), None), ((5,), (0, 4), None), ((3,), (0, 4), (13, "cluster", 1)),
+             ((0, 4), (0, 4), None), ((0, 4), (1, 4), None),
+             ((0, 4), (5,), None), ((0, 4), (3,), (13, "track", 1)), ((0, 9), (9,), (9, "track", 0))]
+    restarted = [0, 1, 2]
+    # Boundaries come 200 cycles apart, not a frame. A restart completes cluster event N at once, so its
+    # records would otherwise end more than 540 cycles after it, beyond the bench's event figure bar.
+    frame = 200
+    start = 60
+    number = 40
+    groups = []
+    fulls = []
+    for cluster_at, track_at, lost in plans:
+        full = event(number, 16, bins=12)
+        place(traffic, start, full)
+        fulls.append(full)
+        t = start + frame
+        filler = (t * 0x9E3779B97F4A7C15) & ((1 << 50) - 1)
+        for offset in cluster_at:
+            traffic.put("cluster", t + offset, model.boundary_word(number + 1, filler))
+        for offset in track_at:
+            traffic.put("track", t + offset, model.boundary_word(number + 1, filler >> 1))
+
+        # Clusters in two bins after the first cluster boundary, and tracks on them before and after the
+        # cycle of a lost boundary
+        bins = content.random_bins(2)
+        clusters = [content.cluster_in(bins[0]) for _ in range(3)] + [content.cluster_in(bins[1]) for _ in range(4)]
+        offsets = [k for k in range(min(cluster_at) + 1, 40) if k not in cluster_at][:len(clusters)]
+        for offset, cluster in zip(offsets, clusters):
+            traffic.put("cluster", t + offset, cluster.word())
+        last = max(cluster_at + track_at)
+        placed = []
+        for offset, track in zip((min(track_at) + 2, last + 2, last + 5, last + 10, last + 16, last + 30, last + 60),
+                                 content.tracks(clusters, 7, near=0.9, spread=3.0)):
+            at = traffic.free(t + offset)
+            traffic.put("track", at, track.word())
+            placed.append((at - t, track))
+        groups.append((number, PROLOGUE + t, cluster_at, track_at, lost, placed))
+        start = t + frame
+        number += 2
+    place(traffic, start, Event(number))
+    traffic.pad(start + 360)
+
+    settings = Settings(w_eta=20, w_phi=18, w_shape0=4, w_shape1=5, win_eta=60, win_phi=60,
+                        penalty=bowl(16, 3, 3, floor=1))
+    settings = replace(settings, thresh=pick_thresh(fulls, settings, 0.5))
+    for offset, word in enumerate(packets(settings)):
+        traffic.put("track", offset, word)
+    stimulus.traffic(traffic)
+
+    def by_group(result):
+        records = {}
+        for record in result.records:
+            records.setdefault(record.event, []).append(record)
+        return [(records.get(full, []), records.get(full + 1, [])) for full, *_ in groups]
+
+    def report(results):
+        lines = []
+        for lanes in LANES:
+            result = results[lanes]
+            epoch = result.epochs[0]
+            losses = [(t + lost[0], lost[1], full + lost[2]) for full, t, _, _, lost, _ in groups if lost]
+            assert epoch.losses == losses, epoch.losses
+            refused = [x for x, _, _ in epoch.refusals]
+            # With its track boundary after the restart, the short cluster event N completes while event
+            # N - 1 waits for its pairing, and takes its place. A second track event N is discarded at the
+            # next pairing. Either discard flags the next record.
+            replaced = [len(track_at) == 1 and track_at[0] > cluster_at[-1]
+                        for _, _, cluster_at, track_at, _, _ in groups]
+            assert epoch.replacements == [(t + cluster_at[-1], full, full + 1) for (full, t, cluster_at, *_), late
+                                          in zip(groups, replaced) if late], epoch.replacements
+            discarded = False
+            for index, (full, t, cluster_at, track_at, lost, placed) in enumerate(groups):
+                older, newer = by_group(result)[index]
+                if len(cluster_at) == 2:
+                    assert t + cluster_at[1] in refused, full
+                if replaced[index]:
+                    assert not older, full
+                else:
+                    assert len(older) == 16 and older[0].mismatch == (discarded or lost == (9, "track", 0)), full
+                    assert all(r.mismatch == (lost == (9, "track", 0)) for r in older[1:]), full
+                discarded = len(track_at) == 2
+                if len(track_at) == 1:
+                    kept = [track for offset, track in placed if lost != (13, "track", 1) or offset < 13]
+                    assert [r.track.ident for r in newer] == [track.ident for track in kept], full
+                    assert newer[0].mismatch == (replaced[index] or lost == (13, "track", 1)), full
+                    assert all(r.mismatch == (lost == (13, "track", 1)) for r in newer[1:]), full
+                if index in restarted:
+                    assert all(r.checked for r in newer) and newer[0].q == t + frame + 3, full
+            lines.append(f"{lanes} lanes: {len(groups)} groups, lost boundaries only where the other stream's "
+                         f"boundary comes a cycle before the restart or the first wait ran out: {epoch.losses}")
+
+        # A block that paired a boundary with the waiting one before the boundary of its own cycle would
+        # close event N as lost in the first three groups, and only there
+        cycles = stimulus.cycles()
+        for lanes in LANES:
+            other = model.run(cycles, lanes, Options(same_cycle_partners=False))
+            theirs, ours = by_group(other), by_group(results[lanes])
+            changed = [index for index in range(len(groups))
+                       if [(r.expected_pos, r.data) for r in theirs[index][0] + theirs[index][1]]
+                       != [(r.expected_pos, r.data) for r in ours[index][0] + ours[index][1]]]
+            assert changed == restarted, changed
+            for index in restarted:
+                full, t, cluster_at, *_ = groups[index]
+                assert (t + cluster_at[1] + 9, "track", full + 1) in other.epochs[0].losses
+                assert all(r.mismatch for r in theirs[index][1]) and len(theirs[index][1]) < len(ours[index][1])
+            lines.append(f"{lanes} lanes: pairing with the waiting boundary first, event N of groups {changed} "
+                         f"would be closed as lost 9 cycles after the restart, with "
+                         f"{[len(theirs[i][1]) for i in changed]} flagged records instead of "
+                         f"{[len(ours[i][1]) for i in changed]} unflagged")
+        return lines
+    return Case("partner_restart", "boundary N twice on one stream, 1 to 9 cycles apart, with the other stream's "
+                "boundary N a cycle before, in or after the cycle of the second, and both streams twice",
+                stimulus, report=report)
+
+
 # Checks and files
 
 def signature(result):
@@ -2253,7 +2384,7 @@ def write(path, lines):
 
 BUILDERS = [workload, stall_directed, config_case, reset_mid, reset_adv_low, boundary_case, reuse, skew,
             overflow, edges, transfer, burst, config_first, lost, copy_wait, reset_last, held_buffer,
-            held_edge, settings_corner, boundary_pair, pair_wait]
+            held_edge, settings_corner, boundary_pair, pair_wait, partner_restart]
 
 
 def main(names):

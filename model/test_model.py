@@ -646,6 +646,50 @@ def test_second_boundary_restarts_wait():
                                                                      (3, "paired")]
 
 
+def test_same_cycle_partner_after_restart():
+    track = Item(100, 100, 100, 0, 0, 1)
+    cluster = Item(104, 100, 100, 0, 0)
+
+    def run(pattern):
+        cycles = frames([[boundary(1), words(track.word(), cluster.word())], 190])
+        stream_fields = {"track": ("trk_valid", "trk_data"), "cluster": ("clu_valid", "clu_data")}
+        for line, stream, word in pattern + [(71, "cluster", cluster.word()), (77, "track", track.word()),
+                                             (136, "track", model.boundary_word(3)),
+                                             (136, "cluster", model.boundary_word(3))]:
+            valid, data = stream_fields[stream]
+            cycles[line] = replace(cycles[line], **{valid: 1, data: word})
+        return model.run(cycles)
+
+    def restart(waiting, other_at):
+        other = "track" if waiting == "cluster" else "cluster"
+        return run([(70, waiting, model.boundary_word(2)), (74, waiting, model.boundary_word(2)),
+                    (74 + other_at, other, model.boundary_word(2))])
+
+    # Cluster boundary 2 in 70 and again in 74, with track boundary 2 in 74: the second cluster boundary
+    # restarts the wait and the track boundary of its own cycle is its partner, so nothing is lost. The
+    # repeated boundary finds the buffer of event 1 held and opens nothing, so track event 2 is scored
+    # with the 4-cycle cluster event 2 once boundary 3 closes it, in 136 + 3.
+    result = restart("cluster", 0)
+    assert result.epochs[0].losses == []
+    assert [(r.event, r.q, r.mismatch, r.match.found) for r in result.records] == \
+        [(1, 77, False, True), (2, 139, False, True)]
+    # The same with the streams swapped, and with the other boundary one cycle after the restart
+    assert restart("track", 0).epochs[0].losses == []
+    for waiting in ("cluster", "track"):
+        assert restart(waiting, 1).epochs[0].losses == [], waiting
+    # One cycle before the restart, the other boundary is the partner of the first one, so the restarted
+    # wait runs out and the other stream closes event 2 as lost in 74 + 9
+    result = restart("cluster", -1)
+    assert result.epochs[0].losses == [(83, "track", 2)]
+    assert [(r.event, r.q, r.mismatch) for r in result.records] == [(1, 76, False), (2, 86, True)]
+    assert restart("track", -1).epochs[0].losses == [(83, "cluster", 2)]
+    # Both streams repeat boundary 2 in one cycle, after partners in one cycle or one apart
+    for first_track in (70, 71):
+        pattern = [(70, "cluster", model.boundary_word(2)), (first_track, "track", model.boundary_word(2)),
+                   (74, "cluster", model.boundary_word(2)), (74, "track", model.boundary_word(2))]
+        assert run(pattern).epochs[0].losses == [], first_track
+
+
 def test_lost_track_boundary_and_packet_while_ignoring():
     track = Item(100, 100, 100, 0, 0)
     cluster = Item(110, 100, 100, 0, 0)

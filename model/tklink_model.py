@@ -260,6 +260,9 @@ class Options:
     refuse_held_buffer: bool = True
     # Off only to show that a case tells apart a block that queues every complete cluster event
     replace_waiting: bool = True
+    # Off only to show that a case tells apart a block that pairs a boundary with the waiting one of the
+    # other stream, before the boundary that came with it in the same cycle
+    same_cycle_partners: bool = True
 
 
 # Events
@@ -358,21 +361,24 @@ class Epoch:
             boundaries.append("track")
         if cluster_word is not None and self.cluster_word(x, cluster_word):
             boundaries.append("cluster")
-        for stream in boundaries:
-            self.partner(x, stream)
+        self.partner(x, boundaries)
         self.pair(x)
         self.start()
 
     # Partner boundaries
 
-    def partner(self, x, stream):
-        other = "cluster" if stream == "track" else "track"
-        if self.waits[other] is not None:
-            if self.waits[stream] is not None:
-                self.warn(x, "both streams wait for a partner")
-            self.waits[other] = None
-        else:
-            self.waits[stream] = x
+    def partner(self, x, boundaries):
+        if len(boundaries) == 2 and self.options.same_cycle_partners:
+            # The two boundaries of one cycle are partners, also when one stream waited already: its
+            # boundary there starts a new wait, which the other one ends at once
+            self.waits = {"track": None, "cluster": None}
+            return
+        for stream in boundaries:
+            other = "cluster" if stream == "track" else "track"
+            if self.waits[other] is not None:
+                self.waits[other] = None
+            else:
+                self.waits[stream] = x
 
     def expire(self, x):
         for stream, other in (("track", "cluster"), ("cluster", "track")):
