@@ -262,9 +262,11 @@ tracks or clusters from *t* + 9 on until its next boundary word, which is
 accepted as usual, also in *t* + 9. Configuration packets are still accepted.
 Every record of an event that was closed this way, on either stream, carries
 the mismatch flag. A stream without an open event closes nothing. Two
-boundaries in the same cycle are partners of each other. A second boundary on
-a stream that still waits for its partner starts a new wait, and the first is
-then never lost.
+boundaries in the same cycle are partners of each other, also when one of them
+restarts a wait. A second boundary on a stream that still waits for its
+partner starts a new wait, and the first is then never lost. Partners are
+found by the order in which boundaries arrive, and their event numbers are
+compared only when events are paired.
 
 For example, let track boundary 7 come in enabled cycle 1000 and cluster
 boundary 7 be lost. Cluster event 6 is closed in cycle 1009, and clusters are
