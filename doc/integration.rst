@@ -3,86 +3,148 @@ TKLink integration notes
 
 The chip carries nine copies of TKLink, one per 40-degree phi sector. Each is
 the same hardened layout, placed as a macro by the chip's top. This page says
-what the top gets and what it must provide.
+what the top gets and what it must provide. Its figures come from the layout
+of release 1.0 (commit and run in the README), except where a row names
+another run.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of the routed block into
-``build/flow/views``.
+``build/flow/views``, and ``make views-check`` reads them back as the top
+will (see the plan, Read-back of the views).
 
 =====================  ==================================================================
 file                   content
 =====================  ==================================================================
 ``tklink.gds``         the layout, with the SRAM macros as their kit views
-``tklink.lef``         the abstract, with the keep-out and the corridor left open
+``tklink.lef``         the abstract: every pin with its layer and shape, obstructions over
+                       all that the block uses on M1 to M7, the keep-out and the corridor
+                       left open
 ``tklink_slow.lib``    timing model at SS (0.63 V, 100 C)
 ``tklink_fast.lib``    timing model at FF
 ``tklink.v``           the routed netlist, scan chains stitched
 ``tklink.scandef``     the order of every scan chain, with each element's inversion
-``tklink.spef``        the extracted parasitics
-``tklink_func.sdc``    the functional constraints as the layout was timed with them
+``tklink.spef``        the extracted parasitics, one file for both corners
+``tklink_func.sdc``    functional constraints, without the block's driving cells
+``tklink_shift.sdc``   shift-mode constraints, likewise
 =====================  ==================================================================
 
 Each timing model is written in a session with only its own corner loaded,
 from constraints without the port driving cells, so the top's own drivers
-count once. The SRAMs have typical-only timing views in the kit, so every
-path through them in these models is an estimate.
+count once. The kit has one set of extraction rules, so the same SPEF serves
+both models. The models carry no OCV derates on their clock-to-output arcs or
+clock figures, so the top applies its own 5% derates to them, as the block
+did inside. A model cannot give the clock path that a port's register shares
+with the block's reference register any credit, so the top sees up to 38.9
+ps less slack than the block's own timing at SS and 12.8 ps at FF (run 013's
+layout, hold at a scan output). Every path through an SRAM in these models
+rests on the kit's typical-only SRAM views and is an estimate.
 
 Outline and pins
 ----------------
 
 The die is 212.058 x 151.470 um. Every pin is on the edge that faces its
-partner.
+partner, on M4 on the west and east edges and on M5 on the south edge. The
+positions below are pin centres from the die's south-west corner, and the
+LEF gives each pin's shape.
 
-=========  ===================================================================
-edge       pins
-=========  ===================================================================
-west       ``trk_valid``, ``trk_data``, ``clu_valid``, ``clu_data``
-east       ``lnk_valid``, ``lnk_data``
-south      ``core_clk``, ``rst_n``, ``adv_en``, ``scan_en``, ``scan_in``, ``scan_out``
-=========  ===================================================================
+=========  ==============  ======  ======================================================
+edge       pins            layer   position
+=========  ==============  ======  ======================================================
+west       ``trk_valid``   M4      y = 46.764
+west       ``trk_data``    M4      64 pins between y = 5.004 and 58.476
+west       ``clu_valid``   M4      y = 48.204
+west       ``clu_data``    M4      64 pins between y = 49.356 and 64.428
+east       ``lnk_valid``   M4      y = 39.948
+east       ``lnk_data``    M4      96 pins between y = 5.004 and 64.428
+south      ``rst_n``       M5      x = 85.836
+south      ``scan_in``     M5      8 pins between x = 85.932 and 86.604
+south      ``core_clk``    M5      x = 102.828
+south      ``scan_en``     M5      x = 102.924
+south      ``adv_en``      M5      x = 103.020
+south      ``scan_out``    M5      8 pins between x = 125.580 and 126.252
+=========  ==============  ======  ======================================================
+
+The south pins stand under the keep-out, the inputs west of the corridor and
+the scan outputs east of it.
+
+Keep-out and corridor
+---------------------
+
+The keep-out is a 40.554 x 40.5 um square at (85.752, 30.24), centred at half
+the width and a third of the height. The block has no cells there, no signal
+wires on M1 to M7 and no M8 straps, so the top may place its thermal diode
+and process monitor there and route to them on M1 to M8. The block's M9
+supply straps cross the keep-out, so the top can tap them there.
+
+A corridor 4 um wide, from x = 104.029 to 108.029 um, runs from the
+keep-out's south side to the south edge. The block leaves M5 to M7 free
+there for the top's wires to the diode and monitor. The block's own cells
+and its M1 to M4 wires do stand under the corridor, so the top may route in
+it on M5 to M7 but not place cells in it.
+
+Supplies and IR drop
+--------------------
 
 The supplies ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, one
 of each net every 10.8 um, with the centres of the ``VSS`` straps at
 x = 3.58 + 10.8k um and those of the ``VDD`` straps at x = 8.98 + 10.8k um.
-The top joins its own M9 or a higher grid to them. In the top's IR budget the block's drop adds
-to the top's, so the 3% per rail of the specification is shared between the
-two levels.
+The top joins its own M9 or a higher grid to them.
 
-Keep-out
---------
+The block's own static drop, fed at its M9 straps with ideal supplies, is
+0.58% on ``VDD`` and 0.62% on ``VSS`` at the workload's activity (run 014).
+It adds to the drop of the top's grid, so of the specification's 3% per rail
+the top keeps 2.38% for its own grid up to the block's straps. The drop rests
+on the specification's SRAM powers and is an estimate.
 
-The keep-out is a 40.554 x 40.5 um square at (85.752, 30.24), centred at half
-the width and a third of the height. The top places its thermal diode and
-process monitor there. The block has no cells there, no signal wires on M1 to
-M7 and no M8 straps. Its M9 supply straps cross the keep-out, so the top can
-tap them. A corridor 4 um wide on M5 to M7, from x = 104.029 to 108.029 um,
-runs from the keep-out's south side to the south edge, free of block wires,
-for the top's wires to the diode and monitor.
+Clock
+-----
 
-Clock, reset and enable
------------------------
+``core_clk`` reaches the registers 252 ps after the pin at SS on average, and
+the latest register at 265 ps. At FF the mean is 154 ps and the latest 165
+ps. The port budgets count from the mean arrival, so the top's clock tree
+must reach the nine blocks' ``core_clk`` pins with equal latency, and time
+the ports with the models, whose clock arcs include the block's tree. The pin
+presents 6.4 fF. The block was timed with a BUFx2 cell driving the pin, which
+gives 19 to 39 ps of transition there, and the models accept up to 315 ps,
+but a slower edge lengthens the insertion that the budgets rest on, so the
+top should keep the transition at the pin within 40 ps. The skew inside the
+block is 26.0 ps at SS and the register clock slew at most 23.8 ps at the
+typical corner (sign-off run 014).
 
-``core_clk`` reaches the registers about 257 ps after the pin at SS and 155
-ps at FF (mean insertion of the routed tree in sign-off run 013). The port budgets count from that
-mean arrival, so the top's clock tree should reach the nine blocks' pins with
-equal latency.
+Enable and reset
+----------------
 
 ``adv_en`` comes from the chip's frame sequencer and is registered at its
 pin. It has 470 ps of the period outside the block. Words move at the stream
 ports only in the cycle after a cycle with ``adv_en`` high, in both
 directions. The propagator, the clusterizer and the particle-flow builder
 must therefore register ``adv_en`` at their own ports in the same way, so that
-each word is taken exactly once across a stall. ``rst_n`` is synchronized
-inside by two flip-flops, so it can come from any clock. Its wire from the
-pin to the first stage is bounded to 300 ps.
+each word is taken exactly once across a stall.
+
+``rst_n`` is synchronized inside by two flip-flops, so it can come from any
+clock. Its wire from the pin to the first stage is bounded to 300 ps. No word
+presented while the block is in reset, its last cycle included, is accepted,
+and both streams start at their first boundary after reset.
 
 Scan
 ----
 
-The block has 8 scan chains of 1,475 and 1,476 flip-flops from ``scan_in[i]``
-to ``scan_out[i]``, shifted with ``scan_en`` high at up to 100 MHz. Every
-element's output is inverted, and ``tklink.scandef`` gives the inversion of
-each. ``scan_en`` must be static during capture, since its buffer tree is not
-timed for launch from shift.
+The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``: chain 0
+of 1,475 flip-flops and chains 1 to 7 of 1,476 each, shifted with ``scan_en``
+high at up to 100 MHz. Every element's output is inverted, and
+``tklink.scandef`` gives the inversion of each. ``scan_en`` must be static
+during capture, since its buffer tree is not timed for launch from shift.
+The scan ports have a budget of 283 ps of the period in functional mode and
+3 ns in shift mode.
+
+Power
+-----
+
+At the sustained workload (the bench's ``workload`` run, at the typical
+corner) the block draws 41.8 mW (run 014). The SRAMs take 35.0 mW of it, at
+the specification's macro powers, and the standard cells 6.8 mW, of which the
+clock tree is 2.6 mW and leakage 1.3 mW. Glitch power is left out, since the
+activity comes from a simulation without cell delays. The SRAM share is an
+estimate.

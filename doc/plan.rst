@@ -174,17 +174,17 @@ The functional constraints are read again once the tree stands, so that the
 port budgets count from the registers' mean clock arrival. Setup and hold are
 then repaired at both corners with a hold margin of 10 ps.
 
-The figures below are those of the signed-off layout, run 013.
+The figures below are those of the signed-off layout, run 014.
 
 ===============================  ======  ==============  ===============
 figure                           limit   tree stage      routed
 ===============================  ======  ==============  ===============
-insertion at SS                  300 ps  269.2 ps        275.8 ps
-insertion at FF                          161.8 ps        171.4 ps
-skew at SS                       30 ps   20.6 ps         29.7 ps
-skew at FF                       30 ps   13.8 ps         25.5 ps
-SRAM clocks from the mean at SS          -21 to +5 ps    -59 to -44 ps
-worst register clock pin slew            32.7 ps         32.4 ps
+insertion at SS                  300 ps  262.1 ps        265.3 ps
+insertion at FF                          157.6 ps        164.8 ps
+skew at SS                       30 ps   20.9 ps         25.8 ps
+skew at FF                       30 ps   14.8 ps         20.6 ps
+SRAM clocks from the mean at SS          -61 to -4 ps    -80 to -67 ps
+worst register clock pin slew            32.6 ps         34.1 ps
 ===============================  ======  ==============  ===============
 
 Skew is the spread of the registers' clock arrivals, each taken midway
@@ -193,9 +193,11 @@ between its early and late value so that the 5% derates do not count.
 the routed layout. The tree-stage figures for the SRAM clocks rest on an
 estimate of their M7 wire at the least width, so they move most once routed.
 Insertion is the latest register's arrival. At the typical corner the
-sign-off command measured a worst register clock slew of 24.1 ps in run 013.
-Its own skew figure for that run is 30.2 ps, 0.2 ps over the budget, while the
-clock report gives 29.7 ps by the measure above.
+sign-off command measured a worst register clock slew of 23.8 ps in run 014.
+Its own skew figure, the spread of the arrivals without derates, is 26.0 ps
+at SS. In run 013 it was 30.2 ps, 0.2 ps over the budget, set by three
+flip-flops of lane 1 on a leaf whose cluster reached through the gap at the
+keep-out's north-east corner (run 014's record).
 
 Size
 ----
@@ -238,16 +240,16 @@ that adds 860.7 um2 and no cells. The nine SRAM macros add 11,469.9 um2 by
 their LEF outlines.
 
 The layout adds port and repair buffers, the clock tree and hold cells. The
-table follows run 013, whose RTL (commit e8caf50) synthesized to 42,861 cells
-and 6,831.7 um2. Taps, fill and decap are not counted.
+table follows run 014, whose RTL (commit 5cea2e2) synthesized to 42,881 cells
+and 6,834.6 um2. Taps, fill and decap are not counted.
 
 ================================  ======  =============
-stage of run 013                  cells   cell area um2
+stage of run 014                  cells   cell area um2
 ================================  ======  =============
-synthesis                         42,861  6,831.7
-after the scan swap (derived)     42,861  7,692.5
-placement                         45,893  8,014.7
-routed, with tree and hold cells  57,960  8,971.7
+synthesis                         42,881  6,834.6
+after the scan swap (derived)     42,881  7,695.4
+placement                         45,530  8,005.7
+routed, with tree and hold cells  58,721  9,021.8
 ================================  ======  =============
 
 The specification estimates about 48,000 placed cells. The RTL as frozen
@@ -267,6 +269,7 @@ RTL                 synthesized  flip-flops  track queue        settings unit   
 917b1a0, frozen     33,223       6,895       1,003, 390         3,203, 1,750       41,391
 6379c5d, review     39,826       10,641      6,581, 4,126       3,673, 1,750       52,271
 e8caf50, snapshots  42,861       11,807      6,600, 4,126       6,664, 2,916       57,960
+5cea2e2, this plan  42,881       11,807      6,611, 4,126       6,690, 2,916       58,721
 ==================  ===========  ==========  =================  =================  ======
 
 The skid's 60 added words of 62 bits are 3,720 of the queue's 3,736 added
@@ -274,7 +277,7 @@ flip-flops, and two snapshots of the 580 settings bits are 1,160 of the
 settings unit's 1,166. The queue grew by 5,597 cells and the snapshots added
 2,991, which is 8,588 of the 9,638 cells that the design gained after the
 freeze. The layout also adds more cells for each synthesized cell than before,
-1.35 in run 013 against 1.25 in run 011. We have not traced which units the
+1.37 in run 014 and 1.35 in run 013 against 1.25 in run 011. We have not traced which units the
 added buffers and hold cells serve. The estimate is kept as the specification
 gives it, and the design is sized by its function and neither padded nor cut
 to meet it.
@@ -291,11 +294,11 @@ since then, and the larger design fills it further. Utilization counts cells,
 taps (58.3 um2, from placement on) and macros over the core.
 
 =========================  ===============  ===========
-stage of run 013           cells, um2       utilization
+stage of run 014           cells, um2       utilization
 =========================  ===============  ===========
-floorplan, after the swap  7,692.5          61.1%
-placement                  8,014.7          62.4%
-routed                     8,971.7          65.4%
+floorplan, after the swap  7,695.4          61.2%
+placement                  8,005.7          62.3%
+routed                     9,021.8          65.6%
 =========================  ===============  ===========
 
 The keep-out is a square of 5% of the die area, about 40 um on a side, centred
@@ -334,8 +337,8 @@ Budgets
 =================  ====================================================================================
 item               plan
 =================  ====================================================================================
-cells              about 48,000 placed in the specification's estimate, 57,960 placed in run 013 (Size)
-flip-flops         about 11,800 (11,807 in run 013), in 8 scan chains of under 1,500
+cells              about 48,000 placed in the specification's estimate, 58,721 placed in run 014 (Size)
+flip-flops         about 11,800 (11,807 in run 014), in 8 scan chains of under 1,500
 clock              insertion under 300 ps at SS, skew under 30 ps
 threshold voltage  LVT throughout, SLVT at most 28% of cells
 IR drop            3% per rail, with 3.5 mW per 256x128 and 1.5 mW for the 64x64
@@ -382,19 +385,27 @@ these. On the routed layout of run 013 the clock wire takes 1.8 ps at SS and
 without the parasitics misses 478 of the 488 port checks at SS by up to
 152 ps, and gives a latest clock arrival 81 ps early.
 
+The first rows come from run 013's layout and the others from run 014's, by
+``make views-check`` in each run.
+
 =====================================  ===============  ===============
-figure on run 013's layout             SS               FF
+figure                                 SS               FF
 =====================================  ===============  ===============
-largest difference at an output        -1.04 ps         -0.93 ps
-largest difference at an input         +3.19 ps         +3.59 ps
-latest clock arrival, block and model  283.66, 284.13   175.52, 176.11
-earliest, block and model              191.56, 191.95   112.66, 113.19
-largest share of an allowance used     31%              27%
+013, largest difference at an output   -1.04 ps         -0.93 ps
+013, largest difference at an input    +3.19 ps         +3.59 ps
+013, latest clock, block and model     283.66, 284.13   175.52, 176.11
+013, largest share of an allowance     31%              27%
+014, largest difference at an output   -1.39 ps         -1.23 ps
+014, largest difference at an input    +2.34 ps         -2.70 ps
+014, latest clock, block and model     273.00, 273.71   169.34, 170.12
+014, earliest, block and model         165.60, 166.13   98.38, 99.07
 =====================================  ===============  ===============
 
-The largest input differences are those of ``clu_data[10]``, whose hold slack
-is 3.19 ps higher through the model at SS, on the optimistic side. Hold at the
-top should keep that margin on the stream inputs with long wires. The
+In run 013 the largest input differences were those of ``clu_data[10]``,
+whose hold slack was 3.19 ps higher through the model at SS, on the
+optimistic side. In run 014 they are those of ``trk_data[4]``, 2.34 ps higher
+for hold at SS and 2.70 ps lower for setup at FF. Hold at the top should keep
+that margin on the stream inputs with long wires. The
 functional mode alone is read back. ``scan_en`` is constant in it, and reset
 is left out because its bound ignores the clock latency, which the model's
 arcs include.

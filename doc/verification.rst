@@ -243,9 +243,7 @@ longest event takes 281 enabled cycles at eight lanes and 537 at four, in
 ``skew`` and ``burst``, and the latency stays at 18 and 22. Runs that break the
 contract on purpose take longer: the 124-track event of ``overflow`` takes 514
 at eight lanes and 1010 at four, and the last run takes 286 and 574, the latter
-in ``held_buffer``, where event 10 waits for the full event 9. While
-``held_edge`` fails, the last run's latency figure reads 558 at eight lanes,
-because the bench then compares shifted records. The four-lane figures are
+in ``held_buffer``, where event 10 waits for the full event 9. The four-lane figures are
 outside the 540-cycle window, as expected for traffic that the contract
 excludes. ``make signoff`` runs the four-lane build and fails when one of its
 runs fails, but no bar applies to its figures.
@@ -253,10 +251,13 @@ runs fails, but no bar applies to its figures.
 Mutants and coverage
 --------------------
 
-In the whole sign-off run 013 the mutant check caught 26 of 30 drawn mutants
-(86.7%, against a bar of 85%) and 20 of 20 in control logic, and proved one
-more equivalent. Four mutants survive. Three are those of runs 011 and 012,
-and the fourth, which run 011 had set aside, is drawn again. We found no test
+In the whole sign-off run 014 the mutant check caught 27 of 30 drawn mutants
+(90%, against a bar of 85%) and 19 of 20 in control logic (95%, against 70%),
+proved one more equivalent and set one aside. In a sign-off of the same RTL
+on an older layout one more control mutant survived, the bank writer's
+boundary refusal without the term for an event whose close is still on its
+way to the fetch unit. ``boundary_pair`` was written for it, and a copy of the
+RTL without that term fails it. Four mutants survive, and we found no test
 for them, for these reasons:
 
 ================================================  ===============================================
@@ -271,8 +272,10 @@ survivor                                          reason
                                                   queued events of a copy, a read of the copy in
                                                   the boundary's cycle always comes from such an
                                                   event, so the term no longer changes anything
-``tkl_fetch`` lane 2 stored bit without access    the lane loads its stored bit only on a beat, and
-                                                  a load in reset is overwritten before use
+``tkl_bank_writer`` bin count bit 3 held at 1     equivalent: the count of a bin then runs from 9
+                                                  to 15 and wraps to 8 after the eighth cluster,
+                                                  and every use of it (the pair bit, the word
+                                                  address, the test for 8) sees the same values
 ================================================  ===============================================
 
 Before the settings unit changed, the copy-wait survivor was a weakness of
@@ -280,8 +283,8 @@ the test set: apart from ``copy_wait`` no run makes a settings copy wait, at
 either lane count, and against the RTL of run 012 with this mutant
 ``copy_wait`` failed one record more. Against the current RTL the mutant
 passes every run, for the reason in the table, while a copy of the RTL
-without the wait fails ``copy_wait``. In run 013 all runs together cover
-every line and branch of the RTL (576 lines, 227 branches), against bars of
+without the wait fails ``copy_wait``. In run 014 all runs together cover
+every line and branch of the RTL (580 lines, 229 branches), against bars of
 90%.
 
 Four-state reset simulation
