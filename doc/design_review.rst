@@ -161,9 +161,10 @@ The changes of the second review (transfer cycles, the 128-track queue,
 configuration before the first boundary, lost boundaries, and the copy wait
 and snapshots of the settings unit) were reviewed against the requirements,
 the interface specification and the plan. The review reported two cases, and
-verification added a third from a test weakness. Each now has a directed
-bench case, run first on the RTL of run 013 and then on the current RTL at
-eight lanes and at four.
+verification added three more: one from a test weakness and two where the
+cases of this review found the specification silent. Each now has a directed
+bench case, run on the current RTL at eight lanes and at four, and the cases
+of T1 to T3 also on the RTL of run 013, where they failed.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +208,23 @@ eight lanes and at four.
        reached only when the boundaries of events N - 2 and N - 1 are refused.
        The RTL needed no change.
      - ``settings_corner``
+   * - T4
+     - With the track boundary 4 cycles after the cluster boundary that closed
+       a full event, a second cluster boundary 1 to 3 cycles later dropped the
+       full event's 64 records, while the specification and the model scored
+       them. The fetch unit keeps one complete cluster event waiting, and the
+       short event replaced it.
+     - low
+     - Outside the stream contract. The specification now states that one
+       complete cluster event waits and that a newer one replaces it, which
+       discards the older and flags the next record. The RTL is unchanged.
+     - ``pair_wait``
+   * - T5
+     - The specification said nothing of the queue's four closed track events
+       that wait, nor that a track event is discarded as soon as the cluster
+       stream's open event is ahead of it, and the model differed from the RTL
+       in both once a case reached them.
+     - low
+     - Outside the stream contract. The specification now gives both rules as
+       the RTL has them, and the model follows.
+     - ``queue_full``

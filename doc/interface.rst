@@ -242,9 +242,12 @@ When the oldest complete cluster event and the oldest track event not yet
 scored carry the same number, they are scored together. When one of them is
 behind the other, its whole event is discarded (a track event with no records,
 a cluster event with no scoring) and the next record carries the mismatch
-flag. Each discard sets the flag once, and a record clears it. Discards before
-the first pairing after reset set no flag, so after reset both streams start
-at the first event number that both have delivered.
+flag. When no complete cluster event waits and no event is being scored, the
+oldest track event is also compared with the cluster stream's open event, and
+is discarded in the same way when it is behind it, since its partner can no
+longer come. Each discard sets the flag once, and a record clears it.
+Discards before the first pairing after reset set no flag, so after reset
+both streams start at the first event number that both have delivered.
 
 The block keeps one complete cluster event waiting for its pairing. A cluster
 event that becomes complete while another still waits takes its place, and
@@ -308,6 +311,15 @@ are held is dropped, and gives no record. The track overflow flag is then set
 in every later record until reset. With the contract kept no track is
 dropped, because at most two events are held at once, the one being scored
 and the next, however fast their tracks come.
+
+Besides the open track event, the queue keeps at most four closed track
+events. A closed event waits until its last track has left the queue, or
+until it is discarded. A track boundary or a lost boundary closes the open
+event only while fewer than four wait. Otherwise the open event stays open
+and unflagged, a track boundary opens nothing, and the tracks that follow
+join the open event (after a lost boundary they are still ignored until the
+next boundary). A track boundary that finds no open event opens one, however
+many wait. With the contract kept at most one closed event waits.
 
 Bank writer rules
 -----------------

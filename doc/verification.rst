@@ -35,7 +35,7 @@ run                                                   what it covers
                                                       so 128 are held and 6 dropped, with the sticky flag
 ``+test=edges``                                       edge bins, phi wrap, ties, energies of 0 and 65535, saturation,
                                                       threshold, windows, full and returning bins, an event with no tracks
-``+test=transfer,...,partner_restart``                the twelve directed cases below
+``+test=transfer,...,queue_full``                     the thirteen directed cases below
 ====================================================  ==============================================================
 
 Every run passes at eight lanes and on a four-lane build (``make bench``,
@@ -51,8 +51,8 @@ line's ``rst_n`` and ``adv_en``, in the line's transfer cycle, so a stall line
 carries the words of the line before it and its own words fall into a cycle
 that the block must ignore. A word meant for a given clock cycle therefore goes
 with the line before, and this is how ``reset_last`` puts words into the last
-cycle of the synchronized reset. The twelve directed cases below run one after another in a single
-run (``+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair,pair_wait,partner_restart``),
+cycle of the synchronized reset. The thirteen directed cases below run one after another in a single
+run (``+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair,pair_wait,partner_restart,queue_full``),
 because the sign-off takes at most twelve bench runs. Each case begins in reset
 and prints its own verdict.
 
@@ -111,6 +111,13 @@ case                    what it covers
                         cycle before it or one after, and both boundaries twice, so that
                         the second boundary restarts the wait and a boundary of its own
                         cycle is its partner
+``queue_full``          five or six track boundaries 1 to 3 cycles apart while the
+                        cluster stream sends no boundary or is stalled behind a held
+                        buffer, so that the fifth and sixth find four closed events
+                        waiting and open nothing, and a lost close that finds four
+                        waiting, with tracks after each of them. Two short epochs
+                        after a reset, in which a lost close leaves four waiting and
+                        no open event and a track boundary still opens one
 ======================  =================================================================
 
 In ``copy_wait`` each group holds three track events. The first carries one
@@ -232,9 +239,78 @@ records are flagged. Three groups swap the streams, and two send both boundaries
 twice. The groups come 200 cycles apart rather than a frame, because a restart
 completes cluster event N long before its track event closes, and a frame apart
 its records would end beyond the 540-cycle window that the event figure is held
-to. The second track events and the replaced events are discarded, so the model
-leaves the positions of the records after them open (74 of the 203 records at
-eight lanes and 75 at four), and the bench checks their contents only.
+to. The second track events are discarded against the open cluster event as
+soon as the fetch is idle, so the events after them pair on time. The model
+leaves the positions of 7 of the 203 records open at both lane counts, after
+the replaced events, and the bench checks their contents only.
+
+In ``queue_full`` each group closes a base event B with track boundaries B + 1
+to B + 4, one to three cycles apart. Events B to B + 3 then wait as closed
+events and B + 4 is open, so the next one or two track boundaries find four
+waiting and open nothing, and their tracks join event B + 4. In three groups the
+cluster stream sends no boundary until cluster boundary B + 4 comes in the cycle
+of the last track boundary. Event B still waits for its pairing then, and the
+refused track boundary is the partner of that cluster boundary, so nothing is
+lost. Cluster event B + 4 is then the open event, and once event B is scored,
+events B + 1 to B + 3 are discarded against it one after another. In the other
+two groups, cluster boundary B + 2 closes the short cluster event B + 1 and
+finds the buffer of the 32-track event B held, which leaves the cluster stream
+with no open event. A lone cluster boundary, refused as well, then has no
+partner, and the track stream's lost close 9 cycles later finds four waiting.
+Event B + 4 stays open and unflagged, but the tracks from that cycle up to the
+next track boundary are ignored. That boundary opens nothing either, and the
+tracks after it join event B + 4 again. Event B + 4 pairs with its own cluster
+event a frame later and its first record is flagged.
+
+Two groups show the early discard in the records. In the first a packet comes
+just before the boundary that opens nothing. Event B + 4 keeps the settings of
+the event two before, as it must, and the recovery event 306 opens long after
+events B + 1 to B + 3 were discarded, so it takes the packet. In the third
+group track boundary B + 6 closes event B + 4 200 cycles after the burst and
+B + 7 follows 3 cycles later. Only event B + 4 waits then, so B + 7 opens an
+event, which takes the last two tracks and is discarded against cluster event
+B + 8. After the probes of the first epoch, two short epochs follow a reset. In
+each, a one-track event and two short events wait behind an 11-track event,
+cluster boundary 3 finds a held buffer, and a lone cluster boundary makes the
+track stream's lost close the fourth closed event, with no open event left.
+Track boundary 8 comes 5 cycles after that close or in its cycle, and opens
+event 8 all the same.
+
+The generator checks each of these outcomes, and that three other readings
+would give other records: a block that opens an event at every track boundary
+(events B + 4 would keep only the tracks before the first refused boundary), a
+block that compares track events with complete cluster events only (event 306
+would take the settings from before the packet and event B + 6 would keep
+three records) and a block whose boundary opens nothing with four waiting and
+no open event (track 980 of the short epochs would give no record). Events
+B + 4 open before event B is scored, so they take the settings of the event two
+before and their leave times are open. The bench checks 60 of the 219 records
+for contents only.
+
+We count an event as waiting up to the cycle in which its last track leaves the
+queue, and an event discarded against the open cluster event up to the cycle in
+which the fetch releases it. The model warns when a boundary falls near either
+edge, and the case keeps clear of them. Single-track probes swept over the
+first edge found the RTL on the model's side at both lane counts: a boundary in
+the last track's leave cycle opens nothing, and one in the next cycle opens an
+event. The second edge was not swept.
+
+The specification does not give the cycle of a discard against the open
+cluster event, and the model takes it from the block. The fetch sees a
+boundary on the cluster stream 3 cycles after it and a new track event 2
+cycles after its boundary, as for complete events, and it compares only while
+idle. It is idle 2 cycles after the last track of a scored event has left the
+queue, and a discarded event holds it until every track of that event has
+reached the ring, 4 cycles after its arrival, and until the event has closed.
+In ``lost`` track event 11 is discarded 3 cycles after cluster boundary 12,
+and in a model test a closed event and the open event after it are discarded
+2 and 4 cycles after the last track of the event before them has left. The flag of such a discard goes
+to the next track that leaves the queue. Before this rule, the case failed on
+the RTL at both lane counts (records 26 to 29 differed in their scores and
+records 87 and 88 were missing), because the model kept the events waiting
+until the pairing of event B + 4. The rule also lets the model check the
+positions of records after such discards in nine other cases, which it
+formerly left open, and the bench agrees with all of them.
 
 The output monitor fails a record that is shown in two transfer cycles, and a
 record that is missing from the transfer cycle of its own enabled cycle.

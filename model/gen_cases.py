@@ -1392,7 +1392,10 @@ def lost():
             at = {k: origin + starts[k] for k in range(len(starts))}
             assert epoch.losses == [(at[1] + 9, "cluster", 10), (at[4] + 9, "track", 13),
                                     (at[8] + 9, "cluster", 17), (at[8] + 18, "track", 18)], epoch.losses
-            assert epoch.discards == [(at[3], "track", 11), (at[5], "cluster", 14)], epoch.discards
+            # Track event 11 is discarded as soon as the fetch sees cluster event 12 open, three cycles after
+            # its boundary
+            assert epoch.discards == [(at[5], "cluster", 14)], epoch.discards
+            assert epoch.early_discards == [(at[2] + 3, 11)], epoch.early_discards
             assert not epoch.drops
             by_event = {}
             for record in result.records:
@@ -2245,6 +2248,312 @@ def partner_restart():
                 stimulus, report=report)
 
 
+
+def queue_full():
+    content = Content(2301)
+    stimulus = Stimulus(2302)
+    stimulus.reset(6, 8)
+    traffic = Traffic()
+    event, stray = read_events(content, traffic)
+
+    # Track boundaries B + 1 to B + 4 a few cycles apart close the base event B and the next three, which then
+    # wait as closed events, and B + 4 stays open. One or two more track boundaries find four waiting and open
+    # nothing, and the tracks after them join event B + 4.
+    # In a silent group the cluster stream sends no boundary until cluster boundary B + 4 comes with the last
+    # track boundary, closes cluster event B and opens B + 4. A frame later both streams close event B + 4, and
+    # B + 1 to B + 3 are discarded at its pairing.
+    # In a held group cluster boundary B + 1 comes with its track boundary and closes the 32-track event B, and
+    # cluster boundary B + 2 closes the short event B + 1 and finds the buffer of B held. With no open cluster
+    # event, a lone cluster boundary 13 cycles after the last track boundary is refused too, and the track
+    # stream's lost close 9 cycles later finds four waiting. Event B + 4 stays open, but tracks are ignored up
+    # to the next track boundary, 11 cycles later, which opens nothing either. A frame later a new track
+    # boundary closes event B + 4 as cluster boundary B + 4 opens its cluster event, and both streams close them
+    # a frame after that.
+    # An early group is a silent one in which track boundary B + 6 closes event B + 4 200 cycles later, and
+    # B + 7 follows 3 cycles after it, before any cluster event ahead of B + 1 to B + 3 is complete. Those
+    # three were discarded against the open cluster event B + 4 once event B was scored, so B + 7 opens an
+    # event. Cluster boundary B + 6 then closes cluster event B + 4.
+    # The cluster boundaries of the recovery frames come 4 cycles after the track boundaries, so that the
+    # discards they bring fall after the boundary of the event four later.
+    # In the first group a packet comes just before the boundary that opens nothing. Event B + 4 must not take
+    # it, and the next base event must.
+    # (kind, cycles between the track boundaries, track boundaries, packet)
+    plans = [("silent", 3, 5, True), ("silent", 1, 6, False), ("early", 3, 5, False), ("held", 3, 5, False),
+             ("held", 2, 6, False)]
+    weights = Settings(w_eta=20, w_phi=24, w_shape0=4, w_shape1=3, win_eta=60, win_phi=60,
+                       penalty=bowl(16, 3, 3, floor=1))
+    heavier = replace(weights, w_eta=60)
+    start = 60
+    number = 300
+    groups = []
+    bases = []
+    for kind, spacing, count, packet in plans:
+        held = kind == "held"
+        base = event(number, 32 if held else 16, step=4 if held else 8, bins=12)
+        place(traffic, start, base)
+        bases.append(base)
+        t = start + 200
+        times = [t + spacing * k for k in range(count)]
+        last = times[-1]
+        filler = (t * 0x9E3779B97F4A7C15) & ((1 << 50) - 1)
+        for k, at in enumerate(times):
+            traffic.put("track", at, model.boundary_word(number + 1 + k, filler))
+        if spacing > 1:
+            for at in times[:3]:
+                traffic.put("track", at + 1, content.track_anywhere().word())
+
+        opened = Event(number + 4, content.groups(content.random_bins(3), 2, 4))
+        tracks = iter(content.tracks(opened.clusters(), 40, near=1.0, spread=3.0))
+        kept, ignored, late = [], [], []
+
+        def put_track(at, into):
+            track = next(tracks)
+            traffic.put("track", at, track.word())
+            into.append((at, track))
+        for gap in range(1, spacing):
+            if packet and gap == spacing - 1:
+                traffic.put("track", times[3] + gap, model.config_word(0x00, heavier.w_eta | heavier.w_phi << 8))
+            else:
+                put_track(times[3] + gap, kept)
+        before = len(kept)
+        for at in times[4:-1]:
+            for gap in range(1, spacing):
+                put_track(at + gap, kept)
+
+        if held:
+            # Clusters of event B + 1 between the first two boundaries, and a cluster boundary refused at each
+            # stage, with clusters after it that are ignored
+            traffic.put("cluster", t, model.boundary_word(number + 1, filler >> 1))
+            for gap in range(1, spacing):
+                traffic.put("cluster", t + gap, content.cluster_in(content.random_bins(1)[0]).word())
+            resync = last + 33
+            for at, refused in ((times[1], number + 2), (last + 13, number + 4), (resync, number + count + 1)):
+                traffic.put("cluster", at, model.boundary_word(refused, filler >> 2))
+                stray(at + 1, 2)
+            traffic.put("track", resync, model.boundary_word(number + count + 1, filler >> 3))
+            for offset in (1, 3, 6, 10, 15, 21):
+                put_track(last + offset, kept)
+            for offset in (22, 27):
+                put_track(last + offset, ignored)
+            for offset in (34, 38, 45, 60, 90):
+                put_track(last + offset, kept)
+
+            # Recovery, with the tracks of the new track event discarded at the next pairing
+            recover = t + FRAME
+            opened.tracks = []
+            place(traffic, recover, opened, track_number=None)
+            traffic.put("track", recover, model.boundary_word(number + count + 2, filler >> 4))
+            for offset in (3, 9):
+                traffic.put("track", recover + offset, content.track_anywhere().word())
+            place(traffic, recover + FRAME, event(number + count + 3, 4, bins=4), cluster_at=4)
+            start = recover + 2 * FRAME
+            next_number = number + count + 4
+        else:
+            traffic.put("cluster", last, model.boundary_word(number + 4, filler >> 1))
+            offset = last + 1
+            for cluster in opened.clusters():
+                traffic.put("cluster", offset, cluster.word())
+                offset += 1
+            for offset in (1, 2, 4, 7, 11, 16, 24, 40, 70):
+                put_track(last + offset, kept)
+            following = number + count + 1
+            if kind == "early":
+                closer = t + 200
+                later = Event(following, content.groups(content.random_bins(2), 2, 3))
+                traffic.put("track", closer, model.boundary_word(following, filler >> 2))
+                traffic.put("track", closer + 3, model.boundary_word(following + 1, filler >> 3))
+                for offset, track in zip((1, 4, 9), content.tracks(later.clusters(), 3, near=1.0, spread=3.0)):
+                    traffic.put("track", closer + offset, track.word())
+                    late.append((closer + offset, track))
+                later.tracks = []
+                place(traffic, closer + 6, later, track_number=None)
+                following += 2
+            recover = t + FRAME
+            place(traffic, recover, event(following, 4, bins=4), cluster_at=4)
+            start = recover + FRAME
+            next_number = following + 1
+        groups.append((kind, number, count, PROLOGUE + t, [PROLOGUE + at for at in times],
+                       [track.ident for _, track in kept], [track.ident for _, track in ignored], before, packet,
+                       [track.ident for _, track in late]))
+        number = next_number
+    place(traffic, start, Event(number))
+    traffic.pad(start + 360)
+
+    settings = replace(weights, thresh=pick_thresh(bases, weights, 0.5))
+    for offset, word in enumerate(packets(settings)):
+        traffic.put("track", offset, word)
+    stimulus.traffic(traffic)
+
+    # Two short epochs. Event 1 has 11 tracks, cluster boundary 3 finds its buffer held, and track boundary 4
+    # makes three closed events wait. The lone cluster boundary 7 has no partner, so the track stream's lost
+    # close 9 cycles later makes event 4 the fourth and leaves no open event. Track boundary 8 comes 5 cycles
+    # after that close, or in its cycle, and opens event 8 all the same.
+    probe_starts = []
+    for gap in (5, 0):
+        stimulus.reset(6, 8)
+        extra = Traffic()
+        near = Item(100, 100, 100, 0, 0)
+
+        def both(offset, number):
+            extra.put("track", offset, model.boundary_word(number))
+            extra.put("cluster", offset, model.boundary_word(number))
+        both(0, 1)
+        for offset in range(1, 12):
+            extra.put("track", offset, replace(near, ident=900 + offset).word())
+        extra.put("cluster", 1, replace(near, eta=104).word())
+        both(12, 2)
+        extra.put("track", 13, replace(near, ident=920).word())
+        extra.put("cluster", 13, replace(near, eta=104).word())
+        both(14, 3)
+        extra.put("track", 16, model.boundary_word(4))
+        extra.put("track", 17, replace(near, ident=940).word())
+        extra.put("cluster", 28, model.boundary_word(7))
+        both(37 + gap, 8)
+        extra.put("track", 39 + gap, replace(near, ident=980).word())
+        extra.put("track", 142, model.boundary_word(9))
+        extra.put("cluster", 142, model.boundary_word(8))
+        extra.put("cluster", 143, replace(near, eta=104).word())
+        both(202, 10)
+        extra.put("track", 203, replace(near, ident=1000).word())
+        extra.put("cluster", 203, replace(near, eta=104).word())
+        both(262, 11)
+        extra.pad(340)
+        first = stimulus.traffic(extra)
+        probe_starts.append((gap, sum(line.adv_en for line in stimulus.lines[:first])))
+
+    def expected_kept_open(kind, number, count, t, times):
+        kept_open = [(at, "boundary", number + 1 + k) for k, at in enumerate(times) if k >= 4]
+        if kind == "held":
+            kept_open += [(times[-1] + 22, "lost", number + 4), (times[-1] + 33, "boundary", number + count + 1)]
+        return kept_open
+
+    def report(results):
+        lines = []
+        for lanes in LANES:
+            result = results[lanes]
+            epoch = result.epochs[0]
+            beats = 32 // lanes
+            events = {e.number: e for e in epoch.track_events}
+            assert epoch.kept_open == [entry for kind, number, count, t, times, *_ in groups
+                                       for entry in expected_kept_open(kind, number, count, t, times)], epoch.kept_open
+            losses = []
+            refusals = []
+            for kind, number, count, t, times, kept, ignored, before, packet, late in groups:
+                base, opened = events[number], events[number + 4]
+                assert all(number + k not in events for k in range(5, count + 1))
+                close = t if kind == "held" else times[-1]
+                assert base.state == "paired" and base.cluster.completed == close
+                assert [r.q for r in base.records] == [close + 4 + beats * k for k in range(len(base.records))]
+                assert all(r.checked and not r.mismatch for r in base.records)
+                assert opened.state == "paired" and opened.borrowed
+                assert [r.track.ident for r in opened.records] == kept, number
+                assert opened.records[0].mismatch and not any(r.mismatch for r in opened.records[1:])
+                states = [(events[number + k].state, events[number + k].early) for k in (1, 2, 3)]
+                assert states == ([("paired", False)] if kind == "held" else [("discarded", True)]) \
+                    + [("discarded", True)] * 2, states
+                if kind == "held":
+                    last = times[-1]
+                    losses += [(last + 9, "cluster", None), (last + 22, "track", number + 4)]
+                    refusals += [times[1], last + 13, last + 33]
+                    assert not set(ignored) & {track.item.ident for track in opened.tracks}
+                if kind == "early":
+                    # Events B + 1 to B + 3 were discarded against the open cluster event B + 4 once event B
+                    # was scored, so B + 7 opens an event, which takes the last two tracks and is discarded
+                    # against cluster event B + 8
+                    following, after = events[number + count + 1], events[number + count + 2]
+                    assert following.state == "paired" and after.state == "discarded" and after.early
+                    assert [r.track.ident for r in following.records] == late[:1]
+                    assert [track.item.ident for track in after.tracks] == late[1:]
+                    assert events[number + 3].discarded_at < times[-1] + 200
+            assert epoch.losses == losses, epoch.losses
+            assert [x for x, _, _ in epoch.refusals] == refusals, epoch.refusals
+            assert epoch.ignored["track"] == sum(len(group[6]) for group in groups)
+            first, later = events[groups[0][1] + 4], events[groups[1][1]]
+            assert first.settings.w_eta == weights.w_eta and later.settings.w_eta == heavier.w_eta
+            moved = sum(rescore(r, first.cluster.bins, replace(first.settings, w_eta=heavier.w_eta)) != outcome(r)
+                        for r in first.records)
+            assert moved, moved
+            # Events B + 1 to B + 3 of the first group are discarded long before the recovery event opens, so
+            # it takes the shadow with the packet
+            recovery = events[groups[0][1] + groups[0][2] + 1]
+            assert not recovery.borrowed and recovery.settings.w_eta == heavier.w_eta
+            borrowed = sum(rescore(r, recovery.cluster.bins, replace(recovery.settings, w_eta=weights.w_eta))
+                           != outcome(r) for r in recovery.records)
+            assert borrowed, borrowed
+            early = next(group for group in groups if group[0] == "early")
+            lines.append(f"{lanes} lanes: track boundaries that find four closed events waiting, and lost closes, "
+                         f"keep the open event: {[(x, kind) for x, kind, _ in epoch.kept_open]}")
+            lines.append(f"{lanes} lanes: records of the kept events B + 4: "
+                         f"{[len(events[group[1] + 4].records) for group in groups]}, of which "
+                         f"{[len(group[5]) - group[7] for group in groups]} after a boundary that opened nothing; "
+                         f"{epoch.ignored['track']} tracks ignored after the lost close")
+            lines.append(f"{lanes} lanes: the packet before the first boundary that opened nothing reaches events "
+                         f"{recovery.number} and {later.number}, and would change {moved} of {len(first.records)} "
+                         f"records of event {first.number}; without it {borrowed} of {len(recovery.records)} "
+                         f"records of event {recovery.number} would differ")
+            lines.append(f"{lanes} lanes: track events discarded against the open cluster event: "
+                         f"{[number for _, number in epoch.early_discards]}; in the early group track boundary "
+                         f"{early[1] + early[2] + 2} opens an event and event {early[1] + early[2] + 1} keeps "
+                         f"{len(events[early[1] + early[2] + 1].records)} of {len(early[9])} tracks")
+            for (gap, origin), probe in zip(probe_starts, result.epochs[1:]):
+                assert probe.losses == [(origin + 25, "cluster", None),
+                                        (origin + 37, "track", 4)], probe.losses
+                assert probe.opened_full == [(origin + 37 + gap, 8)], probe.opened_full
+                assert [(r.event, r.track.ident, r.mismatch) for r in probe.records if r.event in (8, 10)] == \
+                    [(8, 980, True), (10, 1000, True)]
+                assert not probe.warnings
+                when = f"{gap} cycles after" if gap else "in the cycle of"
+                lines.append(f"{lanes} lanes: track boundary 8, {when} the lost close that makes four closed events "
+                             "wait, finds no open event and opens one, which keeps track 980")
+
+        # A block that opened an event at every track boundary would close B + 4 at the first boundary that
+        # finds four waiting, and discard the tracks after it with the later events
+        cycles = stimulus.cycles()
+        for lanes in LANES:
+            other = model.run(cycles, lanes, Options(closed_event_limit=False))
+            assert not other.epochs[0].kept_open
+            theirs = {}
+            for record in other.records:
+                theirs.setdefault(record.event, []).append(record.track.ident)
+            short = [len(theirs.get(number + 4, [])) for _, number, *_ in groups]
+            assert short == [group[7] for group in groups], short
+            assert [r.data for r in other.records] != [r.data for r in results[lanes].records]
+            lines.append(f"{lanes} lanes: with a boundary opening an event whatever waits, events B + 4 would keep "
+                         f"{short} records, and {len(other.records)} records instead of "
+                         f"{len(results[lanes].records)}")
+
+            # A block that compared track events with complete cluster events only would discard B + 1 to B + 3
+            # at the pairing of B + 4, after the recovery boundary of the first group, and would keep the
+            # events B + 4 to B + 6 of the early group waiting when boundary B + 7 comes
+            other = model.run(cycles, lanes, Options(early_discard=False))
+            theirs = {}
+            for record in other.records:
+                theirs.setdefault(record.event, []).append(record)
+            recovery = theirs[groups[0][1] + groups[0][2] + 1]
+            early = next(group for group in groups if group[0] == "early")
+            assert not any(epoch.early_discards for epoch in other.epochs)
+            assert [r.track.ident for r in theirs[early[1] + early[2] + 1]] == early[9]
+            assert [r.data for r in recovery] != [r.data for r in results[lanes].records if r.event == recovery[0].event]
+            assert [r.data for r in other.records] != [r.data for r in results[lanes].records]
+            lines.append(f"{lanes} lanes: comparing with complete cluster events only, event {recovery[0].event} "
+                         f"would take the settings of the event two before and event {early[1] + early[2] + 1} "
+                         f"would keep {len(early[9])} records, {len(other.records)} records instead of "
+                         f"{len(results[lanes].records)}")
+
+            # A block whose boundary opened nothing with four waiting and no open event would lose track 980
+            other = model.run(cycles, lanes, Options(open_when_none=False))
+            assert not any(r.track.ident == 980 for r in other.records)
+            assert [r.data for r in other.records] != [r.data for r in results[lanes].records]
+            lines.append(f"{lanes} lanes: with a boundary that opens nothing when no event is open, the probes "
+                         f"would give {len(other.records)} records instead of {len(results[lanes].records)}")
+        return lines
+    return Case("queue_full", "five or six track boundaries a few cycles apart, with the cluster stream silent or "
+                "stalled behind a held buffer, so that the fifth and later find four closed events waiting and "
+                "the open event keeps their tracks, a lost close that keeps it open too, and a boundary that opens "
+                "an event with four waiting and none open", stimulus,
+                report=report)
+
+
 # Checks and files
 
 def signature(result):
@@ -2308,6 +2617,7 @@ def statistics(result):
         "cluster drops": sum(c.dropped for c in clusters),
         "discards": sum(len(epoch.discards) for epoch in result.epochs),
         "refused": sum(len(epoch.refusals) for epoch in result.epochs),
+        "kept open": sum(len(epoch.kept_open) for epoch in result.epochs),
         "borrowed": sum(e.borrowed for e in events),
         "lost boundaries": sum(len(epoch.losses) for epoch in result.epochs),
         "ignored t/c": "/".join(str(sum(epoch.ignored[stream] for epoch in result.epochs))
@@ -2384,7 +2694,7 @@ def write(path, lines):
 
 BUILDERS = [workload, stall_directed, config_case, reset_mid, reset_adv_low, boundary_case, reuse, skew,
             overflow, edges, transfer, burst, config_first, lost, copy_wait, reset_last, held_buffer,
-            held_edge, settings_corner, boundary_pair, pair_wait, partner_restart]
+            held_edge, settings_corner, boundary_pair, pair_wait, partner_restart, queue_full]
 
 
 def main(names):

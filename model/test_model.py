@@ -564,11 +564,13 @@ def test_mismatch_discards():
     result = model.run(cycles)
     events = [(r.event, r.mismatch, r.checked) for r in result.records]
     # Track event 2 is closed by the lost boundary nine cycles after cluster boundary 3, after it took
-    # the track of that frame. Cluster 3, the second cluster 4 and track event 5 are discarded, and
-    # event 6 is paired in the same step as the last discard.
+    # the track of that frame. Cluster 3 and the second cluster 4 are discarded at their pairing. Track
+    # event 5 is discarded against the open cluster event 6, a cycle after the second cluster 4, long
+    # before event 6 is paired, so its leave times hold.
     assert events == [(1, False, True), (2, True, True), (2, True, True), (4, True, True),
-                      (6, True, False)]
-    assert [kind for _, kind, _ in result.epochs[0].discards] == ["cluster", "cluster", "track"]
+                      (6, True, True)]
+    assert [kind for _, kind, _ in result.epochs[0].discards] == ["cluster", "cluster"]
+    assert result.epochs[0].early_discards == [(8 + 5 * 62 + 4, 5)]
     assert result.epochs[0].losses == [(8 + 2 * 62 + 9, "track", 2)]
 
 
@@ -603,11 +605,11 @@ def test_lost_cluster_boundary():
     assert epoch.losses == [(79, "cluster", 6)]
     assert epoch.cluster_events[0].completed == 79 and epoch.cluster_events[0].stored == 2
     assert epoch.ignored["cluster"] == 1
-    # Event 6 leaves at 79 + 4 with a score of 64 / 256 = 4 (deta 8 against 10), and track event 7
-    # is discarded when cluster event 8 completes in 203
+    # Event 6 leaves at 79 + 4 with a score of 64 / 256 = 4 (deta 8 against 10). Track event 7 is
+    # discarded in 144, when the fetch sees cluster event 8 open, three cycles after its boundary
     assert [(r.event, r.q, r.mismatch, r.match.score) for r in result.records] == \
         [(6, 83, True, 4), (8, 207, True, 6)]
-    assert epoch.discards == [(203, "track", 7)]
+    assert epoch.discards == [] and epoch.early_discards == [(144, 7)]
 
 
 def test_partner_window():
@@ -723,6 +725,141 @@ def test_settings_held_when_boundaries_crowd():
     # w_eta 16, then 64 from event 2 on and 128 from event 4: 1600 / 256 = 6, 6400 / 256 = 25, 12800 / 256 = 50
     assert [(r.event, r.q, r.mismatch, r.match.score) for r in result.records[:1]] == [(1, 33, True, 6)]
     assert [(r.event, r.mismatch, r.match.score) for r in result.records[1:]] == [(3, True, 25), (4, False, 50)]
+
+
+
+# Closed events in the queue
+
+def tracked(ident):
+    return words(track=Item(100, 100, 100, 0, 0, ident).word())
+
+
+def test_track_boundary_finds_four_waiting():
+    cluster = Item(104, 100, 100, 0, 0)
+    # Track boundaries 2 to 5 close events 1 to 4, which wait: event 1 for its cluster close, the others for
+    # cluster events that never come. Boundary 6 in 28 finds four waiting and opens nothing, so the track in 29
+    # joins event 5, and it is still the partner of cluster boundary 5 in 30. Track boundary 7 in 100 closes
+    # event 5, and events 2 to 4 are discarded at its pairing in 104, which flags its first record.
+    cycles = prologue() + [PortCycle()] * 212
+    cycles[8], cycles[9] = boundary(1), words(Item(100, 100, 100, 0, 0, 1).word(), cluster.word())
+    for number, line in ((2, 20), (3, 22), (4, 24), (5, 26), (6, 28)):
+        cycles[line] = words(track=model.boundary_word(number))
+    cycles[27], cycles[29] = tracked(51), tracked(52)
+    cycles[30], cycles[31] = words(cluster=model.boundary_word(5)), words(cluster=cluster.word())
+    cycles[100], cycles[104], cycles[160] = words(track=model.boundary_word(7)), words(cluster=model.boundary_word(7)), \
+        boundary(8)
+    for lanes in (8, 4):
+        result = model.run(cycles, lanes)
+        epoch = result.epochs[0]
+        assert [(r.event, r.track.ident, r.mismatch) for r in result.records] == \
+            [(1, 1, False), (5, 51, True), (5, 52, False)]
+        assert result.records[0].q == 34 and all(r.match.found for r in result.records)
+        assert epoch.kept_open == [(28, "boundary", 6)] and epoch.losses == [] and not result.warnings
+        assert [e.number for e in epoch.track_events] == [1, 2, 3, 4, 5, 7, 8]
+        # Opened at every boundary, event 6 would take the second track and be discarded
+        other = model.run(cycles, lanes, model.Options(closed_event_limit=False))
+        assert [(r.event, r.track.ident) for r in other.records] == [(1, 1), (5, 51)]
+
+
+def test_lost_close_finds_four_waiting():
+    cluster = Item(104, 100, 100, 0, 0)
+    # Event 1 has 11 tracks that leave from 24 on. Cluster boundary 3 closes cluster event 2, which pairs, and
+    # finds the buffer of event 1 held, so the cluster stream has no open event. Track boundary 5 makes four
+    # closed events wait, and boundary 6 opens nothing. The lone cluster boundary 7 in 40 is refused too, and
+    # the track stream's lost close in 49 finds four waiting: event 5 stays open and unflagged, but the tracks
+    # in 49 and 50 are ignored. Boundary 8 in 55 opens nothing either, so the track in 57 joins event 5 again.
+    # Track boundary 9 closes it as cluster boundary 5 opens its cluster event, and at the pairing in 214
+    # events 3 and 4 are discarded.
+    cycles = prologue() + [PortCycle()] * 340
+    cycles[8] = boundary(1)
+    for line in range(9, 20):
+        cycles[line] = tracked(line - 9)
+    cycles[9] = replace(cycles[9], clu_valid=1, clu_data=cluster.word())
+    cycles[20], cycles[21] = boundary(2), words(Item(100, 100, 100, 0, 0, 20).word(), cluster.word())
+    cycles[22] = boundary(3)
+    for number, line in ((4, 24), (5, 26), (6, 28)):
+        cycles[line] = words(track=model.boundary_word(number))
+    cycles[27], cycles[29], cycles[48], cycles[49], cycles[50] = [tracked(ident) for ident in (51, 52, 53, 54, 55)]
+    cycles[40] = words(cluster=model.boundary_word(7))
+    cycles[55], cycles[57] = boundary(8), tracked(56)
+    cycles[150], cycles[151] = words(model.boundary_word(9), model.boundary_word(5)), words(cluster=cluster.word())
+    cycles[210], cycles[211] = words(track=model.boundary_word(10)), tracked(60)
+    cycles[214], cycles[215] = words(cluster=model.boundary_word(10)), words(cluster=cluster.word())
+    cycles[270] = boundary(11)
+    for lanes, beats in ((8, 4), (4, 8)):
+        result = model.run(cycles, lanes)
+        epoch = result.epochs[0]
+        assert [(r.event, r.track.ident, r.mismatch) for r in result.records] == \
+            [(1, i, False) for i in range(11)] + [(2, 20, False), (5, 51, True), (5, 52, False), (5, 53, False),
+                                                  (5, 56, False), (10, 60, True)]
+        assert [r.q for r in result.records[:12]] == [24 + beats * k for k in range(12)]
+        assert epoch.kept_open == [(28, "boundary", 6), (49, "lost", 5), (55, "boundary", 8)]
+        assert epoch.losses == [(37, "cluster", None), (49, "track", 5)] and epoch.ignored["track"] == 2
+        assert epoch.refusals == [(22, 3, 0), (40, 7, 0), (55, 8, 0)] and not result.warnings
+        # Without the limit the lost close ends event 6 and boundary 8 opens its own event
+        other = model.run(cycles, lanes, model.Options(closed_event_limit=False))
+        assert [r.track.ident for r in other.records if r.event == 5] == [51]
+        assert (49, "track", 6) in other.epochs[0].losses
+
+
+def test_early_discard_against_open_cluster_event():
+    cluster = Item(104, 100, 100, 0, 0)
+    # Event 1 has 11 tracks. Track boundary 2 comes without a partner, so cluster event 1 is closed as lost in
+    # 29 and pairs, and event 1 leaves from 33 on. Track boundary 3 and cluster boundary 5 in 40 are partners,
+    # and cluster event 5 is the cluster stream's open event. Two cycles after the last track of event 1 has
+    # left, the fetch discards event 2, which has no tracks, and the open event 3 two cycles after that. Event
+    # 5 then pairs with cluster event 5, and its first record carries the flag.
+    cycles = prologue() + [PortCycle()] * 340
+    cycles[8] = boundary(1)
+    for line in range(9, 20):
+        cycles[line] = tracked(line - 9)
+    cycles[9] = replace(cycles[9], clu_valid=1, clu_data=cluster.word())
+    cycles[20] = words(track=model.boundary_word(2))
+    cycles[40], cycles[41] = words(model.boundary_word(3), model.boundary_word(5)), tracked(30)
+    cycles[140], cycles[141] = words(model.boundary_word(5), model.boundary_word(6)), tracked(50)
+    cycles[200], cycles[260] = boundary(6), boundary(7)
+    for lanes, beats in ((8, 4), (4, 8)):
+        result = model.run(cycles, lanes)
+        epoch = result.epochs[0]
+        last = 33 + 10 * beats
+        assert epoch.losses == [(29, "cluster", 1)]
+        assert [r.q for r in result.records[:11]] == [33 + beats * k for k in range(11)]
+        assert epoch.early_discards == [(last + 2, 2), (last + 4, 3)] and not epoch.discards
+        assert [(r.event, r.track.ident, r.mismatch, r.q) for r in result.records[11:]] == [(5, 50, True, 203)]
+        assert all(r.checked for r in result.records) and not result.warnings
+        # Compared with complete cluster events only, both wait for cluster event 5 to complete
+        other = model.run(cycles, lanes, model.Options(early_discard=False))
+        assert other.epochs[0].discards == [(140, "track", 2), (140, "track", 3)]
+
+
+def test_boundary_without_open_event_opens_one():
+    cluster = Item(104, 100, 100, 0, 0)
+    # As in the lost close test above, but track boundary 4 in 24 leaves three closed events waiting, and the
+    # lost close in 45 makes event 4 the fourth and leaves no open event. Track boundary 8 five cycles later,
+    # or in the same cycle, opens event 8 all the same, and its track gives a record.
+    for gap in (5, 0):
+        cycles = prologue() + [PortCycle()] * 340
+        cycles[8] = boundary(1)
+        for line in range(9, 20):
+            cycles[line] = tracked(line - 9)
+        cycles[9] = replace(cycles[9], clu_valid=1, clu_data=cluster.word())
+        cycles[20], cycles[21] = boundary(2), words(Item(100, 100, 100, 0, 0, 20).word(), cluster.word())
+        cycles[22] = boundary(3)
+        cycles[24], cycles[25] = words(track=model.boundary_word(4)), tracked(40)
+        cycles[36] = words(cluster=model.boundary_word(7))
+        cycles[45 + gap], cycles[47 + gap] = boundary(8), tracked(80)
+        cycles[150], cycles[151] = words(model.boundary_word(9), model.boundary_word(8)), words(cluster=cluster.word())
+        cycles[210], cycles[211] = boundary(10), words(Item(100, 100, 100, 0, 0, 100).word(), cluster.word())
+        cycles[270] = boundary(11)
+        for lanes in (8, 4):
+            result = model.run(cycles, lanes)
+            epoch = result.epochs[0]
+            assert epoch.losses == [(33, "cluster", None), (45, "track", 4)]
+            assert epoch.opened_full == [(45 + gap, 8)] and not epoch.kept_open and not result.warnings
+            assert [(r.event, r.track.ident, r.mismatch) for r in result.records[11:]] == \
+                [(2, 20, False), (8, 80, True), (10, 100, True)]
+            other = model.run(cycles, lanes, model.Options(open_when_none=False))
+            assert 80 not in [r.track.ident for r in other.records]
 
 
 if __name__ == "__main__":

@@ -5,6 +5,7 @@ from dataclasses import dataclass, field, replace
 
 QUEUE_DEPTH = 128
 RING_DEPTH = 64
+CLOSED_EVENTS = 4
 PARTNER_WINDOW = 8
 BIN_DEPTH = 8
 SCORE_MAX = 0xFFFF
@@ -263,6 +264,15 @@ class Options:
     # Off only to show that a case tells apart a block that pairs a boundary with the waiting one of the
     # other stream, before the boundary that came with it in the same cycle
     same_cycle_partners: bool = True
+    # Off only to show that a case tells apart a block that opens an event at every track boundary, however
+    # many closed events wait
+    closed_event_limit: bool = True
+    # Off only to show that a case tells apart a block whose boundary opens nothing when it finds four closed
+    # events waiting and no open event
+    open_when_none: bool = True
+    # Off only to show that a case tells apart a block that compares track events with complete cluster events
+    # only
+    early_discard: bool = True
 
 
 # Events
@@ -295,6 +305,9 @@ class TrackEvent:
     sequence: int = None
     records: list = field(default_factory=list)
     borrowed: bool = False          # scored with the settings of the event two before
+    fetch_ready: int = None         # first cycle in which the fetch can take it, if free
+    fetched: int = None             # cycle in which the fetch paired or discarded it
+    early: bool = False             # discarded against the open cluster event
 
 
 @dataclass(eq=False)
@@ -313,6 +326,9 @@ class ClusterEvent:
     discarded_at: int = None
     discard_sequence: int = None
     reached: int = None             # first comparison with the track event of its number
+    replaced_by: "ClusterEvent" = None
+    drop_ready: int = None          # first cycle in which the fetch can drop it, if free
+    drop_after: "TrackEvent" = None # what the fetch takes before it drops it
     prompt: bool = False            # that comparison came as it completed, after no discard
 
 
@@ -325,6 +341,7 @@ class Epoch:
         self.options = options
         self.shadow = Settings()
         self.track_event = None
+        self.track_stopped = False
         self.cluster_event = None
         self.track_events = []
         self.cluster_events = []
@@ -353,8 +370,19 @@ class Epoch:
         self.refusals = []
         self.takeovers = []
         self.replacements = []
+        self.kept_open = []
+        self.queue_decisions = []
+        self.opened_now = None
+        self.early_discards = []
+        self.opened_full = []
+        self.exact_flags = set()
+        self.fetch_order = []
+        self.first_pair = None
+        self.open_view = {}
 
     def cycle(self, x, track_word, cluster_word):
+        self.queue_decisions = []
+        self.opened_now = None
         self.expire(x)
         boundaries = []
         if track_word is not None and self.track_word(x, track_word):
@@ -363,7 +391,22 @@ class Epoch:
             boundaries.append("cluster")
         self.partner(x, boundaries)
         self.pair(x)
+        self.same_cycle(x)
         self.start()
+        self.open_view[x] = self.cluster_event
+        self.discard_early(x)
+
+    def same_cycle(self, x):
+        # The specification does not order a boundary and a pairing or discard of the same cycle
+        for counted in self.queue_decisions:
+            if len(self.count_waiting(x, counted)[2]) < CLOSED_EVENTS:
+                self.warn(x, "track boundary or lost close in the cycle of a pairing that releases one of the "
+                          "four closed events waiting")
+        if self.opened_now is not None:
+            for event in self.track_events[:self.opened_now - 3]:
+                if event.discarded_at == x or (event.paired_at == x and not event.tracks):
+                    self.warn(x, f"track boundary in the cycle that event {event.number}, four or more before it, "
+                              "is discarded or paired without tracks")
 
     # Partner boundaries
 
@@ -387,7 +430,13 @@ class Epoch:
                 self.waits[stream] = None
                 if other == "track" and self.track_event is not None:
                     self.losses.append((x, other, self.track_event.number))
-                    self.close_track_event(x, lost=True)
+                    if self.queue_full(x):
+                        # The close finds four events waiting, so the event stays open, but the stream
+                        # still ignores tracks up to its next boundary
+                        self.kept_open.append((x, "lost", self.track_event.number))
+                        self.track_stopped = True
+                    else:
+                        self.close_track_event(x, lost=True)
                 elif other == "cluster" and self.cluster_event is not None:
                     self.losses.append((x, other, self.cluster_event.number))
                     self.close_cluster_event(x, lost=True)
@@ -399,9 +448,19 @@ class Epoch:
     def track_word(self, x, word):
         kind = header(word)
         if kind == HEADER_BOUNDARY:
+            self.track_stopped = False
+            # A boundary that finds no open event opens one, however many wait
+            if (self.track_event is not None or not self.options.open_when_none) and self.track_events \
+                    and self.queue_full(x):
+                # Still a boundary for partnering, but it closes and opens nothing, and copies no settings
+                self.kept_open.append((x, "boundary", word & 0xFFF))
+                return True
             if self.track_event is not None:
                 self.close_track_event(x)
+            elif self.track_events and self.options.closed_event_limit and self.queue_full(x):
+                self.opened_full.append((x, word & 0xFFF))
             index = len(self.track_events)
+            self.opened_now = index
             if index >= 4 and self.scoring_behind(x, self.track_events[:index - 3]):
                 settings = self.track_events[index - 2].settings
                 self.track_event = TrackEvent(word & 0xFFF, x, settings, borrowed=True)
@@ -416,7 +475,7 @@ class Epoch:
             self.early_track_word(x, word)
         elif kind == HEADER_CONFIG:
             self.shadow = self.shadow.written((word >> 56) & 0x3F, word & 0xFFFF)
-        elif kind == HEADER_ITEM and self.track_event is not None:
+        elif kind == HEADER_ITEM and self.track_event is not None and not self.track_stopped:
             self.accept_track(x, Item.from_word(word))
         elif kind == HEADER_ITEM:
             self.ignored["track"] += 1
@@ -435,6 +494,65 @@ class Epoch:
         self.track_event.closed = x
         self.track_event.lost_boundary = lost
         self.track_event = None
+
+    # Closed events in the queue
+
+    def queue_full(self, x):
+        """Whether four closed track events wait at cycle x."""
+        if not self.options.closed_event_limit:
+            return False
+        sure, possible, waiting = self.count_waiting(x)
+        if sure < CLOSED_EVENTS <= possible:
+            self.warn(x, "track boundary or lost close while the release of a closed event is open, with "
+                      f"{sure} to {possible} events waiting")
+        full = len(waiting) >= CLOSED_EVENTS
+        if full:
+            self.queue_decisions.append(waiting)
+        return full
+
+    def count_waiting(self, x, events=None):
+        """Closed track events waiting at cycle x: how many surely, how many possibly, and the events by the
+        model's own reading."""
+        # The queue frees its places in order, so no event counts as gone before the one ahead of it
+        sure = possible = 0
+        waiting = []
+        reading = latest = -1
+        for event in self.track_events if events is None else events:
+            if event.closed is None:
+                continue
+            earliest, own, last = self.release(event)
+            reading = None if reading is None or own is None else max(reading, own)
+            latest = None if latest is None or last is None else max(latest, last)
+            sure += earliest is None or x < earliest
+            possible += latest is None or x < latest
+            if reading is None or x < reading:
+                waiting.append(event)
+        return sure, possible, waiting
+
+    def release(self, event):
+        """First cycle in which a closed track event no longer waits: the earliest reading, the model's own and
+        the latest, each None while not known yet. We take the cycle after its last track left the queue, but
+        the event is scored only with its last record, and a discard or an event without tracks leaves when the
+        fetch reaches it."""
+        margin = self.options.held_slack
+        if event.early:
+            # Read off the fetch's release of a discarded event, two cycles either side left open
+            done = self.discard_done(event)
+            if done is None:
+                return None, None, None
+            return done - 2, done, done + 2
+        if event.state == "paired" and event.tracks:
+            last = event.tracks[-1].q
+            if last is None:
+                return None, None, None
+            return last, last + 1, last + 14 + self.beats + 2 + (0 if event.checked else margin)
+        if event.state == "paired":
+            done = event.paired_at
+        elif event.state == "discarded":
+            done = max(event.discarded_at, event.closed)
+        else:
+            return None, None, None
+        return done, done + 1, done + 4 + margin
 
     def held(self, x):
         if self.options.held_at_leave:
@@ -551,6 +669,10 @@ class Epoch:
                 track_event.cluster = cluster_event
                 cluster_event.track = track_event
                 track_event.paired_at = x
+                track_event.fetch_ready = max(cluster_event.completed + 3, track_event.closed + 2)
+                self.fetch_order.append(track_event)
+                if self.first_pair is None:
+                    self.first_pair = track_event
                 track_event.sequence = self.sequence
                 self.sequence += 1
                 track_event.checked = cluster_event.prompt
@@ -564,6 +686,8 @@ class Epoch:
             if 1 <= distance <= 2047:
                 track_event.state = "discarded"
                 track_event.discarded_at = x
+                track_event.fetch_ready = max(cluster_event.completed + 3, track_event.opened + 2)
+                self.fetch_order.append(track_event)
                 for track in track_event.tracks:
                     track.discarded = True
                 self.next_track += 1
@@ -571,6 +695,8 @@ class Epoch:
                 self.flag_discard(x)
             else:
                 self.complete.popleft()
+                cluster_event.drop_ready = max(cluster_event.completed + 3, track_event.opened + 2)
+                cluster_event.drop_after = self.fetch_order[-1] if self.fetch_order else None
                 self.drop_cluster_event(x, cluster_event)
             involved = True
         return involved
@@ -578,6 +704,7 @@ class Epoch:
     def replace(self, x, waiting, newer):
         # The block keeps one complete cluster event waiting, so the newer one overwrites it
         self.replacements.append((x, waiting.number, newer.number))
+        waiting.replaced_by = newer
         self.drop_cluster_event(x, waiting)
 
     def drop_cluster_event(self, x, cluster_event):
@@ -589,6 +716,91 @@ class Epoch:
     def flag_discard(self, x):
         if self.paired_once:
             self.flag_discards.append((x, self.sequence))
+        self.sequence += 1
+
+    # Fetch timing
+
+    def fetched(self, event):
+        """Cycle in which the fetch pairs or discards a track event, or None while not known yet. The fetch takes
+        one event at a time, in order, and only while idle."""
+        if event.fetched is None:
+            index = self.fetch_order.index(event)
+            free = self.free_after(self.fetch_order[index - 1] if index else None)
+            if free is not None:
+                event.fetched = max(event.fetch_ready, free)
+        return event.fetched
+
+    def free_after(self, event):
+        """First cycle in which the fetch is idle again after the event, or None while not known yet."""
+        if event is None:
+            return 0
+        taken = self.fetched(event)
+        if taken is None:
+            return None
+        if event.state == "paired" and event.tracks:
+            last = event.tracks[-1].q
+            return None if last is None else last + 2
+        if event.state == "paired":
+            return taken + 2
+        done = self.discard_done(event)
+        return None if done is None else done + 1
+
+    def discard_done(self, event):
+        """Cycle in which the fetch releases a discarded track event. It drops each track once it is in the
+        ring, and an open event only once it has closed."""
+        taken = self.fetched(event)
+        if taken is None or event.closed is None:
+            return None
+        done = max(taken + 1, event.closed + 2)
+        for track in event.tracks:
+            done = max(done, taken + 2, track.arrival + 4)
+        return done
+
+    def cluster_gone(self, event):
+        """Last cycle in which a complete cluster event still waits at the fetch, or None while it waits."""
+        if event.track is not None:
+            return self.fetched(event.track)
+        if event.replaced_by is not None:
+            return event.replaced_by.completed + 2
+        if event.discarded_at is not None:
+            free = self.free_after(event.drop_after)
+            return None if free is None else max(event.drop_ready, free)
+        return None
+
+    def ready_waiting(self, x):
+        for event in self.cluster_events[-6:]:
+            if event.completed is not None and event.completed + 3 <= x:
+                gone = self.cluster_gone(event)
+                if gone is None or gone >= x:
+                    return True
+        return False
+
+    def discard_early(self, x):
+        # The fetch sees the cluster stream's open event three cycles after its boundary and a new track event
+        # two cycles after its own, as with complete events
+        if not self.options.early_discard or self.next_track >= len(self.track_events):
+            return
+        event = self.track_events[self.next_track]
+        free = self.free_after(self.fetch_order[-1] if self.fetch_order else None)
+        opened = self.open_view.get(x - 3)
+        if free is None or x < free or x < event.opened + 2 or opened is None or self.ready_waiting(x):
+            return
+        distance = (opened.number - event.number) % 4096
+        if not 1 <= distance <= 2047:
+            return
+        event.state = "discarded"
+        event.early = True
+        event.discarded_at = event.fetch_ready = event.fetched = x
+        self.fetch_order.append(event)
+        for track in event.tracks:
+            track.discarded = True
+        self.next_track += 1
+        self.early_discards.append((x, event.number))
+        # The flag goes to the next track that leaves the queue, so it is kept as a record position
+        if self.first_pair is not None and self.fetched(self.first_pair) is not None \
+                and self.fetched(self.first_pair) < x:
+            self.flag_discards.append((x + 14 + self.beats, self.sequence))
+            self.exact_flags.add(self.sequence)
         self.sequence += 1
 
     def start(self):
@@ -609,6 +821,13 @@ class Epoch:
     def schedule(self, event):
         cluster = event.cluster
         q = max(cluster.completed + 4, event.closed + 3)
+        taken = self.fetched(event)
+        if taken is None:
+            self.warn(event.paired_at, f"event {event.number} paired before the fetch is known to be free")
+        elif taken + 1 > max(q, (self.last_q or 0) + self.beats):
+            # An early discard still held the fetch
+            q = taken + 1
+            event.checked = False
         if self.last_q is not None:
             if not self.last_q_checked and self.last_q + self.beats + self.options.unchecked_slack > q:
                 event.checked = False
@@ -703,6 +922,8 @@ class Epoch:
 
     def scored_at(self, event):
         """Cycle of the event's last record, whether that is exact, or None while it is to come."""
+        if event.early:
+            return self.discard_done(event), True
         if event.state == "discarded":
             return event.discarded_at, False
         if event.state != "paired" or event.closed is None:
@@ -759,12 +980,16 @@ class Epoch:
                 index += 1
             record.mismatch = flagged or record.lost_boundary
         for moment, sequence in self.flag_discards:
+            if sequence in self.exact_flags:
+                continue
             for event in self.track_events:
                 if event.sequence is not None and event.sequence < sequence:
                     if any(r.pos >= moment - 2 for r in event.records):
                         self.warn(moment, f"discard while records of event {event.number} were in flight")
         # A track event that is discarded while still open may be dropped only when it closes
         for event in self.track_events:
+            if event.early:
+                continue
             if event.discarded_at is not None and (event.closed is None or event.closed > event.discarded_at):
                 end = event.closed if event.closed is not None else event.discarded_at
                 if any(event.discarded_at - 2 <= r.pos <= end + 4 for r in self.records):
