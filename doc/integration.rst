@@ -3,9 +3,9 @@ TKLink integration notes
 
 The chip carries nine copies of TKLink, one per 40-degree phi sector. Each is
 the same hardened layout, placed as a macro by the chip's top. This page says
-what the top gets and what it must provide. Its figures come from the layout
-of release 1.0 (commit and run in the README), except where a row names
-another run.
+what the top gets and what it must provide. Its figures come from sign-off
+run 015, which built release 1.0 from commit e6e3fff, except where a figure
+names another run.
 
 Views
 -----
@@ -93,7 +93,7 @@ x = 3.58 + 10.8k um and those of the ``VDD`` straps at x = 8.98 + 10.8k um.
 The top joins its own M9 or a higher grid to them.
 
 The block's own static drop, fed at its M9 straps with ideal supplies, is
-0.58% on ``VDD`` and 0.62% on ``VSS`` at the workload's activity (run 014).
+0.58% on ``VDD`` and 0.62% on ``VSS`` at the workload's activity (run 015).
 It adds to the drop of the top's grid, so of the specification's 3% per rail
 the top keeps 2.38% for its own grid up to the block's straps. The drop rests
 on the specification's SRAM powers and is an estimate.
@@ -111,7 +111,7 @@ gives 19 to 39 ps of transition there, and the models accept up to 315 ps,
 but a slower edge lengthens the insertion that the budgets rest on, so the
 top should keep the transition at the pin within 40 ps. The skew inside the
 block is 26.0 ps at SS and the register clock slew at most 23.8 ps at the
-typical corner (sign-off run 014).
+typical corner (sign-off run 015).
 
 Enable and reset
 ----------------
@@ -143,7 +143,7 @@ Power
 -----
 
 At the sustained workload (the bench's ``workload`` run, at the typical
-corner) the block draws 41.8 mW (run 014). The SRAMs take 35.0 mW of it, at
+corner) the block draws 41.8 mW (run 015). The SRAMs take 35.0 mW of it, at
 the specification's macro powers, and the standard cells 6.8 mW, of which the
 clock tree is 2.6 mW and leakage 1.3 mW. Glitch power is left out, since the
 activity comes from a simulation without cell delays. The SRAM share is an

@@ -28,4 +28,5 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 012  e2ec68a, second review     sign-off    +52.7   0       26.1 / 9.0     60        0    8,209.1   52,271
 013  e8caf50, snapshots         sign-off    +32.5   0       23.0 / 8.4     79        0    8,971.7   57,960
 014  8a60a2d, third review      sign-off    +36.3   0       26.3 / 8.5     17        0    9,021.8   58,721
+015  e6e3fff, release 1.0       sign-off    +36.3   0       26.3 / 8.5     17        0    9,021.8   58,721
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
