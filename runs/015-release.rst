@@ -46,3 +46,7 @@ The views of the release are those that ``make views`` wrote in this run:
 gcells at global route, 614 compare points of the netlist proof left to
 random simulation, four surviving mutants, the parts of DRC and LVS that the
 kit's decks leave out, and one settings corner far outside the contract.
+
+CI (``.ci/run``) then ran on a fresh clone of commit 475827e, which adds
+only this record and the documents to e6e3fff, with an empty home folder
+and 4 threads: 13 steps passed and none failed, in about 17 minutes.
