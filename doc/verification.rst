@@ -21,9 +21,10 @@ run                                                   what it covers
 ``+test=stall_directed``                              stalls right after queue reads and back-to-back bank reads, and an
                                                       idle cycle before each kind of word
 ``+test=config``                                      settings changed in mid-event and in consecutive events
-``+test=reset_mid``                                   reset in mid-traffic, a boundary in the last reset cycle (ignored)
-                                                      and in the first cycle after reset, packets (used) and a track
-                                                      (ignored) before the first track boundary
+``+test=reset_mid``                                   reset in mid-traffic, a boundary on the line of the last reset
+                                                      cycle, presented a cycle later and ignored, another on the
+                                                      next line, packets (used) and a track (ignored) before the
+                                                      first track boundary
 ``+test=reset_adv_low``                               resets with ``adv_en`` held low, also while a track's last beat is
                                                       in the select
 ``+test=boundary``                                    reset between the two boundaries of a frame, a lost track boundary
