@@ -738,8 +738,9 @@ def test_track_boundary_finds_four_waiting():
     cluster = Item(104, 100, 100, 0, 0)
     # Track boundaries 2 to 5 close events 1 to 4, which wait: event 1 for its cluster close, the others for
     # cluster events that never come. Boundary 6 in 28 finds four waiting and opens nothing, so the track in 29
-    # joins event 5, and it is still the partner of cluster boundary 5 in 30. Track boundary 7 in 100 closes
-    # event 5, and events 2 to 4 are discarded at its pairing in 104, which flags its first record.
+    # joins event 5, and it is still the partner of cluster boundary 5 in 30. Once cluster event 5 is open,
+    # events 2 to 4 are discarded early, in 36, 38 and 40, which flags event 5's first record. Track boundary 7
+    # in 100 closes event 5.
     cycles = prologue() + [PortCycle()] * 212
     cycles[8], cycles[9] = boundary(1), words(Item(100, 100, 100, 0, 0, 1).word(), cluster.word())
     for number, line in ((2, 20), (3, 22), (4, 24), (5, 26), (6, 28)):
@@ -860,6 +861,39 @@ def test_boundary_without_open_event_opens_one():
                 [(2, 20, False), (8, 80, True), (10, 100, True)]
             other = model.run(cycles, lanes, model.Options(open_when_none=False))
             assert 80 not in [r.track.ident for r in other.records]
+
+
+def test_early_discard_frees_a_place():
+    cluster = Item(104, 100, 100, 0, 0)
+    # Track boundaries 2 to 5 close events 1 to 4 before the cluster stream has seen a boundary, so four wait
+    # and track boundary 6 in 40 opens nothing. Its partner, cluster boundary 2, opens the cluster stream's open
+    # event, and the fetch discards event 1 against it in 43, before the first pairing. That frees a place, so
+    # track boundary 7 in 60 closes event 5 and opens event 7. Cluster boundary 7 in 62 completes cluster event
+    # 2, which pairs, and events 3, 4 and 5 are then discarded against cluster event 7, which flags the record of
+    # event 7. Had event 1 kept its place, event 5 would stay open in 60 and take track 70 with it.
+    cycles = prologue() + [PortCycle()] * 232
+    for number, line in ((1, 8), (2, 10), (3, 12), (4, 14), (5, 16)):
+        cycles[line] = words(track=model.boundary_word(number))
+    cycles[9], cycles[11], cycles[17] = tracked(1), tracked(2), tracked(5)
+    cycles[40], cycles[41] = words(model.boundary_word(6), model.boundary_word(2)), \
+        words(Item(100, 100, 100, 0, 0, 6).word(), cluster.word())
+    cycles[60], cycles[61] = words(track=model.boundary_word(7)), tracked(70)
+    cycles[62], cycles[63] = words(cluster=model.boundary_word(7)), words(cluster=cluster.word())
+    cycles[120], cycles[180] = boundary(8), boundary(9)
+    for lanes, beats in ((8, 4), (4, 8)):
+        result = model.run(cycles, lanes)
+        epoch = result.epochs[0]
+        assert epoch.kept_open == [(40, "boundary", 6)] and epoch.losses == [(25, "cluster", None)]
+        assert epoch.early_discards == [(43, 1), (68, 3), (70, 4), (72, 5)] and not epoch.discards
+        assert [(e.number, e.closed, e.state) for e in epoch.track_events] == \
+            [(1, 10, "discarded"), (2, 12, "paired"), (3, 14, "discarded"), (4, 16, "discarded"),
+             (5, 60, "discarded"), (7, 120, "paired"), (8, 180, "paired"), (9, None, "waiting")]
+        assert [(r.event, r.track.ident, r.mismatch, r.checked) for r in result.records] == \
+            [(2, 2, False, True), (7, 70, True, False)]
+        assert [(r.q, r.pos) for r in result.records[:1]] == [(66, 66 + 14 + beats)]
+        assert all(r.match.found for r in result.records) and not result.warnings
+        # Event 2 is not scored by 60, so event 7 takes the settings of event 4 and its leave time is open
+        assert epoch.track_events[5].borrowed
 
 
 if __name__ == "__main__":
