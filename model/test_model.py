@@ -734,6 +734,16 @@ def tracked(ident):
     return words(track=Item(100, 100, 100, 0, 0, ident).word())
 
 
+def eleven_tracks(cluster):
+    # Event 1 from cycle 8, with tracks 0 to 10 and one cluster, and idle cycles after it
+    cycles = prologue() + [PortCycle()] * 340
+    cycles[8] = boundary(1)
+    for line in range(9, 20):
+        cycles[line] = tracked(line - 9)
+    cycles[9] = replace(cycles[9], clu_valid=1, clu_data=cluster.word())
+    return cycles
+
+
 def test_track_boundary_finds_four_waiting():
     cluster = Item(104, 100, 100, 0, 0)
     # Track boundaries 2 to 5 close events 1 to 4, which wait: event 1 for its cluster close, the others for
@@ -771,11 +781,7 @@ def test_lost_close_finds_four_waiting():
     # in 49 and 50 are ignored. Boundary 8 in 55 opens nothing either, so the track in 57 joins event 5 again.
     # Track boundary 9 closes it as cluster boundary 5 opens its cluster event, and at the pairing in 214
     # events 3 and 4 are discarded.
-    cycles = prologue() + [PortCycle()] * 340
-    cycles[8] = boundary(1)
-    for line in range(9, 20):
-        cycles[line] = tracked(line - 9)
-    cycles[9] = replace(cycles[9], clu_valid=1, clu_data=cluster.word())
+    cycles = eleven_tracks(cluster)
     cycles[20], cycles[21] = boundary(2), words(Item(100, 100, 100, 0, 0, 20).word(), cluster.word())
     cycles[22] = boundary(3)
     for number, line in ((4, 24), (5, 26), (6, 28)):
@@ -810,11 +816,7 @@ def test_early_discard_against_open_cluster_event():
     # and cluster event 5 is the cluster stream's open event. Two cycles after the last track of event 1 has
     # left, the fetch discards event 2, which has no tracks, and the open event 3 two cycles after that. Event
     # 5 then pairs with cluster event 5, and its first record carries the flag.
-    cycles = prologue() + [PortCycle()] * 340
-    cycles[8] = boundary(1)
-    for line in range(9, 20):
-        cycles[line] = tracked(line - 9)
-    cycles[9] = replace(cycles[9], clu_valid=1, clu_data=cluster.word())
+    cycles = eleven_tracks(cluster)
     cycles[20] = words(track=model.boundary_word(2))
     cycles[40], cycles[41] = words(model.boundary_word(3), model.boundary_word(5)), tracked(30)
     cycles[140], cycles[141] = words(model.boundary_word(5), model.boundary_word(6)), tracked(50)
@@ -839,11 +841,7 @@ def test_boundary_without_open_event_opens_one():
     # lost close in 45 makes event 4 the fourth and leaves no open event. Track boundary 8 five cycles later,
     # or in the same cycle, opens event 8 all the same, and its track gives a record.
     for gap in (5, 0):
-        cycles = prologue() + [PortCycle()] * 340
-        cycles[8] = boundary(1)
-        for line in range(9, 20):
-            cycles[line] = tracked(line - 9)
-        cycles[9] = replace(cycles[9], clu_valid=1, clu_data=cluster.word())
+        cycles = eleven_tracks(cluster)
         cycles[20], cycles[21] = boundary(2), words(Item(100, 100, 100, 0, 0, 20).word(), cluster.word())
         cycles[22] = boundary(3)
         cycles[24], cycles[25] = words(track=model.boundary_word(4)), tracked(40)
