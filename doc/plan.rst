@@ -345,6 +345,111 @@ IR drop            3% per rail, with 3.5 mW per 256x128 and 1.5 mW for the 64x64
 timing             setup at SS with 5% OCV and 28 ps uncertainty, hold at SS and FF with 8 ps
 =================  ====================================================================================
 
+Spare cells
+-----------
+
+Once the base layers are made, a fix to the block can change only metal and
+vias. The layout therefore carries spare cells from which small fixes are
+built, and a scripted stage maps such a fix onto them (Metal-only changes).
+
+The spares come in groups of 16 cells, all LVT, the threshold of the
+flip-flops and buffers:
+
+==================  =====  ======================================================
+master              count  serves
+==================  =====  ======================================================
+``INVx2``           2      inversions, and a pair as a delay
+``BUFx4``           2      timing across a long new wire
+``NAND2x1``         2      gating terms, and with an inverter AND and OR
+``NOR2x1``          2      gating terms, clearing a bit in reset
+``AOI22x1``         1      two-way selects, inverted
+``OAI22x1``         1      two-way selects, inverted
+``AO22x1``          1      two-way selects
+``OA22x2``          1      two-way selects, OR of ANDs
+``DFFHQNx1``        2      a new state bit or a retimed one, not scanned
+``TIELOx1``         1      holds every input of the group at 0
+==================  =====  ======================================================
+
+The number follows the fixes that the design's review history needed. The
+first review of release 1.0 found two faults of a kind that a metal-only
+change can mend. Clearing the two port valid bits in reset (T1) takes two
+NOR2 gates at the port registers. Refusing a cluster boundary whose buffer is
+held (T2) takes about 25 gates in the fetch unit and the bank writer: a held
+flag for each buffer from five terms, a select of the flag by the next buffer,
+the done-in-flight term and the new open condition, and no flip-flop. The
+other fixes of the history (the skid, the snapshots) added thousands of
+flip-flops and could only be made with new masks. A group holds 14 logic cells
+and 2 flip-flops, so a fix of T2's size draws on two or three groups near its
+units. We place one group for every 1,000 standard cells at global placement,
+about 45 groups and 720 cells (1.2% of the routed cells). With the groups
+spread in proportion to the logic, a group lies within about 20 um of any
+logic cell, and the block holds spares for some twenty fixes of T2's size,
+spread over its units.
+
+The groups are spread over the standard-cell area in proportion to the logic
+near it. The core is cut into bins of about 15 um, each bin gets its share of
+the groups by its count of logic cells (largest remainders first), and each
+group is placed at a logic cell near the middle of its bin. Detailed
+placement then legalizes them with the rest. No spare lies in the keep-out or
+within 3 um of the corridor, whose M5 to M7 obstruction would leave a spare
+there only M2 to M4 for its new wires.
+
+Every input of a group, the flip-flops' D and clock pins too, is tied to the
+group's ``TIELOx1``, so no spare switches and the flip-flops hold no clock
+load. The gates are marked dont_touch so that repair leaves them alone. The
+flip-flops are not, because a dont_touch flip-flop stops the tree builder,
+and since their clock is tied they are no sinks of the tree. The cells are
+named ``spare_GG_KIND_K`` (group, kind, index, for example
+``spare_07_nand2_1``), the tie cell ``spare_GG_tie`` and its net
+``spare_GG_low``, so that scripts and the sign-off command find them by name.
+A spare is free while all its inputs are on its group's tie net.
+
+The spare flip-flops are plain ``DFFHQNx1``, added after the scan chains are
+stitched, so the chains, their lengths and the scan checks do not change. A
+used spare flip-flop is therefore not scanned: its state can't be loaded or
+observed by the chains, and the logic around it loses the stuck-at coverage
+that the chains gave. A used flip-flop gets its clock from the nearest leaf
+net of the tree, one more sink on a leaf buffer that drives about 20. That
+adds under 1 fF to the leaf's load, which moves the leaf's arrivals by well
+under 1 ps, inside the 4 ps that the tree has left under the 30 ps skew budget.
+
+The groups cost:
+
+==================================  ===================================
+item                                planned
+==================================  ===================================
+cells                               about 45 x 16 = 720
+cell area                           1.87 um2 a group, about 84 um2
+utilization                         +0.27 points at placement and routed
+leakage at SS, by Liberty's mean    about 0.10 uW a group, 4.5 uW in all
+==================================  ===================================
+
+The measured cost is in the run that first placed them.
+
+Metal-only changes
+------------------
+
+A fix of a released layout is made on that release's final database, and
+changes metal and vias only. Its build first rebuilds the released layout
+from the released sources, at the released thread count, and checks that the
+DEF equals the release's by its SHA-256 sum, which the release records. It
+then applies the fix in a build folder of its own, and the released RTL and
+flow are left as they are. The fix's change of function is a patch in
+``eco/`` that make applies to copies of the RTL and the model, with its own
+cases generated by the changed model, its own design description and its own
+sign-off configuration with the same limits, whose ``[frozen]`` table starts
+from the released DEF and keeps base layers, placement, pins and outline.
+
+The stage takes a small netlist patch mapped by hand onto the spares' own
+masters (a whole resynthesized cone would bring masters and thresholds that
+no spare has). For each new cell it takes the nearest free spare of that
+master to the pins the cell connects, connects it, moves the pins that the
+patch names from their old nets to the new ones, and leaves the logic that is
+no longer used in place. It runs no sizing, repair, legalization or refill,
+since each of these changes a base layer. The touched nets are routed again
+incrementally. Timing is mended only with spare buffers in the patch and with
+the routing.
+
 Read-back of the views
 ----------------------
 
