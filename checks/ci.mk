@@ -85,7 +85,7 @@ ci-floorplan:
 # chains are no fault: they show that the scan item follows stitched chains and passes them.
 FAULT_DIR = $(CI_DIR)/faults
 DB_FAULTS = keepout_cell keepout_blockage keepout_m8 corridor pin_side sram_orient die_ratio top_layer \
-    scan_long scan_balanced macro_overlap supply_open off_site link_inverted
+    scan_long scan_balanced macro_overlap supply_open off_site link_inverted spare_untied spare_corridor
 FAULT_INPUTS = $(addprefix $(FAULT_DIR)/,$(addsuffix .odb,$(DB_FAULTS)) \
     bad_port.sdc no_link_delay.sdc outline.mk top_layer_m8.mk)
 
@@ -111,6 +111,8 @@ ci-faults: $(FAULT_INPUTS)
 	@$(call expect_fault,top_layer_setting,$(call floorplan_check,$(PLACED_DB),,$(FAULT_DIR)/top_layer_m8.mk),top signal layer is .M8.)
 	@$(call expect_fault,outline,$(call floorplan_check,$(PLACED_DB),,$(FAULT_DIR)/outline.mk),not the outline 212.058 x 148.470 um)
 	@$(call expect_fault,scan_long,$(call floorplan_check,$(FAULT_DIR)/scan_long.odb),chain 0 has 1550 flops)
+	@$(call expect_fault,spare_untied,$(call floorplan_check,$(FAULT_DIR)/spare_untied.odb),spare_00_nand2_0 pin A is on)
+	@$(call expect_fault,spare_corridor,$(call floorplan_check,$(FAULT_DIR)/spare_corridor.odb),spare_00_tie lies in the keep-out or within 3 um of the corridor)
 	@$(call expect_fault,macro_overlap,$(call placed_check,$(FAULT_DIR)/macro_overlap.odb,$(FUNC_SDC)),macro .* overlaps)
 	@$(call expect_fault,supply_open,$(call placed_check,$(FAULT_DIR)/supply_open.odb,$(FUNC_SDC)),supply pin)
 	@$(call expect_fault,off_site,$(call placed_check,$(FAULT_DIR)/off_site.odb,$(FUNC_SDC)),check_placement)

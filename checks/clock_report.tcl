@@ -26,12 +26,19 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
 # Latency of every clock pin
 # A pin's latency is the rising clock's arrival midway between its early and late value, so that the
 # 5% derates do not count as skew. Clock gates are left out, and the SRAM clock pins, which are set
-# apart from the registers on purpose, are listed on their own.
+# apart from the registers on purpose, are listed on their own. Free spare flip-flops have their clock
+# tied low and are counted apart, while a spare in use is timed like any register.
 set registers {}
 set macros {}
+set tied_spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[string match ICG* [get_property $cell ref_name]]} continue
+    set net [get_nets -of_objects $pin]
+    if {[string match spare_* [get_full_name $cell]] && [string match spare_*_low [get_full_name $net]]} {
+        incr tied_spares
+        continue
+    }
     if {[string match fake* [get_property $cell ref_name]]} {
         lappend macros $pin
     } else {
@@ -54,6 +61,7 @@ proc latency {pin scene} {
 # Figures by corner
 set failed 0
 puts "Clock report for $::env(CLOCK_REPORT_DB)"
+puts "  $tied_spares spare flip-flops with their clock tied low are left out"
 foreach scene {slow fast} {
     set times [lmap pin $registers {latency $pin $scene}]
     set earliest [tcl::mathfunc::min {*}$times]

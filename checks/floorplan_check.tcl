@@ -365,6 +365,79 @@ if {[dict size $chains] == 0} {
     }
 }
 
+# Spare cells
+# Groups of 15 cells named spare_GG_KIND_K with their tie cell spare_GG_tie, every input on the group's
+# tie net spare_GG_low, none in the keep-out or within 3 um of the corridor, the gates dont_touch and the
+# flip-flops free, and no spare flip-flop with a scan pin.
+set spare_kinds {inv {INVx2 2} buf {BUFx4 2} nand2 {NAND2x1 2} nor2 {NOR2x1 2} aoi22 {AOI22x1 1} oai22 {OAI22x1 1}
+    ao22 {AO22x1 1} oa22 {OA22x2 1} dff {DFFHQNx1 2} tie {TIELOx1 1}}
+set clearance [expr {3 * $um}]
+set spare_excluded {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M5"} continue
+    lappend spare_excluded [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+set spare_groups {}
+set spares 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    incr spares
+    if {![regexp {^spare_(\d+)_(tie|([a-z0-9]+)_\d+)$} $name -> group whole kind]} {
+        fail "spare $name does not follow spare_GG_KIND_K"
+        continue
+    }
+    if {$kind eq ""} {
+        set kind tie
+    }
+    dict lappend spare_groups $group $kind
+    set master [[$inst getMaster] getName]
+    if {![dict exists $spare_kinds $kind] ||
+        ![string match "[lindex [dict get $spare_kinds $kind] 0]_ASAP7_75t_L" $master]} {
+        fail "spare $name is $master"
+    }
+    set box [$inst getBBox]
+    foreach area $spare_excluded {
+        if {[overlaps $box {*}$area]} {
+            fail "spare $name lies in the keep-out or within 3 um of the corridor"
+        }
+    }
+    if {$kind eq "dff" ? [$inst isDoNotTouch] : ![$inst isDoNotTouch]} {
+        fail "spare $name is [expr {[$inst isDoNotTouch] ? {} : {not }}]dont_touch"
+    }
+    if {[$inst findITerm SI] ne "NULL" || [$inst findITerm SE] ne "NULL"} {
+        fail "spare $name has a scan pin"
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+        if {$kind eq "tie" || [$mterm getIoType] eq "INPUT"} {
+            if {$net_name ne "spare_${group}_low"} {
+                fail "spare $name pin [$mterm getName] is on $net_name, not spare_${group}_low"
+            }
+        }
+    }
+}
+dict for {group kinds} $spare_groups {
+    foreach {kind wanted} $spare_kinds {
+        set count [llength [lsearch -all -exact $kinds $kind]]
+        if {$count != [lindex $wanted 1]} {
+            fail "spare group $group has $count of kind $kind, not [lindex $wanted 1]"
+        }
+    }
+}
+if {$spares == 0 && [dict size $chains] > 0} {
+    fail "no spare cells, although the chains are stitched"
+} elseif {$spares == 0} {
+    puts "Spares: none yet, since the chains are not stitched either"
+} else {
+    puts "Spares: $spares cells in [dict size $spare_groups] groups"
+}
+
 puts "Floorplan checks: $failures failures"
 if {$failures > 0} {
     exit 1

@@ -352,7 +352,7 @@ Once the base layers are made, a fix to the block can change only metal and
 vias. The layout therefore carries spare cells from which small fixes are
 built, and a scripted stage maps such a fix onto them (Metal-only changes).
 
-The spares come in groups of 16 cells, all LVT, the threshold of the
+The spares come in groups of 15 cells, all LVT, the threshold of the
 flip-flops and buffers:
 
 ==================  =====  ======================================================
@@ -378,10 +378,10 @@ held (T2) takes about 25 gates in the fetch unit and the bank writer: a held
 flag for each buffer from five terms, a select of the flag by the next buffer,
 the done-in-flight term and the new open condition, and no flip-flop. The
 other fixes of the history (the skid, the snapshots) added thousands of
-flip-flops and could only be made with new masks. A group holds 14 logic cells
+flip-flops and could only be made with new masks. A group holds 12 logic cells
 and 2 flip-flops, so a fix of T2's size draws on two or three groups near its
 units. We place one group for every 1,000 standard cells at global placement,
-about 45 groups and 720 cells (1.2% of the routed cells). With the groups
+about 46 groups and 690 cells (1.2% of the routed cells). With the groups
 spread in proportion to the logic, a group lies within about 20 um of any
 logic cell, and the block holds spares for some twenty fixes of T2's size,
 spread over its units.
@@ -418,10 +418,10 @@ The groups cost:
 ==================================  ===================================
 item                                planned
 ==================================  ===================================
-cells                               about 45 x 16 = 720
-cell area                           1.87 um2 a group, about 84 um2
+cells                               about 46 x 15 = 690
+cell area                           1.87 um2 a group, about 86 um2
 utilization                         +0.27 points at placement and routed
-leakage at SS, by Liberty's mean    about 0.10 uW a group, 4.5 uW in all
+leakage at SS, by Liberty's mean    about 0.10 uW a group, 4.6 uW in all
 ==================================  ===================================
 
 The measured cost is in the run that first placed them.

@@ -29,7 +29,7 @@ FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 FLOORPLAN_INPUTS = $(FUNC_SDC) $(PROJECT_DIR)/flow/config.mk $(addprefix $(PROJECT_DIR)/flow/,\
     outline.tcl floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl power.tcl)
 PLACE_INPUTS = $(PROJECT_DIR)/flow/config.mk $(addprefix $(PROJECT_DIR)/flow/,\
-    pins.tcl repair.tcl place_report.tcl)
+    pins.tcl global_place.tcl scan_stitch.tcl buffer_walk.tcl spares.tcl repair.tcl place_report.tcl)
 
 .PHONY: synth floorplan place picture
 

@@ -9,8 +9,8 @@ proc note {out text} {
 }
 
 # Cells by unit
-# A synthesized cell's name starts with the path of its unit instance. Taps, port buffers and repair
-# buffers have no path and are counted apart.
+# A synthesized cell's name starts with the path of its unit instance. Taps, port buffers, repair
+# buffers and spares have no path and are counted apart.
 set count {}
 set unit_area {}
 set std_area 0.0
@@ -45,6 +45,8 @@ foreach inst [$block getInsts] {
             set unit "(port buffers)"
         } elseif {[regexp {^_[0-9]+_$} $name]} {
             set unit "(top level)"
+        } elseif {[string match spare_* $name]} {
+            set unit "(spares)"
         } else {
             set unit "(repair buffers)"
         }

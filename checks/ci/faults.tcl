@@ -27,6 +27,19 @@ proc first_cell {} {
 }
 
 switch $::env(FAULT) {
+    spare_untied {
+        # A spare NAND's input moved from its tie net onto a logic net
+        set inst [$block findInst spare_00_nand2_0]
+        $inst setDoNotTouch 0
+        set iterm [$inst findITerm A]
+        $iterm disconnect
+        $iterm connect [$block findNet scan_en]
+    }
+    spare_corridor {
+        # A spare group's tie cell moved under the corridor, just south of the keep-out
+        set inst [$block findInst spare_00_tie]
+        $inst setLocation [expr {$keepout_x - $um}] [expr {$keepout_y - 30 * $um}]
+    }
     keepout_cell {
         # A logic cell in the middle of the keep-out
         set inst [first_cell]
