@@ -5,11 +5,14 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/flow/Makefile
 include $(PROJECT_DIR)/flow/views.mk
+include $(PROJECT_DIR)/flow/metal_eco.mk
 include $(PROJECT_DIR)/tb/bench.mk
 -include $(PROJECT_DIR)/checks/ci.mk
 -include $(PROJECT_DIR)/checks/own.mk
 -include $(PROJECT_DIR)/checks/unit_area.mk
+-include $(PROJECT_DIR)/checks/power.mk
 -include $(PROJECT_DIR)/checks/scan/scan.mk
+-include $(PROJECT_DIR)/eco/trial.mk
 
 # Whole sign-off: the layout from a clean checkout to GDS and the hand-off views, then the sign-off command
 # and the project's own checks, the four-lane testbench among them. The command's verdict does not stop the
