@@ -371,11 +371,22 @@ on the same cycle with an undefined outcome: a packet always precedes or
 follows the boundary in the stream.
 
 This holds also when boundaries come faster than the contract allows. One
-case far outside it is the exception: when the track boundary of event N comes
-before event N-4, or an earlier event, has been scored to its last record,
-event N is scored with the settings of event N-2. Leave times of events whose
-boundaries come that close are not given by the timing rules, since an event
-may then wait for the settings of its boundary.
+case far outside it is the exception. Let event K be the event whose own track
+boundary gave event N-2 its settings. K is N-2 itself, unless event N-2 was
+scored with the settings of event N-4 under this rule. When the track boundary
+of event N comes before event K-2, or an earlier event, has been scored to its
+last record, event N is scored with the settings of event N-2. Otherwise event
+N takes its own settings at its boundary, as usual.
+
+For example, let the track boundary of event N come before the last record of
+event N-4, so that event N is scored with the settings of event N-2. When the
+track boundary of event N+2 comes after that record, event N+2 takes its own
+settings, even while records of events N-2 and N are still to come, and the
+packets sent up to its boundary take effect with it. Only a boundary N+2 that
+also comes before the last record of event N-4 gives event N+2 the settings
+of event N-2. Leave times of events whose boundaries come that close are not
+given by the timing rules, since an event may then wait for the settings of
+its boundary.
 
 Where requests meet
 -------------------

@@ -36,7 +36,7 @@ run                                                   what it covers
                                                       so 128 are held and 6 dropped, with the sticky flag
 ``+test=edges``                                       edge bins, phi wrap, ties, energies of 0 and 65535, saturation,
                                                       threshold, windows, full and returning bins, an event with no tracks
-``+test=transfer,...,queue_full``                     the thirteen directed cases below
+``+test=transfer,...,settings_return``                the fourteen directed cases below
 ====================================================  ==============================================================
 
 Every run passes at eight lanes and on a four-lane build (``make bench``,
@@ -52,8 +52,8 @@ line's ``rst_n`` and ``adv_en``, in the line's transfer cycle, so a stall line
 carries the words of the line before it and its own words fall into a cycle
 that the block must ignore. A word meant for a given clock cycle therefore goes
 with the line before, and this is how ``reset_last`` puts words into the last
-cycle of the synchronized reset. The thirteen directed cases below run one after another in a single
-run (``+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair,pair_wait,partner_restart,queue_full``),
+cycle of the synchronized reset. The fourteen directed cases below run one after another in a single
+run (``+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair,pair_wait,partner_restart,queue_full,settings_return``),
 because the sign-off takes at most twelve bench runs. Each case begins in reset
 and prints its own verdict.
 
@@ -119,6 +119,9 @@ case                    what it covers
                         waiting, with tracks after each of them. Two short epochs
                         after a reset, in which a lost close leaves four waiting and
                         no open event and a track boundary still opens one
+``settings_return``     event N scored with the settings of event N - 2, and track
+                        boundary N + 2 after the last record of event N - 4 but before
+                        that of event N - 2, so that event N + 2 takes its own settings
 ======================  =================================================================
 
 In ``copy_wait`` each group holds three track events. The first carries one
@@ -198,6 +201,36 @@ not checked, because the specification leaves their leave times open. The RTL of
 run 013 failed the case from record 16 on, in the record of event N - 4, since
 boundary N - 2 took its buffer while it was read. The RTL with held buffers
 passes it.
+
+The copy of the settings that event N borrows is made once event N - 4 is
+scored. Boundary N + 2 then finds no copy waiting, and the block gives event
+N + 2 its own settings, even while records of event N - 2 are still to come.
+The specification used to pass the borrowed settings on to event N + 2 in that
+time, so the packets sent between boundaries N - 2 and N + 2 did not take
+effect with event N + 2. We took the block's reading, because the requirements
+have a packet take effect at the next event boundary, and the exception is
+needed only while a copy waits and cannot also hold the settings of a later
+event. The specification and the model now give event N the settings of event
+N - 2 only while the copy for those is still waiting.
+
+``settings_return`` reaches this corner in two groups. Event N - 4 has one
+track and closes in cycle c, event N - 3 has four tracks and event N - 2
+eight. Track boundary N - 2 comes in c + 7 and its cluster boundary in c + 14,
+the first cycle in which the buffer of event N - 4 is free at both lane
+counts. Boundaries N - 1, N and N + 1 come in c + 16, c + 17 and c + 30 and
+find the buffer of event N - 3 held. Their track events are discarded against
+the open cluster event N + 2 once the tracks of event N - 2 have left the
+queue, while its records are in flight, and the flag goes to the first record
+of event N + 2. Boundary N + 2 comes in c + 68 or c + 74, once event N - 3 can
+no longer count among the four closed events, and 12 or 6 cycles before the
+last record of event N - 2 at eight lanes. Packets between boundaries N and
+N + 2 change the weights, windows and threshold, and packets right after
+boundary N + 2 change them again. The generator checks that the former reading
+would change all 6 records of each event N + 2 and no other record, and that
+the packets after the boundary would change them too. With the expected
+records of the former reading the case fails on the RTL at both lane counts,
+in those 12 records from record 29 on. With the current ones it passes at both
+lane counts, with every record position checked.
 
 In ``pair_wait`` the full event N - 1 is complete on the cluster stream in t,
 but its track event closes only in t + 4, so the event still waits for its

@@ -2554,6 +2554,121 @@ def queue_full():
                 report=report)
 
 
+def settings_return():
+    content = Content(2401)
+    stimulus = Stimulus(2402)
+    stimulus.reset(6, 8)
+    rng = content.rng
+
+    def weights():
+        return Settings(w_eta=rng.randint(8, 60), w_phi=rng.randint(8, 60), w_shape0=rng.randint(1, 10),
+                        w_shape1=rng.randint(1, 10), win_eta=rng.randint(30, 90), win_phi=rng.randint(30, 90),
+                        penalty=bowl(16, 3, 3, floor=1))
+
+    def event(number, count, bins=12, first=2, step=8):
+        plan = Event(number, content.groups(content.random_bins(bins), 2, 5))
+        plan.tracks = spaced(content.tracks(plan.clusters(), count, near=1.0, spread=8.0), first, step)
+        return plan
+
+    def send(at, words):
+        for word in words:
+            at = traffic.free(at)
+            traffic.put("track", at, word)
+            at += 1
+        return at
+
+    traffic = Traffic()
+    current = weights()
+    send(0, packets(current))
+    start = 60
+    number = 70
+    groups = []
+
+    # Events A to G follow a warm-up event. Boundary B closes the one-track event A in cycle c, so its track
+    # leaves in c + 4, its reads end in c + 5 + BEATS and its record shows in c + 18 + BEATS. Track boundary C
+    # comes in c + 7 and its cluster boundary in c + 14, the first cycle in which the buffer of A is free at
+    # both lane counts. Boundaries D, E and F come on both streams in c + 16, c + 17 and c + 30 and find the
+    # buffer of the four-track event B held, so their track events are discarded once the eight tracks of C
+    # have left the queue. E comes before the record of A and borrows the settings of C, and the copy of those
+    # is made when A is scored. F waits until A can no longer count among the closed events. Boundary G follows
+    # once B no longer counts either, while records of C are still to come, and takes the packets sent after
+    # E. The packets right after G are for the next group.
+    for opening in (68, 74):
+        place(traffic, start, event(number, 16))
+        place(traffic, start + 540, event(number + 1, 1))
+        second = replace(weights(), thresh=rng.randrange(100, 3000))
+        send(start + 560, packets(second, current))
+        c = start + 740
+        holder = Event(number + 2, content.groups(content.random_bins(2), 2, 3))
+        holder.tracks = spaced(content.tracks(holder.clusters(), 4, near=1.0, spread=3.0), 1, 1)
+        place(traffic, c, holder)
+        read = Event(number + 3, content.groups(content.random_bins(1), 1, 1))
+        read.tracks = spaced(content.tracks(read.clusters(), 8, near=1.0, spread=3.0), 1, 1)
+        place(traffic, c + 7, read, cluster_at=7, cluster_gap=1)
+        for offset, k in ((16, 4), (17, 5), (30, 6)):
+            place(traffic, c + offset, Event(number + k))
+        last = Event(number + 7, content.groups(content.random_bins(12), 2, 5))
+        tracks = content.tracks(last.clusters(), 6, near=1.0, spread=6.0)
+        bins = last.bins()
+        third = replace(weights(), penalty=second.penalty)
+        third = replace(third, thresh=pick_thresh([replace(last, tracks=spaced(tracks, 0, 1))], third, 0.5))
+        fourth = replace(weights(), thresh=rng.randrange(100, 3000))
+        assert send(c + 20, packets(third, second)) < c + opening
+        g = c + opening
+        ahead = packets(fourth, third)
+        last.tracks = spaced(tracks, len(ahead) + 1, 1)
+        place(traffic, g, last)
+        send(g + 1, ahead)
+        groups.append((number, opening, second, third, fourth, bins))
+        current = fourth
+        number += 8
+        start = g + 540
+    place(traffic, start, event(number, 8))
+    place(traffic, start + 540, Event(number + 1))
+    traffic.pad(start + 540 + 360)
+    stimulus.traffic(traffic)
+
+    def report(results):
+        lines = []
+        cycles = stimulus.cycles()
+        for lanes in LANES:
+            epoch = results[lanes].epochs[0]
+            events = {e.number: e for e in epoch.track_events}
+            refused = [number for _, number, _ in epoch.refusals]
+            assert refused == [g[0] + k for g in groups for k in (4, 5, 6)], refused
+            former = model.run(cycles, lanes, Options(borrow_from_waiting_copy=False))
+            theirs = {e.number: e for e in former.epochs[0].track_events}
+            for first, opening, second, third, fourth, bins in groups:
+                single, read, borrower, last = (events[first + k] for k in (1, 3, 5, 7))
+                done, end = single.records[-1].pos, read.records[-1].pos
+                assert all(events[first + k].state == "discarded" for k in (4, 5, 6))
+                assert read.state == "paired" and all(r.checked for r in read.records) and read.settings == second
+                assert borrower.borrowed and borrower.opened < done < last.opened < end
+                assert last.state == "paired" and not last.borrowed and last.settings == third
+                assert last.records[0].mismatch and not any(r.mismatch for r in last.records[1:])
+                assert theirs[first + 7].borrowed and theirs[first + 7].settings == second
+                lines.append(f"{lanes} lanes: boundary {first + 5} in {borrower.opened}, before the record of "
+                             f"{first + 1} in {done}, borrows the settings of {first + 3}; boundary {first + 7} in "
+                             f"{last.opened}, before the last record of {first + 3} in {end}, takes its own")
+            ours = {(r.event, r.track.ident): r.data for r in results[lanes].records}
+            other = {(r.event, r.track.ident): r.data for r in former.records}
+            moved = [sum(ours[key] != other.get(key) for key in ours if key[0] == g[0] + 7) for g in groups]
+            assert all(moved) and all(key[0] in [g[0] + 7 for g in groups] for key in ours
+                                      if ours[key] != other.get(key)), moved
+            lines.append(f"{lanes} lanes: with the settings of event N passed on to N + 2, records of the events "
+                         f"{[g[0] + 7 for g in groups]} that would differ: {moved}, and no other record")
+        for first, opening, second, third, fourth, bins in groups:
+            last = next(e for e in results[8].epochs[0].track_events if e.number == first + 7)
+            late = sum(rescore(r, bins, fourth) != outcome(r) for r in last.records)
+            assert late > 0
+            lines.append(f"event {first + 7}: {late} of {len(last.records)} records would differ with the packets "
+                         "sent right after its boundary")
+        return lines
+    return Case("settings_return", "track boundary N + 2 after event N borrowed the settings of N - 2 and the copy "
+                "of those was made, but before the last record of event N - 2, so that event N + 2 takes its own "
+                "settings", stimulus, report=report)
+
+
 # Checks and files
 
 def signature(result):
@@ -2694,7 +2809,8 @@ def write(path, lines):
 
 BUILDERS = [workload, stall_directed, config_case, reset_mid, reset_adv_low, boundary_case, reuse, skew,
             overflow, edges, transfer, burst, config_first, lost, copy_wait, reset_last, held_buffer,
-            held_edge, settings_corner, boundary_pair, pair_wait, partner_restart, queue_full]
+            held_edge, settings_corner, boundary_pair, pair_wait, partner_restart, queue_full,
+            settings_return]
 
 
 def main(names):

@@ -417,6 +417,44 @@ def test_settings_of_event_two_before():
                 [(1, 6, False), (2, 6, False), (5, 12 if opening == 37 else 25, True)]
 
 
+def test_settings_return_once_the_copy_is_made():
+    track = Item(100, 100, 100, 0, 0)
+    cluster = Item(110, 100, 100, 0, 0)
+
+    def weight(value):
+        return words(track=model.config_word(0x00, value))
+
+    # Boundary 2 in 20 closes the one-track event 1, whose record shows in 42 at eight lanes and 46 at four.
+    # Track boundary 3 comes in 27 and its cluster boundary in 34, once the buffer of event 1 is free. Boundaries
+    # 4, 5 and 6 find the buffer of event 2 held. Boundary 5 comes before the record of event 1, so event 5
+    # borrows the settings of event 3, and their copy is made once event 1 is scored. Boundary 7 in 88 comes
+    # after that but before the last record of event 3, and takes its own settings, not the packet after it.
+    cycles = prologue() + [PortCycle()] * 240
+    cycles[8], cycles[9] = boundary(1), words(track.word(), cluster.word())
+    cycles[20], cycles[21] = boundary(2), words(track.word(), cluster.word())
+    cycles[22:25] = [words(track=track.word())] * 3
+    cycles[25], cycles[27] = weight(0x20), words(track=model.boundary_word(3))
+    cycles[28:36] = [words(track=track.word())] * 8
+    cycles[34], cycles[35] = words(track.word(), model.boundary_word(3)), words(track.word(), cluster.word())
+    cycles[36], cycles[37], cycles[38], cycles[50] = boundary(4), boundary(5), weight(0x40), boundary(6)
+    cycles[88], cycles[89], cycles[90] = boundary(7), words(track.word(), cluster.word()), weight(0x80)
+    cycles[150] = boundary(8)
+    for lanes in (8, 4):
+        result = model.run(cycles, lanes)
+        epoch = result.epochs[0]
+        assert not result.warnings
+        assert [n for _, n, _ in epoch.refusals] == [4, 5, 6] and [n for _, n in epoch.early_discards] == [4, 5, 6]
+        fifth, seventh = epoch.track_events[4], epoch.track_events[6]
+        assert fifth.borrowed and fifth.settings.w_eta == 0x20
+        assert not seventh.borrowed and seventh.opened < epoch.track_events[2].records[-1].pos
+        # w_eta 16, 32, 64 or 128 against deta 10: 1600 / 256 = 6, 3200 / 256 = 12, 6400 / 256 = 25, 12800 / 256 = 50
+        assert [(r.event, r.match.score, r.mismatch) for r in result.records] == \
+            [(1, 6, False)] + [(2, 6, False)] * 4 + [(3, 12, False)] * 8 + [(7, 25, True)]
+        # Passed on from event 5, the settings of event 3 would score event 7
+        other = model.run(cycles, lanes, model.Options(borrow_from_waiting_copy=False))
+        assert other.epochs[0].track_events[6].borrowed and other.records[-1].match.score == 12
+
+
 def test_words_in_last_reset_cycles():
     track = Item(100, 100, 100, 0, 0, 5)
     cluster = Item(104, 100, 100, 0, 0)

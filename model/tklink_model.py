@@ -273,6 +273,9 @@ class Options:
     # Off only to show that a case tells apart a block that compares track events with complete cluster events
     # only
     early_discard: bool = True
+    # Off only to show that a case tells apart a block that passes borrowed settings on to event N + 2 whenever
+    # event N - 2 has records to come, also after their copy was made
+    borrow_from_waiting_copy: bool = True
 
 
 # Events
@@ -305,6 +308,7 @@ class TrackEvent:
     sequence: int = None
     records: list = field(default_factory=list)
     borrowed: bool = False          # scored with the settings of the event two before
+    source: int = None              # index of the event whose boundary gave the settings
     fetch_ready: int = None         # first cycle in which the fetch can take it, if free
     fetched: int = None             # cycle in which the fetch paired or discarded it
     early: bool = False             # discarded against the open cluster event
@@ -461,11 +465,11 @@ class Epoch:
                 self.opened_full.append((x, word & 0xFFF))
             index = len(self.track_events)
             self.opened_now = index
-            if index >= 4 and self.scoring_behind(x, self.track_events[:index - 3]):
-                settings = self.track_events[index - 2].settings
-                self.track_event = TrackEvent(word & 0xFFF, x, settings, borrowed=True)
+            lender = self.lender(x, index)
+            if lender is not None:
+                self.track_event = TrackEvent(word & 0xFFF, x, lender.settings, borrowed=True, source=lender.source)
             else:
-                self.track_event = TrackEvent(word & 0xFFF, x, self.shadow)
+                self.track_event = TrackEvent(word & 0xFFF, x, self.shadow, source=index)
             self.track_events.append(self.track_event)
             for arrival, item in self.early_tracks:
                 self.accept_track(arrival, item)
@@ -948,6 +952,18 @@ class Epoch:
                 self.warn(x, f"track boundary near the end of event {event.number}, four or more before it")
         return behind
 
+    def lender(self, x, index):
+        """The event two before, when the track event opened now at `index` is scored with its settings, else
+        None. Those settings came from the boundary of the lender's source, and the copy for them waits until
+        the event two before the source, and every earlier one, has been scored."""
+        if index < 2:
+            return None
+        before = self.track_events[index - 2]
+        source = before.source if self.options.borrow_from_waiting_copy else index - 2
+        if source >= 2 and self.scoring_behind(x, self.track_events[:source - 1]):
+            return before
+        return None
+
     def copy_may_wait(self, event, q):
         """Whether the event may wait for its settings copy beyond its leave time."""
         if event.borrowed:
@@ -955,8 +971,13 @@ class Epoch:
         index = self.track_events.index(event)
         if index < 2:
             return False
-        done, _ = self.scored_at(self.track_events[index - 2])
-        return done is None or (event.opened < done and q <= done + 4)
+        # The copy waits for every earlier event of the same copy, and one discarded early can be done before
+        # the records of the event two before it
+        ends = [self.scored_at(e)[0] for e in self.track_events[index - 2::-2]]
+        if None in ends:
+            return True
+        done = max(ends)
+        return event.opened < done and q <= done + 4
 
     def warn(self, x, text):
         self.warnings.append(f"epoch {self.index} cycle {x}: {text}")
