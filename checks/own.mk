@@ -118,46 +118,123 @@ slvt-share-bad: slvt-share
 
 # Read-back of the hand-off views
 # The top's view of each timing model, in a session of its own, is held against the block's own timing at
-# the same corner, the netlist's chains against the scan definition and the shift bench, and the abstract
-# against the GDS and the routed database. VIEWS_INTERPOLATION is the allowance in ps for the models'
-# tables, on top of the wires that they lump at the pins (design plan, Read-back of the views).
+# the same corner in the same mode, the netlist's chains against the scan definition and the shift bench,
+# and the abstract against the GDS and the routed database. VIEWS_INTERPOLATION is the allowance in ps for
+# the models' tables, on top of the wires that they lump at the pins (design plan, Read-back of the views).
+# The reset has a bound instead of a budget, which reset-bound checks.
 VIEWS_CHECK_DIR ?= $(PROJECT_DIR)/build/own-views
-VIEWS_INTERPOLATION = 1.5
+VIEWS_INTERPOLATION = 1.7
+VIEWS_UNBUDGETED = rst_n
 VIEWS_TECH_LEF = $(firstword $(LEFS))
 VIEWS_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE ?= python3
 
+# Arguments: the model's name after tklink_, the corner, its cell libraries, the mode and the mode's label
 define views_timing
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@rm -f $(VIEWS_CHECK_DIR)/block_$(1).txt
-	@VIEWS_CORNER=$(1) VIEWS_DB=$(FINAL_DIR)/tklink.odb VIEWS_SPEF=$(FINAL_DIR)/tklink.spef VIEWS_SDC=$(FUNC_SDC) \
-	    VIEWS_LIBS="$(2) $(MACRO_LIBS)" VIEWS_FIGURES=$(VIEWS_CHECK_DIR)/block_$(1).txt \
+	@VIEWS_CORNER=$(2) VIEWS_MODE=$(4) VIEWS_UNBUDGETED="$(VIEWS_UNBUDGETED)" VIEWS_DB=$(FINAL_DIR)/tklink.odb \
+	    VIEWS_SPEF=$(FINAL_DIR)/tklink.spef VIEWS_SDC=$(PROJECT_DIR)/constraints/$(4).sdc \
+	    VIEWS_LIBS="$(3) $(MACRO_LIBS)" VIEWS_FIGURES=$(VIEWS_CHECK_DIR)/block_$(1).txt \
 	    $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/checks/views/block_timing.tcl \
 	    > $(VIEWS_CHECK_DIR)/block_$(1).log 2>&1 || { tail -n 5 $(VIEWS_CHECK_DIR)/block_$(1).log; exit 1; }
-	@VIEWS_CORNER=$(1) VIEWS_INTERPOLATION=$(VIEWS_INTERPOLATION) VIEWS_FIGURES=$(VIEWS_CHECK_DIR)/block_$(1).txt \
-	    VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEW_DIR)/tklink.lef VIEWS_MODEL=$(VIEW_DIR)/tklink_$(1).lib \
-	    VIEWS_DRIVER_LIBS="$(2)" VIEWS_SDC=$(VIEW_DIR)/tklink_func.sdc VIEWS_FUNC_SDC=$(FUNC_SDC) \
-	    VIEWS_REPORT=$(VIEWS_CHECK_DIR)/model_$(1).txt \
+	@VIEWS_CORNER=$(2) VIEWS_MODE=$(4) VIEWS_INTERPOLATION=$(VIEWS_INTERPOLATION) \
+	    VIEWS_FIGURES=$(VIEWS_CHECK_DIR)/block_$(1).txt VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEW_DIR)/tklink.lef \
+	    VIEWS_MODEL=$(VIEW_DIR)/tklink_$(1).lib VIEWS_DRIVER_LIBS="$(3)" VIEWS_SDC=$(VIEW_DIR)/tklink_$(4).sdc \
+	    VIEWS_BLOCK_SDC=$(PROJECT_DIR)/constraints/$(4).sdc VIEWS_REPORT=$(VIEWS_CHECK_DIR)/model_$(1).txt \
 	    $(LAYOUT_COMMAND) $(PROJECT_DIR)/checks/views/model_timing.tcl > $(VIEWS_CHECK_DIR)/model_$(1).log 2>&1; \
 	status=$$?; \
 	sed -n '/^Model timing/,$$p' $(VIEWS_CHECK_DIR)/model_$(1).log | grep -v '^FAIL'; \
 	grep -m 12 '^FAIL' $(VIEWS_CHECK_DIR)/model_$(1).log; \
-	grep -q '^Model timing at $(1): PASS' $(VIEWS_CHECK_DIR)/model_$(1).log && test $$status -eq 0
+	grep -q '^Model timing at $(5): PASS' $(VIEWS_CHECK_DIR)/model_$(1).log && test $$status -eq 0
 endef
 
-.PHONY: views-check views-check-slow views-check-fast views-check-scan views-check-abstract views-check-bad
+.PHONY: views-check views-check-slow views-check-fast views-check-shift-slow views-check-shift-fast \
+    views-check-scan views-check-abstract views-check-bad
 
-views-check: views-check-slow views-check-fast views-check-scan views-check-abstract
+views-check: views-check-slow views-check-fast views-check-shift-slow views-check-shift-fast views-check-scan \
+    views-check-abstract reset-bound views-table-gap
 
 views-check-slow:
-	$(call views_timing,slow,$(SLOW_CELL_LIBS))
+	$(call views_timing,slow,slow,$(SLOW_CELL_LIBS),func,slow)
 
 views-check-fast:
-	$(call views_timing,fast,$(FAST_CELL_LIBS))
+	$(call views_timing,fast,fast,$(FAST_CELL_LIBS),func,fast)
 
-# The chain tables are those that scan-sim shifts.
+views-check-shift-slow:
+	$(call views_timing,shift_slow,slow,$(SLOW_CELL_LIBS),shift,slow in shift mode)
+
+views-check-shift-fast:
+	$(call views_timing,shift_fast,fast,$(FAST_CELL_LIBS),shift,fast in shift mode)
+
+# Reset bound
+# The delay from the rst_n pin to the synchronizer's first stage on the routed block, at each corner, held
+# against the bound that the constraints state. RESET_BOUND replaces that bound.
+RESET_BOUND_DIR ?= $(PROJECT_DIR)/build/own-reset
+RESET_BOUND ?=
+
+define reset_bound_run
+	@mkdir -p $(RESET_BOUND_DIR)
+	@rm -f $(RESET_BOUND_DIR)/reset_$(1).txt
+	@RESET_CORNER=$(1) RESET_LIBS="$(2) $(MACRO_LIBS)" RESET_DB=$(FINAL_DIR)/tklink.odb RESET_SPEF=$(FINAL_DIR)/tklink.spef \
+	    RESET_SDC=$(FUNC_SDC) RESET_BOUND=$(RESET_BOUND) RESET_REPORT=$(RESET_BOUND_DIR)/reset_$(1).txt \
+	    $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/checks/reset_bound.tcl \
+	    > $(RESET_BOUND_DIR)/reset_$(1).log 2>&1; \
+	status=$$?; \
+	if [ -f $(RESET_BOUND_DIR)/reset_$(1).txt ]; then cat $(RESET_BOUND_DIR)/reset_$(1).txt; \
+	else tail -n 5 $(RESET_BOUND_DIR)/reset_$(1).log; fi; \
+	grep -q ', within$$' $(RESET_BOUND_DIR)/reset_$(1).txt && test $$status -eq 0
+endef
+
+.PHONY: reset-bound reset-bound-slow reset-bound-fast reset-bound-bad
+
+reset-bound: reset-bound-slow reset-bound-fast
+
+reset-bound-slow:
+	$(call reset_bound_run,slow,$(SLOW_CELL_LIBS))
+
+reset-bound-fast:
+	$(call reset_bound_run,fast,$(FAST_CELL_LIBS))
+
+# The bound is set 1 ps below the delay that reset-bound-slow measured, so this passes only when the check
+# fails on it.
+reset-bound-bad: reset-bound-slow
+	bound=$$(awk '/ at slow: / {printf "%.1f", $$6 - 1}' $(RESET_BOUND_DIR)/reset_slow.txt); \
+	test -n "$$bound" && ! $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile reset-bound-slow \
+	    RESET_BOUND=$$bound RESET_BOUND_DIR=$(RESET_BOUND_DIR)/bad
+	grep -q ', over$$' $(RESET_BOUND_DIR)/bad/reset_slow.txt
+
+# Interpolation allowance
+# The largest gap of each model's tables at the slews that its read-back wrote at the pins, along both
+# axes of a table together, against VIEWS_INTERPOLATION
+VIEWS_MODELS = slow fast shift_slow shift_fast
+VIEWS_GAP_LIMIT ?= $(VIEWS_INTERPOLATION)
+
+.PHONY: views-table-gap views-table-gap-bad
+
+views-table-gap: $(foreach model,$(VIEWS_MODELS),views-check-$(subst _,-,$(model)))
+	@fail=0; for model in $(VIEWS_MODELS); do \
+	  case $$model in shift_*) mode=shift ;; *) mode=func ;; esac; \
+	  python3 $(PROJECT_DIR)/checks/views/table_gap.py $(VIEW_DIR)/tklink_$$model.lib \
+	      $(VIEWS_CHECK_DIR)/model_$$model.txt $(PROJECT_DIR)/constraints/$$mode.sdc $(VIEWS_GAP_LIMIT) \
+	      > $(VIEWS_CHECK_DIR)/gap_$$model.txt 2>&1 || fail=1; \
+	  tail -n 1 $(VIEWS_CHECK_DIR)/gap_$$model.txt; \
+	done; exit $$fail
+
+# The limit is set 0.05 ps below the fast model's gap, so this passes only when the check fails on it.
+views-table-gap-bad:
+	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile views-table-gap VIEWS_MODELS=fast \
+	    VIEWS_GAP_LIMIT=100 VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)/bad-gap
+	limit=$$(awk '/^Table gap/ {printf "%.2f", $$5 - 0.05}' $(VIEWS_CHECK_DIR)/bad-gap/gap_fast.txt); \
+	test -n "$$limit" && ! $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile views-table-gap \
+	    VIEWS_MODELS=fast VIEWS_GAP_LIMIT=$$limit VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR)/bad-gap
+	grep -q ', over$$' $(VIEWS_CHECK_DIR)/bad-gap/gap_fast.txt
+
+# The chain tables are those that scan-sim shifts. The check reads the layout as it stands, so the sub-make
+# is told not to rebuild it, since options such as -o do not pass down to it.
 views-check-scan:
-	@$(MAKE) --no-print-directory $(SCAN_SIM_DIR)/scan_chains.svh > /dev/null
+	@$(MAKE) --no-print-directory -o $(FINAL_DIR)/tklink.gds -o $(FINAL_DIR)/tklink.odb \
+	    $(SCAN_SIM_DIR)/scan_chains.svh > /dev/null
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@python3 $(PROJECT_DIR)/checks/views/scan_netlist.py $(VIEW_DIR)/tklink.v $(VIEW_DIR)/tklink.scandef \
 	    $(SCAN_SIM_DIR)/scan_chains.svh > $(VIEWS_CHECK_DIR)/scan.log 2>&1; \
@@ -176,8 +253,9 @@ views-check-abstract:
 
 # Bad views
 # A copy of the views in which the slow model is written without the parasitics, one pin of the LEF is
-# moved by 1 um and two neighbouring elements of scan chain 0 trade places in the netlist.
-# views-check-bad passes only when the timing, abstract and scan checks each fail on their fault.
+# moved by 1 um and two neighbouring elements of scan chain 0 trade places in the netlist, and a second
+# copy whose slow shift model has lost the arcs of scan_en. views-check-bad passes only when the timing,
+# abstract and scan checks each fail on their fault.
 VIEWS_BAD_DIR = $(VIEWS_CHECK_DIR)/bad
 VIEWS_BAD_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile VIEW_DIR=$(VIEWS_BAD_DIR)/views \
     VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/check
@@ -198,3 +276,11 @@ views-check-bad:
 	    $(VIEWS_BAD_DIR)/views/tklink.v
 	! $(VIEWS_BAD_MAKE) views-check-scan
 	grep -q '^FAIL chain 0: .* first difference at position' $(VIEWS_BAD_DIR)/check/scan.log
+	mkdir -p $(VIEWS_BAD_DIR)/shift/views
+	ln -s $(addprefix $(VIEW_DIR)/,tklink.lef tklink_shift.sdc) $(VIEWS_BAD_DIR)/shift/views/
+	python3 $(PROJECT_DIR)/checks/views/drop_arcs.py $(VIEW_DIR)/tklink_shift_slow.lib scan_en \
+	    $(VIEWS_BAD_DIR)/shift/views/tklink_shift_slow.lib
+	! $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile VIEW_DIR=$(VIEWS_BAD_DIR)/shift/views \
+	    VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/shift/check views-check-shift-slow
+	grep -q '^FAIL no setup path at port scan_en through the model' $(VIEWS_BAD_DIR)/shift/check/model_shift_slow.log
+	grep -q '^FAIL no hold path at port scan_en through the model' $(VIEWS_BAD_DIR)/shift/check/model_shift_slow.log

@@ -20,9 +20,6 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# Scan enable held high, since this mode times the chains while they shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads seen from the chip's top level
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -34,7 +31,9 @@ set outside [at_mean_arrival core_clk]
 # Scan chains
 # The tester gets 30% of the shift period on each side. A chain's first and last hop need far less than
 # the rest, and the same share on the functional ports keeps their paths timed while they toggle.
-set shift_inputs [get_ports {scan_in[*] trk_valid trk_data[*] clu_valid clu_data[*] adv_en}]
+# scan_en is timed as an input here rather than held. The tester changes it between shift and capture on
+# the shift clock, so it takes the same budget, and its tree to every scan flip-flop is timed.
+set shift_inputs [get_ports {scan_in[*] scan_en trk_valid trk_data[*] clu_valid clu_data[*] adv_en}]
 set_input_delay {*}$outside -max 3000 $shift_inputs
 set_input_delay {*}$outside -min 0 $shift_inputs
 

@@ -1,8 +1,8 @@
-# Hand-off views: GDS, LEF, Liberty at SS and FF, netlist with scan definition, SPEF and SDC of the routed block
+# Hand-off views: GDS, LEF, Liberty at SS and FF in both modes, netlist with scan definition, SPEF and SDC
 
 VIEW_DIR = $(BUILD_DIR)/views
-VIEW_FILES = tklink.gds tklink.lef tklink_slow.lib tklink_fast.lib tklink.v tklink.scandef tklink.spef \
-    tklink_func.sdc tklink_shift.sdc
+VIEW_FILES = tklink.gds tklink.lef tklink_slow.lib tklink_fast.lib tklink_shift_slow.lib tklink_shift_fast.lib \
+    tklink.v tklink.scandef tklink.spef tklink_func.sdc tklink_shift.sdc
 VIEW_INPUTS = $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/flow/views.tcl
 
 .PHONY: views
@@ -41,6 +41,11 @@ $(VIEW_DIR)/tklink_slow.lib $(VIEW_DIR)/tklink_func.sdc $(VIEW_DIR)/tklink.lef &
 $(VIEW_DIR)/tklink_fast.lib: $(VIEW_INPUTS) $(VIEW_DIR)/func_nodrive.sdc
 	$(call view_session,$(FAST_CELL_LIBS),func,VIEW_MODEL=$@,fast)
 
-# Shift mode constraints
-$(VIEW_DIR)/tklink_shift.sdc: $(VIEW_INPUTS) $(VIEW_DIR)/shift_nodrive.sdc
-	$(call view_session,$(SLOW_CELL_LIBS),shift,VIEW_SDC_OUT=$@,shift)
+# Shift mode at SS: the slow shift model and the shift constraints
+$(VIEW_DIR)/tklink_shift_slow.lib $(VIEW_DIR)/tklink_shift.sdc &: $(VIEW_INPUTS) $(VIEW_DIR)/shift_nodrive.sdc
+	$(call view_session,$(SLOW_CELL_LIBS),shift,VIEW_MODEL=$(VIEW_DIR)/tklink_shift_slow.lib \
+	    VIEW_SDC_OUT=$(VIEW_DIR)/tklink_shift.sdc,shift_slow)
+
+# Shift mode at FF
+$(VIEW_DIR)/tklink_shift_fast.lib: $(VIEW_INPUTS) $(VIEW_DIR)/shift_nodrive.sdc
+	$(call view_session,$(FAST_CELL_LIBS),shift,VIEW_MODEL=$@,shift_fast)

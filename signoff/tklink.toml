@@ -42,8 +42,8 @@ output_ns = [0.0, 0.283]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n is asynchronous at the port and only feeds the two-flop reset synchronizer"
+modes = ["func", "shift"]
+reason = "rst_n is asynchronous at the port and only feeds the two-flop reset synchronizer, also while the chains shift"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,4 +1,4 @@
-# Port slack and clock latency of the routed block at one corner, against which its timing model is read back
+# Port slack and clock latency of the routed block at one corner in one mode, for the read-back of its model
 
 foreach library $::env(VIEWS_LIBS) {
     read_liberty $library
@@ -14,6 +14,7 @@ read_spef $::env(VIEWS_SPEF)
 
 set out [open $::env(VIEWS_FIGURES) w]
 puts $out "corner $::env(VIEWS_CORNER)"
+puts $out "mode $::env(VIEWS_MODE)"
 
 # Budget reference
 # The budgets count from the clock of the register nearest the mean arrival, early for hold at the inputs
@@ -30,11 +31,24 @@ puts $out "mean [format %.3f [mean_clock_arrival core_clk]]"
 # The model cannot take the common part of the clock paths of the reference register and a port's
 # register off the budget, so the slack is taken without that credit. The wire from an input to its
 # first cell is written too, since the model lumps its capacitance at the pin.
+# The clock and the reset take no budget, and a port that the mode holds by case analysis has no path.
 set ::sta_crpr_enabled 0
-set unbudgeted_ports [get_ports {core_clk rst_n scan_en}]
+set unbudgeted_ports [lmap port [get_ports $::env(VIEWS_UNBUDGETED)] {get_full_name $port}]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend unbudgeted_ports [get_full_name $source]
+    }
+}
+foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+        lappend unbudgeted_ports [get_full_name $port]
+        puts $out "held [get_full_name $port] $value"
+    }
+}
 foreach port [concat [all_inputs] [all_outputs]] {
-    if {$port in $unbudgeted_ports} continue
     set name [get_full_name $port]
+    if {$name in $unbudgeted_ports} continue
     set input [expr {[get_property $port direction] eq "input"}]
     set wire 0.0
     foreach {check delay} {setup max hold min} {
@@ -56,7 +70,7 @@ set ::sta_crpr_enabled 1
 # The expanded clock path of an input's setup check shows the driver at the port and then the wire to
 # the root buffer.
 foreach port [all_inputs] {
-    if {$port ni $unbudgeted_ports} {
+    if {[get_full_name $port] ni $unbudgeted_ports} {
         set first_input $port
         break
     }
@@ -78,5 +92,5 @@ if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $text -> earl
 }
 puts $out "latency $earliest $latest"
 close $out
-puts "Block timing at $::env(VIEWS_CORNER): [get_full_name $reference] at $early to $late ps,\
-    latency $earliest to $latest ps"
+puts "Block timing at $::env(VIEWS_CORNER) in $::env(VIEWS_MODE) mode: [get_full_name $reference] at $early to\
+    $late ps, latency $earliest to $latest ps"

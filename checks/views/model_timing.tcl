@@ -1,6 +1,8 @@
-# Timing model and abstract of the block at one corner, read as the chip's top reads them
+# Timing model and abstract of the block at one corner in one mode, read as the chip's top reads them
 
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
+set label [expr {$mode eq "func" ? $corner : "$corner in $mode mode"}]
 set interpolation $::env(VIEWS_INTERPOLATION)
 set failures 0
 proc fail {message} {
@@ -16,6 +18,7 @@ set figures [open $::env(VIEWS_FIGURES)]
 while {[gets $figures line] >= 0} {
     switch -- [lindex $line 0] {
         corner { set block_corner [lindex $line 1] }
+        mode { set block_mode [lindex $line 1] }
         reference { lassign $line -> reference reference_early reference_late }
         latency { lassign $line -> block_earliest block_latest }
         setup - hold { dict set block_slack [lindex $line 1] [lindex $line 0] [lindex $line 2] }
@@ -23,9 +26,10 @@ while {[gets $figures line] >= 0} {
     }
 }
 close $figures
-if {![info exists block_corner] || $block_corner ne $corner || ![info exists reference] \
-        || ![info exists block_latest] || ![dict size $block_slack] || ![dict exists $wire core_clk]} {
-    puts "FAIL $::env(VIEWS_FIGURES) holds no complete block figures for $corner"
+if {![info exists block_corner] || $block_corner ne $corner || ![info exists block_mode] || $block_mode ne $mode \
+        || ![info exists reference] || ![info exists block_latest] || ![dict size $block_slack] \
+        || ![dict exists $wire core_clk]} {
+    puts "FAIL $::env(VIEWS_FIGURES) holds no complete block figures for $label"
     exit 1
 }
 
@@ -67,7 +71,7 @@ dict for {base direction} $directions {
     lappend declarations "  $direction $range$base;"
     lappend connections "    .$base\($base\)"
 }
-set top_file [file join [file dirname $::env(VIEWS_REPORT)] tklink_top_$corner.v]
+set top_file [file join [file dirname $::env(VIEWS_REPORT)] [file rootname [file tail $::env(VIEWS_REPORT)]]_top.v]
 set top [open $top_file w]
 puts $top "module tklink_top ([join [dict keys $directions] {, }]);"
 puts $top [join $declarations \n]
@@ -108,8 +112,8 @@ foreach line [split $text \n] {
     eval $line
 }
 
-# The top drives the inputs as the functional constraints do.
-set constraints [open $::env(VIEWS_FUNC_SDC)]
+# The top drives the inputs as the block's own constraints do.
+set constraints [open $::env(VIEWS_BLOCK_SDC)]
 foreach line [split [read $constraints] \n] {
     if {[regexp {^set_driving_cell} $line]} {
         eval $line
@@ -121,7 +125,7 @@ close $constraints
 # The model lumps the wire of the clock port and that of each input at the pin, which moves delay between
 # the top's driver and the wire by up to the wire's own delay. The tables add their interpolation.
 set report [open $::env(VIEWS_REPORT) w]
-puts $report "# port check block model difference allowed, ps, at $corner"
+puts $report "# port check block model difference allowed, ps, at $label"
 set clock_wire [dict get $wire core_clk]
 set worst [dict create]
 set compared 0
@@ -153,7 +157,7 @@ dict for {port checks} $block_slack {
     }
 }
 
-puts "Model timing at $corner: $compared port checks, budgets from [file tail $reference] at\
+puts "Model timing at $label: $compared port checks, budgets from [file tail $reference] at\
     $reference_early to $reference_late ps"
 puts [format "  %-10s %-6s %10s %10s %10s  %s" group check block model difference "worst port"]
 dict for {group checks} $worst {
@@ -161,6 +165,31 @@ dict for {group checks} $worst {
         lassign $entry difference port block model
         puts [format "  %-10s %-6s %10.2f %10.2f %+10.2f  %s" $group $check $block $model $difference $port]
     }
+}
+
+# Slew at the block's pins
+# The interpolation allowance rests on the tables between the slews that the top's drivers give here.
+set input_slew 0.0
+foreach pin [get_pins u_block/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    set name [regsub {^u_block/} [get_full_name $pin] {}]
+    set slow [get_property $pin slew_max]
+    if {$name eq "core_clk"} {
+        set clock_slews [list [get_property $pin slew_min] $slow]
+        puts $report [format "slew %s %.2f %.2f" $name {*}$clock_slews]
+    } else {
+        puts $report [format "slew %s %.2f" $name $slow]
+        if {$slow > $input_slew} {
+            set input_slew $slow
+            set input_slew_port $name
+        }
+    }
+}
+if {[info exists clock_slews] && [info exists input_slew_port]} {
+    puts [format "  slew at the pins: clock %.1f to %.1f ps, inputs up to %.1f ps at %s" {*}$clock_slews \
+        $input_slew $input_slew_port]
+} else {
+    fail "no slew at the block's clock or input pins"
 }
 
 # Clock latency
@@ -186,8 +215,8 @@ if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $text -> mode
 close $report
 
 if {$failures} {
-    puts "Model timing at $corner: FAIL, $failures items"
+    puts "Model timing at $label: FAIL, $failures items"
     exit 1
 }
 puts [format "Model timing at %s: PASS, every difference within %.1f ps and its wires (clock port %.2f ps)" \
-    $corner $interpolation $clock_wire]
+    $label $interpolation $clock_wire]
