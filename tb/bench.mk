@@ -2,6 +2,8 @@
 
 BENCH_DIR ?= $(PROJECT_DIR)/build/bench
 RTL_DIR ?= rtl
+# Plusargs added to every run, such as another case folder (+cases=DIR)
+BENCH_ARGS ?=
 BENCH_SOURCES = $(filter-out $(RTL_DIR)/tkl_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) $(sort $(wildcard sim/*.v sim/*.sv)) tb/tklink_tb.sv
 # The sign-off takes at most twelve runs, so the later directed cases share one
 BENCH_RUNS = workload workload:stall=8:seed=1 stall_directed config reset_mid reset_adv_low boundary reuse skew overflow \
@@ -11,7 +13,7 @@ VERILATE = $(BENCH_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 define bench_runs
 	@fail=0; for run in $(BENCH_RUNS); do \
 	  log=$(1)/$$run.log; \
-	  $(1)/obj/Vtklink_tb +test=$$(echo $$run | sed 's/:/ +/g') +period_ns=0.943 > $$log 2>&1; \
+	  $(1)/obj/Vtklink_tb +test=$$(echo $$run | sed 's/:/ +/g') $(BENCH_ARGS) +period_ns=0.943 > $$log 2>&1; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  echo "$$run: $$last"; \
 	  [ "$$last" = "BENCH PASS" ] || fail=1; \

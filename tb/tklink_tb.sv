@@ -51,6 +51,7 @@ module tklink_tb;
 
   // Run settings
   string       test_name;
+  string       cases_root;
   string       case_dir;
   string       expect_name;
   int          stall_period;
@@ -395,7 +396,7 @@ module tklink_tb;
 
     errors_before = errors;
     clear_case();
-    case_dir = {"tests/cases/", name};
+    case_dir = {cases_root, "/", name};
     if (!load_case()) begin
       errors++;
       $display("case %s: failed", name);
@@ -481,6 +482,8 @@ module tklink_tb;
       stall_period = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("cases=%s", cases_root))
+      cases_root = "tests/cases";
     random_state = 64'h9E37_79B9_7F4A_7C15 * (64'(seed) + 64'd1);
 
     if (LANES == 8)
