@@ -1,0 +1,100 @@
+# Trial change for the metal-only ECO: patched copies of the RTL and model, their cases, netlist and bench
+
+TRIAL_DIR = $(PROJECT_DIR)/build/trial
+TRIAL_SRC = $(TRIAL_DIR)/src
+TRIAL_CASES = $(TRIAL_DIR)/cases
+TRIAL_PATCHES = $(PROJECT_DIR)/eco/trial/rtl.patch $(PROJECT_DIR)/eco/trial/model.patch
+TRIAL_RTL = $(addprefix $(TRIAL_SRC)/rtl/,$(notdir $(RTL)))
+TRIAL_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile
+
+.PHONY: trial-src trial-cases trial-synth trial-bench trial-reach trial-reach-bad
+
+# Patched copies
+trial-src: $(TRIAL_SRC)/.done
+
+$(TRIAL_SRC)/.done: $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/model/*.py) $(TRIAL_PATCHES)
+	rm -rf $(TRIAL_SRC)
+	mkdir -p $(TRIAL_SRC)/rtl $(TRIAL_SRC)/model
+	cp $(PROJECT_DIR)/rtl/*.sv $(TRIAL_SRC)/rtl/
+	cp $(PROJECT_DIR)/model/*.py $(TRIAL_SRC)/model/
+	$(foreach patch,$(TRIAL_PATCHES),patch -d $(TRIAL_SRC) -p1 --batch --forward --no-backup-if-mismatch < $(patch) &&) true
+	touch $@
+
+# Cases
+# The released generator runs from the copy, so it imports the patched model and writes its cases below
+# the copy. Its problems must be exactly the rows of case_misses.txt. The rule changes matched bits only,
+# so every stimulus must come out as released.
+TRIAL_MISSES = $(PROJECT_DIR)/eco/trial/case_misses.txt
+
+trial-cases: $(TRIAL_CASES)/.done
+
+$(TRIAL_CASES)/.done: $(TRIAL_SRC)/.done $(PROJECT_DIR)/eco/trial/trial_case.py $(TRIAL_MISSES)
+	rm -rf $(TRIAL_CASES) $(TRIAL_SRC)/tests
+	-python3 $(TRIAL_SRC)/model/gen_cases.py > $(TRIAL_DIR)/gen_cases.log 2>&1
+	tail -1 $(TRIAL_DIR)/gen_cases.log
+	awk '/^[a-z_0-9]+: / { name = $$1 } /^  PROBLEM / { sub(/^  PROBLEM /, ""); print name " " $$0 }' \
+	    $(TRIAL_DIR)/gen_cases.log > $(TRIAL_DIR)/gen_cases_problems.txt
+	grep -v '^#' $(TRIAL_MISSES) | grep -v '^$$' | diff - $(TRIAL_DIR)/gen_cases_problems.txt
+	grep -q "^$$(wc -l < $(TRIAL_DIR)/gen_cases_problems.txt) problems$$" $(TRIAL_DIR)/gen_cases.log
+	mv $(TRIAL_SRC)/tests/cases $(TRIAL_CASES)
+	@changed=0; for folder in $(PROJECT_DIR)/tests/cases/*/; do \
+	  name=$$(basename $$folder); \
+	  for file in info.hex stim.hex; do \
+	    cmp -s $$folder/$$file $(TRIAL_CASES)/$$name/$$file || { echo "$$name/$$file differs from the release"; exit 1; }; \
+	  done; \
+	  records8=$$(diff $$folder/expect_l8.hex $(TRIAL_CASES)/$$name/expect_l8.hex | grep -c '^>'); \
+	  records4=$$(diff $$folder/expect_l4.hex $(TRIAL_CASES)/$$name/expect_l4.hex | grep -c '^>'); \
+	  if [ $$records8 -gt 0 ] || [ $$records4 -gt 0 ]; then \
+	    changed=$$((changed + 1)); \
+	    echo "$$name: $$records8 records changed at 8 lanes, $$records4 at 4 lanes"; \
+	  fi; \
+	done; \
+	echo "$$changed of $$(ls -d $(PROJECT_DIR)/tests/cases/*/ | wc -l) released cases changed"
+	python3 $(PROJECT_DIR)/eco/trial/trial_case.py --model $(TRIAL_SRC)/model --cases $(TRIAL_CASES) \
+	    > $(TRIAL_DIR)/trial_case.log 2>&1 || { cat $(TRIAL_DIR)/trial_case.log; exit 1; }
+	grep -h "lanes:\|cleared records\|problems" $(TRIAL_DIR)/trial_case.log
+	touch $@
+
+# Netlist
+# The flow's own rule builds it. A rule here for the same file would call itself, since the inner make
+# reads this file too.
+trial-synth: $(TRIAL_SRC)/.done
+	$(TRIAL_MAKE) synth BUILD_DIR=$(TRIAL_DIR) RTL="$(TRIAL_RTL)"
+
+# Bench on the trial RTL, with the trial case in the last run
+TRIAL_RUNS = $(filter-out $(lastword $(BENCH_RUNS)),$(BENCH_RUNS)) $(lastword $(BENCH_RUNS)),trial
+
+trial-bench: $(TRIAL_SRC)/.done $(TRIAL_CASES)/.done
+	$(TRIAL_MAKE) bench RTL_DIR=$(TRIAL_SRC)/rtl BENCH_DIR=$(TRIAL_DIR)/bench BENCH_RUNS="$(TRIAL_RUNS)" \
+	    BENCH_ARGS=+cases=$(TRIAL_CASES)
+
+# Reach of the trial case
+# The released RTL must fail the trial case on exactly the records whose matched bit the rule clears.
+# trial-reach-bad points the same check at the trial RTL, and succeeds only when the bench passes
+# there and the check fails.
+TRIAL_REACH_RTL ?= $(PROJECT_DIR)/rtl
+TRIAL_REACH_DIR ?= $(TRIAL_DIR)/reach
+
+trial-reach: $(TRIAL_CASES)/.done
+	rm -rf $(TRIAL_REACH_DIR)
+	-$(TRIAL_MAKE) bench RTL_DIR=$(TRIAL_REACH_RTL) BENCH_DIR=$(TRIAL_REACH_DIR) BENCH_RUNS=trial \
+	    BENCH_ARGS=+cases=$(TRIAL_CASES)
+	python3 $(PROJECT_DIR)/eco/trial/reach_check.py $(TRIAL_REACH_DIR)/lanes8/trial.log \
+	    --cleared "$$(sed -n 's/^  cleared records: //p' $(TRIAL_DIR)/trial_case.log)"
+
+trial-reach-bad: $(TRIAL_SRC)/.done $(TRIAL_CASES)/.done
+	@if $(TRIAL_MAKE) trial-reach TRIAL_REACH_RTL=$(TRIAL_SRC)/rtl TRIAL_REACH_DIR=$(TRIAL_DIR)/reach-bad; then \
+	  echo "trial-reach passed on the trial RTL"; exit 1; \
+	fi
+	grep -qx "BENCH PASS" $(TRIAL_DIR)/reach-bad/lanes8/trial.log
+	@echo "trial-reach failed on the trial RTL, where the bench passes"
+
+# Layout and sign-off
+# The metal-only stage (flow/metal_eco.mk, with ECO = trial) rebuilds the released layout, checks its DEF
+# against the release and applies eco/trial/netlist.patch. The trial's own sign-off configuration then
+# judges the patched layout against the trial RTL and cases.
+.PHONY: trial
+
+trial: trial-synth trial-cases trial-reach
+	$(TRIAL_MAKE) eco-metal ECO=trial
+	signoff run signoff/trial.toml

@@ -1,0 +1,100 @@
+Trial change for the metal-only ECO
+===================================
+
+The trial change gives the metal-only ECO stage a real change of function to
+carry out on the released layout. With it, the matched bit of a link record
+(bit 4) is also cleared when the record carries the event mismatch flag
+(bit 1), so a record of a flagged event never counts as a match. Scores,
+slots, the found bit, the other flags and every record's timing stay as they
+are.
+
+In the output unit the matched term takes one more input ahead of the record
+register::
+
+   assign matched = sel_found & (sel_score <= thresh[track.copy]) & ~track.mismatch;
+
+The model clears ``matched`` in the same place where it sets the mismatch
+flag of each record, so the two stay bit-exact. The change is a patch for
+each (``rtl.patch`` and ``model.patch``, for ``patch -p1`` from the project's
+root). Make applies them to copies in ``build/trial/src``, and ``rtl/`` and
+``model/`` are never touched, so the released database still rebuilds from
+them.
+
+Why this change
+---------------
+
+We wanted a trial of the same size and shape as the fixes that the spares are
+meant for. The first fault of the design review (T1) was mended by clearing
+the two port valid bits in reset, a gating term on the input of each valid
+register, which takes two NOR2 gates. The trial is one gating term on the
+input of one register, so we expect it to take a gate or two from a spare
+group, new metal and no flip-flop. It is also easy to observe, because every
+flagged record that is found within the threshold shows it at the port.
+
+Building and judging it
+-----------------------
+
+Every target builds under ``build/trial``.
+
+=====================  ===================================================================
+target                 what it does
+=====================  ===================================================================
+``trial-src``          copies ``rtl/`` and ``model/`` to ``build/trial/src`` and patches them
+``trial-cases``        runs the released case generator from the copy, so that it uses the
+                       patched model, then adds the trial case (``trial_case.py``)
+``trial-synth``        synthesizes the patched RTL with the flow's own rule into
+                       ``build/trial/synth/tklink.v``
+``trial-bench``        runs the bench at eight lanes on the patched RTL with the trial's
+                       cases (``+cases=``), with the trial case added to the last run
+``trial-reach``        runs the trial case alone on the released RTL, and passes only when
+                       the bench fails there on exactly the records whose matched bit the
+                       rule clears, with no other difference
+``trial-reach-bad``    runs ``trial-reach`` on the patched RTL, where the bench passes, and
+                       passes only when ``trial-reach`` fails there
+=====================  ===================================================================
+
+``trial-cases`` also compares the regenerated cases with ``tests/cases``. It
+fails if any stimulus or record count differs, since the rule only changes
+matched bits, and it lists every released case whose records changed.
+
+The trial case has five events (200 to 204) of 24 tracks. Event 200 loads
+settings whose threshold lies at 60% of the found scores of the later
+events. Cluster boundary 203 is lost, so every record of event 202 carries the
+mismatch flag. Track event 203 then falls behind the open cluster event 204
+and is discarded, which flags the first record of event 204. The generator's
+own checks of the case (no dependence on the ambiguous readings of the
+specification, on stalls or on the lane count) apply to it as to the
+released cases. At both lane counts the case gives these records:
+
+=======================================================  =====
+records                                                  count
+=======================================================  =====
+all                                                      96
+with the mismatch flag                                   25
+flagged and found within the threshold (rule clears)     17
+unflagged and matched, events 201 to 204                 29
+=======================================================  =====
+
+Sign-off
+--------
+
+``signoff/trial.toml`` judges the trial under the name ``tklink-trial``. It
+includes the block's limits and repeats the modes, macros, port settings and
+crossings of the released configuration. Its design description
+(``design.json`` here) names the patched RTL, the trial's case folder and the
+``+cases`` plusarg. Its layout files and its ``[frozen]`` start
+(``build/trial/start.def``) come from the metal-only stage, which keeps the
+base layers, placement, pins and outline of the release. The record check
+keeps its rows in ``runs/signoff.csv`` under ``tklink-trial``, and fails until
+a whole run has recorded them.
+
+Known miss
+----------
+
+Under the rule the generator's aim check of ``copy_wait`` fails. Each group of
+that case closes its first event with a lost boundary, so all of that event's
+records are flagged, and the check that the third event's threshold alone
+flips the first record's matched bit can no longer hold. The case's records
+are still written and judged by the bench. ``case_misses.txt`` lists the
+generator problems that ``trial-cases`` accepts, and any other problem fails
+the target.
