@@ -29,6 +29,23 @@ proc report_state {out label} {
 
 # Timing as routed
 extract $::env(RESULTS_DIR)/5_4_eco_routed.spef
+
+# Scan enable
+# The functional constraints hold scan_en at 0, but sign-off's shift mode times it from the port, with no
+# minimum delay, to every scan flip-flop and clock gate. Its hold paths are repaired here, where the tree
+# and the parasitics are final, and its setup is left to the 10 ns shift period. Freed at the tree stage
+# instead, it added 8 hold repairs there, and the layout that followed ended with 6.5 ps of setup slack
+# against 32.0 ps. The delay counts from the reference register of the other port budgets, which the
+# written constraints name.
+set sdc_file [open $::env(RESULTS_DIR)/5_route.sdc]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp {set_input_delay [^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $sdc_text -> reference]} {
+    error "5_route.sdc names no reference register for the port budgets"
+}
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock core_clk -reference_pin [get_pins $reference] -min 0 [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 report_state $summary "Routed"
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_limits_before.rpt
 
