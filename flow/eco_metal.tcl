@@ -141,9 +141,11 @@ foreach net [$block getNets] {
 }
 
 # Map each patch cell onto the nearest free spare of its kind
-# The target is the middle of the pins already on the cell's nets, the moved pins included.
+# The target is the middle of the pins already on the cell's nets, the moved pins and the spares that
+# earlier patch cells took on a new net included.
 set touched {}
 set used {}
+array set mapped_points {}
 foreach cell $cells {
     lassign $cell name kind
     set points {}
@@ -151,6 +153,10 @@ foreach cell $cells {
         lassign [split $connection =] pin reference
         if {$reference eq "@leaf"} continue
         lappend points {*}[net_points $net_of($name,$pin)]
+        set net_name [$net_of($name,$pin) getName]
+        if {[info exists mapped_points($net_name)]} {
+            lappend points {*}$mapped_points($net_name)
+        }
         foreach move $moves {
             if {[lindex $move 1] eq $reference} {
                 lappend points [centre [$move_iterm([lindex $move 0]) getInst]]
@@ -183,6 +189,12 @@ foreach cell $cells {
     set free($kind) [lsearch -all -inline -not -exact $free($kind) $best]
     set spare_of($name) $best
     lappend used $best
+    foreach connection [lrange $cell 2 end] {
+        lassign [split $connection =] pin reference
+        if {$reference ne "@leaf" && $net_of($name,$pin) in $new_nets} {
+            lappend mapped_points([$net_of($name,$pin) getName]) [centre $best]
+        }
+    }
     note [format "%s (%s) on %s, %.1f um from its pins" $name $kind [$best getName] \
         [ord::dbu_to_microns $best_distance]]
 }
