@@ -2,7 +2,7 @@
 
 VIEW_DIR = $(BUILD_DIR)/views
 VIEW_FILES = tklink.gds tklink.lef tklink_slow.lib tklink_fast.lib tklink_shift_slow.lib tklink_shift_fast.lib \
-    tklink.v tklink.scandef tklink.spef tklink_func.sdc tklink_shift.sdc
+    tklink.v tklink.scandef tklink.spef tklink_func.sdc tklink_shift.sdc tklink_spares.txt
 VIEW_INPUTS = $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/flow/views.tcl
 
 .PHONY: views
@@ -21,6 +21,13 @@ $(VIEW_DIR)/tklink.scandef: $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/flow/scan_def
 	mkdir -p $(VIEW_DIR)
 	SCAN_DB=$(FINAL_DIR)/tklink.odb SCAN_DEF_FILE=$@ $(LAYOUT_COMMAND) $(PROJECT_DIR)/flow/scan_def.tcl \
 	    > $(VIEW_DIR)/scan_def.log 2>&1 || { rm -f $@; tail -5 $(VIEW_DIR)/scan_def.log; exit 1; }
+
+# Spare cells with their masters, places and state, for the chip team's metal-only fixes
+$(VIEW_DIR)/tklink_spares.txt: $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/flow/spare_list.tcl
+	mkdir -p $(VIEW_DIR)
+	SPARE_DB=$(FINAL_DIR)/tklink.odb SPARE_LIST=$@ $(LAYOUT_COMMAND) $(PROJECT_DIR)/flow/spare_list.tcl \
+	    > $(VIEW_DIR)/spare_list.log 2>&1 || { rm -f $@; tail -5 $(VIEW_DIR)/spare_list.log; exit 1; }
+	tail -n 1 $(VIEW_DIR)/spare_list.log
 
 # The chip's top drives the ports itself, so the views are written without the set_driving_cell lines.
 $(VIEW_DIR)/%_nodrive.sdc: $(PROJECT_DIR)/constraints/%.sdc
