@@ -33,6 +33,7 @@ LAYOUT_NAMES = [
     ("tree", re.compile(r"^(clkbuf_\w+|sram_clock_buffer\d*|sram_clock_tap\d*)$")),
     ("repair", re.compile(r"^(input\d+|output\d+|rebuffer\d+|load_slew\d+|scan_out_buffer_\d+|scan_en_input\d*)$")),
     ("hold", re.compile(r"^hold\d+$")),
+    ("remap", re.compile(r"^remap\d+$")),
     ("physical", re.compile(r"^(FILLER_\d+_\d+|TAP_TAPCELL_\w+_\d+|PHY_EDGE_\w+_(Left|Right)_\d+)$")),
 ]
 
@@ -137,6 +138,8 @@ def classify(name, cell, macros):
         }.get(master)
     elif kind == "spare" and master not in ("macro", "physical"):
         group = "spare cells"
+    elif kind == "remap" and master in ("logic", "buffer"):
+        group = "other logic"
     elif kind == "physical" and master == "physical":
         group = "taps, fill and decap"
     elif kind in ("tree", "repair", "hold") and master in ("buffer", "delay"):
