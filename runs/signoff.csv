@@ -2,17 +2,17 @@ name,figure,value
 tklink,bench_event_cycles,274
 tklink,bench_lanes,8
 tklink,bench_latency_cycles,18
-tklink,cell_area_um2,9021.83
+tklink,cell_area_um2,8992.39
 tklink,core_area_um2,24992.6
 tklink,die_area_um2,32120.4
 tklink,excepted_endpoints,4
-tklink,exceptions,6
-tklink,hold_slack_ns,0.008542
+tklink,exceptions,5
+tklink,hold_slack_ns,0.007946
 tklink,latency_beyond_beats,14
 tklink,max_delays_ns,0.3
 tklink,period_ns,0.943
-tklink,power_mw,41.8073
-tklink,setup_slack_ns,0.036266
+tklink,power_mw,41.7927
+tklink,setup_slack_ns,0.040925
 tklink,synth_cells,42881
-tklink,timed_endpoints,50118
-tklink,wire_length_um,399852
+tklink,timed_endpoints,62176
+tklink,wire_length_um,400087
