@@ -228,3 +228,120 @@ of T1 to T3 also on the RTL of run 013, where they failed.
      - Outside the stream contract. The specification now gives both rules as
        the RTL has them, and the model follows.
      - ``queue_full``
+
+Review of release 1.0 and of the spare cells
+--------------------------------------------
+
+Release 1.0 was reviewed for what it hands the chip's top, and the plan for
+spare cells and metal-only fixes was reviewed before any run. Rows E1 to E5
+are faults of that plan, and rows R1.0-1 to R1.0-4 are findings on release
+1.0. Each is fixed and covered as below. Runs 016 to 018 are recorded under
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A patch copied as a resynthesized fan-in cone brings masters that no
+       spare has (XOR, AND3, half adders, SLVT cells). The ECO stage of the
+       flow repairs, legalizes and refills, which resizes, adds and moves
+       cells, so a frozen check of base layers and placement fails on the
+       first trial.
+     - high
+     - The metal-only stage (``flow/eco_metal.tcl``) takes a small patch
+       mapped by hand onto the spares' own masters, at their LVT threshold,
+       connects the nearest free spare of each kind, leaves the replaced
+       logic in place and disconnected, and runs no sizing, repair,
+       legalization or refill. It fails when any base-layer cell changed.
+       Timing is mended only with spare buffers and routing.
+     - run 018: the trial's sign-off, ``[frozen]`` keeping base layers,
+       placement, pins and outline, and the ``moved_flop`` fault, one
+       flip-flop moved by a site, which ``[frozen]`` fails
+   * - E2
+     - The bench compares records with the model's expected files, so a real
+       trial change either fails every case that reaches it or passes
+       untested, and a bench on the RTL never touches the patched netlist.
+     - high
+     - The trial patches copies of the RTL and the model (``eco/trial``),
+       regenerates every case with the changed model, adds a case that
+       reaches the change, and has its own design description and sign-off
+       configuration, so the bench and the gate-level runs judge the patched
+       netlist, and equivalence holds it to the trial RTL's synthesis.
+     - ``make trial-reach`` (the released RTL fails the trial case on exactly
+       its 17 cleared records), run 018 (bench, gate-level runs and
+       equivalence on the trial)
+   * - E3
+     - Every flip-flop is swapped to a scan flip-flop and stitched after
+       global placement. A scan spare added after the stitch is on no chain,
+       and one added before is stitched with a tied clock and stops the
+       shift. About 185 more flip-flops would also push a chain past 1,500.
+     - high
+     - Spare flip-flops are plain ``DFFHQNx1`` cells added after the stitch,
+       with data and clock tied to their group's tie cell. A used one is not
+       scanned, and the plan and the integration notes say so.
+     - ``make ci-floorplan`` (8 chains of 1,475 and 1,476, spares off the
+       chains) and ``make scan-sim``, runs 016 and 017
+   * - E4
+     - Both SDCs hold ``scan_en`` by case analysis, so a shift-mode model has
+       no arc for it and the read-back compares nothing. ``rst_n`` has only a
+       bound from pin to first stage, which leaves out clock latency that a
+       model arc includes.
+     - medium
+     - Shift mode times ``scan_en`` as an input at the shift port budget.
+       ``make views`` writes shift models at SS and FF, and ``rst_n`` is handed
+       over as a stated bound of 300 ps that ``make reset-bound`` holds the
+       block's own delay to. The routed ECO stage repairs the one ``scan_en``
+       hold path that missed.
+     - ``make views-check`` at both corners with the shift models, and
+       ``make views-check-bad`` with a shift model missing the ``scan_en``
+       arcs, which fails
+   * - E5
+     - The flow rebuilds the netlist and every stage from the RTL, so a fix
+       built from changed RTL in a fresh clone lays the block out anew, a
+       full-mask change shipped as metal-only, and an empty build folder
+       holds no start database for ``[frozen]``. Tags do not travel with the
+       repository.
+     - high
+     - A fix starts from the released layout. ``make eco-metal`` first builds
+       the release from the released sources and checks its DEF against the
+       SHA-256 sum that the release records (``eco/release.sha256``), and
+       only then patches a copy. The changed RTL stays beside the released
+       one. Releases are named by commit in the README.
+     - run 018's log: the release rebuilt and equal, then patched
+   * - R1.0-1
+     - The read-back of the views covered neither shift mode nor the
+       ``rst_n`` and ``scan_en`` ports, while the top times the scan-enable
+       tree and the shift paths from these views.
+     - medium
+     - As E4.
+     - as E4
+   * - R1.0-2
+     - The specification and the RTL read one settings corner two ways: when
+       event N borrows event N - 2's settings, event N + 2 got event N's
+       borrowed settings by the specification and its own by the RTL.
+     - low
+     - The requirements let configuration take effect at the next event
+       boundary, which the RTL does. The specification and the model now
+       state the RTL's rule.
+     - ``settings_return``, which the former reading fails on all 6 records
+       of each event N + 2
+   * - R1.0-3
+     - Global routing leaves gcells one track over their adjusted capacity
+       at the keep-out's corners (17 in release 1.0), while detailed routing
+       is clean.
+     - low
+     - Stays listed in the README with the figure after the spares.
+     - run 017: 17 gcells, detailed route clean
+   * - R1.0-4
+     - The power of run 015 was split only four ways, so later power work had
+       no breakdown to start from.
+     - low
+     - ``make power-breakdown`` sums the sign-off command's instance table by
+       group, kind and unit, with leakage at SS from its power check at SS.
+     - the plan's Power section, from run 017

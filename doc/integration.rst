@@ -14,21 +14,23 @@ Views
 ``build/flow/views``, and ``make views-check`` reads them back as the top
 will (see the plan, Read-back of the views).
 
-=====================  ==================================================================
-file                   content
-=====================  ==================================================================
-``tklink.gds``         the layout, with the SRAM macros as their kit views
-``tklink.lef``         the abstract: every pin with its layer and shape, obstructions over
-                       all that the block uses on M1 to M7, the keep-out and the corridor
-                       left open
-``tklink_slow.lib``    timing model at SS (0.63 V, 100 C)
-``tklink_fast.lib``    timing model at FF
-``tklink.v``           the routed netlist, scan chains stitched
-``tklink.scandef``     the order of every scan chain, with each element's inversion
-``tklink.spef``        the extracted parasitics, one file for both corners
-``tklink_func.sdc``    functional constraints, without the block's driving cells
-``tklink_shift.sdc``   shift-mode constraints, likewise
-=====================  ==================================================================
+========================  ==================================================================
+file                      content
+========================  ==================================================================
+``tklink.gds``            the layout, with the SRAM macros as their kit views
+``tklink.lef``            the abstract: every pin with its layer and shape, obstructions over
+                          all that the block uses on M1 to M7, the keep-out and the corridor
+                          left open
+``tklink_slow.lib``       timing model at SS (0.63 V, 100 C)
+``tklink_fast.lib``       timing model at FF
+``tklink_shift_*.lib``    timing models at SS and FF in shift mode, with arcs for ``scan_en``
+``tklink.v``              the routed netlist, scan chains stitched
+``tklink.scandef``        the order of every scan chain, with each element's inversion
+``tklink.spef``           the extracted parasitics, one file for both corners
+``tklink_func.sdc``       functional constraints, without the block's driving cells
+``tklink_shift.sdc``      shift-mode constraints, likewise
+``tklink_spares.txt``     every spare cell with its master, place and state
+========================  ==================================================================
 
 Each timing model is written in a session with only its own corner loaded,
 from constraints without the port driving cells, so the top's own drivers
@@ -124,9 +126,18 @@ must therefore register ``adv_en`` at their own ports in the same way, so that
 each word is taken exactly once across a stall.
 
 ``rst_n`` is synchronized inside by two flip-flops, so it can come from any
-clock. Its wire from the pin to the first stage is bounded to 300 ps. No word
-presented while the block is in reset, its last cycle included, is accepted,
-and both streams start at their first boundary after reset.
+clock. It has no arc in the models, because a model's arcs include the clock
+latency and the reset has no launching clock. The block states a bound
+instead: the delay from the pin to the D pin of the synchronizer's first
+stage is at most 300 ps. The top adds this bound to its own reset tree where
+it needs the time at which the block sees reset. ``make reset-bound``
+measures the delay on the routed database with its SPEF, with the 5% late
+derate and from the pin, so the top's own driver is left out, and fails when
+it is over the bound. On release 1.1's layout (run 016) it is 23.0 ps at SS
+and 12.3 ps at FF.
+
+No word presented while the block is in reset, its last cycle included, is
+accepted, and both streams start at their first boundary after reset.
 
 Scan
 ----
@@ -135,16 +146,54 @@ The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``: chain 0
 of 1,475 flip-flops and chains 1 to 7 of 1,476 each, shifted with ``scan_en``
 high at up to 100 MHz. Every element's output is inverted, and
 ``tklink.scandef`` gives the inversion of each. ``scan_en`` must be static
-during capture, since its buffer tree is not timed for launch from shift.
-The scan ports have a budget of 283 ps of the period in functional mode and
-3 ns in shift mode.
+during capture, since its buffer tree is not timed for launch from shift. In
+shift mode it is timed as an input with the scan ports' budget: 3 ns of the
+10 ns shift period outside the block for setup and none for hold, both from
+the mean clock arrival. The shift models carry its arcs, so the top times its
+scan-enable tree to the nine blocks with them. On release 1.1's layout its
+slack inside the block is 5,845.8 ps for setup and 22.6 ps for hold at SS,
+and 6,320.5 ps and 9.8 ps at FF (run 016), without the credit of the clock
+path that it shares with the reference register, as the top sees it. The
+scan ports have a budget of 283 ps of the period in functional mode and 3 ns
+in shift mode.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+The block carries 46 groups of spare cells for fixes that change only metal
+and vias. Each group holds two ``INVx2``, two ``BUFx4``, two ``NAND2x1``, two
+``NOR2x1``, one each of ``AOI22x1``, ``OAI22x1``, ``AO22x1`` and ``OA22x2``, and
+two plain ``DFFHQNx1`` flip-flops, all LVT, with every input tied to the
+group's ``TIELOx1``. The groups are spread over the standard-cell area in
+proportion to the logic, and none lies in the keep-out or within 3 um of the
+corridor. The cells are named ``spare_GG_KIND_K`` (``spare_07_nand2_1``), the
+tie cell ``spare_GG_tie`` and its net ``spare_GG_low``, and a spare is free
+while all its inputs are on that net. The routed netlist and the DEF carry
+them, and the timing models do not, since they switch nothing.
+
+A fix is a small netlist patch mapped by hand onto these kinds. The block's
+owner builds it with ``make eco-metal``, which rebuilds the released layout,
+checks its DEF against the release's SHA-256 sum, connects the nearest free
+spare of each kind, moves the named pins to the new nets, leaves the logic
+that they replace in place and routes the touched nets again. No cell of the
+base layers moves, so the top's masks below the first routed metal stay as
+they are, and the block's LEF changes only if a fix reaches a pin. A used
+spare flip-flop takes its clock from the nearest leaf of the tree. It is not
+scanned, so the chains and the scan definition stay as released, and its
+logic is not covered by the chains' stuck-at patterns.
 
 Power
 -----
 
 At the sustained workload (the bench's ``workload`` run, at the typical
-corner) the block draws 41.8 mW (run 015). The SRAMs take 35.0 mW of it, at
-the specification's macro powers, and the standard cells 6.8 mW, of which the
-clock tree is 2.6 mW and leakage 1.3 mW. Glitch power is left out, since the
-activity comes from a simulation without cell delays. The SRAM share is an
-estimate.
+corner) the block draws 41.8 mW (run 016, release 1.1's layout). The SRAMs
+take 35.0 mW of it: 5.5 mW from their Liberty views and 29.5 mW of the
+specification's macro powers, which the sign-off configuration adds. If the
+specification's powers are each macro's whole power, the Liberty part is
+counted twice. The standard cells take 6.8 mW, of which the clock tree and
+its gates are 2.6 mW. Leakage is 1.30 mW at the typical corner, 1.16 mW of it
+in the SRAMs, and the standard cells leak 1.12 mW at SS against 0.14 mW
+typical. The plan's Power section splits these figures by group and by unit.
+Glitch power is left out, since the activity comes from a simulation without
+cell delays. The SRAM share is an estimate, and the SRAMs' leakage at SS is
+not known, since their views are typical only.

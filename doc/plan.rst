@@ -121,7 +121,7 @@ timed:
 mode       period    setting
 =========  ========  =============================================================
 func       943 ps    ``scan_en`` = 0, capture at the functional clock
-shift      10 ns     ``scan_en`` = 1 by case analysis
+shift      10 ns     ``scan_en`` timed as an input at the shift port budget
 =========  ========  =============================================================
 
 The reset ``rst_n`` is asynchronous at the port and is synchronized by two
@@ -345,6 +345,97 @@ IR drop            3% per rail, with 3.5 mW per 256x128 and 1.5 mW for the 64x64
 timing             setup at SS with 5% OCV and 28 ps uncertainty, hold at SS and FF with 8 ps
 =================  ====================================================================================
 
+Power
+-----
+
+The sign-off command's power check simulates the bench's ``workload`` run on
+the final netlist (4,906 cycles at 943 ps, none of them stalled), annotates
+the extracted parasitics and lists the internal, switching and leakage power
+of every instance at the typical corner. ``make power-breakdown`` runs the same
+check alone at SS (``signoff/tklink-power-ss.toml``, which includes the
+sign-off configuration and sets only the corner) and sums both instance
+tables by group and by unit. It fails if the two runs read different routed
+DEFs, if an instance falls outside its rules, or if the sums miss the
+report's figures by more than 0.0005 mW, and ``make power-breakdown-bad``
+shows it failing. The figures below are those of run 016, release 1.1's
+layout. Glitch power is left out, since the activity comes from a simulation
+without cell delays.
+
+An instance's group follows from its master and its name. Synthesized cells
+carry their unit's hierarchy or a ``_N_`` name, and the layout names its own
+cells (``clkbuf_*`` in the tree, ``input*``, ``output*``, ``rebuffer*`` and
+``load_slew*`` for port and repair buffers, ``hold*`` for hold cells,
+``remap*`` for logic that timing repair restructured, and ``spare_*``).
+
+=======================  =========  ========  =========  ==========  ==========  ========
+group                    instances  internal  switching  leakage TT  leakage SS  total TT
+                                    mW        mW         uW          uW          mW
+=======================  =========  ========  =========  ==========  ==========  ========
+SRAM macros              9          4.347     0.024      1,160.1     1,160.1     5.531
+flip-flops               11,807     2.457     0.196      35.6        313.2       2.688
+clock gates              169        0.115     0.050      0.5         4.5         0.166
+clock tree buffers       1,156      1.226     1.227      6.6         74.9        2.459
+port and repair buffers  2,905      0.046     0.290      12.5        93.7        0.348
+hold and delay cells     10,566     0.031     0.031      4.2         37.8        0.066
+other logic              30,629     0.402     0.551      81.9        590.8       1.034
+tie cells                2          0.000     0.000      0.0         0.0         0.000
+taps, fill and decap     57,570     0.000     0.000      0.0         0.0         0.000
+spare cells              690        0.000     0.000      0.8         7.4         0.001
+SRAM powers added                                                                29.500
+total                    115,503    8.623     2.367      1,302.1     2,282.4     41.793
+=======================  =========  ========  =========  ==========  ==========  ========
+
+The report's own split maps onto these groups. Its clock figure (2.625 mW) is
+the tree buffers and the clock gates, its sequential figure (2.688 mW) the
+flip-flops, and its combinational figure (1.448 mW) the other standard cells.
+After the flip-flops the tree draws most, about half of it in switching of
+the nets it drives.
+
+The SRAM figure has two parts. The macros' Liberty views give 5.531 mW for
+the nine of them, 1.160 mW of it leakage (128.9 uW each). The configuration
+then adds the specification's macro powers, 3.5 mW for each 256x128 and
+1.5 mW for the 64x64, or 29.5 mW in all. The 35.0 mW that the integration
+notes give for the SRAMs is the sum of both. If the specification's powers
+are each macro's whole power, the Liberty part is counted twice.
+
+The standard cells leak 1,122.3 uW at SS against 142.0 uW at the typical
+corner, 7.9 times as much, and the flip-flops and other logic are 80% of it.
+The SRAMs have typical views only, so the SS check reads the same Liberty for
+them and adds the same fixed powers. Their 1,160.1 uW in the SS column is
+therefore the typical figure, and their leakage at SS is not known. The SS
+total of 2,282.4 uW mixes standard cells at SS with SRAMs at the typical
+corner and is a lower bound for the block. The same check gives 41.634 mW in
+all at SS.
+
+By unit, the lanes draw 2.54 mW together, about 0.3 mW each. The track queue
+draws 1.003 mW, 0.582 mW of it in the register file, and the banks 4.984 mW,
+nearly all in their SRAMs. The settings unit holds 2,916 flip-flops but draws
+only 0.063 mW, because its shadow is clocked only for packets and its
+copies and snapshots only at event boundaries. Of the 57,933 cells and macros, 15,448 (26.7%) carry no unit
+name. They are the tree, port, repair and hold cells and the spares, and they
+stand in a row of their own (2.878 mW) rather than being shared out. The tree
+builder names each buffer after the gated clock net that it drives, so the
+tree could be split by unit from its names later.
+
+==============  =========  ========  ==========  ==========  ========
+unit            instances  total TT  leakage TT  leakage SS  of it SRAM
+                           mW        uW          uW          mW
+==============  =========  ========  ==========  ==========  ========
+lanes 0 to 7    20,960     2.537     72.8        515.6       0.000
+track queue     6,728      1.003     144.9       274.3       0.582
+settings unit   6,669      0.063     12.6        111.6       0.000
+bank writer     2,426      0.183     4.5         38.9        0.000
+fetch           1,965      0.202     5.7         42.3        0.000
+link output     867        0.072     1.7         15.8        0.000
+select          573        0.096     0.7         6.6         0.000
+ports           177        0.207     0.4         4.0         0.000
+banks           132        4.984     1,031.4     1,032.7     4.949
+top level       1,988      0.069     2.4         19.4        0.000
+no unit         73,018     2.878     25.2        221.0       0.000
+SRAM powers                29.500                            29.500
+total           115,503    41.793    1,302.1     2,282.4     35.031
+==============  =========  ========  ==========  ==========  ========
+
 Spare cells
 -----------
 
@@ -413,18 +504,22 @@ net of the tree, one more sink on a leaf buffer that drives about 20. That
 adds under 1 fF to the leaf's load, which moves the leaf's arrivals by well
 under 1 ps, inside the 4 ps that the tree has left under the 30 ps skew budget.
 
-The groups cost:
+The groups cost, as planned and as measured in run 016 against release 1.0:
 
-==================================  ===================================
-item                                planned
-==================================  ===================================
-cells                               about 46 x 15 = 690
-cell area                           1.87 um2 a group, about 86 um2
-utilization                         +0.27 points at placement and routed
-leakage at SS, by Liberty's mean    about 0.10 uW a group, 4.6 uW in all
-==================================  ===================================
+==================================  ================================  ===========================
+item                                planned                           run 016
+==================================  ================================  ===========================
+cells                               about 46 x 15 = 690               690 in 46 groups
+cell area                           1.87 um2 a group, about 86 um2    85.8 um2
+utilization at placement            +0.27 points                      62.53% against 62.33%
+utilization, routed                 +0.27 points                      65.48% against 65.57%
+leakage at SS                       about 4.6 uW, by Liberty's mean   7.4 uW (0.8 uW at TT)
+==================================  ================================  ===========================
 
-The measured cost is in the run that first placed them.
+Routed, the layout came out with fewer cells than release 1.0, because its
+repairs after placement differed, so its utilization fell although the spares
+take 0.27 points of the core. The leakage is that of the sign-off command's
+power check (``make power-breakdown``), with the inputs held low.
 
 Metal-only changes
 ------------------
@@ -453,11 +548,14 @@ the routing.
 Read-back of the views
 ----------------------
 
-The chip's top times the block through its Liberty model and its LEF, so
+The chip's top times the block through its Liberty models and its LEF, so
 ``make views-check`` builds a top that holds nothing but the block, reads one
 model at a time into it and compares each port's setup and hold slack, and the
 earliest and latest clock arrival, with the block's own timing of the routed
-database at the same corner. Both sides take the functional constraints with
+database at the same corner and in the same mode. The functional models are
+held against the functional constraints and the shift models against the
+shift constraints, in which ``scan_en`` has a budget like the scan ports.
+Both sides take the mode's constraints with
 their port drivers and loads, and the budgets count from the arrivals of the
 block's reference register. The model cannot credit the clock path that this
 register shares with a port's register, so the block's slack is taken without
@@ -483,12 +581,37 @@ the input slew axis of the SS setup and hold tables.
 
 A port's allowance is therefore the delay of the wire from ``core_clk`` to the
 root buffer, plus that of the wire from the port to its first cell for an
-input, plus 1.5 ps. The clock pin's arrivals get the first and the last of
+input, plus 1.8 ps. The clock pin's arrivals get the first and the last of
 these. On the routed layout of run 013 the clock wire takes 1.8 ps at SS and
 2.0 ps at FF, and the longest input wire runs about 100 um from
 ``clu_data[10]`` to its input buffer and takes 12.5 ps at SS. A model written
 without the parasitics misses 478 of the 488 port checks at SS by up to
 152 ps, and gives a latest clock arrival 81 ps early.
+
+A table of two axes can miss the gaps of both axes at once, because
+interpolation reads the first axis on two sample lines of the second and then
+interpolates between them. ``make views-table-gap`` measures each model's
+gaps at the slews that the read-back finds at the pins and at the top's load
+plus the wire that the model lumps at an output. On release 1.0's layout the
+largest gap along one axis is 0.85 ps at SS (``lnk_data[82]``, clock to
+output along the load) and 0.52 ps at FF, but the two axes of that table add
+up to 1.63 ps at SS and 0.70 ps at FF. On release 1.1's layout the same
+measurement gives 1.73 ps at SS (``lnk_data[54]``, 0.99 ps along one axis)
+and 0.78 ps at FF, in the functional and the shift models alike. The
+allowance is the largest gap along both axes, rounded up to a tenth of a
+picosecond, so it is now 1.8 ps in place of the 1.5 ps that one axis gave.
+``make views-check`` runs this measurement too and fails when a layout's
+models need more.
+
+The same allowance serves shift mode. The top drives the same ports with the
+same cell and loads them alike, the clock is the same, and a model's tables do
+not depend on the period, so only ``scan_en`` is new. On release 1.0's layout
+its wire to the input buffer takes 0.07 ps at SS and 0.08 ps at FF, and the
+gap of its tables at the pin's slews of 9.6 and 5.0 ps is at most 0.17 ps.
+Reset has no arc in any model, because its bound ignores the clock latency
+that the model's arcs include. ``make reset-bound`` holds the block's own
+delay from the pin to the synchronizer's first stage to the stated 300 ps
+instead.
 
 The first rows come from run 013's layout and the others from run 014's, by
 ``make views-check`` in each run.
@@ -510,7 +633,4 @@ In run 013 the largest input differences were those of ``clu_data[10]``,
 whose hold slack was 3.19 ps higher through the model at SS, on the
 optimistic side. In run 014 they are those of ``trk_data[4]``, 2.34 ps higher
 for hold at SS and 2.70 ps lower for setup at FF. Hold at the top should keep
-that margin on the stream inputs with long wires. The
-functional mode alone is read back. ``scan_en`` is constant in it, and reset
-is left out because its bound ignores the clock latency, which the model's
-arcs include.
+that margin on the stream inputs with long wires.
