@@ -4,13 +4,13 @@ include $(PROJECT_DIR)/tools/equiv.mk
 
 CI_DIR = $(PROJECT_DIR)/build/ci
 UNIT_CHECKS = $(basename $(notdir $(wildcard $(PROJECT_DIR)/tests/unit/*_check.py)))
-CI_STEPS = cases model $(addprefix unit-,$(UNIT_CHECKS)) function lanes4 flow placed-func placed-shift floorplan \
-    faults equiv early
+CI_STEPS = cases model $(addprefix unit-,$(UNIT_CHECKS)) function lanes4 trial flow placed-func placed-shift \
+    floorplan faults equiv early
 PLACED_DB = $(RESULTS_DIR)/3_place.odb
 PLACED_DEF = $(RESULTS_DIR)/3_place.def
 SIGNOFF_CONFIG = $(PROJECT_DIR)/signoff/tklink.toml
 
-.PHONY: ci ci-cases ci-model ci-function ci-lanes4 ci-flow ci-floorplan ci-faults ci-equiv ci-early
+.PHONY: ci ci-cases ci-model ci-function ci-lanes4 ci-trial ci-flow ci-floorplan ci-faults ci-equiv ci-early
 
 # A failed step does not stop the run, so that one landing shows every fault. Only the flow step may build
 # the layout, so a step that needs it fails at once when the flow did.
@@ -57,6 +57,11 @@ ci-function:
 	    -j $(TOOL_THREADS) > $(CI_DIR)/function.txt 2>&1; status=$$?; \
 	    cat $(CI_DIR)/function.txt; \
 	    grep -q '^SIGNOFF \(PARTIAL\|OPEN\) ' $(CI_DIR)/function.txt && test $$status -eq 0
+
+# The trial change of the metal-only stage: its patches still apply, its cases come out of the changed
+# model, and the released RTL fails the trial case on exactly the records that the change clears
+ci-trial:
+	$(MAKE) --no-print-directory trial-reach
 
 # Testbench on the four-lane build, which the sign-off does not run
 ci-lanes4:
