@@ -93,8 +93,11 @@ trial-reach-bad: $(TRIAL_SRC)/.done $(TRIAL_CASES)/.done
 # The metal-only stage (flow/metal_eco.mk, with ECO = trial) rebuilds the released layout, checks its DEF
 # against the release and applies eco/trial/netlist.patch. The trial's own sign-off configuration then
 # judges the patched layout against the trial RTL and cases.
+# TRIAL_SIGNOFF_ARGS takes --record for the run that first writes the trial's rows of the record.
+TRIAL_SIGNOFF_ARGS ?=
+
 .PHONY: trial
 
 trial: trial-synth trial-cases trial-reach
 	$(TRIAL_MAKE) eco-metal ECO=trial
-	signoff run signoff/trial.toml
+	signoff run signoff/trial.toml $(TRIAL_SIGNOFF_ARGS)
