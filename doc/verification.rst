@@ -405,3 +405,27 @@ in the four-state simulator, with ``adv_en`` held low through reset in one run
 and toggling in the other. ``lnk_valid`` and ``lnk_data`` must be known from
 the third clock edge after ``rst_n`` falls. A copy of the RTL without the
 reset term in the link output's clock-gate enable fails it.
+
+Trial change of the metal-only stage
+------------------------------------
+
+The trial change (``eco/trial``) clears a record's matched bit when the
+record carries the event mismatch flag. It is verified like a design of its
+own. ``make trial-cases`` applies the patch to copies of the model and the
+generator and writes every case again, with the trial case added. The rule
+changes 238 records of 12 of the 24 released cases at eight lanes, each only
+in bit 4 and each with bit 1 set, and no stimulus. The trial case has five
+events of 24 tracks, a lost cluster boundary and a discarded track event, so
+that 25 of its 96 records carry the mismatch flag and 17 of these are found
+within the threshold. ``make trial-reach`` runs that case on the released RTL
+and passes only when the bench fails on exactly those 17 records, and only in
+the matched bit. CI runs it at every landing. ``make trial-bench`` runs all
+twelve runs on the patched RTL with the trial's cases, and the trial's
+sign-off configuration runs them on the patched layout's netlist too.
+
+Under the rule the generator's own aim check of ``copy_wait`` fails. The
+first event of each of its groups is closed by a lost boundary, so every
+record of that event is flagged, and the check that one event's threshold
+alone flips the first record's matched bit can no longer hold. The case's
+records are still written and judged. ``eco/trial/case_misses.txt`` lists
+this one problem, and any other problem of the generator fails the target.
