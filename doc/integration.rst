@@ -4,8 +4,8 @@ TKLink integration notes
 The chip carries nine copies of TKLink, one per 40-degree phi sector. Each is
 the same hardened layout, placed as a macro by the chip's top. This page says
 what the top gets and what it must provide. Its figures come from sign-off
-run 015, which built release 1.0 from commit e6e3fff, except where a figure
-names another run.
+run 017, which built release 1.1 from commit 44e9976, and from run 016, whose
+routed DEF is the same, except where a figure names another run.
 
 Views
 -----
@@ -95,7 +95,7 @@ x = 3.58 + 10.8k um and those of the ``VDD`` straps at x = 8.98 + 10.8k um.
 The top joins its own M9 or a higher grid to them.
 
 The block's own static drop, fed at its M9 straps with ideal supplies, is
-0.58% on ``VDD`` and 0.62% on ``VSS`` at the workload's activity (run 015).
+0.57% on ``VDD`` and 0.62% on ``VSS`` at the workload's activity (run 017).
 It adds to the drop of the top's grid, so of the specification's 3% per rail
 the top keeps 2.38% for its own grid up to the block's straps. The drop rests
 on the specification's SRAM powers and is an estimate.
@@ -103,17 +103,17 @@ on the specification's SRAM powers and is an estimate.
 Clock
 -----
 
-``core_clk`` reaches the registers 252 ps after the pin at SS on average, and
-the latest register at 265 ps. At FF the mean is 154 ps and the latest 165
+``core_clk`` reaches the registers 247 ps after the pin at SS on average, and
+the latest register at 259 ps. At FF the mean is 148 ps and the latest 157
 ps. The port budgets count from the mean arrival, so the top's clock tree
 must reach the nine blocks' ``core_clk`` pins with equal latency, and time
 the ports with the models, whose clock arcs include the block's tree. The pin
-presents 6.4 fF. The block was timed with a BUFx2 cell driving the pin, which
-gives 19 to 39 ps of transition there, and the models accept up to 315 ps,
+presents 5.9 fF. The block was timed with a BUFx2 cell driving the pin, which
+gives 16 to 39 ps of transition there, and the models accept up to 315 ps,
 but a slower edge lengthens the insertion that the budgets rest on, so the
 top should keep the transition at the pin within 40 ps. The skew inside the
-block is 26.0 ps at SS and the register clock slew at most 23.8 ps at the
-typical corner (sign-off run 015).
+block is 26.5 ps at SS and the register clock slew at most 23.7 ps at the
+typical corner (sign-off run 017).
 
 Enable and reset
 ----------------

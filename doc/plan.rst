@@ -174,18 +174,20 @@ The functional constraints are read again once the tree stands, so that the
 port budgets count from the registers' mean clock arrival. Setup and hold are
 then repaired at both corners with a hold margin of 10 ps.
 
-The figures below are those of the signed-off layout, run 014.
+The figures below are those of release 1.0 (run 014) and of release 1.1
+(run 017), whose tree also carries the 92 spare flip-flops, which are no
+sinks since their clocks are tied low.
 
-===============================  ======  ==============  ===============
-figure                           limit   tree stage      routed
-===============================  ======  ==============  ===============
-insertion at SS                  300 ps  262.1 ps        265.3 ps
-insertion at FF                          157.6 ps        164.8 ps
-skew at SS                       30 ps   20.9 ps         25.8 ps
-skew at FF                       30 ps   14.8 ps         20.6 ps
-SRAM clocks from the mean at SS          -61 to -4 ps    -80 to -67 ps
-worst register clock pin slew            32.6 ps         34.1 ps
-===============================  ======  ==============  ===============
+===============================  ======  ==============  ===============  ==============  ===============
+figure                           limit   1.0 tree stage  1.0 routed       1.1 tree stage  1.1 routed
+===============================  ======  ==============  ===============  ==============  ===============
+insertion at SS                  300 ps  262.1 ps        265.3 ps         263.2 ps        258.8 ps
+insertion at FF                          157.6 ps        164.8 ps         158.9 ps        157.2 ps
+skew at SS                       30 ps   20.9 ps         25.8 ps          18.9 ps         26.9 ps
+skew at FF                       30 ps   14.8 ps         20.6 ps          13.9 ps         19.8 ps
+SRAM clocks from the mean at SS          -61 to -4 ps    -80 to -67 ps    -40 to +2 ps    -65 to -47 ps
+worst register clock pin slew            32.6 ps         34.1 ps          32.3 ps         32.2 ps
+===============================  ======  ==============  ===============  ==============  ===============
 
 Skew is the spread of the registers' clock arrivals, each taken midway
 between its early and late value so that the 5% derates do not count.
@@ -193,9 +195,9 @@ between its early and late value so that the 5% derates do not count.
 the routed layout. The tree-stage figures for the SRAM clocks rest on an
 estimate of their M7 wire at the least width, so they move most once routed.
 Insertion is the latest register's arrival. At the typical corner the
-sign-off command measured a worst register clock slew of 23.8 ps in run 014.
-Its own skew figure, the spread of the arrivals without derates, is 26.0 ps
-at SS. In run 013 it was 30.2 ps, 0.2 ps over the budget, set by three
+sign-off command measured a worst register clock slew of 23.8 ps in run 014
+and 23.7 ps in run 017. Its own skew figure, the spread of the arrivals
+without derates, is 26.0 ps and 26.5 ps at SS. In run 013 it was 30.2 ps, 0.2 ps over the budget, set by three
 flip-flops of lane 1 on a leaf whose cluster reached through the gap at the
 keep-out's north-east corner (run 014's record).
 

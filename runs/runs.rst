@@ -29,4 +29,6 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 013  e8caf50, snapshots         sign-off    +32.5   0       23.0 / 8.4     79        0    8,971.7   57,960
 014  8a60a2d, third review      sign-off    +36.3   0       26.3 / 8.5     17        0    9,021.8   58,721
 015  e6e3fff, release 1.0       sign-off    +36.3   0       26.3 / 8.5     17        0    9,021.8   58,721
+016  3806ef2, spare cells       sign-off    +40.9   0       22.9 / 7.9     17        0    8,992.4   57,924
+017  44e9976, release 1.1       sign-off    +40.9   0       22.9 / 7.9     17        0    8,992.4   57,924
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
