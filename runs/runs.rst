@@ -31,4 +31,5 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 015  e6e3fff, release 1.0       sign-off    +36.3   0       26.3 / 8.5     17        0    9,021.8   58,721
 016  3806ef2, spare cells       sign-off    +40.9   0       22.9 / 7.9     17        0    8,992.4   57,924
 017  44e9976, release 1.1       sign-off    +40.9   0       22.9 / 7.9     17        0    8,992.4   57,924
+018  2db6d14, trial on spares   sign-off    +41.0   0       22.9 / 7.9     n/a       0    8,992.4   57,924
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
