@@ -339,7 +339,8 @@ Budgets
 =================  ====================================================================================
 item               plan
 =================  ====================================================================================
-cells              about 48,000 placed in the specification's estimate, 58,721 placed in run 014 (Size)
+cells              about 48,000 placed in the specification's estimate, 58,721 placed in run 014 (Size),
+                   57,924 in run 017 with 690 spares (Spare cells)
 flip-flops         about 11,800 (11,807 in run 014), in 8 scan chains of under 1,500
 clock              insertion under 300 ps at SS, skew under 30 ps
 threshold voltage  LVT throughout, SLVT at most 28% of cells
@@ -502,9 +503,17 @@ stitched, so the chains, their lengths and the scan checks do not change. A
 used spare flip-flop is therefore not scanned: its state can't be loaded or
 observed by the chains, and the logic around it loses the stuck-at coverage
 that the chains gave. A used flip-flop gets its clock from the nearest leaf
-net of the tree, one more sink on a leaf buffer that drives about 20. That
-adds under 1 fF to the leaf's load, which moves the leaf's arrivals by well
-under 1 ps, inside the 4 ps that the tree has left under the 30 ps skew budget.
+net of the tree, one more sink on a leaf buffer that drives 13 flip-flops on
+average and 29 at most (895 leaf nets in run 017). That adds the clock pin
+(0.46 fF at SS) and the wire from the leaf, 0.17 fF a micrometre by the
+platform's estimate, to the leaf's load. A spare within 10 um of its leaf
+therefore adds a few
+femtofarads beside the load of 13 clock pins and their wires, and moves that
+leaf's arrivals by a few picoseconds at most. The tree has 3.1 ps left under
+the 30 ps skew budget by the plan's measure (26.9 ps in run 017), so a used
+spare flip-flop should take its clock from a leaf whose arrival lies inside
+the spread, and its effect on skew must be checked by ``make clock-report``
+on the patched layout.
 
 The groups cost, as planned and as measured in run 016 against release 1.0:
 
@@ -546,6 +555,14 @@ no longer used in place. It runs no sizing, repair, legalization or refill,
 since each of these changes a base layer. The touched nets are routed again
 incrementally. Timing is mended only with spare buffers in the patch and with
 the routing.
+
+The trial change of ``eco/trial`` (a record that carries the event mismatch
+flag is not matched) proved the stage on release 1.1 in run 018. It took an
+inverter and a NOR2 from two groups 9.1 and 1.6 um from their pins, moved one
+register's data pin, routed 6 nets again in 13 s, and left 147.3 ps of setup
+slack on the patched path. Its own sign-off passed, with ``[frozen]`` finding
+no change to base layers, placement, pins or outline, and failing on a copy
+of the patched layout in which one flip-flop had moved by a site.
 
 Read-back of the views
 ----------------------
