@@ -39,7 +39,7 @@ tree stage added 8 hold repairs there, and that layout ended with 6.5 ps of
 setup slack against 32.0 ps, so the repair moved to the routed ECO stage,
 where the tree and the parasitics are final. There it found the same single
 miss (-27.9 ps at SS) and mended it with one hold buffer. A first try at the
-ECO stage took the reference register from the sign-off command's helper,
+ECO stage took the reference register from the sign-off command's SDC procedures,
 which gave no reference inside the flow's session and showed every SE pin
 250 ps short. The stage now reads the reference register from the written
 constraints.
