@@ -24,8 +24,8 @@ set clearance [ord::microns_to_dbu 6.0]
 
 # Areas kept free of spares
 # The keep-out and the corridor are the M5 obstructions. A spare beside the corridor would have only M2 to
-# M4 for its new wires, so no spare may lie within 3 um of either. Legalization moves a group's cells by up
-# to about 2 um, so the groups are placed 6 um clear.
+# M4 for its new wires, so no spare may lie within 3 um of either. Placed 3 um clear, three cells came back
+# inside that band after legalization, so the groups are placed 6 um clear.
 set ::spare_excluded {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
