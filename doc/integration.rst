@@ -178,8 +178,8 @@ spare of each kind, moves the named pins to the new nets, leaves the logic
 that they replace in place and routes the touched nets again. No cell of the
 base layers moves, so the top's masks below the first routed metal stay as
 they are, and the block's LEF changes only if a fix reaches a pin. A used
-spare flip-flop takes its clock from the nearest leaf of the tree. It is not
-scanned, so the chains and the scan definition stay as released, and its
+spare flip-flop takes its clock from the leaf of a register that it works
+with, so it shares that register's clock gate. It is not scanned, so the chains and the scan definition stay as released, and its
 logic is not covered by the chains' stuck-at patterns.
 
 Power

@@ -502,18 +502,19 @@ The spare flip-flops are plain ``DFFHQNx1``, added after the scan chains are
 stitched, so the chains, their lengths and the scan checks do not change. A
 used spare flip-flop is therefore not scanned: its state can't be loaded or
 observed by the chains, and the logic around it loses the stuck-at coverage
-that the chains gave. A used flip-flop gets its clock from the nearest leaf
-net of the tree, one more sink on a leaf buffer that drives 13 flip-flops on
-average and 29 at most (895 leaf nets in run 017). That adds the clock pin
-(0.46 fF at SS) and the wire from the leaf, 0.17 fF a micrometre by the
-platform's estimate, to the leaf's load. A spare within 10 um of its leaf
-therefore adds a few
-femtofarads beside the load of 13 clock pins and their wires, and moves that
-leaf's arrivals by a few picoseconds at most. The tree has 3.1 ps left under
-the 30 ps skew budget by the plan's measure (26.9 ps in run 017), so a used
-spare flip-flop should take its clock from a leaf whose arrival lies inside
-the spread, and its effect on skew must be checked by ``make clock-report``
-on the patched layout.
+that the chains gave. A used flip-flop takes its clock from a register that
+it works with, whose clock pin the patch names, so that it shares that
+register's clock gate and leaf net. The nearest leaf would not do, since most
+leaves hang behind a unit's clock gate: on release 1.1 the nearest leaf to a
+spare by the link output belonged to lane 4. The spare adds one sink to a
+leaf buffer that drives 13 flip-flops on average and 29 at most (895 leaf
+nets in run 017), with its clock pin (0.46 fF at SS) and the wire from the
+leaf, 0.17 fF a micrometre by the platform's estimate. A scratch patch on
+release 1.1 that clocked a spare flip-flop 11.7 um from its pins from a
+link-output register's leaf left the skew at 26.9 ps by the plan's measure,
+with the flip-flop among the timed registers. The tree has 3.1 ps left under
+the 30 ps budget, so every patch that uses a spare flip-flop is checked with
+``make clock-report`` on the patched layout.
 
 The groups cost, as planned and as measured in run 016 against release 1.0:
 

@@ -48,8 +48,9 @@ note "Free spares: $free_before"
 
 # Patch
 # Lines are 'cell NAME KIND PIN=NET ...' and 'move INSTANCE/PIN NET'. A net is an existing net's name,
-# a new name, '@INSTANCE/PIN' for the net on that pin before the patch, or '@leaf' for the nearest leaf
-# net of the clock tree.
+# a new name, or '@INSTANCE/PIN' for the net on that pin before the patch. A spare flip-flop takes its
+# clock as '@REGISTER/CLK' from a register that it works with, so that it shares that register's clock
+# gate and leaf.
 set patch [open $::env(ECO_PATCH)]
 set cells {}
 set moves {}
@@ -89,7 +90,7 @@ proc pin_net {reference} {
 # Net references are resolved before any pin moves, so that '@' always means the net as released.
 set new_nets {}
 proc resolve {reference} {
-    if {[string index $reference 0] eq "@" && $reference ne "@leaf"} {
+    if {[string index $reference 0] eq "@"} {
         return [pin_net [string range $reference 1 end]]
     }
     set net [$::block findNet $reference]
@@ -102,9 +103,7 @@ proc resolve {reference} {
 foreach cell $cells {
     foreach connection [lrange $cell 2 end] {
         lassign [split $connection =] pin reference
-        if {$reference ne "@leaf"} {
-            set net_of([lindex $cell 0],$pin) [resolve $reference]
-        }
+        set net_of([lindex $cell 0],$pin) [resolve $reference]
     }
 }
 foreach move $moves {
@@ -128,18 +127,6 @@ proc net_points {net} {
     return $points
 }
 
-# Clock leaf nets: clock nets that reach a flip-flop's clock pin
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-            lappend leaves $net
-            break
-        }
-    }
-}
-
 # Map each patch cell onto the nearest free spare of its kind
 # The target is the middle of the pins already on the cell's nets, the moved pins and the spares that
 # earlier patch cells took on a new net included.
@@ -151,7 +138,6 @@ foreach cell $cells {
     set points {}
     foreach connection [lrange $cell 2 end] {
         lassign [split $connection =] pin reference
-        if {$reference eq "@leaf"} continue
         lappend points {*}[net_points $net_of($name,$pin)]
         set net_name [$net_of($name,$pin) getName]
         if {[info exists mapped_points($net_name)]} {
@@ -191,7 +177,7 @@ foreach cell $cells {
     lappend used $best
     foreach connection [lrange $cell 2 end] {
         lassign [split $connection =] pin reference
-        if {$reference ne "@leaf" && $net_of($name,$pin) in $new_nets} {
+        if {$net_of($name,$pin) in $new_nets} {
             lappend mapped_points([$net_of($name,$pin) getName]) [centre $best]
         }
     }
@@ -213,22 +199,7 @@ foreach cell $cells {
         if {$iterm eq "NULL"} {
             utl::error FLW 927 "ECO: [[$spare getMaster] getName] has no pin $pin"
         }
-        if {$reference eq "@leaf"} {
-            lassign [centre $spare] x y
-            set net ""
-            foreach leaf $leaves {
-                foreach point [net_points $leaf] {
-                    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-                    if {$net eq "" || $distance < $leaf_distance} {
-                        set net $leaf
-                        set leaf_distance $distance
-                    }
-                }
-            }
-            note "$name clock from [$net getName]"
-        } else {
-            set net $net_of($name,$pin)
-        }
+        set net $net_of($name,$pin)
         if {[$iterm getNet] ne "NULL"} {
             lappend touched [$iterm getNet]
             $iterm disconnect
