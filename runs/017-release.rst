@@ -60,6 +60,6 @@ CI (``.ci/run``) ran on a fresh clone of the same commit with an empty home
 folder and 4 threads, while this run was in its sign-off: 14 steps passed
 and none failed, in 22 minutes and 27 seconds. That is over the 20 minutes
 that CI aims at, because the two runs shared the machine. Run alone on a
-fresh clone of commit 129d8d9, which adds only run records, documents and the
-trial's ``--record`` setting, CI passed the same 14 steps in 18 minutes and
-17 seconds.
+fresh clone of commit 129d8d9, which adds only run records, documents, the
+release's DEF sum and the trial's ``--record`` setting, CI passed the same 14
+steps in 18 minutes and 17 seconds.
