@@ -131,7 +131,6 @@ proc net_points {net} {
 # The target is the middle of the pins already on the cell's nets, the moved pins and the spares that
 # earlier patch cells took on a new net included.
 set touched {}
-set used {}
 array set mapped_points {}
 foreach cell $cells {
     lassign $cell name kind
@@ -174,7 +173,6 @@ foreach cell $cells {
     }
     set free($kind) [lsearch -all -inline -not -exact $free($kind) $best]
     set spare_of($name) $best
-    lappend used $best
     foreach connection [lrange $cell 2 end] {
         lassign [split $connection =] pin reference
         if {$net_of($name,$pin) in $new_nets} {
