@@ -1835,6 +1835,20 @@ def held_edge():
                 "an event without tracks", stimulus, report=report, lane_specific=True)
 
 
+def settings_weights(rng):
+    """Random weights, windows and a bowl-shaped penalty, for the cases of the settings corners."""
+    return Settings(w_eta=rng.randint(8, 60), w_phi=rng.randint(8, 60), w_shape0=rng.randint(1, 10),
+                    w_shape1=rng.randint(1, 10), win_eta=rng.randint(30, 90), win_phi=rng.randint(30, 90),
+                    penalty=bowl(16, 3, 3, floor=1))
+
+
+def settings_event(content, number, count, bins, first, step):
+    """An event of random bins with count tracks near its clusters, spaced step cycles apart from first."""
+    plan = Event(number, content.groups(content.random_bins(bins), 2, 5))
+    plan.tracks = spaced(content.tracks(plan.clusters(), count, near=1.0, spread=8.0), first, step)
+    return plan
+
+
 def settings_corner():
     content = Content(1801)
     stimulus = Stimulus(1802)
@@ -1842,14 +1856,10 @@ def settings_corner():
     rng = content.rng
 
     def weights():
-        return Settings(w_eta=rng.randint(8, 60), w_phi=rng.randint(8, 60), w_shape0=rng.randint(1, 10),
-                        w_shape1=rng.randint(1, 10), win_eta=rng.randint(30, 90), win_phi=rng.randint(30, 90),
-                        penalty=bowl(16, 3, 3, floor=1))
+        return settings_weights(rng)
 
     def event(number, count, bins=12, first=2, step=8):
-        plan = Event(number, content.groups(content.random_bins(bins), 2, 5))
-        plan.tracks = spaced(content.tracks(plan.clusters(), count, near=1.0, spread=8.0), first, step)
-        return plan
+        return settings_event(content, number, count, bins, first, step)
 
     def send(at, words):
         for i, word in enumerate(words):
@@ -2561,14 +2571,10 @@ def settings_return():
     rng = content.rng
 
     def weights():
-        return Settings(w_eta=rng.randint(8, 60), w_phi=rng.randint(8, 60), w_shape0=rng.randint(1, 10),
-                        w_shape1=rng.randint(1, 10), win_eta=rng.randint(30, 90), win_phi=rng.randint(30, 90),
-                        penalty=bowl(16, 3, 3, floor=1))
+        return settings_weights(rng)
 
     def event(number, count, bins=12, first=2, step=8):
-        plan = Event(number, content.groups(content.random_bins(bins), 2, 5))
-        plan.tracks = spaced(content.tracks(plan.clusters(), count, near=1.0, spread=8.0), first, step)
-        return plan
+        return settings_event(content, number, count, bins, first, step)
 
     def send(at, words):
         for word in words:
