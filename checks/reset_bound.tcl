@@ -4,6 +4,9 @@ foreach library $::env(RESET_LIBS) {
     read_liberty $library
 }
 read_db $::env(RESET_DB)
+
+# As in the read-back of the views, the SPEF is read on both sides of the SDC, so that the reference
+# register is picked on extracted timing and the loads that the SDC sets are timed.
 read_spef $::env(RESET_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(RESET_SDC)
