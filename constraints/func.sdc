@@ -1,7 +1,13 @@
 # TKLink functional mode, times in ps and loads in fF
 
-# core_clk at 1.06 GHz
-create_clock -name core_clk -period 943 [get_ports core_clk]
+# core_clk
+# The layout is built for the 1.2 GHz grade (833 ps). Sign-off of the 1.06 GHz grade sets
+# CORE_CLK_PERIOD to 943, and every other constraint stays the same in both grades.
+set core_clk_period 833
+if {[info exists ::env(CORE_CLK_PERIOD)]} {
+    set core_clk_period $::env(CORE_CLK_PERIOD)
+}
+create_clock -name core_clk -period $core_clk_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -52,7 +58,8 @@ set_output_delay {*}$outside -min 0 $link_outputs
 
 # Scan ports
 # The chains do not shift in this mode, but scan_in still reaches each chain's first scan input and the last
-# flip-flop still drives scan_out, so both keep the shift mode's share of the period (30%) to stay timed.
+# flip-flop still drives scan_out, so both stay timed. Their budget is 30% of the 1.06 GHz period in both
+# grades, so that the top has one set of budgets.
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max 283 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

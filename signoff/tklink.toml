@@ -6,9 +6,11 @@ synth = "build/flow/synth/tklink.v"
 def = "build/flow/final/tklink.def"
 gds = "build/flow/final/tklink.gds"
 
+# The layout is built for the 1.2 GHz grade and judged here at the 1.06 GHz grade's period.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_CLK_PERIOD = "943" }
 
 [[mode]]
 name = "shift"
