@@ -173,3 +173,17 @@ picture-final: $(BUILD_DIR)/tklink_final.png
 $(BUILD_DIR)/tklink_final.png: $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$(FINAL_DIR)/tklink.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
 	    openroad -no_init -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl > $(BUILD_DIR)/picture_final.log 2>&1
+
+# Failing setup endpoints at SS by launching and capturing register: the final database on its SPEF, or a
+# placed one on the placement estimate with CLASSES_SPEF empty. CORE_CLK_PERIOD picks the grade.
+CLASSES_DB ?= $(FINAL_DIR)/tklink.odb
+CLASSES_SPEF ?= $(FINAL_DIR)/tklink.spef
+CLASSES_REPORT ?= $(BUILD_DIR)/timing_classes.txt
+
+.PHONY: timing-classes
+timing-classes:
+	CLASSES_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" CLASSES_DB=$(CLASSES_DB) CLASSES_SPEF="$(CLASSES_SPEF)" \
+	    CLASSES_SDC=$(FUNC_SDC) CLASSES_REPORT=$(CLASSES_REPORT) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/flow/timing_classes.tcl \
+	    > $(CLASSES_REPORT:.txt=.log) 2>&1 || { tail -n 5 $(CLASSES_REPORT:.txt=.log); exit 1; }
+	cat $(CLASSES_REPORT)
