@@ -3,7 +3,9 @@
 // the same copy is still queued or has tracks between their queue read and their
 // record, so no track ever sees its settings change. The shadow is then held
 // aside in a snapshot of that copy, so that packets after the boundary stay out
-// of it, and the new event's reads wait until the copy is made.
+// of it, and the new event's reads wait until the copy is made. Copy and snapshot
+// load one enabled cycle after they are decided, from registered decisions, so
+// that no queue state reaches their clock gates in the same cycle.
 module tkl_config (
   input  logic                  clk,
   input  logic                  rst,
@@ -22,6 +24,7 @@ module tkl_config (
   input  logic                  release_event,
   input  logic                  release_copy,
   output logic [1:0]            copy_blocked,
+  output logic [1:0]            copy_load,
   output logic [1:0][7:0]       w_eta,
   output logic [1:0][7:0]       w_phi,
   output logic [1:0][7:0]       w_shape0,
@@ -68,6 +71,10 @@ module tkl_config (
   logic [1:0] copy_released;
   logic [1:0] copy_free;
   logic [1:0] copy_now;
+  logic [1:0] snapshot_now;
+  logic [1:0] copy_load_q;
+  logic [1:0] copy_from_snapshot;
+  logic [1:0] snapshot_load;
 
   // Shadow registers
   tkl_clock_gate u_shadow_gate (
@@ -143,6 +150,7 @@ module tkl_config (
                               & ~(issue & (issue_copy == 1'(c)));
     assign copy_now[c]      = (copy_target[c] | copy_pending[c]) & copy_free[c];
     assign copy_blocked[c]  = copy_pending[c] & (older[c] == 3'd0);
+    assign snapshot_now[c]  = copy_target[c] & ~copy_free[c] & ~copy_pending[c];
 
     always_ff @(posedge control_clk) begin
       if (rst) begin
@@ -161,10 +169,27 @@ module tkl_config (
       end
     end
 
+    // Registered load decisions
+    // A decision taken at a boundary loads in the next enabled cycle, which holds no packet, so the shadow
+    // is still the one of the decision. No track of the copy is in flight in that cycle either.
+    always_ff @(posedge control_clk) begin
+      if (rst) begin
+        copy_load_q[c]        <= 1'b0;
+        copy_from_snapshot[c] <= 1'b0;
+        snapshot_load[c]      <= 1'b0;
+      end else begin
+        copy_load_q[c]        <= copy_now[c];
+        copy_from_snapshot[c] <= copy_pending[c];
+        snapshot_load[c]      <= snapshot_now[c];
+      end
+    end
+
+    assign copy_load[c] = copy_load_q[c];
+
     // Settings held aside while the copy waits
     tkl_clock_gate u_snapshot_gate (
       .clk       (clk),
-      .enable    ((adv & copy_target[c] & ~copy_free[c] & ~copy_pending[c]) | rst),
+      .enable    ((adv & snapshot_load[c]) | rst),
       .scan_en   (scan_en),
       .gated_clk (snapshot_clk)
     );
@@ -173,12 +198,12 @@ module tkl_config (
       snapshot <= shadow_all;
     end
 
-    assign source = copy_pending[c] ? snapshot : shadow_all;
+    assign source = copy_from_snapshot[c] ? snapshot : shadow_all;
 
     // Settings copy
     tkl_clock_gate u_copy_gate (
       .clk       (clk),
-      .enable    ((adv & copy_now[c]) | rst),
+      .enable    ((adv & copy_load_q[c]) | rst),
       .scan_en   (scan_en),
       .gated_clk (copy_clk)
     );

@@ -28,6 +28,7 @@ module tkl_lane #(
   input  logic [1:0][9:0]        cfg_win_eta,
   input  logic [1:0][9:0]        cfg_win_phi,
   input  logic [1:0][31:0][15:0] cfg_penalty,
+  input  logic [1:0]             cfg_load,
   output logic                   out_beat,
   output logic                   out_first,
   output logic                   out_last,
@@ -302,6 +303,19 @@ module tkl_lane #(
   always_ff @(posedge rank_clk[6]) begin
     out_cand  <= cand_5;
     out_score <= (|total[17:16]) ? 16'hFFFF : total[15:0];
+  end
+
+  // Settings reads
+  // A settings copy loads one enabled cycle after the decision to load it, so we check that no rank
+  // which reads that copy holds a beat in the loading cycle.
+  always_ff @(posedge clk) begin
+    if (!rst && adv) begin
+      for (int c = 0; c < 2; c++) begin
+        assert (!(cfg_load[c] && ((beat[0] && copy_0 == 1'(c)) || (beat[1] && copy_1 == 1'(c))
+                                  || (beat[2] && copy_2 == 1'(c)) || (beat[3] && copy_3 == 1'(c)))))
+          else $error("lane reads settings copy %0d in the cycle that loads it", c);
+      end
+    end
   end
 
 endmodule

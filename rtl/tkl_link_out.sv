@@ -22,6 +22,7 @@ module tkl_link_out (
   input  logic [15:0]      sel_score,
   input  logic [4:0]       sel_slot,
   input  logic [1:0][15:0] thresh,
+  input  logic [1:0]       thresh_load,
   input  logic             track_overflow,
   output logic             retire,
   output logic             retire_copy,
@@ -152,5 +153,17 @@ module tkl_link_out (
 
   assign retire      = sel_valid;
   assign retire_copy = track.copy;
+
+  // Threshold reads
+  // A settings copy loads one enabled cycle after the decision to load it, so no record may read the
+  // threshold of that copy in the loading cycle.
+  always_ff @(posedge clk) begin
+    if (!rst && adv) begin
+      for (int c = 0; c < 2; c++) begin
+        assert (!(thresh_load[c] && sel_valid && track.copy == 1'(c)))
+          else $error("record reads threshold copy %0d in the cycle that loads it", c);
+      end
+    end
+  end
 
 endmodule

@@ -48,6 +48,7 @@ module tklink (
 
   // Configuration
   logic [1:0] copy_blocked;
+  logic [1:0] copy_load;
   logic [1:0][2:0] queued_events;
   logic [1:0][7:0] w_eta;
   logic [1:0][7:0] w_phi;
@@ -190,6 +191,7 @@ module tklink (
     .release_event (head_release),
     .release_copy (head_copy),
     .copy_blocked (copy_blocked),
+    .copy_load    (copy_load),
     .w_eta        (w_eta),
     .w_phi        (w_phi),
     .w_shape0     (w_shape0),
@@ -325,6 +327,7 @@ module tklink (
       .cfg_win_eta   (win_eta),
       .cfg_win_phi   (win_phi),
       .cfg_penalty   (penalty),
+      .cfg_load      (copy_load),
       .out_beat      (out_beat[i]),
       .out_first     (out_first[i]),
       .out_last      (out_last[i]),
@@ -371,6 +374,7 @@ module tklink (
     .sel_score      (sel_score),
     .sel_slot       (sel_slot),
     .thresh         (thresh),
+    .thresh_load    (copy_load),
     .track_overflow (queue_overflow | drop),
     .retire         (retire),
     .retire_copy    (retire_copy),
