@@ -5,7 +5,9 @@
 // aside in a snapshot of that copy, so that packets after the boundary stay out
 // of it, and the new event's reads wait until the copy is made. Copy and snapshot
 // load one enabled cycle after they are decided, from registered decisions, so
-// that no queue state reaches their clock gates in the same cycle.
+// that no queue state reaches their clock gates in the same cycle. The lanes get
+// one copy of each setting, picked here by the copy bit of the lane rank that
+// reads it, which halves the wires from this unit to the lanes.
 module tkl_config (
   input  logic                  clk,
   input  logic                  rst,
@@ -23,16 +25,18 @@ module tkl_config (
   input  logic [1:0][2:0]       queued_events,
   input  logic                  release_event,
   input  logic                  release_copy,
+  input  logic                  lane_beat,
+  input  logic                  lane_copy,
   output logic [1:0]            copy_blocked,
   output logic [1:0]            copy_load,
-  output logic [1:0][7:0]       w_eta,
-  output logic [1:0][7:0]       w_phi,
-  output logic [1:0][7:0]       w_shape0,
-  output logic [1:0][7:0]       w_shape1,
-  output logic [1:0][9:0]       win_eta,
-  output logic [1:0][9:0]       win_phi,
-  output logic [1:0][15:0]      thresh,
-  output logic [1:0][31:0][15:0] penalty
+  output logic [9:0]            lane_win_eta,
+  output logic [9:0]            lane_win_phi,
+  output logic [7:0]            lane_w_shape0,
+  output logic [7:0]            lane_w_shape1,
+  output logic [7:0]            lane_w_eta,
+  output logic [7:0]            lane_w_phi,
+  output logic [31:0][15:0]     lane_penalty,
+  output logic [1:0][15:0]      thresh
 );
 
   // Register addresses
@@ -50,6 +54,16 @@ module tkl_config (
 
   logic shadow_clk;
   logic control_clk;
+
+  logic [1:0][7:0] w_eta;
+  logic [1:0][7:0] w_phi;
+  logic [1:0][7:0] w_shape0;
+  logic [1:0][7:0] w_shape1;
+  logic [1:0][9:0] win_eta;
+  logic [1:0][9:0] win_phi;
+  logic [1:0][31:0][15:0] penalty;
+  logic [3:0] rank_copy;
+  logic [3:0] rank_beat;
 
   logic [7:0] shadow_w_eta;
   logic [7:0] shadow_w_phi;
@@ -240,6 +254,48 @@ module tkl_config (
     assign win_phi[c]  = win_phi_q;
     assign thresh[c]   = thresh_q;
     assign penalty[c]  = penalty_q;
+  end
+
+  // Copy of each lane rank
+  // Every lane holds the beats of one track in the same ranks, so one register per rank gives the copy
+  // that all lanes read there. They load in every enabled cycle, as a rank that holds a beat was loaded
+  // one enabled cycle after the rank before it.
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      rank_copy <= '0;
+    end else begin
+      rank_copy <= {rank_copy[2:0], lane_copy};
+    end
+  end
+
+  assign lane_win_eta  = win_eta[rank_copy[0]];
+  assign lane_win_phi  = win_phi[rank_copy[0]];
+  assign lane_w_shape0 = w_shape0[rank_copy[1]];
+  assign lane_w_shape1 = w_shape1[rank_copy[1]];
+  assign lane_w_eta    = w_eta[rank_copy[2]];
+  assign lane_w_phi    = w_phi[rank_copy[2]];
+  assign lane_penalty  = penalty[rank_copy[3]];
+
+  // Lane reads against copy loads
+  // A copy loads one enabled cycle after the decision to load it, so we check that no lane rank which
+  // reads that copy holds a beat in the loading cycle. The rank flags serve only this check.
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      rank_beat <= '0;
+    end else begin
+      rank_beat <= {rank_beat[2:0], lane_beat};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && adv) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int k = 0; k < 4; k++) begin
+          assert (!(copy_load_q[c] && rank_beat[k] && rank_copy[k] == 1'(c)))
+            else $error("lane rank %0d reads settings copy %0d in the cycle that loads it", k, c);
+        end
+      end
+    end
   end
 
 endmodule

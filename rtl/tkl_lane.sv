@@ -1,7 +1,7 @@
 // One scoring lane. Each beat brings one stored cluster record and the track's operands, and six
 // steps later the lane gives the candidate flag and the saturated 16-bit score of that pair. The
-// position, shape and energy terms run side by side and meet in the last stages. Every stage picks
-// its settings copy by the copy bit that travels with the beat. Only the lane with FLAGS set carries
+// position, shape and energy terms run side by side and meet in the last stages. The settings unit
+// gives each rank the settings copy of the beat that it holds. Only the lane with FLAGS set carries
 // the beat flags to its outputs, since the select reads them from one lane.
 module tkl_lane #(
   parameter bit FLAGS = 1'b1
@@ -13,7 +13,6 @@ module tkl_lane #(
   input  logic                   in_beat,
   input  logic                   in_first,
   input  logic                   in_last,
-  input  logic                   in_copy,
   input  logic                   in_stored,
   input  logic [63:0]            in_record,
   input  logic [9:0]             in_trk_eta,
@@ -21,14 +20,13 @@ module tkl_lane #(
   input  logic [9:0]             in_trk_log,
   input  logic [5:0]             in_trk_shape0,
   input  logic [5:0]             in_trk_shape1,
-  input  logic [1:0][7:0]        cfg_w_eta,
-  input  logic [1:0][7:0]        cfg_w_phi,
-  input  logic [1:0][7:0]        cfg_w_shape0,
-  input  logic [1:0][7:0]        cfg_w_shape1,
-  input  logic [1:0][9:0]        cfg_win_eta,
-  input  logic [1:0][9:0]        cfg_win_phi,
-  input  logic [1:0][31:0][15:0] cfg_penalty,
-  input  logic [1:0]             cfg_load,
+  input  logic [7:0]             cfg_w_eta,
+  input  logic [7:0]             cfg_w_phi,
+  input  logic [7:0]             cfg_w_shape0,
+  input  logic [7:0]             cfg_w_shape1,
+  input  logic [9:0]             cfg_win_eta,
+  input  logic [9:0]             cfg_win_phi,
+  input  logic [31:0][15:0]      cfg_penalty,
   output logic                   out_beat,
   output logic                   out_first,
   output logic                   out_last,
@@ -97,7 +95,6 @@ module tkl_lane #(
   end
 
   // rank 0: record and track operands
-  logic        copy_0;
   logic        stored_0;
   logic [9:0]  cluster_eta;
   logic [9:0]  cluster_phi;
@@ -111,7 +108,6 @@ module tkl_lane #(
   logic [5:0]  track_shape1;
 
   always_ff @(posedge rank_clk[0]) begin
-    copy_0         <= in_copy;
     stored_0       <= in_stored;
     cluster_eta    <= in_record[61:52];
     cluster_phi    <= in_record[51:42];
@@ -134,7 +130,7 @@ module tkl_lane #(
   assign eta_up        = {1'b0, cluster_eta} - {1'b0, track_eta};
   assign eta_down      = {1'b0, track_eta} - {1'b0, cluster_eta};
   assign eta_magnitude = eta_up[10] ? eta_down[9:0] : eta_up[9:0];
-  assign eta_inside    = eta_magnitude <= cfg_win_eta[copy_0];
+  assign eta_inside    = eta_magnitude <= cfg_win_eta;
 
   // phi residual and window, modulo 1024
   logic [9:0] phi_up;
@@ -145,7 +141,7 @@ module tkl_lane #(
   assign phi_up        = cluster_phi - track_phi;
   assign phi_down      = track_phi - cluster_phi;
   assign phi_magnitude = phi_up[9] ? phi_down : phi_up;
-  assign phi_inside    = phi_magnitude <= cfg_win_phi[copy_0];
+  assign phi_inside    = phi_magnitude <= cfg_win_phi;
 
   // shape residuals
   logic [6:0] shape0_up;
@@ -174,7 +170,6 @@ module tkl_lane #(
   assign energy_shifted = cluster_energy << (4'd15 - energy_lead);
 
   // rank 1: clamped residuals, window result, normalized energy
-  logic        copy_1;
   logic        cand_1;
   logic [7:0]  eta_residual;
   logic [7:0]  phi_residual;
@@ -185,7 +180,6 @@ module tkl_lane #(
   logic [9:0]  track_log_1;
 
   always_ff @(posedge rank_clk[1]) begin
-    copy_1          <= copy_0;
     cand_1          <= stored_0 & eta_inside & phi_inside;
     eta_residual    <= (|eta_magnitude[9:8]) ? 8'hFF : eta_magnitude[7:0];
     phi_residual    <= (|phi_magnitude[9:8]) ? 8'hFF : phi_magnitude[7:0];
@@ -212,7 +206,6 @@ module tkl_lane #(
   assign phi_product = phi_residual * phi_residual;
 
   // rank 2: squares, shape terms, cluster log
-  logic        copy_2;
   logic        cand_2;
   logic [14:0] eta_square_bits;
   logic [14:0] phi_square_bits;
@@ -222,12 +215,11 @@ module tkl_lane #(
   logic [9:0]  track_log_2;
 
   always_ff @(posedge rank_clk[2]) begin
-    copy_2          <= copy_1;
     cand_2          <= cand_1;
     eta_square_bits <= {eta_product[15:2], eta_product[0]};
     phi_square_bits <= {phi_product[15:2], phi_product[0]};
-    shape0_term     <= cfg_w_shape0[copy_1] * shape0_residual;
-    shape1_term     <= cfg_w_shape1[copy_1] * shape1_residual;
+    shape0_term     <= cfg_w_shape0 * shape0_residual;
+    shape1_term     <= cfg_w_shape1 * shape1_residual;
     cluster_log     <= {energy_position, mantissa_log[5:0]};
     track_log_2     <= track_log_1;
   end
@@ -258,7 +250,6 @@ module tkl_lane #(
   end
 
   // rank 3: weighted squares, shape sum, penalty index
-  logic        copy_3;
   logic        cand_3;
   logic [23:0] eta_term;
   logic [23:0] phi_term;
@@ -266,10 +257,9 @@ module tkl_lane #(
   logic [4:0]  penalty_index;
 
   always_ff @(posedge rank_clk[3]) begin
-    copy_3        <= copy_2;
     cand_3        <= cand_2;
-    eta_term      <= cfg_w_eta[copy_2] * eta_square;
-    phi_term      <= cfg_w_phi[copy_2] * phi_square;
+    eta_term      <= cfg_w_eta * eta_square;
+    phi_term      <= cfg_w_phi * phi_square;
     shape_sum     <= shape0_term + shape1_term;
     penalty_index <= index_next;
   end
@@ -287,7 +277,7 @@ module tkl_lane #(
   always_ff @(posedge rank_clk[4]) begin
     cand_4         <= cand_3;
     position_shape <= weighted_sum[25:8];
-    penalty        <= cfg_penalty[copy_3][penalty_index];
+    penalty        <= cfg_penalty[penalty_index];
   end
 
   // rank 5: full sum
@@ -303,19 +293,6 @@ module tkl_lane #(
   always_ff @(posedge rank_clk[6]) begin
     out_cand  <= cand_5;
     out_score <= (|total[17:16]) ? 16'hFFFF : total[15:0];
-  end
-
-  // Settings reads
-  // A settings copy loads one enabled cycle after the decision to load it, so we check that no rank
-  // which reads that copy holds a beat in the loading cycle.
-  always_ff @(posedge clk) begin
-    if (!rst && adv) begin
-      for (int c = 0; c < 2; c++) begin
-        assert (!(cfg_load[c] && ((beat[0] && copy_0 == 1'(c)) || (beat[1] && copy_1 == 1'(c))
-                                  || (beat[2] && copy_2 == 1'(c)) || (beat[3] && copy_3 == 1'(c)))))
-          else $error("lane reads settings copy %0d in the cycle that loads it", c);
-      end
-    end
   end
 
 endmodule

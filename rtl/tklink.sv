@@ -50,14 +50,14 @@ module tklink (
   logic [1:0] copy_blocked;
   logic [1:0] copy_load;
   logic [1:0][2:0] queued_events;
-  logic [1:0][7:0] w_eta;
-  logic [1:0][7:0] w_phi;
-  logic [1:0][7:0] w_shape0;
-  logic [1:0][7:0] w_shape1;
-  logic [1:0][9:0] win_eta;
-  logic [1:0][9:0] win_phi;
+  logic [7:0] lane_w_eta;
+  logic [7:0] lane_w_phi;
+  logic [7:0] lane_w_shape0;
+  logic [7:0] lane_w_shape1;
+  logic [9:0] lane_win_eta;
+  logic [9:0] lane_win_phi;
+  logic [31:0][15:0] lane_penalty;
   logic [1:0][15:0] thresh;
-  logic [1:0][31:0][15:0] penalty;
 
   // Bank writer
   logic clu_open_valid;
@@ -192,14 +192,16 @@ module tklink (
     .release_copy (head_copy),
     .copy_blocked (copy_blocked),
     .copy_load    (copy_load),
-    .w_eta        (w_eta),
-    .w_phi        (w_phi),
-    .w_shape0     (w_shape0),
-    .w_shape1     (w_shape1),
-    .win_eta      (win_eta),
-    .win_phi      (win_phi),
-    .thresh       (thresh),
-    .penalty      (penalty)
+    .lane_beat    (in_beat),
+    .lane_copy    (in_copy),
+    .lane_win_eta (lane_win_eta),
+    .lane_win_phi (lane_win_phi),
+    .lane_w_shape0 (lane_w_shape0),
+    .lane_w_shape1 (lane_w_shape1),
+    .lane_w_eta   (lane_w_eta),
+    .lane_w_phi   (lane_w_phi),
+    .lane_penalty (lane_penalty),
+    .thresh       (thresh)
   );
 
   tkl_bank_writer u_writer (
@@ -312,7 +314,6 @@ module tklink (
       .in_beat       (in_beat),
       .in_first      (in_first),
       .in_last       (in_last),
-      .in_copy       (in_copy),
       .in_stored     (in_stored[i]),
       .in_record     (in_record[i]),
       .in_trk_eta    (in_trk_eta),
@@ -320,14 +321,13 @@ module tklink (
       .in_trk_log    (in_trk_log),
       .in_trk_shape0 (in_trk_shape0),
       .in_trk_shape1 (in_trk_shape1),
-      .cfg_w_eta     (w_eta),
-      .cfg_w_phi     (w_phi),
-      .cfg_w_shape0  (w_shape0),
-      .cfg_w_shape1  (w_shape1),
-      .cfg_win_eta   (win_eta),
-      .cfg_win_phi   (win_phi),
-      .cfg_penalty   (penalty),
-      .cfg_load      (copy_load),
+      .cfg_w_eta     (lane_w_eta),
+      .cfg_w_phi     (lane_w_phi),
+      .cfg_w_shape0  (lane_w_shape0),
+      .cfg_w_shape1  (lane_w_shape1),
+      .cfg_win_eta   (lane_win_eta),
+      .cfg_win_phi   (lane_win_phi),
+      .cfg_penalty   (lane_penalty),
       .out_beat      (out_beat[i]),
       .out_first     (out_first[i]),
       .out_last      (out_last[i]),
