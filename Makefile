@@ -15,11 +15,12 @@ include $(PROJECT_DIR)/tb/bench.mk
 -include $(PROJECT_DIR)/eco/trial.mk
 
 # Whole sign-off: the layout from a clean checkout to GDS and the hand-off views, then the sign-off command
-# and the project's own checks, the four-lane testbench among them. The command's verdict does not stop the
-# checks, but a failure of either fails the target.
+# at both speed grades and the project's own checks, the four-lane testbench among them. A verdict does not
+# stop the later runs, but any failure fails the target.
 .PHONY: signoff
 signoff: views
 	status=0; \
+	signoff run signoff/tklink-1200.toml || status=1; \
 	signoff run signoff/tklink.toml || status=1; \
 	$(MAKE) --no-print-directory -k xsim slvt-share scan-sim clock-report ci-floorplan bench-lanes4 views-check || status=1; \
 	exit $$status

@@ -8,7 +8,8 @@ CI_STEPS = cases model $(addprefix unit-,$(UNIT_CHECKS)) function lanes4 trial f
     floorplan faults equiv early
 PLACED_DB = $(RESULTS_DIR)/3_place.odb
 PLACED_DEF = $(RESULTS_DIR)/3_place.def
-SIGNOFF_CONFIG = $(PROJECT_DIR)/signoff/tklink.toml
+SIGNOFF_CONFIG = $(PROJECT_DIR)/signoff/tklink-1200.toml
+SLOW_GRADE_CONFIG = $(PROJECT_DIR)/signoff/tklink.toml
 
 .PHONY: ci ci-cases ci-model ci-function ci-lanes4 ci-trial ci-flow ci-floorplan ci-faults ci-equiv ci-early
 
@@ -51,12 +52,18 @@ ci-unit-%:
 	python3 $(PROJECT_DIR)/tests/unit/$*.py --out $(CI_DIR)/unit
 
 # Sign-off of the sources
-# An open item is allowed while the pending list covers it, so the verdict may be OPEN or PARTIAL.
+# An open item is allowed while the pending list covers it, so the verdict may be OPEN or PARTIAL. The
+# 1.06 GHz grade reads the same sources through its own design description, which is checked apart.
 ci-function:
+	@$(MAKE) --no-print-directory grade-designs grade-designs-bad
 	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci \
 	    -j $(TOOL_THREADS) > $(CI_DIR)/function.txt 2>&1; status=$$?; \
 	    cat $(CI_DIR)/function.txt; \
 	    grep -q '^SIGNOFF \(PARTIAL\|OPEN\) ' $(CI_DIR)/function.txt && test $$status -eq 0
+	@signoff run $(SLOW_GRADE_CONFIG) --only lock,design --out build/signoff/ci-1060 \
+	    -j $(TOOL_THREADS) > $(CI_DIR)/function_1060.txt 2>&1; status=$$?; \
+	    cat $(CI_DIR)/function_1060.txt; \
+	    grep -q '^SIGNOFF \(PARTIAL\|OPEN\) ' $(CI_DIR)/function_1060.txt && test $$status -eq 0
 
 # The trial change of the metal-only stage: its patches still apply, its cases come out of the changed
 # model, and the released RTL fails the trial case on exactly the records that the change clears

@@ -1,5 +1,5 @@
-# Trial change of function for the metal-only ECO stage, judged against the block's own limits
-include = "signoff/tklink.limits.toml"
+# Trial change of function for the metal-only ECO stage, judged against the 1.2 GHz grade's limits
+include = "signoff/tklink-1200.limits.toml"
 name = "tklink-trial"
 design = "eco/trial/design.json"
 
@@ -22,6 +22,7 @@ fails = "frozen"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_CLK_PERIOD = "833" }
 
 [[mode]]
 name = "shift"
@@ -45,7 +46,8 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # Scan ports in functional mode: the chains do not shift, but the ports still reach the first and last
-# flip-flop of each chain, so they keep the same 30% share of the functional period.
+# flip-flop of each chain. They keep 30% of the 1.06 GHz period in both grades, so that the top has one
+# set of budgets.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]

@@ -22,8 +22,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.943,
-      "target_ns": 0.943
+      "period_ns": 0.833,
+      "target_ns": 0.833
     }
   ],
   "reset": {

@@ -1,0 +1,31 @@
+#!/usr/bin/env python3
+"""Compare the design descriptions of the two speed grades."""
+import json
+import sys
+
+CLOCKS = {"design.json": 0.833, "design-1060.json": 0.943}
+
+
+def main(fast_path, slow_path):
+    fast = json.load(open(fast_path))
+    slow = json.load(open(slow_path))
+    failures = []
+    for path, design in ((fast_path, fast), (slow_path, slow)):
+        period = CLOCKS[path.split("/")[-1]]
+        clock = design["clocks"][0]
+        if clock["period_ns"] != period or clock["target_ns"] != period:
+            failures.append(f"{path}: clock {clock['period_ns']} ns, target {clock['target_ns']} ns, not {period} ns")
+    keys = sorted(set(fast) | set(slow))
+    for key in keys:
+        if key == "clocks":
+            continue
+        if fast.get(key) != slow.get(key):
+            failures.append(f"{key} differs between {fast_path} and {slow_path}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print("Grade designs: " + ("FAIL" if failures else "PASS, equal but for the clock"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1], sys.argv[2]))
