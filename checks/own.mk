@@ -129,43 +129,51 @@ VIEWS_TECH_LEF = $(firstword $(LEFS))
 VIEWS_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
 PYTHON_EXE ?= python3
 
-# Arguments: the model's name after tklink_, the corner, its cell libraries, the mode and the mode's label
+# Arguments: the model's name after tklink_, the corner, its cell libraries, the mode, the label that the
+# check prints, the constraints' view after tklink_, the name of the check's files and the clock period in ps.
+# The functional models serve both speed grades, so each is read back at both periods.
 define views_timing
 	@mkdir -p $(VIEWS_CHECK_DIR)
-	@rm -f $(VIEWS_CHECK_DIR)/block_$(1).txt
-	@VIEWS_CORNER=$(2) VIEWS_MODE=$(4) VIEWS_UNBUDGETED="$(VIEWS_UNBUDGETED)" VIEWS_DB=$(FINAL_DIR)/tklink.odb \
-	    VIEWS_SPEF=$(FINAL_DIR)/tklink.spef VIEWS_SDC=$(PROJECT_DIR)/constraints/$(4).sdc \
-	    VIEWS_LIBS="$(3) $(MACRO_LIBS)" VIEWS_FIGURES=$(VIEWS_CHECK_DIR)/block_$(1).txt \
+	@rm -f $(VIEWS_CHECK_DIR)/block_$(7).txt
+	@CORE_CLK_PERIOD=$(8) VIEWS_CORNER=$(2) VIEWS_MODE=$(4) VIEWS_UNBUDGETED="$(VIEWS_UNBUDGETED)" \
+	    VIEWS_DB=$(FINAL_DIR)/tklink.odb VIEWS_SPEF=$(FINAL_DIR)/tklink.spef VIEWS_SDC=$(PROJECT_DIR)/constraints/$(4).sdc \
+	    VIEWS_LIBS="$(3) $(MACRO_LIBS)" VIEWS_FIGURES=$(VIEWS_CHECK_DIR)/block_$(7).txt \
 	    $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/checks/views/block_timing.tcl \
-	    > $(VIEWS_CHECK_DIR)/block_$(1).log 2>&1 || { tail -n 5 $(VIEWS_CHECK_DIR)/block_$(1).log; exit 1; }
-	@VIEWS_CORNER=$(2) VIEWS_MODE=$(4) VIEWS_INTERPOLATION=$(VIEWS_INTERPOLATION) \
-	    VIEWS_FIGURES=$(VIEWS_CHECK_DIR)/block_$(1).txt VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEW_DIR)/tklink.lef \
-	    VIEWS_MODEL=$(VIEW_DIR)/tklink_$(1).lib VIEWS_DRIVER_LIBS="$(3)" VIEWS_SDC=$(VIEW_DIR)/tklink_$(4).sdc \
-	    VIEWS_BLOCK_SDC=$(PROJECT_DIR)/constraints/$(4).sdc VIEWS_REPORT=$(VIEWS_CHECK_DIR)/model_$(1).txt \
-	    $(LAYOUT_COMMAND) $(PROJECT_DIR)/checks/views/model_timing.tcl > $(VIEWS_CHECK_DIR)/model_$(1).log 2>&1; \
+	    > $(VIEWS_CHECK_DIR)/block_$(7).log 2>&1 || { tail -n 5 $(VIEWS_CHECK_DIR)/block_$(7).log; exit 1; }
+	@CORE_CLK_PERIOD=$(8) VIEWS_CORNER=$(2) VIEWS_MODE=$(4) VIEWS_LABEL="$(5)" VIEWS_INTERPOLATION=$(VIEWS_INTERPOLATION) \
+	    VIEWS_FIGURES=$(VIEWS_CHECK_DIR)/block_$(7).txt VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(VIEW_DIR)/tklink.lef \
+	    VIEWS_MODEL=$(VIEW_DIR)/tklink_$(1).lib VIEWS_DRIVER_LIBS="$(3)" VIEWS_SDC=$(VIEW_DIR)/tklink_$(6).sdc \
+	    VIEWS_BLOCK_SDC=$(PROJECT_DIR)/constraints/$(4).sdc VIEWS_REPORT=$(VIEWS_CHECK_DIR)/model_$(7).txt \
+	    $(LAYOUT_COMMAND) $(PROJECT_DIR)/checks/views/model_timing.tcl > $(VIEWS_CHECK_DIR)/model_$(7).log 2>&1; \
 	status=$$?; \
-	sed -n '/^Model timing/,$$p' $(VIEWS_CHECK_DIR)/model_$(1).log | grep -v '^FAIL'; \
-	grep -m 12 '^FAIL' $(VIEWS_CHECK_DIR)/model_$(1).log; \
-	grep -q '^Model timing at $(5): PASS' $(VIEWS_CHECK_DIR)/model_$(1).log && test $$status -eq 0
+	sed -n '/^Model timing/,$$p' $(VIEWS_CHECK_DIR)/model_$(7).log | grep -v '^FAIL'; \
+	grep -m 12 '^FAIL' $(VIEWS_CHECK_DIR)/model_$(7).log; \
+	grep -q '^Model timing at $(5): PASS' $(VIEWS_CHECK_DIR)/model_$(7).log && test $$status -eq 0
 endef
 
-.PHONY: views-check views-check-slow views-check-fast views-check-shift-slow views-check-shift-fast \
-    views-check-scan views-check-abstract views-check-bad
+.PHONY: views-check views-check-slow views-check-fast views-check-slow-1060 views-check-fast-1060 \
+    views-check-shift-slow views-check-shift-fast views-check-scan views-check-abstract views-check-bad
 
-views-check: views-check-slow views-check-fast views-check-shift-slow views-check-shift-fast views-check-scan \
-    views-check-abstract reset-bound views-table-gap
+views-check: views-check-slow views-check-fast views-check-slow-1060 views-check-fast-1060 views-check-shift-slow \
+    views-check-shift-fast views-check-scan views-check-abstract reset-bound views-table-gap
 
 views-check-slow:
-	$(call views_timing,slow,slow,$(SLOW_CELL_LIBS),func,slow)
+	$(call views_timing,slow,slow,$(SLOW_CELL_LIBS),func,slow at 833 ps,func_1200,slow,833)
 
 views-check-fast:
-	$(call views_timing,fast,fast,$(FAST_CELL_LIBS),func,fast)
+	$(call views_timing,fast,fast,$(FAST_CELL_LIBS),func,fast at 833 ps,func_1200,fast,833)
+
+views-check-slow-1060:
+	$(call views_timing,slow,slow,$(SLOW_CELL_LIBS),func,slow at 943 ps,func_1060,slow_1060,943)
+
+views-check-fast-1060:
+	$(call views_timing,fast,fast,$(FAST_CELL_LIBS),func,fast at 943 ps,func_1060,fast_1060,943)
 
 views-check-shift-slow:
-	$(call views_timing,shift_slow,slow,$(SLOW_CELL_LIBS),shift,slow in shift mode)
+	$(call views_timing,shift_slow,slow,$(SLOW_CELL_LIBS),shift,slow in shift mode,shift,shift_slow,833)
 
 views-check-shift-fast:
-	$(call views_timing,shift_fast,fast,$(FAST_CELL_LIBS),shift,fast in shift mode)
+	$(call views_timing,shift_fast,fast,$(FAST_CELL_LIBS),shift,fast in shift mode,shift,shift_fast,833)
 
 # Reset bound
 # The delay from the rst_n pin to the synchronizer's first stage on the routed block, at each corner, held
@@ -263,7 +271,7 @@ VIEWS_BAD_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile VIEW_DI
 views-check-bad:
 	rm -rf $(VIEWS_BAD_DIR)
 	mkdir -p $(VIEWS_BAD_DIR)/views
-	ln -s $(addprefix $(VIEW_DIR)/,tklink.gds tklink.scandef tklink_func.sdc) $(VIEWS_BAD_DIR)/views/
+	ln -s $(addprefix $(VIEW_DIR)/,tklink.gds tklink.scandef tklink_func_1200.sdc) $(VIEWS_BAD_DIR)/views/
 	VIEW_DB=$(FINAL_DIR)/tklink.odb VIEW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" VIEW_SDC=$(VIEW_DIR)/func_nodrive.sdc \
 	    VIEW_MODEL=$(VIEWS_BAD_DIR)/views/tklink_slow.lib $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) \
 	    $(PROJECT_DIR)/checks/views/no_parasitics.tcl > $(VIEWS_BAD_DIR)/no_parasitics.log 2>&1
@@ -284,3 +292,20 @@ views-check-bad:
 	    VIEWS_CHECK_DIR=$(VIEWS_BAD_DIR)/shift/check views-check-shift-slow
 	grep -q '^FAIL no setup path at port scan_en through the model' $(VIEWS_BAD_DIR)/shift/check/model_shift_slow.log
 	grep -q '^FAIL no hold path at port scan_en through the model' $(VIEWS_BAD_DIR)/shift/check/model_shift_slow.log
+
+# Speed grades
+# Both grades judge one design, so their descriptions may differ only in the clock. The bad input is a
+# copy of the 1.06 GHz description with one bench run renamed.
+GRADE_BAD_DIR = $(PROJECT_DIR)/build/own-grades
+
+.PHONY: grade-designs grade-designs-bad
+
+grade-designs:
+	@python3 $(PROJECT_DIR)/checks/grade_designs.py $(PROJECT_DIR)/design.json $(PROJECT_DIR)/design-1060.json
+
+grade-designs-bad:
+	@mkdir -p $(GRADE_BAD_DIR)
+	sed 's/"+test=edges"/"+test=edges_renamed"/' $(PROJECT_DIR)/design-1060.json > $(GRADE_BAD_DIR)/design-1060.json
+	! python3 $(PROJECT_DIR)/checks/grade_designs.py $(PROJECT_DIR)/design.json $(GRADE_BAD_DIR)/design-1060.json \
+	    > $(GRADE_BAD_DIR)/bad.txt
+	grep -q '^FAIL bench differs' $(GRADE_BAD_DIR)/bad.txt

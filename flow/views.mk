@@ -2,7 +2,7 @@
 
 VIEW_DIR = $(BUILD_DIR)/views
 VIEW_FILES = tklink.gds tklink.lef tklink_slow.lib tklink_fast.lib tklink_shift_slow.lib tklink_shift_fast.lib \
-    tklink.v tklink.scandef tklink.spef tklink_func.sdc tklink_shift.sdc tklink_spares.txt
+    tklink.v tklink.scandef tklink.spef tklink_func_1200.sdc tklink_func_1060.sdc tklink_shift.sdc tklink_spares.txt
 VIEW_INPUTS = $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/flow/views.tcl
 
 .PHONY: views
@@ -38,15 +38,19 @@ view_session = VIEW_DB=$(FINAL_DIR)/tklink.odb VIEW_SPEF=$(FINAL_DIR)/tklink.spe
     VIEW_SDC=$(VIEW_DIR)/$(2)_nodrive.sdc $(3) $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/flow/views.tcl \
     > $(VIEW_DIR)/views_$(4).log 2>&1 || { tail -20 $(VIEW_DIR)/views_$(4).log; exit 1; }
 
-# SS session: the slow model, the functional constraints and the abstract
-$(VIEW_DIR)/tklink_slow.lib $(VIEW_DIR)/tklink_func.sdc $(VIEW_DIR)/tklink.lef &: $(VIEW_INPUTS) \
+# SS session: the slow model, the 1.2 GHz grade's functional constraints and the abstract
+$(VIEW_DIR)/tklink_slow.lib $(VIEW_DIR)/tklink_func_1200.sdc $(VIEW_DIR)/tklink.lef &: $(VIEW_INPUTS) \
         $(VIEW_DIR)/func_nodrive.sdc
-	$(call view_session,$(SLOW_CELL_LIBS),func,VIEW_MODEL=$(VIEW_DIR)/tklink_slow.lib \
-	    VIEW_SDC_OUT=$(VIEW_DIR)/tklink_func.sdc VIEW_LEF=$(VIEW_DIR)/tklink.lef,slow)
+	$(call view_session,$(SLOW_CELL_LIBS),func,CORE_CLK_PERIOD=833 VIEW_MODEL=$(VIEW_DIR)/tklink_slow.lib \
+	    VIEW_SDC_OUT=$(VIEW_DIR)/tklink_func_1200.sdc VIEW_LEF=$(VIEW_DIR)/tklink.lef,slow)
+
+# The 1.06 GHz grade's functional constraints. The functional models hold no period, so they serve both.
+$(VIEW_DIR)/tklink_func_1060.sdc: $(VIEW_INPUTS) $(VIEW_DIR)/func_nodrive.sdc
+	$(call view_session,$(SLOW_CELL_LIBS),func,CORE_CLK_PERIOD=943 VIEW_SDC_OUT=$@,func_1060)
 
 # FF session: the fast model alone
 $(VIEW_DIR)/tklink_fast.lib: $(VIEW_INPUTS) $(VIEW_DIR)/func_nodrive.sdc
-	$(call view_session,$(FAST_CELL_LIBS),func,VIEW_MODEL=$@,fast)
+	$(call view_session,$(FAST_CELL_LIBS),func,CORE_CLK_PERIOD=833 VIEW_MODEL=$@,fast)
 
 # Shift mode at SS: the slow shift model and the shift constraints
 $(VIEW_DIR)/tklink_shift_slow.lib $(VIEW_DIR)/tklink_shift.sdc &: $(VIEW_INPUTS) $(VIEW_DIR)/shift_nodrive.sdc

@@ -2,7 +2,7 @@
 
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
-set label [expr {$mode eq "func" ? $corner : "$corner in $mode mode"}]
+set label $::env(VIEWS_LABEL)
 set interpolation $::env(VIEWS_INTERPOLATION)
 set failures 0
 proc fail {message} {
