@@ -35,16 +35,20 @@ proc register_class {pin} {
     return $name
 }
 
+# CLASSES_SLACK_MAX in ps lists the classes up to a positive slack as well.
+set slack_max [expr {[info exists ::env(CLASSES_SLACK_MAX)] ? $::env(CLASSES_SLACK_MAX) : 0.0}]
 set period [get_property [get_clocks core_clk] period]
 set classes {}
 set failing 0
 set total 0.0
 set endpoints [sta::endpoint_count]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                      -slack_max 0.0] {
+                      -slack_max $slack_max] {
     set slack [get_property $path_end slack]
-    incr failing
-    set total [expr {$total + $slack}]
+    if {$slack < 0.0} {
+        incr failing
+        set total [expr {$total + $slack}]
+    }
     set key "[register_class [get_property $path_end startpoint]] -> [register_class [get_property $path_end endpoint]]"
     if {[dict exists $classes $key]} {
         lassign [dict get $classes $key] worst count
@@ -58,6 +62,7 @@ set out [open $::env(CLASSES_REPORT) w]
 puts $out [format "Setup at SS, period %.0f ps, %s" $period $parasitics]
 puts $out [format "WNS %.1f ps, TNS %.1f ps, %d failing endpoints of %d" \
     [worst_slack -max] $total $failing $endpoints]
+puts $out [format "Endpoints with less than %.1f ps of slack, by class" $slack_max]
 puts $out [format "%9s %6s  %s" "worst ps" count "from -> to"]
 set rows {}
 dict for {key figures} $classes {
