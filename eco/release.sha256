@@ -1,1 +1,1 @@
-beb70dc4f416d6800472b852d165e28b5ae2066a32d36471cb2b353340c1c7c2  tklink.def
+2d093c0ccd9f4f6bcf8bc89f18616e9d7f7d9b80d726c71a84c8656db88268ec  tklink.def
