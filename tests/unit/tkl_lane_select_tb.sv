@@ -51,6 +51,17 @@ module tkl_lane_select_tb #(
   logic [15:0]                  best_score;
   logic [4:0]                   best_slot;
 
+  // Copy of each lane rank, as the settings unit picks it for all lanes
+  logic [3:0] rank_copy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rank_copy <= '0;
+    end else if (adv) begin
+      rank_copy <= {rank_copy[2:0], in_copy};
+    end
+  end
+
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     tkl_lane u_lane (
       .clk           (clk),
@@ -60,7 +71,6 @@ module tkl_lane_select_tb #(
       .in_beat       (in_beat),
       .in_first      (in_first),
       .in_last       (in_last),
-      .in_copy       (in_copy),
       .in_stored     (in_stored[i]),
       .in_record     (in_record[i]),
       .in_trk_eta    (trk_eta),
@@ -68,13 +78,13 @@ module tkl_lane_select_tb #(
       .in_trk_log    (trk_log),
       .in_trk_shape0 (trk_shape0),
       .in_trk_shape1 (trk_shape1),
-      .cfg_w_eta     (w_eta),
-      .cfg_w_phi     (w_phi),
-      .cfg_w_shape0  (w_shape0),
-      .cfg_w_shape1  (w_shape1),
-      .cfg_win_eta   (win_eta),
-      .cfg_win_phi   (win_phi),
-      .cfg_penalty   (penalty),
+      .cfg_w_eta     (w_eta[rank_copy[2]]),
+      .cfg_w_phi     (w_phi[rank_copy[2]]),
+      .cfg_w_shape0  (w_shape0[rank_copy[1]]),
+      .cfg_w_shape1  (w_shape1[rank_copy[1]]),
+      .cfg_win_eta   (win_eta[rank_copy[0]]),
+      .cfg_win_phi   (win_phi[rank_copy[0]]),
+      .cfg_penalty   (penalty[rank_copy[3]]),
       .out_beat      (lane_beat[i]),
       .out_first     (lane_first[i]),
       .out_last      (lane_last[i]),
