@@ -8,10 +8,17 @@ carry out on the released layout. With it, the matched bit of a link record
 slots, the found bit, the other flags and every record's timing stay as they
 are.
 
-In the output unit the matched term takes one more input ahead of the record
-register::
+In the output unit the port register takes the record register's matched bit
+ANDed with the inverse of its mismatch flag::
 
-   assign matched = sel_found & (sel_score <= thresh[track.copy]) & ~track.mismatch;
+   lnk_data <= {record_q[95:5], record_q[4] & ~record_q[1], record_q[3:0]};
+
+On release 1.1 the trial gated the matched term ahead of the record register
+instead. On release 2.0 that input keeps 22.4 ps of setup slack at 833 ps, and
+the nearest free inverter and NOR2 lie 16.7 and 20.7 um from its pins, so the
+metal-only stage mapped it there, measured -62.6 ps on the patched path and
+failed. The port register's input comes straight from the record register
+and has most of the period to spare.
 
 The model clears ``matched`` in the same place where it sets the mismatch
 flag of each record, so the two stay bit-exact. The change is a patch for
@@ -79,8 +86,9 @@ Sign-off
 --------
 
 ``signoff/trial.toml`` judges the trial under the name ``tklink-trial``. It
-includes the block's limits and repeats the modes, macros, port settings and
-crossings of the released configuration. Its design description
+includes the 1.2 GHz grade's limits, since release 2.0 is built for that
+grade, and repeats the modes, macros, port settings and crossings of the
+released configuration. Its design description
 (``design.json`` here) names the patched RTL, the trial's case folder and the
 ``+cases`` plusarg. Its layout files and its ``[frozen]`` start
 (``build/trial/start.def``) come from the metal-only stage, which keeps the
