@@ -345,3 +345,80 @@ are faults of that plan, and rows R1.0-1 to R1.0-4 are findings on release
      - ``make power-breakdown`` sums the sign-off command's instance table by
        group, kind and unit, with leakage at SS from its power check at SS.
      - the plan's Power section, from run 017
+
+Review of the 1.2 GHz grade
+---------------------------
+
+The plan for a 1.2 GHz grade of the same layout was reviewed before any run,
+with release 1.1's plan, constraints, sign-off configuration, chain check,
+metal-only stage and a timing report of its routed database at 833 ps. Rows
+G1 to G5 are its faults. Runs 019 and 020 are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Release 1.1 has 11,807 scan flip-flops in 8 chains of 1,475 and 1,476,
+       and the floorplan check fails a chain of 1,500. Copies of the eta and
+       phi weights in all eight lanes add about 256 flip-flops, more than the
+       185 left, and a ninth chain would change the pins.
+     - medium
+     - Flip-flops that the RTL adds count against the chain plan. No setting
+       is copied into the lanes. The settings unit picks one copy for all
+       lanes, which removes the lanes' 32 copy bits, and the registered copy
+       decisions and rank copy bits add 10, so the block has 11,785.
+     - ``make unit-area`` before and after the change, and the floorplan
+       check and ``make scan-sim`` on the 2.0 layout: chains of 1,473 and
+       1,474 (run 020)
+   * - G2
+     - The settings copies load through a gate enabled by ``adv & copy_now``,
+       and ``copy_now`` comes from the queue's closed-event count on a path
+       that fails by 56.8 ps into the two central gates at 833 ps. Lane copies
+       loaded in the same cycle would put that enable on eight more gates.
+     - high
+     - The copy and snapshot decisions are registered, and the loads follow
+       one enabled cycle later, so no queue state reaches the gates. There are
+       no lane copies. The settings unit asserts that no lane rank reading a
+       copy holds a beat in its loading cycle.
+     - the assertion in every bench run, the ``config``, ``copy_wait`` and
+       ``settings_corner`` cases at 8 and 4 lanes, a copy of the RTL without
+       the in-flight wait, which fails the assertion, and run 020's slack
+   * - G3
+     - A draft gave the grade's port budgets as shares of the period (376,
+       332, 416 and 416 ps), which asks less of the block and more of the
+       top, since the neighbours' clock-to-output, the top's wires and the
+       skew between blocks do not shrink with the period.
+     - high
+     - The grade keeps the absolute delays (425, 375, 470 and 470 ps), and
+       the scan ports keep 283 ps in functional mode. The integration notes
+       give one set of budgets for both grades.
+     - the 1.2 GHz sign-off's port budgets in functional mode (run 020)
+   * - G4
+     - A metal-only fix of a 1.1 part cannot be built from 44e9976, which has
+       no ``eco/release.sha256`` and still clocks a used spare flip-flop from
+       the nearest leaf.
+     - high
+     - Fixes of 1.1 parts are built from b7c0210, the last commit before the
+       grade's work, whose rebuilt DEF equals release 1.1's. The README and
+       the integration notes say that 44e9976 rebuilds the layout and b7c0210
+       builds its fixes.
+     - ``make eco-release`` in a fresh clone of b7c0210: the DEF's sum
+       matches (run 019)
+   * - G5
+     - Placed timing within about 5% of 833 ps accepts about -42 ps at
+       placement, where repair has already run on ideal clocks, and in
+       release 1.0 nothing after placement recovered more than a few ps. Such
+       an idea costs a whole build.
+     - medium
+     - An idea goes to the tree and routing only with placed WNS at least
+       the placed-to-sign-off loss of release 1.1 at 943 ps, which was a gain
+       of 6.8 ps, so the bar is 0 ps, and with no more congested gcells than
+       release 1.1's 17. Clock-gate enables are judged by their own loss.
+     - run 019's tries and run 020, with placed, routed and sign-off WNS side
+       by side

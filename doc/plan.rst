@@ -6,8 +6,9 @@ endcap trigger correlator. For every event it stores the sector's clusters in
 banked SRAM, queues the event's tracks, scores each track against the 32
 cluster slots of a 2x2 window of coarse bins around it, and sends the best
 candidate out as one 96-bit link record. The block is hardened as one flat
-ASAP7 layout, level ``tklink``, at 1.06 GHz (943 ps) at the SS corner
-(0.63 V, 100 C). The ports, word formats and timing rules are in the interface
+ASAP7 layout, level ``tklink``, at the SS corner (0.63 V, 100 C), and is
+offered in two speed grades: 1.2 GHz (833 ps), for which it is laid out, and
+1.06 GHz (943 ps) (Speed grades). The ports, word formats and timing rules are in the interface
 specification (TKLink interface).
 
 Data flow
@@ -23,7 +24,8 @@ unit                  job
 ====================  ==============================================================
 ``tkl_ports``         port registers, the replicated advance enable, the reset synchronizer,
                       lost-boundary watch
-``tkl_config``        packet decode, shadow settings, two active copies and a snapshot for each
+``tkl_config``        packet decode, shadow settings, two active copies and a snapshot for each,
+                      the copy that each lane rank reads
 ``tkl_track_queue``   64-entry ring in the 64x64 register file behind a 64-word skid
 ``tkl_bank_writer``   two records per 128-bit word into the buffer of the arriving event
 ``tkl_bank`` (x4)     two 256x128 SRAMs, one per event buffer
@@ -84,6 +86,129 @@ late, the last record of a full event comes 8 + 3 + 252 + 18 = 281 enabled
 cycles after the cluster boundary, about half of the 540-cycle window. At four
 lanes the figure is 8 + 3 + 504 + 22 = 537, which still fits.
 
+Speed grades
+------------
+
+The block is offered at two clocks with the same function, cycle for cycle:
+the 1.2 GHz grade (833 ps) and the 1.06 GHz grade (943 ps). There is one
+layout. It is built for 833 ps and signed off twice, at 833 ps under the
+1.2 GHz grade's limits and at 943 ps under the 1.06 GHz grade's, so the
+chip's top can bin one die at either clock. ``constraints/func.sdc`` takes
+the period from ``CORE_CLK_PERIOD`` (833 ps when it is not set). Every other
+constraint is the same in both grades, the port budgets too, because the
+neighbours' clock-to-output, the top's wires and the skew between blocks do
+not shrink with the period.
+
+Budget of one step
+~~~~~~~~~~~~~~~~~~
+
+A step from one register to the next spends its period at SS as below. The
+clock-to-output and setup figures are those of the scan flip-flop (SDFHx1,
+LVT) in the routed layouts, the skew is release 1.1's sign-off figure, and
+OCV is 5% of the data path and of the clock paths that the two registers do
+not share.
+
+===================================  ===========  ===========
+item                                 943 ps       833 ps
+===================================  ===========  ===========
+setup uncertainty                    28           28
+clock-to-output, fanout 1 to 9       55 to 90     55 to 90
+setup time                           about 24     about 24
+clock skew, at most                  27           27
+OCV                                  about 38     about 33
+logic and wire, with 70 ps to Q      about 756    about 651
+===================================  ===========  ===========
+
+A clock-gate enable has less. The gate takes its clock from the trunk, ahead
+of the leaf buffers that clock the register launching the enable, so the
+enable loses the difference in insertion delay. On release 1.1 the 169 gate
+enables lost 54 to 247 ps from placement, where clocks are ideal, to the
+routed layout (133 ps in the median).
+
+Starting point
+~~~~~~~~~~~~~~
+
+Release 1.1's routed database timed at 833 ps with the flow's extracted
+parasitics and no other change fails as below (``make timing-classes`` with
+``CORE_CLK_PERIOD`` unset, on release 1.1's final database as commit b7c0210
+rebuilds it). The sign-off command's own extraction gives -71.5 ps and 91
+endpoints. At 943 ps nothing fails.
+
+=====================  ======  ==============================================  ==========================  ============================
+worst, count           class   from -> to                                      cause                       fix, and slack in run 020
+=====================  ======  ==============================================  ==========================  ============================
+-78.0 ps, 6            fetch   ``track`` -> ``log_q``                          logic depth: the whole      synthesis for 833 ps:
+                                                                               logarithm in one step       +21.8 ps
+-70.3, -61.6 ps;       lanes   ``w_phi_q``, ``w_eta_q`` of both copies ->      wire from the settings      one copy picked centrally,
+27 and 34                      ``phi_term``, ``eta_term``                      unit around the keep-out    synthesis for 833 ps:
+                                                                               and a product in one step   +22.4 and +28.3 ps
+-69.0, -7.3 ps; 1, 1   lanes   ``track_phi``, ``track_eta`` -> ``cand_1``      logic depth: residual,      synthesis for 833 ps:
+                                                                               magnitude and window        +27.2 ps
+-56.8, -49.3 ps; 2, 2  queue   ``closed_used`` -> copy and snapshot gates      a clock-gate enable         registered decisions,
+                                                                                                           loads a cycle later: +45.3
+                                                                                                           ps to the decision register
+-44.4 to -1.9 ps; 34   lanes   lane steps (squares, products, sums, log)       logic depth, synthesized    synthesis for 833 ps:
+                                                                               for 943 ps                  +5.8 ps at the worst
+-5.6 to -2.0 ps; 5     queue   ``closed_used`` -> ring state                   logic depth                 synthesis for 833 ps:
+                                                                                                           +26.0 ps
+=====================  ======  ==============================================  ==========================  ============================
+
+The slack column is the flow's own extraction of the released layout, whose
+worst endpoint the sign-off command gives +9.8 ps. At 800 ps the starting
+database fails 285 endpoints by up to 111 ps, so the grade
+needs steps rebalanced and long wires mended rather than new steps, and 833
+ps is the grade.
+
+Two of the fixes change the RTL, and both keep every record at its enabled
+cycle. The settings copies and their snapshots load one enabled cycle after
+their decision, which is registered, so no queue state reaches their clock
+gates. The cycle after a decision taken at a boundary holds no packet, so the
+shadow is still the one decided on, and no track of that copy is in flight
+then either. The settings unit asserts that no lane rank reading a copy holds
+a beat in its loading cycle. A copy of the RTL without the in-flight wait
+fails that assertion in the combined bench run. The second change picks the
+settings copy for the lanes in the settings unit. Every lane holds the beats
+of one track in the same ranks, so four registers there, loaded in every
+enabled cycle, give the copy bit of each rank for all lanes, and each lane
+gets 564 bits instead of both copies' 1,128. We did not copy settings next to
+the lanes, because copies for eight lanes would cost more flip-flops than the
+chains have room for.
+
+Judging an idea
+~~~~~~~~~~~~~~~
+
+An idea goes to the tree and routing only when its placed WNS at SS, with scan
+flip-flops, clock gates, OCV and uncertainty in, is at least the setup slack
+that release 1.1 lost from placement to sign-off, and global routing leaves
+no more than release 1.1's 17 congested gcells. Release 1.1 gained instead of
+losing: +34.1 ps placed against +40.9 ps at sign-off, both at 943 ps. The bar
+is therefore 0 ps. Clock-gate enables are judged apart, by the loss above.
+
+The tries of run 019 compare as below. Try 3 is the layout that run 020
+rebuilt and released, and its sign-off figure is run 020's. A quick global
+route of the placed database (no tree) gives 12 gcells on release 1.1 against
+the flow's 17, and it ranks the tries in the same order.
+
+=======================================  =========  ===========  ===========  ===========  ============
+try                                      RTL        placed WNS   congested    routed WNS   sign-off WNS
+                                                                 gcells       (flow)
+=======================================  =========  ===========  ===========  ===========  ============
+1: synthesis and repair for 833 ps       44e9976    +44.0 ps     108, quick   not routed   not run
+2: and registered copy loads             a6d5e11    +12.6 ps     86           +23.1 ps     not run
+3: and one settings copy for the lanes   a184ec0    +18.7 ps     9            +5.8 ps      +9.8 ps
+=======================================  =========  ===========  ===========  ===========  ============
+
+No class failed at placement or after routing in any try. Tries 1 and 2 failed
+the congestion bar, and try 3 passed both bars. Synthesis for 833 ps added about 500 cells and SLVT cells,
+and the timing-driven placer pulled the settings unit between the lane halves,
+across the corridor, where the settings broadcast had the most wires to carry
+(``runs/019-speed-grade.rst`` has the pictures). Picking one copy for the lanes
+halved that broadcast, and the settings unit went back to the south-east.
+
+The flip-flops changed from 11,807 to 11,785: the registered decisions add 6,
+the rank copy bits 4, and the lanes lose their 32 copy bits. The chains hold
+1,473 and 1,474 flip-flops, so the limit of 1,500 stands.
+
 Memories
 --------
 
@@ -120,7 +245,8 @@ timed:
 =========  ========  =============================================================
 mode       period    setting
 =========  ========  =============================================================
-func       943 ps    ``scan_en`` = 0, capture at the functional clock
+func       833 ps    ``scan_en`` = 0, capture at the functional clock, 943 ps in the
+                     1.06 GHz grade
 shift      10 ns     ``scan_en`` timed as an input at the shift port budget
 =========  ========  =============================================================
 
@@ -174,19 +300,19 @@ The functional constraints are read again once the tree stands, so that the
 port budgets count from the registers' mean clock arrival. Setup and hold are
 then repaired at both corners with a hold margin of 10 ps.
 
-The figures below are those of release 1.0 (run 014) and of release 1.1
-(run 017), whose tree also carries the 92 spare flip-flops, which are no
-sinks since their clocks are tied low.
+The figures below are those of release 1.1 (run 017) and of release 2.0
+(run 020). Both trees also carry the spare flip-flops, which are no sinks
+since their clocks are tied low. Release 1.0's are in run 014's record.
 
 ===============================  ======  ==============  ===============  ==============  ===============
-figure                           limit   1.0 tree stage  1.0 routed       1.1 tree stage  1.1 routed
+figure                           limit   1.1 tree stage  1.1 routed       2.0 tree stage  2.0 routed
 ===============================  ======  ==============  ===============  ==============  ===============
-insertion at SS                  300 ps  262.1 ps        265.3 ps         263.2 ps        258.8 ps
-insertion at FF                          157.6 ps        164.8 ps         158.9 ps        157.2 ps
-skew at SS                       30 ps   20.9 ps         25.8 ps          18.9 ps         26.9 ps
-skew at FF                       30 ps   14.8 ps         20.6 ps          13.9 ps         19.8 ps
-SRAM clocks from the mean at SS          -61 to -4 ps    -80 to -67 ps    -40 to +2 ps    -65 to -47 ps
-worst register clock pin slew            32.6 ps         34.1 ps          32.3 ps         32.2 ps
+insertion at SS                  300 ps  263.2 ps        258.8 ps         276.2 ps        273.2 ps
+insertion at FF                          158.9 ps        157.2 ps         169.4 ps        172.4 ps
+skew at SS                       30 ps   18.9 ps         26.9 ps          16.3 ps         26.0 ps
+skew at FF                       30 ps   13.9 ps         19.8 ps          14.6 ps         25.3 ps
+SRAM clocks from the mean at SS          -40 to +2 ps    -65 to -47 ps    -41 to +5 ps    -64 to -43 ps
+worst register clock pin slew            32.3 ps         32.2 ps          37.2 ps         35.6 ps
 ===============================  ======  ==============  ===============  ==============  ===============
 
 Skew is the spread of the registers' clock arrivals, each taken midway
@@ -274,6 +400,23 @@ e8caf50, snapshots  42,861       11,807      6,600, 4,126       6,664, 2,916    
 5cea2e2, this plan  42,881       11,807      6,611, 4,126       6,690, 2,916       58,721
 ==================  ===========  ==========  =================  =================  ======
 
+For the 1.2 GHz grade the same command ran at 833 ps on release 1.1's RTL
+and on release 2.0's (commit a184ec0). Synthesis for the shorter period makes
+every unit a little larger, and picking the settings copy once for all lanes
+takes each lane's copy multiplexers away:
+
+============================  ==================  ==================
+unit at 833 ps                1.1 RTL             2.0 RTL
+                              area um2, cells     area um2, cells
+============================  ==================  ==================
+lanes (``tkl_lane``, 8)       3,047.6, 21,437     2,724.0, 19,018
+track queue with its skid     1,538.6, 6,695      1,531.2, 6,647
+settings unit with snapshots  1,155.4, 6,703      1,156.9, 6,559
+other units and top level     1,125.5, 8,576      1,169.3, 8,074
+synthesized                   6,867.2, 43,411     6,581.4, 40,298
+flip-flops                    11,807              11,785
+============================  ==================  ==================
+
 The skid's 60 added words of 62 bits are 3,720 of the queue's 3,736 added
 flip-flops, and two snapshots of the 580 settings bits are 1,160 of the
 settings unit's 1,166. The queue grew by 5,597 cells and the snapshots added
@@ -341,7 +484,7 @@ item               plan
 =================  ====================================================================================
 cells              about 48,000 placed in the specification's estimate, 58,721 placed in run 014 (Size),
                    57,924 in run 017 with 690 spares (Spare cells)
-flip-flops         about 11,800 (11,807 in run 014), in 8 scan chains of under 1,500
+flip-flops         about 11,800 (11,807 in run 014, 11,785 in run 020), in 8 scan chains of under 1,500
 clock              insertion under 300 ps at SS, skew under 30 ps
 threshold voltage  LVT throughout, SLVT at most 28% of cells
 IR drop            3% per rail, with 3.5 mW per 256x128 and 1.5 mW for the 64x64
@@ -478,7 +621,8 @@ units. We place one group for every 1,000 standard cells at global placement,
 about 46 groups and 690 cells (1.2% of the routed cells). With the groups
 spread in proportion to the logic, a group lies within about 20 um of any
 logic cell, and the block holds spares for some twenty fixes of T2's size,
-spread over its units.
+spread over its units. Release 2.0 synthesizes to fewer cells, so it places
+44 groups (660 cells).
 
 The groups are spread over the standard-cell area in proportion to the logic
 near it. The core is cut into bins of about 15 um, each bin gets its share of
@@ -547,6 +691,15 @@ cases generated by the changed model, its own design description and its own
 sign-off configuration with the same limits, whose ``[frozen]`` table starts
 from the released DEF and keeps base layers, placement, pins and outline.
 
+Each release's fixes are built from the commit that records its DEF's sum in
+``eco/release.sha256``. A fix of a part made from release 1.1 is built from
+commit b7c0210, the last before the 1.2 GHz grade, which rebuilds release
+1.1's DEF and holds the mended clocking of a used spare flip-flop, and it is
+judged at 943 ps. Commit 44e9976 rebuilds release 1.1's layout but has neither
+the sum nor that mend. A fix of a part made from release 2.0 is built from
+the 2.0 release commit and judged at 833 ps, which covers the 1.06 GHz grade
+too, since every other constraint is the same in both grades.
+
 The stage takes a small netlist patch mapped by hand onto the spares' own
 masters (a whole resynthesized cone would bring masters and thresholds that
 no spare has). For each new cell it takes the nearest free spare of that
@@ -601,7 +754,7 @@ the input slew axis of the SS setup and hold tables.
 
 A port's allowance is therefore the delay of the wire from ``core_clk`` to the
 root buffer, plus that of the wire from the port to its first cell for an
-input, plus 1.8 ps. The clock pin's arrivals get the first and the last of
+input, plus 2.6 ps. The clock pin's arrivals get the first and the last of
 these. On the routed layout of run 013 the clock wire takes 1.8 ps at SS and
 2.0 ps at FF, and the longest input wire runs about 100 um from
 ``clu_data[10]`` to its input buffer and takes 12.5 ps at SS. A model written
@@ -617,11 +770,13 @@ largest gap along one axis is 0.85 ps at SS (``lnk_data[82]``, clock to
 output along the load) and 0.52 ps at FF, but the two axes of that table add
 up to 1.63 ps at SS and 0.70 ps at FF. On release 1.1's layout the same
 measurement gives 1.73 ps at SS (``lnk_data[54]``, 0.99 ps along one axis)
-and 0.78 ps at FF, in the functional and the shift models alike. The
-allowance is the largest gap along both axes, rounded up to a tenth of a
-picosecond, so it is now 1.8 ps in place of the 1.5 ps that one axis gave.
-``make views-check`` runs this measurement too and fails when a layout's
-models need more.
+and 0.78 ps at FF, and on release 2.0's 2.60 ps at SS (``lnk_data[44]``,
+1.93 ps along one axis) and 1.10 ps at FF, in the functional and the shift
+models alike. The allowance is the largest gap along both axes, rounded up to
+a tenth of a picosecond, so it is now 2.6 ps. It was 1.8 ps for release 1.1
+and 1.5 ps, from one axis, before that. ``make views-check`` runs this
+measurement too and fails when a layout's models need more, which is how
+release 2.0's models showed the larger gap.
 
 The same allowance serves shift mode. The top drives the same ports with the
 same cell and loads them alike, the clock is the same, and a model's tables do

@@ -158,6 +158,17 @@ holds the shadow aside in a snapshot of the copy at the boundary, and keeps
 the new event's reads back until the copy is made. ``copy_wait`` passes at
 both lane counts since then.
 
+For release 2.0 a copy and its snapshot load one enabled cycle after the
+decision to load them, and the settings unit gives the lanes the copy of each
+lane rank (design plan, Speed grades). The records stay where they were, so
+the released cases judge the change unaltered, ``config``, ``copy_wait`` and
+``settings_corner`` among them, at eight and four lanes. The settings unit
+asserts in every run that no lane rank reading a copy holds a beat in the
+cycle that loads the copy. We ran a copy of the RTL whose copies do not wait
+for tracks in flight: the assertion failed in the combined run ("lane rank 0
+reads settings copy 1 in the cycle that loads it"), and the released RTL
+passes every run.
+
 The first enabled cycle after reset is the third clock cycle after ``rst_n`` is
 sampled high, and its transfer cycle the fourth. In ``reset_last`` each reset
 puts its word into the three clock cycles before that transfer cycle. The first
@@ -363,7 +374,8 @@ Mutants and coverage
 
 In the whole sign-off run 014 the mutant check caught 27 of 30 drawn mutants
 (90%, against a bar of 85%) and 19 of 20 in control logic (95%, against 70%),
-proved one more equivalent and set one aside. In a sign-off of the same RTL
+proved one more equivalent and set one aside. Release 2.0's RTL gives the same
+scores and the same four survivors (run 020). In a sign-off of the same RTL
 on an older layout one more control mutant survived, the bank writer's
 boundary refusal without the term for an event whose close is still on its
 way to the fetch unit. ``boundary_pair`` was written for it, and a copy of the
@@ -393,9 +405,11 @@ the test set: apart from ``copy_wait`` no run makes a settings copy wait, at
 either lane count, and against the RTL of run 012 with this mutant
 ``copy_wait`` failed one record more. Against the current RTL the mutant
 passes every run, for the reason in the table, while a copy of the RTL
-without the wait fails ``copy_wait``. In run 014 all runs together cover
-every line and branch of the RTL (580 lines, 229 branches), against bars of
-90%.
+without the wait fails ``copy_wait``. The term stays redundant with the
+loads a cycle later, since a track of the copy issued in the decision's cycle
+belongs to an event that is still queued. In run 014 all runs together cover
+every line and branch of the RTL (580 lines, 229 branches), and in run 020
+every one of release 2.0's (602 lines, 239 branches), against bars of 90%.
 
 Four-state reset simulation
 ---------------------------
@@ -410,8 +424,10 @@ Trial change of the metal-only stage
 ------------------------------------
 
 The trial change (``eco/trial``) clears a record's matched bit when the
-record carries the event mismatch flag. It is verified like a design of its
-own. ``make trial-cases`` applies the patch to copies of the model and the
+record carries the event mismatch flag. Since release 2.0 it does so at the
+port register rather than ahead of the record register, where 2.0 has too
+little slack for two spares (``eco/trial/README.rst``), and the records are
+the same. It is verified like a design of its own. ``make trial-cases`` applies the patch to copies of the model and the
 generator and writes every case again, with the trial case added. The rule
 changes 238 records of 12 of the 24 released cases at eight lanes, each only
 in bit 4 and each with bit 1 set, and no stimulus. The trial case has five
