@@ -2,20 +2,37 @@ name,figure,value
 tklink,bench_event_cycles,274
 tklink,bench_lanes,8
 tklink,bench_latency_cycles,18
-tklink,cell_area_um2,8992.39
+tklink,cell_area_um2,8759.65
 tklink,core_area_um2,24992.6
 tklink,die_area_um2,32120.4
 tklink,excepted_endpoints,4
 tklink,exceptions,5
-tklink,hold_slack_ns,0.007946
+tklink,hold_slack_ns,0.005438
 tklink,latency_beyond_beats,14
 tklink,max_delays_ns,0.3
 tklink,period_ns,0.943
-tklink,power_mw,41.7927
-tklink,setup_slack_ns,0.040925
-tklink,synth_cells,42881
-tklink,timed_endpoints,62176
-tklink,wire_length_um,400087
+tklink,power_mw,41.9025
+tklink,setup_slack_ns,0.119846
+tklink,synth_cells,40298
+tklink,timed_endpoints,62066
+tklink,wire_length_um,373128
+tklink-1200,bench_event_cycles,274
+tklink-1200,bench_lanes,8
+tklink-1200,bench_latency_cycles,18
+tklink-1200,cell_area_um2,8759.65
+tklink-1200,core_area_um2,24992.6
+tklink-1200,die_area_um2,32120.4
+tklink-1200,excepted_endpoints,4
+tklink-1200,exceptions,5
+tklink-1200,hold_slack_ns,0.005438
+tklink-1200,latency_beyond_beats,14
+tklink-1200,max_delays_ns,0.3
+tklink-1200,period_ns,0.833
+tklink-1200,power_mw,47.3301
+tklink-1200,setup_slack_ns,0.009846
+tklink-1200,synth_cells,40298
+tklink-1200,timed_endpoints,62066
+tklink-1200,wire_length_um,373128
 tklink-trial,bench_event_cycles,274
 tklink-trial,bench_lanes,8
 tklink-trial,bench_latency_cycles,18
