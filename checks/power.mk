@@ -4,17 +4,21 @@ POWER_DIR ?= $(PROJECT_DIR)/build/power
 POWER_RUN ?= $(PROJECT_DIR)/build/signoff/tklink
 POWER_SLOW_RUN ?= $(POWER_DIR)/ss
 POWER_CONFIG ?= signoff/tklink.toml
-POWER_SLOW_CONFIG = signoff/tklink-power-ss.toml
-# Each grade's sign-off run gives the power at its own clock. Leakage at SS does not depend on the clock.
+POWER_SLOW_CONFIG ?= signoff/tklink-power-ss.toml
+# Each grade's sign-off run gives the power at its own clock, and its own power run at SS the slow
+# corner's, with the same SRAM powers.
 POWER_GRADES = tklink-1200 tklink
 
 .PHONY: power-breakdown power-slow power-tables power-breakdown-bad
 
-power-breakdown: power-slow
+power-breakdown:
 	@for grade in $(POWER_GRADES); do \
 	    echo "Power of $$grade"; \
+	    $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile power-slow POWER_DIR=$(POWER_DIR)/$$grade \
+	        POWER_SLOW_CONFIG=signoff/$$grade-power-ss.toml POWER_SLOW_RUN=$(POWER_DIR)/$$grade/ss || exit 1; \
 	    $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile power-tables POWER_DIR=$(POWER_DIR)/$$grade \
-	        POWER_RUN=$(PROJECT_DIR)/build/signoff/$$grade POWER_CONFIG=signoff/$$grade.toml || exit 1; \
+	        POWER_SLOW_RUN=$(POWER_DIR)/$$grade/ss POWER_RUN=$(PROJECT_DIR)/build/signoff/$$grade \
+	        POWER_CONFIG=signoff/$$grade.toml || exit 1; \
 	done
 
 # The sign-off command's power check alone, at SS. Its own run builds the final netlist, the SS parasitics

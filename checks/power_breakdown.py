@@ -31,7 +31,7 @@ GROUPS = [
 LAYOUT_NAMES = [
     ("spare", re.compile(r"^spare_\d+_\w+$")),
     ("tree", re.compile(r"^(clkbuf_\w+|sram_clock_buffer\d*|sram_clock_tap\d*)$")),
-    ("repair", re.compile(r"^(input\d+|output\d+|rebuffer\d+|load_slew\d+|scan_out_buffer_\d+|scan_en_input\d*)$")),
+    ("repair", re.compile(r"^(input\d+|output\d+|rebuffer\d+|load_slew\d+|max_cap\d+|scan_out_buffer_\d+|scan_en_input\d*)$")),
     ("hold", re.compile(r"^hold\d+$")),
     ("remap", re.compile(r"^remap\d+$")),
     ("physical", re.compile(r"^(FILLER_\d+_\d+|TAP_TAPCELL_\w+_\d+|PHY_EDGE_\w+_(Left|Right)_\d+)$")),
