@@ -3,9 +3,18 @@ TKLink integration notes
 
 The chip carries nine copies of TKLink, one per 40-degree phi sector. Each is
 the same hardened layout, placed as a macro by the chip's top. This page says
-what the top gets and what it must provide. Its figures come from sign-off
-run 017, which built release 1.1 from commit 44e9976, and from run 016, whose
-routed DEF is the same, except where a figure names another run.
+what the top gets and what it must provide. Release 2.0 is one layout in two
+speed grades, 1.2 GHz (833 ps) and 1.06 GHz (943 ps), signed off at both, so
+the top can bin a die at either clock. Its figures come from sign-off run
+020, which built release 2.0 from commit 093315a, except where a figure
+names another run.
+
+Release 1.1 (1.06 GHz only) stays buildable. Commit 44e9976 rebuilds its
+layout with ``make signoff``. Metal-only fixes of parts made from release 1.1
+are built from commit b7c0210, which rebuilds the same DEF (its sum is that
+release's ``eco/release.sha256``) and holds the mended clocking of a used
+spare flip-flop, and they are judged at 943 ps. Fixes of release 2.0 parts are
+built from the 2.0 release commit.
 
 Views
 -----
@@ -27,7 +36,9 @@ file                      content
 ``tklink.v``              the routed netlist, scan chains stitched
 ``tklink.scandef``        the order of every scan chain, with each element's inversion
 ``tklink.spef``           the extracted parasitics, one file for both corners
-``tklink_func.sdc``       functional constraints, without the block's driving cells
+``tklink_func_1200.sdc``  functional constraints of the 1.2 GHz grade, without the block's
+                          driving cells
+``tklink_func_1060.sdc``  functional constraints of the 1.06 GHz grade, likewise
 ``tklink_shift.sdc``      shift-mode constraints, likewise
 ``tklink_spares.txt``     every spare cell with its master, place and state
 ========================  ==================================================================
@@ -42,6 +53,42 @@ with the block's reference register any credit, so the top sees up to 38.9
 ps less slack than the block's own timing at SS and 12.8 ps at FF (run 013's
 layout, hold at a scan output). Every path through an SRAM in these models
 rests on the kit's typical-only SRAM views and is an estimate.
+
+Speed grades
+------------
+
+The top times the block with the same LEF and Liberty models in both grades,
+since the models hold no period. It reads ``tklink_func_1200.sdc`` for the
+1.2 GHz grade and ``tklink_func_1060.sdc`` for the 1.06 GHz grade, which
+differ only in the period of ``core_clk``. The port budgets are the same in
+both, because the neighbours' clock-to-output, the top's wires and the skew
+between blocks do not shrink with the period. Each counts from the mean clock
+arrival at the block's registers:
+
+=================================  =========  ======================
+ports                              direction  budget, both grades
+=================================  =========  ======================
+``trk_valid``, ``trk_data``        input      425 ps
+``clu_valid``, ``clu_data``        input      375 ps
+``adv_en``                         input      470 ps
+``lnk_valid``, ``lnk_data``        output     470 ps
+``scan_in``, ``scan_out``          both       283 ps
+=================================  =========  ======================
+
+In shift mode every port, ``scan_en`` included, has 3 ns of the 10 ns shift
+period outside the block, and in functional mode ``scan_en`` is held at 0.
+
+The block's own figures in the two grades (run 020):
+
+===================================  ==============  ==============
+figure                               1.2 GHz         1.06 GHz
+===================================  ==============  ==============
+setup slack at SS                    +9.8 ps         +119.8 ps
+hold slack at SS and FF              +9.1, +5.4 ps   +9.1, +5.4 ps
+port register skew at SS             14.4 ps         14.4 ps
+static IR drop, VDD and VSS          0.64%, 0.77%    0.57%, 0.68%
+power at the workload                47.3 mW         41.9 mW
+===================================  ==============  ==============
 
 Outline and pins
 ----------------
@@ -95,25 +142,27 @@ x = 3.58 + 10.8k um and those of the ``VDD`` straps at x = 8.98 + 10.8k um.
 The top joins its own M9 or a higher grid to them.
 
 The block's own static drop, fed at its M9 straps with ideal supplies, is
-0.57% on ``VDD`` and 0.62% on ``VSS`` at the workload's activity (run 017).
-It adds to the drop of the top's grid, so of the specification's 3% per rail
-the top keeps 2.38% for its own grid up to the block's straps. The drop rests
-on the specification's SRAM powers and is an estimate.
+0.64% on ``VDD`` and 0.77% on ``VSS`` at the workload's activity at 1.2 GHz,
+with the SRAM powers scaled to the clock (3.97 and 1.70 mW), and 0.57% and
+0.68% at 1.06 GHz (run 020). It adds to the drop of the top's grid, so of the
+specification's 3% per rail the top keeps 2.23% for its own grid up to the
+block's straps in the faster grade. The drop rests on the specification's
+SRAM powers and is an estimate.
 
 Clock
 -----
 
-``core_clk`` reaches the registers 247 ps after the pin at SS on average, and
-the latest register at 259 ps. At FF the mean is 148 ps and the latest 157
-ps. The port budgets count from the mean arrival, so the top's clock tree
+``core_clk`` reaches the registers 258.6 ps after the pin at SS on average,
+and the latest register at 273.2 ps. At FF the mean is 158.0 ps and the
+latest 172.4 ps (``make clock-report``). The port budgets count from the mean arrival, so the top's clock tree
 must reach the nine blocks' ``core_clk`` pins with equal latency, and time
 the ports with the models, whose clock arcs include the block's tree. The pin
 presents 5.9 fF. The block was timed with a BUFx2 cell driving the pin, which
 gives 16 to 39 ps of transition there, and the models accept up to 315 ps,
 but a slower edge lengthens the insertion that the budgets rest on, so the
 top should keep the transition at the pin within 40 ps. The skew inside the
-block is 26.5 ps at SS and the register clock slew at most 23.7 ps at the
-typical corner (sign-off run 017).
+block is 28.1 ps at SS and the register clock slew at most 26.7 ps at the
+typical corner (sign-off run 020).
 
 Enable and reset
 ----------------
@@ -133,8 +182,8 @@ stage is at most 300 ps. The top adds this bound to its own reset tree where
 it needs the time at which the block sees reset. ``make reset-bound``
 measures the delay on the routed database with its SPEF, with the 5% late
 derate and from the pin, so the top's own driver is left out, and fails when
-it is over the bound. On release 1.1's layout (run 016) it is 23.0 ps at SS
-and 12.3 ps at FF.
+it is over the bound. On release 2.0's layout it is 21.4 ps at SS and 11.6
+ps at FF.
 
 No word presented while the block is in reset, its last cycle included, is
 accepted, and both streams start at their first boundary after reset.
@@ -142,25 +191,25 @@ accepted, and both streams start at their first boundary after reset.
 Scan
 ----
 
-The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``: chain 0
-of 1,475 flip-flops and chains 1 to 7 of 1,476 each, shifted with ``scan_en``
+The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``: chains 0
+to 6 of 1,473 flip-flops and chain 7 of 1,474, shifted with ``scan_en``
 high at up to 100 MHz. Every element's output is inverted, and
 ``tklink.scandef`` gives the inversion of each. ``scan_en`` must be static
 during capture, since its buffer tree is not timed for launch from shift. In
 shift mode it is timed as an input with the scan ports' budget: 3 ns of the
 10 ns shift period outside the block for setup and none for hold, both from
 the mean clock arrival. The shift models carry its arcs, so the top times its
-scan-enable tree to the nine blocks with them. On release 1.1's layout its
-slack inside the block is 5,845.8 ps for setup and 22.6 ps for hold at SS,
-and 6,320.5 ps and 9.8 ps at FF (run 016), without the credit of the clock
+scan-enable tree to the nine blocks with them. On release 2.0's layout its
+slack inside the block is 5,609.4 ps for setup and 27.4 ps for hold at SS,
+and 6,135.9 ps and 9.2 ps at FF (``make views-check``), without the credit of the clock
 path that it shares with the reference register, as the top sees it. The
-scan ports have a budget of 283 ps of the period in functional mode and 3 ns
+scan ports have a budget of 283 ps in functional mode in both grades and 3 ns
 in shift mode.
 
 Spare cells and metal-only fixes
 --------------------------------
 
-The block carries 46 groups of spare cells for fixes that change only metal
+The block carries 44 groups of spare cells for fixes that change only metal
 and vias. Each group holds two ``INVx2``, two ``BUFx4``, two ``NAND2x1``, two
 ``NOR2x1``, one each of ``AOI22x1``, ``OAI22x1``, ``AO22x1`` and ``OA22x2``, and
 two plain ``DFFHQNx1`` flip-flops, all LVT, with every input tied to the
@@ -186,14 +235,16 @@ Power
 -----
 
 At the sustained workload (the bench's ``workload`` run, at the typical
-corner) the block draws 41.8 mW (run 016, release 1.1's layout). The SRAMs
-take 35.0 mW of it: 5.5 mW from their Liberty views and 29.5 mW of the
-specification's macro powers, which the sign-off configuration adds. If the
-specification's powers are each macro's whole power, the Liberty part is
-counted twice. The standard cells take 6.8 mW, of which the clock tree and
-its gates are 2.6 mW. Leakage is 1.30 mW at the typical corner, 1.16 mW of it
-in the SRAMs, and the standard cells leak 1.12 mW at SS against 0.14 mW
-typical. The plan's Power section splits these figures by group and by unit.
-Glitch power is left out, since the activity comes from a simulation without
-cell delays. The SRAM share is an estimate, and the SRAMs' leakage at SS is
-not known, since their views are typical only.
+corner) release 2.0 draws 47.3 mW at 1.2 GHz and 41.9 mW at 1.06 GHz (run
+020), against release 1.1's 41.8 mW at 1.06 GHz. The SRAMs take 39.6 and 35.0
+mW of it: 6.1 and 5.5 mW from their Liberty views, plus the specification's
+macro powers, which the sign-off configuration adds, 33.5 mW in the faster
+grade (scaled to its clock) and 29.5 mW in the slower. If the specification's
+powers are each macro's whole power, the Liberty part is counted twice. The
+standard cells take 7.8 and 6.9 mW, of which the clock tree and its gates are
+3.2 and 2.8 mW. Leakage is 1.29 mW at the typical corner, 1.16 mW of it in
+the SRAMs, and the standard cells leak 1.03 mW at SS against 0.13 mW typical.
+The plan's Power section splits these figures by group and by unit. Glitch
+power is left out, since the activity comes from a simulation without cell
+delays. The SRAM share is an estimate, and the SRAMs' leakage at SS is not
+known, since their views are typical only.

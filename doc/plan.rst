@@ -495,92 +495,100 @@ Power
 -----
 
 The sign-off command's power check simulates the bench's ``workload`` run on
-the final netlist (4,906 cycles at 943 ps, none of them stalled), annotates
-the extracted parasitics and lists the internal, switching and leakage power
-of every instance at the typical corner. ``make power-breakdown`` runs the same
-check alone at SS (``signoff/tklink-power-ss.toml``, which includes the
-sign-off configuration and sets only the corner) and sums both instance
-tables by group and by unit. It fails if the two runs read different routed
-DEFs, if an instance falls outside its rules, or if the sums miss the
-report's figures by more than 0.0005 mW, and ``make power-breakdown-bad``
-shows it failing. The figures below are those of run 016, release 1.1's
-layout. Glitch power is left out, since the activity comes from a simulation
-without cell delays.
+the final netlist (4,906 cycles, none of them stalled) at the period of the
+configuration that runs it, annotates the extracted parasitics and lists the
+internal, switching and leakage power of every instance at the typical
+corner. ``make power-breakdown`` runs the same check alone at SS for each
+grade (``signoff/tklink-1200-power-ss.toml`` and
+``signoff/tklink-power-ss.toml``, which include the grade's configuration and
+set only the corner) and sums the instance tables of both corners by group
+and by unit. It fails if the runs read different routed DEFs, if an instance
+falls outside its rules, or if the sums miss the report's figures by more
+than 0.0005 mW, and ``make power-breakdown-bad`` shows it failing. The
+figures below are those of run 020, release 2.0's layout, beside release
+1.1's totals at 943 ps (run 016). Glitch power is left out, since the
+activity comes from a simulation without cell delays.
 
 An instance's group follows from its master and its name. Synthesized cells
 carry their unit's hierarchy or a ``_N_`` name, and the layout names its own
-cells (``clkbuf_*`` in the tree, ``input*``, ``output*``, ``rebuffer*`` and
-``load_slew*`` for port and repair buffers, ``hold*`` for hold cells,
-``remap*`` for logic that timing repair restructured, and ``spare_*``).
+cells (``clkbuf_*`` in the tree, ``input*``, ``output*``, ``rebuffer*``,
+``load_slew*`` and ``max_cap*`` for port and repair buffers, ``hold*`` for
+hold cells, ``remap*`` for logic that timing repair restructured, and
+``spare_*``).
 
-=======================  =========  ========  =========  ==========  ==========  ========
-group                    instances  internal  switching  leakage TT  leakage SS  total TT
-                                    mW        mW         uW          uW          mW
-=======================  =========  ========  =========  ==========  ==========  ========
-SRAM macros              9          4.347     0.024      1,160.1     1,160.1     5.531
-flip-flops               11,807     2.457     0.196      35.6        313.2       2.688
-clock gates              169        0.115     0.050      0.5         4.5         0.166
-clock tree buffers       1,156      1.226     1.227      6.6         74.9        2.459
-port and repair buffers  2,905      0.046     0.290      12.5        93.7        0.348
-hold and delay cells     10,566     0.031     0.031      4.2         37.8        0.066
-other logic              30,629     0.402     0.551      81.9        590.8       1.034
-tie cells                2          0.000     0.000      0.0         0.0         0.000
-taps, fill and decap     57,570     0.000     0.000      0.0         0.0         0.000
-spare cells              690        0.000     0.000      0.8         7.4         0.001
-SRAM powers added                                                                29.500
-total                    115,503    8.623     2.367      1,302.1     2,282.4     41.793
-=======================  =========  ========  =========  ==========  ==========  ========
+=======================  =========  ==========  ==========  ==========  ==========  ==========
+group                    instances  2.0 at      2.0 at      leakage TT  leakage SS  1.1 at
+                                    1.2 GHz mW  1.06 GHz    uW          uW          1.06 GHz
+                                                mW                                  mW
+=======================  =========  ==========  ==========  ==========  ==========  ==========
+SRAM macros              9          6.109       5.532       1,160.1     1,160.1     5.531
+flip-flops               11,785     3.020       2.672       35.1        310.3       2.688
+clock gates              169        0.179       0.159       0.5         4.5         0.166
+clock tree buffers       991        3.001       2.652       7.0         78.1        2.459
+port and repair buffers  3,323      0.419       0.373       19.2        134.0       0.348
+hold and delay cells     10,479     0.068       0.061       4.2         37.5        0.066
+other logic              27,930     1.072       0.954       62.3        461.2       1.034
+tie cells                2          0.000       0.000       0.0         0.0         0.000
+taps, fill and decap     56,144     0.000       0.000       0.0         0.0         0.000
+spare cells              660        0.001       0.001       0.8         7.0         0.001
+SRAM powers added                   33.460      29.500                              29.500
+total                    111,492    47.330      41.903      1,289.2     2,192.8     41.793
+=======================  =========  ==========  ==========  ==========  ==========  ==========
 
-The report's own split maps onto these groups. Its clock figure (2.625 mW) is
-the tree buffers and the clock gates, its sequential figure (2.688 mW) the
-flip-flops, and its combinational figure (1.448 mW) the other standard cells.
-After the flip-flops the tree draws most, about half of it in switching of
-the nets it drives.
+The standard cells draw 7.76 mW at 1.2 GHz against 6.87 mW at 1.06 GHz, 13%
+more for 13% more cycles a second. At the same clock release 2.0's cells draw
+1.6% more than release 1.1's 6.76 mW, although the layout has 2,585 fewer
+cells: its tree draws 0.19 mW more with fewer buffers, and the other logic
+0.08 mW less. The report's own split maps onto these groups. Its clock
+figure is the tree buffers and the clock gates (3.180 mW at 1.2 GHz), its
+sequential figure the flip-flops, and its combinational figure the other
+standard cells.
 
-The SRAM figure has two parts. The macros' Liberty views give 5.531 mW for
-the nine of them, 1.160 mW of it leakage (128.9 uW each). The configuration
-then adds the specification's macro powers, 3.5 mW for each 256x128 and
-1.5 mW for the 64x64, or 29.5 mW in all. The 35.0 mW that the integration
-notes give for the SRAMs is the sum of both. If the specification's powers
-are each macro's whole power, the Liberty part is counted twice.
+The SRAM figure has two parts. The macros' Liberty views give 6.109 mW at
+1.2 GHz and 5.532 mW at 1.06 GHz for the nine of them, 1.160 mW of it
+leakage (128.9 uW each). The configuration then adds the specification's
+macro powers for the grade, 3.97 mW for each 256x128 and 1.70 mW for the
+64x64 in the 1.2 GHz grade (33.46 mW in all) and 3.5 and 1.5 mW in the 1.06
+GHz grade (29.5 mW). The SRAM figures that the integration notes give are the
+sums of both parts. If the specification's powers are each macro's whole
+power, the Liberty part is counted twice.
 
-The standard cells leak 1,122.3 uW at SS against 142.0 uW at the typical
-corner, 7.9 times as much, and the flip-flops and other logic are 80% of it.
+The standard cells leak 1,032.7 uW at SS against 129.1 uW at the typical
+corner, 8.0 times as much, and the flip-flops and other logic are 75% of it.
 The SRAMs have typical views only, so the SS check reads the same Liberty for
 them and adds the same fixed powers. Their 1,160.1 uW in the SS column is
 therefore the typical figure, and their leakage at SS is not known. The SS
-total of 2,282.4 uW mixes standard cells at SS with SRAMs at the typical
-corner and is a lower bound for the block. The same check gives 41.634 mW in
-all at SS.
+total of 2,192.8 uW mixes standard cells at SS with SRAMs at the typical
+corner and is a lower bound for the block.
 
-By unit, the lanes draw 2.54 mW together, about 0.3 mW each. The track queue
-draws 1.003 mW, 0.582 mW of it in the register file, and the banks 4.984 mW,
-nearly all in their SRAMs. The settings unit holds 2,916 flip-flops but draws
-only 0.063 mW, because its shadow is clocked only for packets and its
-copies and snapshots only at event boundaries. Of the 57,933 cells and macros, 15,448 (26.7%) carry no unit
-name. They are the tree, port, repair and hold cells and the spares, and they
-stand in a row of their own (2.878 mW) rather than being shared out. The tree
-builder names each buffer after the gated clock net that it drives, so the
-tree could be split by unit from its names later.
+By unit, the lanes draw 2.75 mW together at 1.2 GHz, about 0.34 mW each, and
+2.44 mW at 1.06 GHz. The track queue draws 1.111 mW, 0.643 mW of it in the
+register file, and the banks 5.503 mW, nearly all in their SRAMs. The
+settings unit holds 2,926 flip-flops but draws only 0.083 mW, because its
+shadow is clocked only for packets and its copies and snapshots only at event
+boundaries. The layout's own cells (tree, port, repair and hold cells and the
+spares) carry no unit name and stand in a row of their own rather than being
+shared out.
 
-==============  =========  ========  ==========  ==========  ========
-unit            instances  total TT  leakage TT  leakage SS  of it SRAM
-                           mW        uW          uW          mW
-==============  =========  ========  ==========  ==========  ========
-lanes 0 to 7    20,960     2.537     72.8        515.6       0.000
-track queue     6,728      1.003     144.9       274.3       0.582
-settings unit   6,669      0.063     12.6        111.6       0.000
-bank writer     2,426      0.183     4.5         38.9        0.000
-fetch           1,965      0.202     5.7         42.3        0.000
-link output     867        0.072     1.7         15.8        0.000
-select          573        0.096     0.7         6.6         0.000
-ports           177        0.207     0.4         4.0         0.000
-banks           132        4.984     1,031.4     1,032.7     4.949
-top level       1,988      0.069     2.4         19.4        0.000
-no unit         73,018     2.878     25.2        221.0       0.000
-SRAM powers                29.500                            29.500
-total           115,503    41.793    1,302.1     2,282.4     35.031
-==============  =========  ========  ==========  ==========  ========
+==============  =========  ==========  ==========  ==========  ==========
+unit            instances  2.0 at      2.0 at      leakage SS  of it SRAM
+                           1.2 GHz mW  1.06 GHz    uW          at 1.2 GHz
+                                       mW                      mW
+==============  =========  ==========  ==========  ==========  ==========
+lanes 0 to 7    18,793     2.750       2.435       375.6       0.000
+track queue     6,769      1.111       0.998       274.8       0.643
+settings unit   6,552      0.083       0.074       102.0       0.000
+bank writer     2,433      0.200       0.177       36.2        0.000
+fetch           2,020      0.235       0.209       51.1        0.000
+link output     866        0.081       0.072       15.5        0.000
+select          607        0.109       0.097       6.9         0.000
+ports           177        0.234       0.207       3.8         0.000
+banks           130        5.503       4.981       1,032.5     5.467
+top level       1,432      0.068       0.061       32.0        0.000
+no unit         71,713     3.494       3.090       262.3       0.000
+SRAM powers                33.460      29.500                  33.460
+total           111,492    47.330      41.903      2,192.8     39.569
+==============  =========  ==========  ==========  ==========  ==========
 
 Spare cells
 -----------

@@ -4,8 +4,9 @@ Runs
 Each run that decided something has a record beside this table. WNS and TNS
 are setup at SS, hold is the worst hold slack at SS and FF, and overflow
 counts global-route edges over their adjusted capacity (each by one track,
-with the track itself free), or for runs 010 to 013 the congested gcells of
-the route report. Cells and cell area leave out fill, decap and tap cells.
+with the track itself free) up to run 009, and the congested gcells of the
+route report from run 010 on. Run 019's first row comes from a global route of
+the placed database, without the tree. Cells and cell area leave out fill, decap and tap cells.
 Sign-off rows give the sign-off command's slack and its DRC count, and the
 others the flow's own extraction and the router's count. Runs 002 to 006 used
 the tree, routing and final stages while they were being written, and run 007
@@ -32,4 +33,9 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 016  3806ef2, spare cells       sign-off    +40.9   0       22.9 / 7.9     17        0    8,992.4   57,924
 017  44e9976, release 1.1       sign-off    +40.9   0       22.9 / 7.9     17        0    8,992.4   57,924
 018  2db6d14, trial on spares   sign-off    +41.0   0       22.9 / 7.9     n/a       0    8,992.4   57,924
+019  44e9976 RTL at 833 ps      placement   +44.0   0       12.4 / -4.5    108       n/a  8,165.3   47,554
+019  a6d5e11, copy loads        GDS         +23.1   0       18.5 / 9.0     86        0    9,093.8   59,124
+019  a184ec0, one lane copy     GDS         +5.8    0       11.4 / 7.9     9         0    8,759.6   55,339
+020  093315a, 2.0 at 833 ps     sign-off    +9.8    0       9.1 / 5.4      9         0    8,759.6   55,339
+020  093315a, 2.0 at 943 ps     sign-off    +119.8  0       9.1 / 5.4      9         0    8,759.6   55,339
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
