@@ -726,6 +726,15 @@ slack on the patched path. Its own sign-off passed, with ``[frozen]`` finding
 no change to base layers, placement, pins or outline, and failing on a copy
 of the patched layout in which one flip-flop had moved by a site.
 
+On release 2.0 (run 021) the same mapping failed the stage: the matched
+term's input keeps 22.4 ps at 833 ps, and the nearest spares added 85 ps to
+it. The stage's own check refused the result at -62.6 ps. The trial therefore
+gates the port register's matched bit instead, which gives the same records,
+and a fix on a tight path is mapped in the same way, one register later where
+the function allows. On 2.0 it took an inverter and a NOR2 9.1 and 13.9 um
+from their pins, routed 6 nets again and left 232.8 ps on the patched path,
+and its sign-off at 833 ps passed with ``[frozen]`` finding no change.
+
 Read-back of the views
 ----------------------
 

@@ -38,4 +38,5 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 019  a184ec0, one lane copy     GDS         +5.8    0       11.4 / 7.9     9         0    8,759.6   55,339
 020  093315a, 2.0 at 833 ps     sign-off    +9.8    0       9.1 / 5.4      9         0    8,759.6   55,339
 020  093315a, 2.0 at 943 ps     sign-off    +119.8  0       9.1 / 5.4      9         0    8,759.6   55,339
+021  631025f, trial on 2.0      sign-off    +9.8    0       9.1 / 5.4      n/a       0    8,759.6   55,339
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======

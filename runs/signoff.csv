@@ -36,17 +36,17 @@ tklink-1200,wire_length_um,373128
 tklink-trial,bench_event_cycles,274
 tklink-trial,bench_lanes,8
 tklink-trial,bench_latency_cycles,18
-tklink-trial,cell_area_um2,8992.39
+tklink-trial,cell_area_um2,8759.65
 tklink-trial,core_area_um2,24992.6
 tklink-trial,die_area_um2,32120.4
 tklink-trial,excepted_endpoints,4
 tklink-trial,exceptions,5
-tklink-trial,hold_slack_ns,0.007944
+tklink-trial,hold_slack_ns,0.00544
 tklink-trial,latency_beyond_beats,14
 tklink-trial,max_delays_ns,0.3
-tklink-trial,period_ns,0.943
-tklink-trial,power_mw,41.7931
-tklink-trial,setup_slack_ns,0.041015
-tklink-trial,synth_cells,42778
-tklink-trial,timed_endpoints,62176
-tklink-trial,wire_length_um,400184
+tklink-trial,period_ns,0.833
+tklink-trial,power_mw,47.3304
+tklink-trial,setup_slack_ns,0.009847
+tklink-trial,synth_cells,40471
+tklink-trial,timed_endpoints,62066
+tklink-trial,wire_length_um,373289
