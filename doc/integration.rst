@@ -10,11 +10,11 @@ the top can bin a die at either clock. Its figures come from sign-off run
 names another run.
 
 Release 1.1 (1.06 GHz only) stays buildable. Commit 44e9976 rebuilds its
-layout with ``make signoff``. Metal-only fixes of parts made from release 1.1
-are built from commit b7c0210, which rebuilds the same DEF (its sum is that
-release's ``eco/release.sha256``) and holds the mended clocking of a used
-spare flip-flop, and they are judged at 943 ps. Fixes of release 2.0 parts are
-built from the 2.0 release commit.
+layout with ``make signoff`` (run 017). Metal-only fixes of parts made from
+release 1.1 are built from commit b7c0210, which rebuilds the same DEF (its
+sum is that release's ``eco/release.sha256``, run 019) and holds the mended
+clocking of a used spare flip-flop, and they are judged at 943 ps. Fixes of
+release 2.0 parts are built from the 2.0 release commit.
 
 Views
 -----
