@@ -321,9 +321,9 @@ between its early and late value so that the 5% derates do not count.
 the routed layout. The tree-stage figures for the SRAM clocks rest on an
 estimate of their M7 wire at the least width, so they move most once routed.
 Insertion is the latest register's arrival. At the typical corner the
-sign-off command measured a worst register clock slew of 23.8 ps in run 014
-and 23.7 ps in run 017. Its own skew figure, the spread of the arrivals
-without derates, is 26.0 ps and 26.5 ps at SS. In run 013 it was 30.2 ps, 0.2 ps over the budget, set by three
+sign-off command measured a worst register clock slew of 23.8 ps in run 014,
+23.7 ps in run 017 and 26.7 ps in run 020. Its own skew figure, the spread of
+the arrivals without derates, is 26.0, 26.5 and 28.1 ps at SS. In run 013 it was 30.2 ps, 0.2 ps over the budget, set by three
 flip-flops of lane 1 on a leaf whose cluster reached through the gap at the
 keep-out's north-east corner (run 014's record).
 
@@ -483,11 +483,12 @@ Budgets
 item               plan
 =================  ====================================================================================
 cells              about 48,000 placed in the specification's estimate, 58,721 placed in run 014 (Size),
-                   57,924 in run 017 with 690 spares (Spare cells)
+                   57,924 in run 017 with 690 spares (Spare cells), 55,339 in run 020 with 660
 flip-flops         about 11,800 (11,807 in run 014, 11,785 in run 020), in 8 scan chains of under 1,500
 clock              insertion under 300 ps at SS, skew under 30 ps
 threshold voltage  LVT throughout, SLVT at most 28% of cells
-IR drop            3% per rail, with 3.5 mW per 256x128 and 1.5 mW for the 64x64
+IR drop            3% per rail, with 3.5 mW per 256x128 and 1.5 mW for the 64x64 at 1.06 GHz and 3.97
+                   and 1.70 mW at 1.2 GHz
 timing             setup at SS with 5% OCV and 28 ps uncertainty, hold at SS and FF with 8 ps
 =================  ====================================================================================
 
