@@ -186,8 +186,9 @@ is therefore 0 ps. Clock-gate enables are judged apart, by the loss above.
 
 The tries of run 019 compare as below. Try 3 is the layout that run 020
 rebuilt and released, and its sign-off figure is run 020's. A quick global
-route of the placed database (no tree) gives 12 gcells on release 1.1 against
-the flow's 17, and it ranks the tries in the same order.
+route of the placed database without the tree (``make placed-route``) gives
+12 gcells on release 1.1 against the flow's 17, and it ranks the tries in the
+same order.
 
 =======================================  =========  ===========  ===========  ===========  ============
 try                                      RTL        placed WNS   congested    routed WNS   sign-off WNS

@@ -189,3 +189,16 @@ timing-classes:
 	    $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/flow/timing_classes.tcl \
 	    > $(CLASSES_REPORT:.txt=.log) 2>&1 || { tail -n 5 $(CLASSES_REPORT:.txt=.log); exit 1; }
 	cat $(CLASSES_REPORT)
+
+# Global route of a placed database, without the tree, to rank floorplan and RTL ideas by congestion
+# before the tree is built. It reads 12 congested gcells on release 1.1's placement, where the flow's
+# own global route after the tree reads 17.
+PLACED_ROUTE_DB ?= $(RESULTS_DIR)/3_place.odb
+PLACED_ROUTE_REPORT ?= $(BUILD_DIR)/placed_route.rpt
+
+.PHONY: placed-route
+placed-route:
+	PLACED_ROUTE_DB=$(PLACED_ROUTE_DB) PLACED_ROUTE_REPORT=$(PLACED_ROUTE_REPORT) \
+	    $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/flow/placed_route.tcl \
+	    > $(PLACED_ROUTE_REPORT:.rpt=.log) 2>&1 || { tail -n 5 $(PLACED_ROUTE_REPORT:.rpt=.log); exit 1; }
+	@echo "Placed global route: $$(grep -c 'violation type' $(PLACED_ROUTE_REPORT)) congested gcells"

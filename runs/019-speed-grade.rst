@@ -47,9 +47,9 @@ release 1.1 at 943 ps (run 017)               +34.1 ps     17                +38
 
 Try 1 changed only the clock. Synthesis gave 43,420 cells (42,890 at 943 ps)
 and placement 10.3% SLVT cells (7.4%), with no class failing at placement. A
-global route of the placed database, without the tree, left 108 congested
-gcells, where release 1.1's placed database gives 12 by the same command
-against the flow's 17. Try 1 failed the congestion bar and was not routed.
+global route of the placed database, without the tree (``make
+placed-route``), left 108 congested gcells, where release 1.1's placed
+database gives 12 by the same command against the flow's 17. Try 1 failed the congestion bar and was not routed.
 
 Try 2 added the registered copy-load decisions, so that no queue state
 reaches the settings copy gates. It placed at +12.6 ps, with the fetch's
