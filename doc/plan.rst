@@ -122,8 +122,9 @@ logic and wire, with 70 ps to Q      about 756    about 651
 A clock-gate enable has less. The gate takes its clock from the trunk, ahead
 of the leaf buffers that clock the register launching the enable, so the
 enable loses the difference in insertion delay. On release 1.1 the 169 gate
-enables lost 54 to 247 ps from placement, where clocks are ideal, to the
-routed layout (133 ps in the median).
+enables lost 45.6 to 246.8 ps from placement, where clocks are ideal, to the
+routed layout on the sign-off extraction (132.9 ps in the median, ``make
+timing-classes CLASSES_GATES=1`` on both databases).
 
 Starting point
 ~~~~~~~~~~~~~~

@@ -175,8 +175,8 @@ $(BUILD_DIR)/tklink_final.png: $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/flow/pictu
 	    openroad -no_init -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl > $(BUILD_DIR)/picture_final.log 2>&1
 
 # Failing setup endpoints at SS by launching and capturing register: the final database on its SPEF, or a
-# placed one on the placement estimate with CLASSES_SPEF empty. CORE_CLK_PERIOD picks the grade, and
-# CLASSES_SLACK_MAX (ps) lists passing classes too.
+# placed one on the placement estimate with CLASSES_SPEF empty. CORE_CLK_PERIOD picks the grade,
+# CLASSES_SLACK_MAX (ps) lists passing classes too, and CLASSES_GATES=1 adds each clock gate's enable.
 CLASSES_DB ?= $(FINAL_DIR)/tklink.odb
 CLASSES_SPEF ?= $(FINAL_DIR)/tklink.spef
 CLASSES_REPORT ?= $(BUILD_DIR)/timing_classes.txt
@@ -184,7 +184,7 @@ CLASSES_REPORT ?= $(BUILD_DIR)/timing_classes.txt
 .PHONY: timing-classes
 timing-classes:
 	CLASSES_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" CLASSES_DB=$(CLASSES_DB) CLASSES_SPEF="$(CLASSES_SPEF)" \
-	    CLASSES_SLACK_MAX=$(or $(CLASSES_SLACK_MAX),0) \
+	    CLASSES_SLACK_MAX=$(or $(CLASSES_SLACK_MAX),0) CLASSES_GATES=$(or $(CLASSES_GATES),0) \
 	    CLASSES_SDC=$(FUNC_SDC) CLASSES_REPORT=$(CLASSES_REPORT) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/flow/timing_classes.tcl \
 	    > $(CLASSES_REPORT:.txt=.log) 2>&1 || { tail -n 5 $(CLASSES_REPORT:.txt=.log); exit 1; }

@@ -72,4 +72,17 @@ foreach row [lsort -real -index 0 $rows] {
     lassign $row worst count key
     puts $out [format "%9.1f %6d  %s" $worst $count $key]
 }
+
+# Clock-gate enables
+# With CLASSES_GATES set, the worst setup slack into each clock gate's enable follows, so that a placed
+# and a routed database can be compared gate by gate.
+if {[info exists ::env(CLASSES_GATES)] && $::env(CLASSES_GATES)} {
+    puts $out "Clock-gate enables, worst setup slack in ps"
+    foreach pin [get_pins -hierarchical *u_icg/ENA] {
+        set ends [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+        if {[llength $ends]} {
+            puts $out [format "%9.1f  %s" [get_property [lindex $ends 0] slack] [get_full_name $pin]]
+        }
+    }
+}
 close $out

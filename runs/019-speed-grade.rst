@@ -27,8 +27,10 @@ against the sign-off command's +40.9 ps. The placed-to-sign-off loss at 943
 ps is therefore a gain of 6.8 ps, and the bar at placement is 0 ps.
 
 The clock-gate enables lose more. Timing each of the 169 gate enables on
-release 1.1 placed and routed at 833 ps gave losses of 54 to 247 ps, 133 ps
-in the median: the gates are clocked from the trunk, ahead of the leaf
+release 1.1 placed and routed at 833 ps (``make timing-classes
+CLASSES_GATES=1``, routed on the sign-off extraction) gave losses of 45.6 to
+246.8 ps, 132.9 ps in the median: the gates are clocked from the trunk,
+ahead of the leaf
 buffers of the registers that launch their enables. The settings copy gates
 had 94.9 to 115.5 ps at placement and -51.5 to -36.8 ps routed.
 
