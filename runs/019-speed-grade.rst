@@ -32,7 +32,7 @@ CLASSES_GATES=1``, routed on the sign-off extraction) gave losses of 45.6 to
 246.8 ps, 132.9 ps in the median: the gates are clocked from the trunk,
 ahead of the leaf
 buffers of the registers that launch their enables. The settings copy gates
-had 94.9 to 115.5 ps at placement and -51.5 to -36.8 ps routed.
+had 92.7 to 115.5 ps at placement and -51.5 to -36.8 ps routed.
 
 Tries
 -----
