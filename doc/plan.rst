@@ -538,6 +538,20 @@ SRAM powers added                   33.460      29.500                          
 total                    111,492    47.330      41.903      1,289.2     2,192.8     41.793
 =======================  =========  ==========  ==========  ==========  ==========  ==========
 
+By kind, the whole block draws:
+
+==================  ==========  ==========  ==========
+kind                2.0 at      2.0 at      1.1 at
+                    1.2 GHz mW  1.06 GHz    1.06 GHz
+                                mW          mW
+==================  ==========  ==========  ==========
+internal            9.926       8.768       8.623
+switching           2.654       2.345       2.367
+leakage             1.289       1.289       1.302
+SRAM powers added   33.460      29.500      29.500
+total               47.330      41.903      41.793
+==================  ==========  ==========  ==========
+
 The standard cells draw 7.76 mW at 1.2 GHz against 6.87 mW at 1.06 GHz, 13%
 more for 13% more cycles a second. At the same clock release 2.0's cells draw
 1.6% more than release 1.1's 6.76 mW, although the layout has 2,585 fewer
