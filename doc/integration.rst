@@ -237,8 +237,8 @@ Power
 At the sustained workload (the bench's ``workload`` run, at the typical
 corner) release 2.0 draws 47.3 mW at 1.2 GHz and 41.9 mW at 1.06 GHz (run
 020), against release 1.1's 41.8 mW at 1.06 GHz. The SRAMs take 39.6 and 35.0
-mW of it: 6.1 and 5.5 mW from their Liberty views, plus the specification's
-macro powers, which the sign-off configuration adds, 33.5 mW in the faster
+mW of it. Their Liberty views give 6.1 and 5.5 mW, and the sign-off
+configuration adds the specification's macro powers, 33.5 mW in the faster
 grade (scaled to its clock) and 29.5 mW in the slower. If the specification's
 powers are each macro's whole power, the Liberty part is counted twice. The
 standard cells take 7.8 and 6.9 mW, of which the clock tree and its gates are

@@ -29,7 +29,7 @@ ps is therefore a gain of 6.8 ps, and the bar at placement is 0 ps.
 The clock-gate enables lose more. Timing each of the 169 gate enables on
 release 1.1 placed and routed at 833 ps (``make timing-classes
 CLASSES_GATES=1``, routed on the sign-off extraction) gave losses of 45.6 to
-246.8 ps, 132.9 ps in the median: the gates are clocked from the trunk,
+246.8 ps, 132.9 ps in the median. The gates are clocked from the trunk,
 ahead of the leaf
 buffers of the registers that launch their enables. The settings copy gates
 had 92.7 to 115.5 ps at placement and -51.5 to -36.8 ps routed.
