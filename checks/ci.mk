@@ -54,16 +54,21 @@ ci-unit-%:
 # Sign-off of the sources
 # An open item is allowed while the pending list covers it, so the verdict may be OPEN or PARTIAL. The
 # 1.06 GHz grade reads the same sources through its own design description, which is checked apart.
+# Arguments: the configuration, the checks, and the name of the run's folder and log
+define ci_signoff
+	@signoff run $(1) --only $(2) --out build/signoff/$(3) -j $(TOOL_THREADS) > $(CI_DIR)/$(3).txt 2>&1; \
+	    status=$$?; \
+	    cat $(CI_DIR)/$(3).txt; \
+	    grep -q '^SIGNOFF \(PARTIAL\|OPEN\) ' $(CI_DIR)/$(3).txt && test $$status -eq 0
+endef
+
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+SLOW_GRADE_CHECKS = lock,design
+
 ci-function:
 	@$(MAKE) --no-print-directory grade-designs grade-designs-bad
-	@signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci \
-	    -j $(TOOL_THREADS) > $(CI_DIR)/function.txt 2>&1; status=$$?; \
-	    cat $(CI_DIR)/function.txt; \
-	    grep -q '^SIGNOFF \(PARTIAL\|OPEN\) ' $(CI_DIR)/function.txt && test $$status -eq 0
-	@signoff run $(SLOW_GRADE_CONFIG) --only lock,design --out build/signoff/ci-1060 \
-	    -j $(TOOL_THREADS) > $(CI_DIR)/function_1060.txt 2>&1; status=$$?; \
-	    cat $(CI_DIR)/function_1060.txt; \
-	    grep -q '^SIGNOFF \(PARTIAL\|OPEN\) ' $(CI_DIR)/function_1060.txt && test $$status -eq 0
+	$(call ci_signoff,$(SIGNOFF_CONFIG),$(FUNCTION_CHECKS),ci)
+	$(call ci_signoff,$(SLOW_GRADE_CONFIG),$(SLOW_GRADE_CHECKS),ci-1060)
 
 # The trial change of the metal-only stage: its patches still apply, its cases come out of the changed
 # model, and the released RTL fails the trial case on exactly the records that the change clears

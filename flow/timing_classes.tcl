@@ -5,8 +5,10 @@ foreach library $::env(CLASSES_LIBS) {
 }
 read_db $::env(CLASSES_DB)
 
-# A routed database is timed on its extracted parasitics with the tree propagated. A placed one has ideal
-# clocks and the placement estimate of its wires, as the flow's own placement report.
+# A routed database is timed on its extracted parasitics with the tree propagated. The budgets' reference
+# register is picked on extracted timing and the output loads are timed only once the parasitics follow
+# them, so the SPEF is read on both sides of the SDC. A placed database has ideal clocks and the
+# placement estimate of its wires, as the flow's own placement report.
 if {[info exists ::env(CLASSES_SPEF)] && $::env(CLASSES_SPEF) ne ""} {
     read_spef $::env(CLASSES_SPEF)
     set ::clock_tree_built 1

@@ -3,6 +3,11 @@ include = ["signoff/tklink-1200.limits.toml", "signoff/tklink-block.toml"]
 name = "tklink-1200"
 design = "design.json"
 
+[files]
+synth = "build/flow/synth/tklink.v"
+def = "build/flow/final/tklink.def"
+gds = "build/flow/final/tklink.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

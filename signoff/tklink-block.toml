@@ -1,9 +1,4 @@
-# The layout and the settings that both speed grades' sign-off share
-
-[files]
-synth = "build/flow/synth/tklink.v"
-def = "build/flow/final/tklink.def"
-gds = "build/flow/final/tklink.gds"
+# Settings that every sign-off configuration of the block shares: both speed grades and the trial
 
 # Kit macros with the project's own simulation models: the kit's 256x128 model ORs writes into
 # the array and the 64x64 model has other ports than its LEF and Liberty.

@@ -2,6 +2,11 @@
 include = ["signoff/tklink.limits.toml", "signoff/tklink-block.toml"]
 design = "design-1060.json"
 
+[files]
+synth = "build/flow/synth/tklink.v"
+def = "build/flow/final/tklink.def"
+gds = "build/flow/final/tklink.gds"
+
 # The layout is built for the 1.2 GHz grade and judged here at the 1.06 GHz grade's period.
 [[mode]]
 name = "func"

@@ -87,8 +87,9 @@ Sign-off
 
 ``signoff/trial.toml`` judges the trial under the name ``tklink-trial``. It
 includes the 1.2 GHz grade's limits, since release 2.0 is built for that
-grade, and repeats the modes, macros, port settings and crossings of the
-released configuration. Its design description
+grade, and the settings that every configuration of the block shares
+(``signoff/tklink-block.toml``: macro models, scan port budgets, the reset
+crossing and the inserted scan), and repeats the grade's modes. Its design description
 (``design.json`` here) names the patched RTL, the trial's case folder and the
 ``+cases`` plusarg. Its layout files and its ``[frozen]`` start
 (``build/trial/start.def``) come from the metal-only stage, which keeps the
