@@ -69,6 +69,20 @@ So did the project's own checks in the same run:
    rst_n to u_ports.u_sync.stage[0]$_DFF_P_/D at slow: 21.4 ps, bound 300 ps, within
    Table gap of tklink_slow.lib: 2.60 ps, limit 2.60 ps, within
 
+Before this run the same layout, built in run 019's third try, went through
+three whole sign-off runs. The first, at 833 ps without ``--record``, passed
+every check but the record, which failed because ``runs/signoff.csv`` had no
+row for ``tklink-1200``. The next two, with ``--record`` at 943 ps and at
+833 ps, passed and wrote both grades' rows, which commit 093315a holds:
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for tklink-1200: run once with --record, and commit it
+   SIGNOFF FAIL tklink-1200 (not signed off): 28 passed; failed: record
+   SIGNOFF PASS tklink: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tklink-1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 The views of the release are those that ``make views`` wrote in this run:
 ``tklink.gds``, ``tklink.lef``, ``tklink_slow.lib``, ``tklink_fast.lib``,
 ``tklink_shift_slow.lib``, ``tklink_shift_fast.lib``, ``tklink.v``,
