@@ -329,6 +329,69 @@ the arrivals without derates, is 26.0, 26.5 and 28.1 ps at SS. In run 013 it was
 flip-flops of lane 1 on a leaf whose cluster reached through the gap at the
 keep-out's north-east corner (run 014's record).
 
+
+Scan chains
+~~~~~~~~~~~
+
+Every flip-flop is swapped to the scan flip-flop ``SDFHx1`` after the
+floorplan, and the block has 8 chains from ``scan_in[i]`` to ``scan_out[i]``,
+all on the south edge at the middle of the die. Each chain holds 1,473 or
+1,474 flip-flops, under the 1,500 that the tester allows. ``SDFHx1`` has only
+QN, so every hop inverts, and the scan definition gives each element's
+inversion.
+
+The chains are stitched twice. The first stitch runs after global placement,
+so that the placer, the repair and the tree see the scan inputs' load and
+the scan port buffers. It cuts the die into eight wedges seen from the pins
+and walks each wedge outward along its west half and back along its east
+half, ring by ring. That order keeps the scan wires short, but it ignores the
+clock tree, which does not stand yet.
+
+The second stitch runs once the tree and the SRAM clock taps stand, before
+the repair after the tree. A hop from QN to SI holds at FF only while the
+two flip-flops' clocks arrive close together: ``SDFHx1`` gives about 27 to
+30 ps from clock to QN at a light load, against an SI hold constraint of
+about -7 to +15 ps, 8 ps of hold uncertainty, 5% OCV and the repair's 10 ps
+margin. Two flip-flops on one leaf net meet that without help, while a hop
+between two leaf nets (or gate outputs) whose clocks differ by a few ps gets
+delay cells. Release 2.0 kept the first stitch, and its routed netlist holds
+10,479 hold and delay cells, 9,600 of them on chains of delay cells that end
+only at SI pins. Of its 11,785 hops, 8,606 join flip-flops of different clock
+nets, and 7,768 of those carry delay cells.
+
+The second stitch keeps the flip-flops and the port buffers of the first,
+and the same eight wedges and lengths, so the tester sees the same pins and
+chain lengths. Inside a wedge it orders whole clock nets:
+
+* The flip-flops of one clock net follow one another, in a nearest-neighbour
+  path from the one closest to where the chain enters the net, shortened by
+  reversing sections of it where that gains.
+* The clock nets follow the first stitch's walk, outward on the west half and
+  back on the east half, ring by ring. Within a ring the next net is the
+  nearest one, counting each ps by which its clock arrives at FF later than
+  the current net's as extra distance. Where the distances allow, a hop
+  between two nets therefore goes from the later clock to the earlier one,
+  which adds hold slack instead of taking it.
+* A clock net that straddles two wedges is split between them, which keeps
+  the lengths at 1,473 and 1,474.
+* The reset synchronizer's first stage never ends a chain, since its input
+  has no clock. The spare flip-flops are plain flip-flops and on no chain.
+
+Scan inputs that the first stitch left on buffers with no other load lose
+those buffers. The placement does not move, since the second stitch adds no
+cell and hold repair runs after it. The scan wires get longer, because the
+flip-flops of one leaf net lie among those of other nets: the first stitch
+joins neighbours about 1.3 um apart on average, and a path through one net
+about twice that. With one group per clock net a chain
+crosses between nets about 780 times in all, so we expect about 1,850 hold
+and delay cells in the routed block, about 520 um2 less cell area, and a
+routed utilization of about 63% against 64.7%. The placed database and the
+tree before the second stitch must equal release 2.0's, which the flow shows
+by the sums of the DEFs that it writes at placement and before the second
+stitch. ``make hold-table`` counts the hold and delay cells of a routed
+netlist by where their chains end, and the hops by clock net. The floorplan
+check follows the chains on the placed and on the final database.
+
 Size
 ----
 
