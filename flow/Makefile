@@ -80,14 +80,16 @@ $(BUILD_DIR)/tklink_place.png: $(RESULTS_DIR)/3_place.odb $(PROJECT_DIR)/flow/pi
 
 # Clock tree
 CTS_INPUTS = $(FUNC_SDC) $(PROJECT_DIR)/flow/config.mk $(addprefix $(PROJECT_DIR)/flow/,\
-    wire_rc.tcl clock_prepare.tcl clock_finish.tcl)
+    wire_rc.tcl clock_prepare.tcl clock_finish.tcl scan_order.tcl buffer_walk.tcl)
 
 .PHONY: cts
 cts: $(RESULTS_DIR)/4_cts.odb
 
 $(RESULTS_DIR)/4_cts.odb: $(RESULTS_DIR)/3_place.odb $(CTS_INPUTS)
 	$(ORFS) do-cts
-	$(call stage_def,4_cts)
+	$(foreach stage,4_0_tree 4_cts,$(call stage_def,$(stage)) &&) true
+	cd $(RESULTS_DIR) && sha256sum 3_place.def 4_0_tree.def
+	cat $(REPORT_DIR)/4_scan_order.txt
 	cat $(REPORT_DIR)/4_cts_summary.txt
 
 # Clock figures of the tree and of the final layout

@@ -141,6 +141,12 @@ foreach pair $pairs {
         [lmap entry $entries {lindex $entry 2}] $name [pair_latency $entries] $target]
 }
 
+# Scan chains by clock net
+# The tree as built is saved first, so that it can be compared with earlier layouts.
+write_db $::env(RESULTS_DIR)/4_0_tree.odb
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # Repair at both corners, with the hold margin of HOLD_SLACK_MARGIN
 repair_timing_helper
 detailed_placement
@@ -148,11 +154,18 @@ check_placement
 estimate_parasitics -placement
 
 # Summary
+set hold_cells 0
+foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]] || [string match HB* [[$inst getMaster] getName]]} {
+        incr hold_cells
+    }
+}
 set out [open $::env(REPORTS_DIR)/4_cts_summary.txt w]
 foreach line [list \
     [format "Setup at slow: WNS %.1f ps, TNS %.1f ps" [worst_slack -max -scene slow] [total_negative_slack -max -scene slow]] \
     [format "Hold at slow: worst %.1f ps, TNS %.1f ps" [worst_slack -min -scene slow] [total_negative_slack -min -scene slow]] \
     [format "Hold at fast: worst %.1f ps, TNS %.1f ps" [worst_slack -min -scene fast] [total_negative_slack -min -scene fast]] \
+    "Hold and delay cells: $hold_cells" \
     [format "Mean register clock arrival: %.1f ps at slow, %.1f ps at fast" \
         [mean_clock_arrival core_clk slow] [mean_clock_arrival core_clk fast]]] {
     puts $out $line

@@ -36,4 +36,4 @@ reason = "rst_n is asynchronous at the port and only feeds the two-flop reset sy
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after placement"
+reason = "scan flip-flops are swapped in after the floorplan, and the chains are stitched after placement and again by clock net once the clock tree stands"
