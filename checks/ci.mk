@@ -97,12 +97,30 @@ ci-placed-%:
 ci-floorplan:
 	$(call floorplan_check,$(PLACED_DB))
 
+# The same check on the routed block, whose chains are stitched again after the tree, with two faulty
+# copies of it: a chain of 1,550 and no chains at all.
+FINAL_FAULT_DIR = $(BUILD_DIR)/final_faults
+
+.PHONY: floorplan-final
+floorplan-final: FAULT_DIR = $(FINAL_FAULT_DIR)
+floorplan-final: $(FINAL_DIR)/tklink.gds $(FINAL_FAULT_DIR)/scan_long.odb $(FINAL_FAULT_DIR)/scan_unstitched.odb
+	@rm -f $(FAULT_DIR)/missed
+	$(call floorplan_check,$(FINAL_DIR)/tklink.odb)
+	@$(call expect_fault,scan_long,$(call floorplan_check,$(FAULT_DIR)/scan_long.odb),chain 0 has 1550 flops)
+	@$(call expect_fault,scan_unstitched,$(call floorplan_check,$(FAULT_DIR)/scan_unstitched.odb),no scan input reaches a scan flop)
+	@test ! -e $(FAULT_DIR)/missed
+
+$(FINAL_FAULT_DIR)/%.odb: $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/checks/ci/faults.tcl
+	mkdir -p $(@D)
+	FAULT=$* FAULT_IN=$(FINAL_DIR)/tklink.odb FAULT_OUT=$@ $(LAYOUT_COMMAND) $(PROJECT_DIR)/checks/ci/faults.tcl \
+	    > $@.log 2>&1 || (cat $@.log; exit 1)
+
 # Faults
 # Each check must fail on a copy of its input with one fault, with the message given here. The balanced
 # chains are no fault: they show that the scan item follows stitched chains and passes them.
 FAULT_DIR = $(CI_DIR)/faults
 DB_FAULTS = keepout_cell keepout_blockage keepout_m8 corridor pin_side sram_orient die_ratio top_layer \
-    scan_long scan_balanced macro_overlap supply_open off_site link_inverted spare_untied spare_corridor
+    scan_long scan_balanced scan_unstitched macro_overlap supply_open off_site link_inverted spare_untied spare_corridor
 FAULT_INPUTS = $(addprefix $(FAULT_DIR)/,$(addsuffix .odb,$(DB_FAULTS)) \
     bad_port.sdc no_link_delay.sdc outline.mk top_layer_m8.mk)
 
@@ -128,6 +146,7 @@ ci-faults: $(FAULT_INPUTS)
 	@$(call expect_fault,top_layer_setting,$(call floorplan_check,$(PLACED_DB),,$(FAULT_DIR)/top_layer_m8.mk),top signal layer is .M8.)
 	@$(call expect_fault,outline,$(call floorplan_check,$(PLACED_DB),,$(FAULT_DIR)/outline.mk),not the outline 212.058 x 148.470 um)
 	@$(call expect_fault,scan_long,$(call floorplan_check,$(FAULT_DIR)/scan_long.odb),chain 0 has 1550 flops)
+	@$(call expect_fault,scan_unstitched,$(call floorplan_check,$(FAULT_DIR)/scan_unstitched.odb),no scan input reaches a scan flop)
 	@$(call expect_fault,spare_untied,$(call floorplan_check,$(FAULT_DIR)/spare_untied.odb),spare_00_nand2_0 pin A is on)
 	@$(call expect_fault,spare_corridor,$(call floorplan_check,$(FAULT_DIR)/spare_corridor.odb),spare_00_tie lies in the keep-out or within 3 um of the corridor)
 	@$(call expect_fault,macro_overlap,$(call placed_check,$(FAULT_DIR)/macro_overlap.odb,$(FUNC_SDC)),macro .* overlaps)

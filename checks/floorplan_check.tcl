@@ -306,8 +306,12 @@ proc scan_sinks {net depth} {
 }
 
 set scan_flops 0
+set placed_flops 0
 foreach inst [$block getInsts] {
-    if {[scan_flop $inst]} { incr scan_flops }
+    if {[scan_flop $inst]} {
+        incr scan_flops
+        if {[$inst isPlaced]} { incr placed_flops }
+    }
 }
 set chains {}
 set on_chain {}
@@ -354,8 +358,10 @@ foreach bterm [$block getBTerms] {
         fail "chain $index has $length flops, not under 1,500"
     }
 }
-if {[dict size $chains] == 0} {
-    puts "Scan: skipped, since no scan input reaches a scan flop yet and the chains are not stitched ($scan_flops scan flops)"
+if {[dict size $chains] == 0 && $placed_flops > 0} {
+    fail "no scan input reaches a scan flop, although $placed_flops of $scan_flops scan flops are placed"
+} elseif {[dict size $chains] == 0} {
+    puts "Scan: skipped, since the scan flops are not placed yet and the chains are not stitched ($scan_flops scan flops)"
 } else {
     if {[dict size $chains] != 8} {
         fail "[dict size $chains] scan chains, not 8"

@@ -1,4 +1,4 @@
-# Copies of the placed database with one fault each, to show that the checks catch it
+# Copies of a placed or routed database with one fault each, to show that the checks catch it
 
 read_db $::env(FAULT_IN)
 set db [ord::get_db]
@@ -176,6 +176,15 @@ switch $::env(FAULT) {
             set scan_out [$block findBTerm "scan_out\[$chain\]"]
             $scan_out disconnect
             $scan_out connect $net
+        }
+    }
+    scan_unstitched {
+        # Every scan input off its chain, as if a database past placement had lost its stitch
+        foreach inst [$block getInsts] {
+            set si [$inst findITerm SI]
+            if {$si ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+                $si disconnect
+            }
         }
     }
     default {
