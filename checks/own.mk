@@ -123,7 +123,7 @@ slvt-share-bad: slvt-share
 # the models' tables, on top of the wires that they lump at the pins (design plan, Read-back of the views).
 # The reset has a bound instead of a budget, which reset-bound checks.
 VIEWS_CHECK_DIR ?= $(PROJECT_DIR)/build/own-views
-VIEWS_INTERPOLATION = 2.6
+VIEWS_INTERPOLATION = 2.9
 VIEWS_UNBUDGETED = rst_n
 VIEWS_TECH_LEF = $(firstword $(LEFS))
 VIEWS_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt

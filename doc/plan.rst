@@ -851,7 +851,7 @@ the input slew axis of the SS setup and hold tables.
 
 A port's allowance is therefore the delay of the wire from ``core_clk`` to the
 root buffer, plus that of the wire from the port to its first cell for an
-input, plus 2.6 ps. The clock pin's arrivals get the first and the last of
+input, plus 2.9 ps. The clock pin's arrivals get the first and the last of
 these. On the routed layout of run 013 the clock wire takes 1.8 ps at SS and
 2.0 ps at FF, and the longest input wire runs about 100 um from
 ``clu_data[10]`` to its input buffer and takes 12.5 ps at SS. A model written
@@ -867,13 +867,15 @@ largest gap along one axis is 0.85 ps at SS (``lnk_data[82]``, clock to
 output along the load) and 0.52 ps at FF, but the two axes of that table add
 up to 1.63 ps at SS and 0.70 ps at FF. On release 1.1's layout the same
 measurement gives 1.73 ps at SS (``lnk_data[54]``, 0.99 ps along one axis)
-and 0.78 ps at FF, and on release 2.0's 2.60 ps at SS (``lnk_data[44]``,
-1.93 ps along one axis) and 1.10 ps at FF, in the functional and the shift
-models alike. The allowance is the largest gap along both axes, rounded up to
-a tenth of a picosecond, so it is now 2.6 ps. It was 1.8 ps for release 1.1
-and 1.5 ps, from one axis, before that. ``make views-check`` runs this
-measurement too and fails when a layout's models need more, which is how
-release 2.0's models showed the larger gap.
+and 0.78 ps at FF, on release 2.0's 2.60 ps at SS (``lnk_data[44]``,
+1.93 ps along one axis) and 1.10 ps at FF, and on release 2.1's 2.86 ps at
+SS (``lnk_data[44]``, 1.92 ps along one axis) and 1.14 ps at FF, in the
+functional and the shift models alike. The allowance is the largest gap along
+both axes, rounded up to a tenth of a picosecond, so it is now 2.9 ps. It was
+2.6 ps for release 2.0, 1.8 ps for release 1.1 and 1.5 ps, from one axis,
+before that. ``make views-check`` runs this measurement too and fails when a
+layout's models need more, which is how the models of releases 2.0 and 2.1
+showed the larger gaps.
 
 The same allowance serves shift mode. The top drives the same ports with the
 same cell and loads them alike, the clock is the same, and a model's tables do
