@@ -422,3 +422,68 @@ G1 to G5 are its faults. Runs 019 and 020 are recorded under ``runs/``.
        release 1.1's 17. Clock-gate enables are judged by their own loss.
      - run 019's tries and run 020, with placed, routed and sign-off WNS side
        by side
+
+Review of the scan order
+------------------------
+
+The plan to stitch the chains again by clock net was reviewed before any run,
+with release 2.0's flow, chain check, sign-off record and routed netlist. Rows
+H1 to H4 are its faults. Runs 022 and 023 are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Moving the stitch from placement to after the tree leaves the placed
+       database without chains. The floorplan check then skips its chain
+       section and passes, and it runs only on the placed database, so the
+       chain limit of 1,500 would be checked nowhere.
+     - high
+     - The stitch at placement stays. The second stitch runs after the tree,
+       before the repair after the tree, among the same scan flip-flops and
+       between the same scan port buffers. ``make signoff`` runs the
+       floorplan check on the final database too (``make floorplan-final``),
+       and the check fails a placed database that has no chains.
+     - ``make ci`` with its chain lines and its new ``scan_unstitched`` fault;
+       ``make floorplan-final``: 8 chains under 1,500 on the final database,
+       and copies with a chain of 1,550 and with no chains both fail
+   * - H2
+     - Without the stitch at placement every later step would see another
+       netlist, so the placement and the tree would no longer be release
+       2.0's, whose 833 ps closure came from the third of three tries. Small
+       changes at the tree stage moved setup by 25 ps before.
+     - medium
+     - The placed DEF and the tree before the second stitch must equal
+       release 2.0's by their sums, and the tree stage's summary is compared
+       with 2.0's before routing.
+     - run 022: sums of ``3_place.def`` and ``4_0_tree.def`` against 2.0's,
+       and tree-stage, routed and sign-off WNS of both releases side by side
+   * - H3
+     - The sign-off record holds the cell area within 2% of its row (8,759.6
+       um2). Removing about 8,500 hold cells takes off about 520 um2 (5.9%),
+       so a fresh-clone ``make signoff`` without renewed rows fails the
+       record in both grades and in the trial.
+     - medium
+     - The rows are renewed with ``--record`` on the 2.1 build for both
+       grades and for the trial, ``make views-check`` runs on that build, and
+       the rows are committed with the new DEF sum before the release run.
+     - the release run shows the record passing in both grades (run 023) and
+       the trial's run on 2.1's spares
+   * - H4
+     - The first plan expected the placement density to fall to about 56%,
+       but hold repair runs after the tree, so the 61.9% at placement holds
+       no hold cells and does not move. Lower density is no argument for
+       clearing the congested gcells, which come from lane wiring through the
+       keep-out's corner gaps.
+     - medium
+     - Expected figures corrected: placement unchanged, about 520 um2 less
+       cell area, routed utilization about 63%, die unchanged. The congestion
+       row stays in ``signoff/pending`` and is reported, not aimed at.
+     - the placement and final reports in run 022, and the README's 2.0 and
+       2.1 columns

@@ -317,6 +317,13 @@ SRAM clocks from the mean at SS          -40 to +2 ps    -65 to -47 ps    -41 to
 worst register clock pin slew            32.3 ps         32.2 ps          37.2 ps         35.6 ps
 ===============================  ======  ==============  ===============  ==============  ===============
 
+Release 2.1 has release 2.0's tree. Routed, it gives 276.2 ps of insertion
+and 28.2 ps of skew at SS, 175.1 and 27.5 ps at FF, SRAM clocks -69.5 to
+-42.5 ps from the mean and a worst register clock pin slew of 35.8 ps (run
+022). The latest registers, those behind the link output's record gate,
+arrive 3 ps later than in 2.0, since the net from that gate's root buffer to
+its leaf buffers was routed 1.8 fF heavier.
+
 Skew is the spread of the registers' clock arrivals, each taken midway
 between its early and late value so that the 5% derates do not count.
 ``make clock-report`` measures insertion and skew on the tree stage and on
@@ -325,7 +332,8 @@ estimate of their M7 wire at the least width, so they move most once routed.
 Insertion is the latest register's arrival. At the typical corner the
 sign-off command measured a worst register clock slew of 23.8 ps in run 014,
 23.7 ps in run 017 and 26.7 ps in run 020. Its own skew figure, the spread of
-the arrivals without derates, is 26.0, 26.5 and 28.1 ps at SS. In run 013 it was 30.2 ps, 0.2 ps over the budget, set by three
+the arrivals without derates, is 26.0, 26.5 and 28.1 ps at SS, and 31.2 ps
+for release 2.1, 1.2 ps over the budget with release 2.0's tree. In run 013 it was 30.2 ps, 0.2 ps over the budget, set by three
 flip-flops of lane 1 on a leaf whose cluster reached through the gap at the
 keep-out's north-east corner (run 014's record).
 
@@ -391,6 +399,31 @@ by the sums of the DEFs that it writes at placement and before the second
 stitch. ``make hold-table`` counts the hold and delay cells of a routed
 netlist by where their chains end, and the hops by clock net. The floorplan
 check follows the chains on the placed and on the final database.
+
+Release 2.1 is release 2.0 with the second stitch (run 022):
+
+===========================================  ==============  ==============
+figure                                       2.0             2.1
+===========================================  ==============  ==============
+hops between clock nets                      8,586           726
+of them with delay cells                     7,788           591
+hold and delay cells at the tree stage       7,903           1,443
+hold and delay cells, routed                 10,479          1,882
+of them on chains ending only at SI pins     9,600           807
+scan wire between flip-flops, at the stitch  15.6 mm         32.3 mm
+placed cells, cell area                      55,339, 8,760   46,653, 8,243
+                                             um2             um2
+routed utilization                           64.7%           63.1%
+SLVT share                                   11.2%           14.8%
+===========================================  ==============  ==============
+
+The delay cells left on the hops between nets are more than we expected,
+because the arrivals that the walk compares are the tree stage's at FF,
+which span 14 ps, and routing moves each leaf by a few ps. The longer scan
+wires cost more than the plan allowed for. They load the flip-flops' outputs
+on functional paths, which the removed delay cells used to shield, so the
+repair after the tree met 81 failing endpoints against 36 and swapped 303
+more cells to SLVT, and the power at the workload stayed at 47.3 mW.
 
 Size
 ----
@@ -548,8 +581,9 @@ Budgets
 item               plan
 =================  ====================================================================================
 cells              about 48,000 placed in the specification's estimate, 58,721 placed in run 014 (Size),
-                   57,924 in run 017 with 690 spares (Spare cells), 55,339 in run 020 with 660
-flip-flops         about 11,800 (11,807 in run 014, 11,785 in run 020), in 8 scan chains of under 1,500
+                   57,924 in run 017 with 690 spares (Spare cells), 55,339 in run 020 with 660,
+                   46,653 in run 022 with the scan order
+flip-flops         about 11,800 (11,807 in run 014, 11,785 in runs 020 and 022), in 8 scan chains of under 1,500
 clock              insertion under 300 ps at SS, skew under 30 ps
 threshold voltage  LVT throughout, SLVT at most 28% of cells
 IR drop            3% per rail, with 3.5 mW per 256x128 and 1.5 mW for the 64x64 at 1.06 GHz and 3.97
