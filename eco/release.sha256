@@ -1,1 +1,1 @@
-2d093c0ccd9f4f6bcf8bc89f18616e9d7f7d9b80d726c71a84c8656db88268ec  tklink.def
+02b0b003ecafb208d7b15fc213a77b3c89fa3a0bb8cea3f056ce115b88eb4a25  tklink.def

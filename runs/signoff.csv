@@ -2,51 +2,51 @@ name,figure,value
 tklink,bench_event_cycles,274
 tklink,bench_lanes,8
 tklink,bench_latency_cycles,18
-tklink,cell_area_um2,8759.65
+tklink,cell_area_um2,8242.95
 tklink,core_area_um2,24992.6
 tklink,die_area_um2,32120.4
 tklink,excepted_endpoints,4
 tklink,exceptions,5
-tklink,hold_slack_ns,0.005438
+tklink,hold_slack_ns,0.007004
 tklink,latency_beyond_beats,14
 tklink,max_delays_ns,0.3
 tklink,period_ns,0.943
-tklink,power_mw,41.9025
-tklink,setup_slack_ns,0.119846
+tklink,power_mw,41.9155
+tklink,setup_slack_ns,0.1301
 tklink,synth_cells,40298
 tklink,timed_endpoints,62066
-tklink,wire_length_um,373128
+tklink,wire_length_um,387853
 tklink-1200,bench_event_cycles,274
 tklink-1200,bench_lanes,8
 tklink-1200,bench_latency_cycles,18
-tklink-1200,cell_area_um2,8759.65
+tklink-1200,cell_area_um2,8242.95
 tklink-1200,core_area_um2,24992.6
 tklink-1200,die_area_um2,32120.4
 tklink-1200,excepted_endpoints,4
 tklink-1200,exceptions,5
-tklink-1200,hold_slack_ns,0.005438
+tklink-1200,hold_slack_ns,0.007004
 tklink-1200,latency_beyond_beats,14
 tklink-1200,max_delays_ns,0.3
 tklink-1200,period_ns,0.833
-tklink-1200,power_mw,47.3301
-tklink-1200,setup_slack_ns,0.009846
+tklink-1200,power_mw,47.3439
+tklink-1200,setup_slack_ns,0.0201
 tklink-1200,synth_cells,40298
 tklink-1200,timed_endpoints,62066
-tklink-1200,wire_length_um,373128
+tklink-1200,wire_length_um,387853
 tklink-trial,bench_event_cycles,274
 tklink-trial,bench_lanes,8
 tklink-trial,bench_latency_cycles,18
-tklink-trial,cell_area_um2,8759.65
+tklink-trial,cell_area_um2,8242.95
 tklink-trial,core_area_um2,24992.6
 tklink-trial,die_area_um2,32120.4
 tklink-trial,excepted_endpoints,4
 tklink-trial,exceptions,5
-tklink-trial,hold_slack_ns,0.00544
+tklink-trial,hold_slack_ns,0.007578
 tklink-trial,latency_beyond_beats,14
 tklink-trial,max_delays_ns,0.3
 tklink-trial,period_ns,0.833
-tklink-trial,power_mw,47.3304
-tklink-trial,setup_slack_ns,0.009847
+tklink-trial,power_mw,47.3442
+tklink-trial,setup_slack_ns,0.0201
 tklink-trial,synth_cells,40471
 tklink-trial,timed_endpoints,62066
-tklink-trial,wire_length_um,373289
+tklink-trial,wire_length_um,388015
