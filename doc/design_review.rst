@@ -428,7 +428,7 @@ Review of the scan order
 
 The plan to stitch the chains again by clock net was reviewed before any run,
 with release 2.0's flow, chain check, sign-off record and routed netlist. Rows
-H1 to H4 are its faults. Runs 022 and 023 are recorded under ``runs/``.
+H1 to H4 are its faults. Runs 022 to 024 are recorded under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -473,8 +473,8 @@ H1 to H4 are its faults. Runs 022 and 023 are recorded under ``runs/``.
      - The rows are renewed with ``--record`` on the 2.1 build for both
        grades and for the trial, ``make views-check`` runs on that build, and
        the rows are committed with the new DEF sum before the release run.
-     - the release run shows the record passing in both grades (run 023) and
-       the trial's run on 2.1's spares
+     - the release run shows the record passing in both grades (run 023),
+       and the trial passes on 2.1's spares with its rows renewed (run 024)
    * - H4
      - The first plan expected the placement density to fall to about 56%,
        but hold repair runs after the tree, so the 61.9% at placement holds

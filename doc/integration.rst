@@ -3,18 +3,21 @@ TKLink integration notes
 
 The chip carries nine copies of TKLink, one per 40-degree phi sector. Each is
 the same hardened layout, placed as a macro by the chip's top. This page says
-what the top gets and what it must provide. Release 2.0 is one layout in two
+what the top gets and what it must provide. Release 2.1 is one layout in two
 speed grades, 1.2 GHz (833 ps) and 1.06 GHz (943 ps), signed off at both, so
 the top can bin a die at either clock. Its figures come from sign-off run
-020, which built release 2.0 from commit 093315a, except where a figure
-names another run.
+023, which built release 2.1 from commit eb2d7b1, except where a figure
+names another run. Release 2.1 differs from release 2.0 only in the order of
+the scan chains and in the hold repair that follows it (Scan, below), so the
+pins, the abstract's shape, the budgets and the function are 2.0's.
 
-Release 1.1 (1.06 GHz only) stays buildable. Commit 44e9976 rebuilds its
-layout with ``make signoff`` (run 017). Metal-only fixes of parts made from
-release 1.1 are built from commit b7c0210, which rebuilds the same DEF (its
-sum is that release's ``eco/release.sha256``, run 019) and holds the mended
-clocking of a used spare flip-flop, and they are judged at 943 ps. Fixes of
-release 2.0 parts are built from the 2.0 release commit.
+Releases 2.0 and 1.1 stay buildable. Commit 093315a rebuilds release 2.0
+with ``make signoff`` (run 020). Metal-only fixes of parts made from release
+2.0 are built from commit c6bd7f9, which rebuilds the same DEF (its sum is
+that release's ``eco/release.sha256``, run 022). Commit 44e9976 rebuilds
+release 1.1 (run 017), whose fixes are built from commit b7c0210 (run 019)
+and judged at 943 ps. Fixes of release 2.1 parts are built from the 2.1
+release commit.
 
 Views
 -----
@@ -78,15 +81,15 @@ ports                              direction  budget, both grades
 In shift mode every port, ``scan_en`` included, has 3 ns of the 10 ns shift
 period outside the block, and in functional mode ``scan_en`` is held at 0.
 
-The block's own figures in the two grades (run 020):
+The block's own figures in the two grades (run 023):
 
 ===================================  ==============  ==============
 figure                               1.2 GHz         1.06 GHz
 ===================================  ==============  ==============
-setup slack at SS                    +9.8 ps         +119.8 ps
-hold slack at SS and FF              +9.1, +5.4 ps   +9.1, +5.4 ps
-port register skew at SS             14.4 ps         14.4 ps
-static IR drop, VDD and VSS          0.64%, 0.77%    0.57%, 0.68%
+setup slack at SS                    +20.1 ps        +130.1 ps
+hold slack at SS and FF              +9.5, +7.0 ps   +9.5, +7.0 ps
+port register skew at SS             12.2 ps         12.2 ps
+static IR drop, VDD and VSS          0.64%, 0.70%    0.57%, 0.62%
 power at the workload                47.3 mW         41.9 mW
 ===================================  ==============  ==============
 
@@ -142,27 +145,28 @@ x = 3.58 + 10.8k um and those of the ``VDD`` straps at x = 8.98 + 10.8k um.
 The top joins its own M9 or a higher grid to them.
 
 The block's own static drop, fed at its M9 straps with ideal supplies, is
-0.64% on ``VDD`` and 0.77% on ``VSS`` at the workload's activity at 1.2 GHz,
+0.64% on ``VDD`` and 0.70% on ``VSS`` at the workload's activity at 1.2 GHz,
 with the SRAM powers scaled to the clock (3.97 and 1.70 mW), and 0.57% and
-0.68% at 1.06 GHz (run 020). It adds to the drop of the top's grid, so of the
-specification's 3% per rail the top keeps 2.23% for its own grid up to the
+0.62% at 1.06 GHz (run 023). It adds to the drop of the top's grid, so of the
+specification's 3% per rail the top keeps 2.30% for its own grid up to the
 block's straps in the faster grade. The drop rests on the specification's
 SRAM powers and is an estimate.
 
 Clock
 -----
 
-``core_clk`` reaches the registers 258.6 ps after the pin at SS on average,
-and the latest register at 273.2 ps. At FF the mean is 158.0 ps and the
-latest 172.4 ps (``make clock-report``). The port budgets count from the mean arrival, so the top's clock tree
+``core_clk`` reaches the registers 259.6 ps after the pin at SS on average,
+and the latest register at 276.2 ps. At FF the mean is 158.6 ps and the
+latest 175.1 ps (``make clock-report``). The port budgets count from the mean arrival, so the top's clock tree
 must reach the nine blocks' ``core_clk`` pins with equal latency, and time
 the ports with the models, whose clock arcs include the block's tree. The pin
 presents 5.9 fF. The block was timed with a BUFx2 cell driving the pin, which
 gives 16 to 39 ps of transition there, and the models accept up to 315 ps,
 but a slower edge lengthens the insertion that the budgets rest on, so the
 top should keep the transition at the pin within 40 ps. The skew inside the
-block is 28.1 ps at SS and the register clock slew at most 26.7 ps at the
-typical corner (sign-off run 020).
+block is 31.2 ps at SS by the sign-off command and 28.2 ps by the plan's
+measure, and the register clock slew at most 27.0 ps at the typical corner
+(sign-off run 023).
 
 Enable and reset
 ----------------
@@ -182,7 +186,7 @@ stage is at most 300 ps. The top adds this bound to its own reset tree where
 it needs the time at which the block sees reset. ``make reset-bound``
 measures the delay on the routed database with its SPEF, with the 5% late
 derate and from the pin, so the top's own driver is left out, and fails when
-it is over the bound. On release 2.0's layout it is 21.4 ps at SS and 11.6
+it is over the bound. On release 2.1's layout it is 28.6 ps at SS and 15.0
 ps at FF.
 
 No word presented while the block is in reset, its last cycle included, is
@@ -194,14 +198,21 @@ Scan
 The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``: chains 0
 to 6 of 1,473 flip-flops and chain 7 of 1,474, shifted with ``scan_en``
 high at up to 100 MHz. Every element's output is inverted, and
-``tklink.scandef`` gives the inversion of each. ``scan_en`` must be static
+``tklink.scandef`` gives the inversion of each. In release 2.1 the
+flip-flops of each clock net follow one another in a chain, so a scan hop
+rarely crosses between clock nets and needs no delay cell. Against release
+2.0 the pins, the chains' lengths, the shift clock and the shift constraints
+are the same, so the tester's setup does not change. The order of the
+elements within each chain is new, so test patterns must be generated from
+release 2.1's netlist and scan definition, and patterns of release 2.0 do
+not apply. ``scan_en`` must be static
 during capture, since its buffer tree is not timed for launch from shift. In
 shift mode it is timed as an input with the scan ports' budget: 3 ns of the
 10 ns shift period outside the block for setup and none for hold, both from
 the mean clock arrival. The shift models carry its arcs, so the top times its
-scan-enable tree to the nine blocks with them. On release 2.0's layout its
-slack inside the block is 5,609.4 ps for setup and 27.4 ps for hold at SS,
-and 6,135.9 ps and 9.2 ps at FF (``make views-check``), without the credit of the clock
+scan-enable tree to the nine blocks with them. On release 2.1's layout its
+slack inside the block is 5,602.9 ps for setup and 32.0 ps for hold at SS,
+and 6,140.8 ps and 10.9 ps at FF (``make views-check``), without the credit of the clock
 path that it shares with the reference register, as the top sees it. The
 scan ports have a budget of 283 ps in functional mode in both grades and 3 ns
 in shift mode.
@@ -235,15 +246,15 @@ Power
 -----
 
 At the sustained workload (the bench's ``workload`` run, at the typical
-corner) release 2.0 draws 47.3 mW at 1.2 GHz and 41.9 mW at 1.06 GHz (run
-020), against release 1.1's 41.8 mW at 1.06 GHz. The SRAMs take 39.6 and 35.0
-mW of it. Their Liberty views give 6.1 and 5.5 mW, and the sign-off
+corner) release 2.1 draws 47.3 mW at 1.2 GHz and 41.9 mW at 1.06 GHz (run
+023), as release 2.0 did, against release 1.1's 41.8 mW at 1.06 GHz. The
+SRAMs take 39.6 and 35.0 mW of it. Their Liberty views give 6.1 and 5.5 mW, and the sign-off
 configuration adds the specification's macro powers, 33.5 mW in the faster
 grade (scaled to its clock) and 29.5 mW in the slower. If the specification's
 powers are each macro's whole power, the Liberty part is counted twice. The
 standard cells take 7.8 and 6.9 mW, of which the clock tree and its gates are
-3.2 and 2.8 mW. Leakage is 1.29 mW at the typical corner, 1.16 mW of it in
-the SRAMs, and the standard cells leak 1.03 mW at SS against 0.13 mW typical.
+3.2 and 2.8 mW. Leakage is 1.30 mW at the typical corner, 1.16 mW of it in
+the SRAMs, and the standard cells leak 1.06 mW at SS against 0.14 mW typical.
 The plan's Power section splits these figures by group and by unit. Glitch
 power is left out, since the activity comes from a simulation without cell
 delays. The SRAM share is an estimate, and the SRAMs' leakage at SS is not

@@ -658,6 +658,34 @@ figure is the tree buffers and the clock gates (3.180 mW at 1.2 GHz), its
 sequential figure the flip-flops, and its combinational figure the other
 standard cells.
 
+Release 2.1 differs from 2.0 only in the scan order and the repairs after
+it. Its figures come from ``make power-breakdown`` on run 022's build, which
+run 023 rebuilt:
+
+=======================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+group                    2.0         2.1         2.0 at      2.1 at      2.0 at      2.1 at      2.0         2.1
+                         instances   instances   1.2 GHz mW  1.2 GHz mW  1.06 GHz    1.06 GHz    leakage SS  leakage SS
+                                                                         mW          mW          uW          uW
+=======================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+SRAM macros              9           9           6.109       6.109       5.532       5.532       1,160.1     1,160.1
+flip-flops               11,785      11,785      3.020       3.028       2.672       2.679       310.3       310.0
+clock gates              169         169         0.179       0.179       0.159       0.159       4.5         4.5
+clock tree buffers       991         991         3.001       3.000       2.652       2.651       78.1        78.1
+port and repair buffers  3,323       3,231       0.419       0.426       0.373       0.378       134.0       133.9
+hold and delay cells     10,479      1,882       0.068       0.041       0.061       0.037       37.5        7.9
+other logic              27,930      27,933      1.072       1.100       0.954       0.980       461.2       517.2
+spare cells              660         660         0.001       0.001       0.001       0.001       7.0         7.0
+SRAM powers added                                33.460      33.460      29.500      29.500
+total                    111,492     99,928      47.330      47.344      41.903      41.915      2,192.8     2,218.8
+=======================  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The totals count the tie cells and the taps, fill and decap cells, which draw
+nothing (56,144 and 53,266 of the latter). The hold and delay cells draw
+0.027 mW less at 1.2 GHz, and the flip-flops and other logic 0.036 mW more,
+because the longer scan wires load the flip-flops' outputs and the repair
+after the tree swapped more cells to SLVT. The standard cells leak 26 uW more
+at SS for the same reason.
+
 The SRAM figure has two parts. The macros' Liberty views give 6.109 mW at
 1.2 GHz and 5.532 mW at 1.06 GHz for the nine of them, 1.160 mW of it
 leakage (128.9 uW each). The configuration then adds the specification's

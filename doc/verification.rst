@@ -374,8 +374,10 @@ Mutants and coverage
 
 In the whole sign-off run 014 the mutant check caught 27 of 30 drawn mutants
 (90%, against a bar of 85%) and 19 of 20 in control logic (95%, against 70%),
-proved one more equivalent and set one aside. Release 2.0's RTL gives the same
-scores and the same four survivors (run 020). In a sign-off of the same RTL
+proved one more equivalent and set one aside. Release 2.0's RTL, which
+release 2.1 keeps, gives the same scores and the same four survivors (runs
+020 and 023 at 943 ps). At 833 ps in run 023 the command proved the copy
+wait's issue term equivalent within its minute, so three survived there. In a sign-off of the same RTL
 on an older layout one more control mutant survived, the bank writer's
 boundary refusal without the term for an event whose close is still on its
 way to the fetch unit. ``boundary_pair`` was written for it, and a copy of the

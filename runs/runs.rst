@@ -39,4 +39,10 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 020  093315a, 2.0 at 833 ps     sign-off    +9.8    0       9.1 / 5.4      9         0    8,759.6   55,339
 020  093315a, 2.0 at 943 ps     sign-off    +119.8  0       9.1 / 5.4      9         0    8,759.6   55,339
 021  631025f, trial on 2.0      sign-off    +9.8    0       9.1 / 5.4      n/a       0    8,759.6   55,339
+022  fdb1136, scan order        GDS         +16.1   0       15.0 / 10.8    11        0    8,242.9   46,653
+022  fdb1136, 2.1 at 833 ps     sign-off    +20.1   0       9.5 / 7.0      11        0    8,242.9   46,653
+022  fdb1136, 2.1 at 943 ps     sign-off    +130.1  0       9.5 / 7.0      11        0    8,242.9   46,653
+023  eb2d7b1, 2.1 at 833 ps     sign-off    +20.1   0       9.5 / 7.0      11        0    8,242.9   46,653
+023  eb2d7b1, 2.1 at 943 ps     sign-off    +130.1  0       9.5 / 7.0      11        0    8,242.9   46,653
+024  bf7090a, trial on 2.1      sign-off    +20.1   0       9.7 / 7.6      n/a       0    8,242.9   46,653
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
