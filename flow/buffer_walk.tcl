@@ -1,4 +1,4 @@
-# Walk through buffers and inverters, shared by the scan scripts
+# Buffer walks and chain geometry, shared by the scan scripts
 
 # Returns what a net reaches through buffers and inverters as {kind object inverted depth} items: each
 # buffer or inverter passed (cell), each other input pin (pin) and each port on the nets passed (port),
@@ -38,4 +38,40 @@ proc loads_through_buffers {net inverted} {
         }
     }
     return $loads
+}
+
+# Reset synchronizer first stages: the scan flops whose D input rst_n reaches
+proc reset_first_stages {block} {
+    set stages {}
+    foreach load [loads_through_buffers [[$block findBTerm rst_n] getNet] 0] {
+        set iterm [lindex $load 0]
+        if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend stages [$iterm getInst]
+        }
+    }
+    return $stages
+}
+
+# The scan pins' point at the middle of the south edge, from which the chains are cut into wedges
+proc scan_origin {block} {
+    set die [$block getDieArea]
+    list [expr {([$die xMin] + [$die xMax]) / 2.0}] [expr {double([$die yMin])}]
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+# Core area less the macros, in square database units
+proc free_core_area {block} {
+    set core [$block getCoreArea]
+    set area [expr {double([$core dx]) * [$core dy]}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set area [expr {$area - double([$box getDX]) * [$box getDY]}]
+        }
+    }
+    return $area
 }

@@ -90,24 +90,14 @@ foreach inst [$block getInsts] {
 set flop_total [llength $flops]
 
 # Reset synchronizer first stages, which must not end a chain
-set first_stages {}
-foreach load [loads_through_buffers [[$block findBTerm rst_n] getNet] 0] {
-    set iterm [lindex $load 0]
-    if {[[$iterm getMTerm] getName] eq "D" && [scan_flop [$iterm getInst]]} {
-        lappend first_stages [$iterm getInst]
-    }
-}
+set first_stages [reset_first_stages $block]
 
 # Clock nets and their arrival at FF
 # One flop stands for its net, since the leaf wire differs by a fraction of a ps between its pins.
-set die [$block getDieArea]
-set origin_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
-set origin_y [expr {double([$die yMin])}]
+lassign [scan_origin $block] origin_x origin_y
 set groups {}
 foreach inst $flops {
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    lassign [inst_centre $inst] x y
     set net [[$inst findITerm CLK] getNet]
     dict lappend groups [$net getName] [list $inst $x $y [expr {atan2($y - $origin_y, $x - $origin_x)}]]
 }
@@ -172,15 +162,7 @@ if {[llength $wedges] != $chain_count || [llength $wedge] != 0} {
 # which its clock arrives after the current net's counts as a micrometre more. A hop towards an earlier
 # clock gains hold slack, and one towards a later clock needs delay cells once the difference passes a few
 # ps.
-set core [$block getCoreArea]
-set free_area [expr {double([$core dx]) * [$core dy]}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set free_area [expr {$free_area - double([$box getDX]) * [$box getDY]}]
-    }
-}
-set ring_width [expr {2.0 * sqrt($free_area / [dict size $groups])}]
+set ring_width [expr {2.0 * sqrt([free_core_area $block] / [dict size $groups])}]
 set late_weight [ord::microns_to_dbu 1.0]
 
 proc nearest_member {members x y} {
@@ -337,9 +319,7 @@ foreach order $chains {
     set prior ""
     foreach inst $order {
         set net [[[$inst findITerm CLK] getNet] getName]
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        lassign [inst_centre $inst] x y
         if {$prior ne ""} {
             lassign $prior prior_net prior_x prior_y
             set length [expr {$length + abs($x - $prior_x) + abs($y - $prior_y)}]

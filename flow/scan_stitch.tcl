@@ -51,13 +51,7 @@ if {$enabled_flops != $flop_total || $enabled_gates != $gate_total} {
 
 # Reset synchronizer
 # Its first stage takes rst_n, which has no clock, so it must never drive a scan output.
-set first_stages {}
-foreach load [loads_through_buffers [[$block findBTerm rst_n] getNet] 0] {
-    set iterm [lindex $load 0]
-    if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        lappend first_stages [$iterm getInst]
-    }
-}
+set first_stages [reset_first_stages $block]
 if {[llength $first_stages] == 0} {
     utl::error FLW 904 "Scan stitch: no flip-flop samples rst_n"
 }
@@ -66,29 +60,19 @@ if {[llength $first_stages] == 0} {
 # The scan pins sit on the south edge at the middle of the die, so each chain is a wedge seen from that
 # point. It runs outward along the wedge's west half and back along its east half, which leaves both
 # ends close to the pins.
-set die [$block getDieArea]
-set origin_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
-set origin_y [expr {double([$die yMin])}]
+lassign [scan_origin $block] origin_x origin_y
 set placed {}
 foreach inst $flops {
-    set box [$inst getBBox]
-    set dx [expr {([$box xMin] + [$box xMax]) / 2.0 - $origin_x}]
-    set dy [expr {([$box yMin] + [$box yMax]) / 2.0 - $origin_y}]
+    lassign [inst_centre $inst] x y
+    set dx [expr {$x - $origin_x}]
+    set dy [expr {$y - $origin_y}]
     lappend placed [list [expr {atan2($dy, $dx)}] [expr {hypot($dx, $dy)}] $inst]
 }
 set placed [lsort -real -decreasing -index 0 $placed]
 
 # Each half wedge is walked ring by ring, in alternate directions. A ring is as wide as the flops' mean
 # spacing, taken over the core less the macros, which keeps most hops to a neighbour.
-set core [$block getCoreArea]
-set free_area [expr {double([$core dx]) * [$core dy]}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set free_area [expr {$free_area - double([$box getDX]) * [$box getDY]}]
-    }
-}
-set ring_width [expr {sqrt($free_area / $flop_total)}]
+set ring_width [expr {sqrt([free_core_area $block] / $flop_total)}]
 
 proc walk_rings {members ring_width outward} {
     set rings {}
@@ -199,7 +183,7 @@ foreach order $chains {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $output_buffer] scan_out_buffer_$chain]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
-    $buffer setLocation [[$port getBBox] xMin] [$core yMin]
+    $buffer setLocation [[$port getBBox] xMin] [[$block getCoreArea] yMin]
     $buffer setPlacementStatus PLACED
 
     set stage_places {}
