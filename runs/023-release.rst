@@ -86,3 +86,9 @@ What stays open is listed in the README: 11 congested gcells at global
 route, the sign-off skew over the plan's budget, 631 compare points of the
 netlist proof left to random simulation, the surviving mutants and the parts
 of DRC and LVS that the kit's decks leave out.
+
+After the release, commit 25247f4 moved the steps that both scan stitches
+repeated (the reset stage search, the pins' origin, a cell's centre and the
+free core area) into ``flow/buffer_walk.tcl``. The layout was built again from placement on
+this run's synthesis, and the placed DEF, the tree DEF and the routed DEF came
+out with the same sums (``tklink.def: OK``).
