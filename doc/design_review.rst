@@ -487,3 +487,77 @@ H1 to H4 are its faults. Runs 022 to 024 are recorded under ``runs/``.
        row stays in ``signoff/pending`` and is reported, not aimed at.
      - the placement and final reports in run 022, and the README's 2.0 and
        2.1 columns
+
+Review of the 128-word derivative
+---------------------------------
+
+The plan for the derivative with one 128x64 register file as its track queue
+was reviewed before any run, with release 2.1's queue, flow, sign-off
+configurations, CI and size tables. Rows J1 to J5 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - At a discard, release 2.1 removes at most the words that stand in its
+       64-entry ring, and the skid then drains one word a step. A 128-entry
+       ring would remove the whole event at once. With 128 tracks held and a
+       discarded head event of 124 tracks, 2.1 finishes that event about 61
+       steps later, so every later record of the derivative would come
+       early. A discard of an open event also differs by a step. The locked
+       cases never reach this, because the model flags a queue near full
+       after a discard.
+     - high
+     - The derivative keeps 2.1's ring and skid fill levels as shadow counts,
+       updated exactly as 2.1 updates them, and takes the read availability
+       and the discard limit from them. This also gives 2.1's read timing of
+       two steps after arrival.
+     - ``make trace-compare`` with own cases of a discarded event of more
+       than 64 tracks, two discards back to back and a discard of an open
+       event, at eight and four lanes, and the lockstep queue check
+   * - J2
+     - Picking the derivative by a package parameter would put 2.1's queue
+       under a new generate scope, rename its cells and change its routed
+       DEF, so ``eco/release.sha256`` would no longer match and 2.1's
+       metal-only fixes would stop. The flow reads every file in ``rtl/`` and
+       the locked bench compiles every file of its RTL folder, so a second
+       module of the same name cannot stand there. ``make signoff`` did not
+       check the release's DEF sum.
+     - high
+     - ``rtl/``, ``design.json`` and ``design-1060.json`` stay as released.
+       The derivative's queue and wrapper stand in ``q128/rtl/``, picked by
+       the derivative's own design descriptions and an RTL folder that make
+       assembles. ``make signoff`` checks both routed DEF sums, and CI checks
+       2.1's placed DEF sum.
+     - the sum checks of the release run, and CI's placed DEF sum
+   * - J3
+     - The derivative's limits were drafts with wrong comments on the
+       macros' leakage and on which clock each macro power belongs to.
+     - medium
+     - The comments were corrected and both files validated before they were
+       locked. The project takes them in with its first landing, since its
+       lock check fails until then.
+     - the lock check in CI and in the release run
+   * - J4
+     - CI took 17 to 18 minutes. Two more bench builds, trace runs of two
+       RTLs and the derivative's synthesis, placement and early sign-off
+       would take it past 20 minutes, and leaving the derivative's flow out
+       would show a break in its settings only in the release run.
+     - medium
+     - 2.1's traces are generated once and committed with their generator,
+       since its RTL is frozen. CI runs independent steps side by side and
+       runs the derivative's synthesis, placement and early sign-off.
+     - CI's time on a fresh clone with an empty home folder
+   * - J5
+     - The expected figures subtracted only the 60 words that the second
+       design review added. The derivative drops all 64 skid words and their
+       pointers (3,968 and 19 flip-flops).
+     - low
+     - Expected figures recomputed in the plan's derivative section.
+     - the derivative's size table by unit against 2.1's

@@ -970,3 +970,137 @@ whose hold slack was 3.19 ps higher through the model at SS, on the
 optimistic side. In run 014 they are those of ``trk_data[4]``, 2.34 ps higher
 for hold at SS and 2.70 ps lower for setup at FF. Hold at the top should keep
 that margin on the stream inputs with long wires.
+
+Derivative with a 128-word queue
+--------------------------------
+
+The derivative ``tklink-q128`` is the block ``tklink`` built with one
+``fakeregfile_128x64`` as its track queue, in place of the 64x64 register
+file and the 64-word skid of flip-flops ahead of it. It holds the same 128
+tracks and behaves exactly as release 2.1, cycle for cycle, with the same
+outline, pins, keep-out, corridor, SRAMs, power grid and port budgets, so a
+chip top can place either block in any sector. The skid and its pointers are
+3,987 of 2.1's 11,785 flip-flops and most of the queue's 6,611 synthesized
+cells (Size). The 128x64 has the same Liberty view as the 64x64 except for
+its seventh address bit and its area (8.36 x 33.6 um, 275.2 um2 against
+229.3 um2), so its access time, energy and leakage are the 64x64's. It is
+signed off as ``tklink-q128-1200`` at 833 ps and ``tklink-q128`` at 943 ps
+from one layout built at 833 ps, as release 2.1 is.
+
+Queue
+~~~~~
+
+A track that is accepted is written into the ring at once, at a 7-bit tail
+pointer, and a fetch read takes the word at a 7-bit head pointer. Both
+pointers wrap at 128, and a track that arrives while 128 are held is
+dropped, with the sticky overflow, as in 2.1. The descriptors of the open
+and the closed events are 2.1's logic unchanged.
+
+Release 2.1 takes a track into its skid, moves it into its 64-entry ring one
+step later when the ring has room, and lets the fetch see only ring words. A
+discard removes at most the words in the ring, and the words still in the
+skid follow one a step, each removed by the next discard step. The
+derivative therefore keeps 2.1's two fill levels as shadow counts,
+``skid_used`` and ``ring_used``, and updates them exactly as 2.1 does: a
+word moves from skid to ring whenever the skid holds one and the ring holds
+fewer than 64, and a read or a discard removes from the ring. The read
+availability (``ring_used`` not zero) and the discard limit (the smaller of
+the event's remaining tracks and ``ring_used``) come from the shadow counts,
+so every output is 2.1's. The head pointer moves by the same count as 2.1's
+ring head, and the words between head and tail are always ``held``, the
+sum of the two counts.
+
+A track written at the end of step *t* counts in the skid in step *t* + 1
+and in the ring at *t* + 2 at the earliest, so a read never meets a write on
+the same address, and a track is read at least two steps after it arrived,
+as in 2.1. The write takes the track word from the port register, where 2.1
+took it from the skid through a 64-to-1 multiplexer. Assertions in the RTL
+hold the words between the pointers to ``held``, which covers the wrap at
+128, forbid a write at 128 held and require the drop exactly then, and keep
+each shadow count at 64 or less.
+
+The macro's read and write clocks come through their own clock gates, as
+every SRAM's do, and no access reaches it while the chains shift. The kit's
+behavioural model of the register files has other ports than their LEF and
+Liberty, so ``sim/fakeregfile_128x64.v`` is our own model, as for the 64x64.
+
+Sources and builds
+~~~~~~~~~~~~~~~~~~
+
+Release 2.1's ``rtl/``, ``design.json`` and ``design-1060.json`` stay as they
+are. The flow synthesizes every file in ``rtl/`` and the bench compiles every
+file of its RTL folder, and a generate branch would rename 2.1's cells and
+move its routed DEF away from ``eco/release.sha256``. The derivative's queue
+and its wrapper (``tkl_track_queue`` and ``tkl_rf_128x64``) stand in
+``q128/rtl/``. Its design descriptions (``design-q128.json`` and
+``design-q128-1060.json``) list 2.1's files but those two, and make
+assembles the same set as an RTL folder for the bench under
+``build/q128/rtl``. Every flow, view and check target takes ``PRODUCT=q128``
+and then works in ``build/q128`` with the derivative's sources and macro.
+``make signoff`` builds and signs off both products, checks 2.1's routed DEF
+against ``eco/release.sha256`` and the derivative's against
+``eco/q128.sha256``, and CI checks 2.1's placed DEF against its release sum.
+
+Release 2.1's link records are the reference. ``make traces`` generates 2.1's
+traces once (records with their enabled-cycle positions, for every bench run
+and for own cases at eight and four lanes), and they are committed with their
+generator. ``make trace-compare`` runs the derivative against them. The own
+cases reach the regime that the locked cases avoid: a discarded event of
+more than 64 tracks while 128 are held, two discards back to back, and a
+discard of an open event. A lockstep unit check drives 2.1's queue and the
+derivative's with the same random legal stimulus and compares every output
+at every step.
+
+Floorplan
+~~~~~~~~~
+
+The die, pins, keep-out, corridor, power grid and the eight 256x128 SRAMs are
+2.1's, at the same places and orientations. The 128x64 is 5.6 um taller than
+the 64x64. It stands flush north in the north-centre, centred between the
+flanks, where the 64x64 stands, and spans about 117 to 150 um in height, well
+clear of the keep-out's top at about 71 um. Its pins are on its west edge on
+M4, and M5 crosses it to reach its rails, as for the 64x64. Its clock gates
+stand beside its clock pins by the same rule.
+
+``make lef-compare`` holds the derivative's LEF abstract to 2.1's: the
+outline and every pin's name, layer and shapes must be equal. It is seen
+failing on a copy with one pin moved.
+
+Flow
+~~~~
+
+The stages, scripts and settings are 2.1's: the scan swap, the stitch at
+placement and the second stitch by clock net after the tree, eight chains on
+the same pins, the spare plan (one group of 15 cells for each 1,000 logic
+cells, so fewer groups than 2.1's 44), a hold margin of 10 ps, 8 ps of
+uncertainty and SLVT within 28%. The tree is new, so ``make clock-report``
+holds it to the budgets (insertion under 300 ps, skew under 30 ps) and the
+sign-off command's skew is reported beside them.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+The skid's 64 words of 62 bits are 3,968 flip-flops, and its pointers 19
+more. The queue's synthesized cells fall from about 6,600 to a few hundred.
+
+==============================  ================  ========================
+figure                          release 2.1       derivative, expected
+==============================  ================  ========================
+flip-flops                      11,785            7,800 to 7,900
+scan chain length               1,473 and 1,474   about 980
+synthesized cells at 833 ps     40,298            about 34,300
+placed cells with spares        46,653            about 40,000
+cell area                       8,242.9 um2       1,500 to 1,700 um2 less
+hold and delay cells            1,882             fewer, about with the flip-flops
+routed utilization              63.1%             about 58%
+congested gcells, global route  11                about as many
+SRAM power added at 1.06 GHz    29.50 mW          29.80 mW
+SRAM power added at 1.2 GHz     33.46 mW          33.80 mW
+==============================  ================  ========================
+
+The standard cells should draw less, because the skid's flip-flops, clock
+gates and read multiplexer go. The power that the sign-off command adds for
+the SRAMs rises by 0.30 mW at 1.06 GHz, since the limits give the 128x64
+1.80 mW, the 64x64's 1.5 mW scaled by the macros' areas, for want of a
+measured figure. A figure far from this table is explained by unit with
+``make unit-area``.
