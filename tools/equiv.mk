@@ -1,6 +1,6 @@
 # Equivalence of the placed netlist and the RTL, included by checks/ci.mk
 
-EQUIV_DIR = $(PROJECT_DIR)/build/ci/equiv
+EQUIV_DIR = $(PRODUCT_DIR)/ci/equiv
 EQUIV_DB = $(RESULTS_DIR)/3_place.odb
 EQUIV_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 EQUIV_BUDGET_S = 900
