@@ -191,7 +191,7 @@ set banks {}
 set register_files {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master eq "fakeregfile_64x64"} {
+    if {$master eq $::env(QUEUE_MACRO)} {
         lappend register_files $inst
     } elseif {$master eq "fakeram_256x128"} {
         if {![regexp {g_bank\\?\[(\d+)\\?\].*g_buffer\\?\[(\d+)\\?\]} [$inst getName] -> bank buffer]} {

@@ -3,8 +3,8 @@
 include $(PROJECT_DIR)/tools/xsim.mk
 
 # Four-state reset runs
-XSIM_DIR ?= $(PROJECT_DIR)/build/own-xsim
-XSIM_RTL_DIR ?= $(PROJECT_DIR)/rtl
+XSIM_DIR ?= $(PRODUCT_DIR)/own-xsim
+XSIM_RTL_DIR ?= $(PRODUCT_RTL_DIR)
 XSIM_NETLIST ?= $(NETLIST)
 XSIM_SEED ?= 1
 XSIM_MODES = low toggle
@@ -16,7 +16,7 @@ XSIM_RTL_MODELS = $(XSIM_MACRO_MODELS) $(sort $(wildcard $(PROJECT_DIR)/sim/*.sv
 
 # The kit's cell models are named for RVT only, and each flavour has the same function, so we
 # rename a copy for every flavour the netlist may use.
-XSIM_CELL_DIR = $(PROJECT_DIR)/build/own-xsim/cells
+XSIM_CELL_DIR = $(PRODUCT_DIR)/own-xsim/cells
 XSIM_CELL_SOURCES = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 
 define xsim_runs
@@ -38,7 +38,7 @@ endef
 
 xsim: xsim-rtl xsim-netlist
 
-xsim-rtl:
+xsim-rtl: $(PRODUCT_RTL_DIR)/.done
 	$(call xsim_runs,$(XSIM_DIR)/rtl,$(XSIM_RTL) $(XSIM_RTL_MODELS) $(XSIM_BENCH))
 
 xsim-netlist: $(XSIM_NETLIST) $(XSIM_CELL_DIR)/.done
@@ -61,10 +61,10 @@ $(XSIM_CELL_DIR)/.done: $(XSIM_CELL_SOURCES)
 # A copy of the RTL whose output unit keeps its control registers out of reset, since its clock
 # gate loses the reset term. xsim-bad and xsim-bad-netlist pass only when every run fails on an
 # unknown lnk_valid.
-XSIM_BAD_RTL_DIR = $(PROJECT_DIR)/build/own-xsim/bad_rtl
+XSIM_BAD_RTL_DIR = $(PRODUCT_DIR)/own-xsim/bad_rtl
 XSIM_BAD_RTL = $(sort $(wildcard $(XSIM_BAD_RTL_DIR)/*_pkg.sv)) \
     $(filter-out %_pkg.sv,$(sort $(wildcard $(XSIM_BAD_RTL_DIR)/*.sv)))
-XSIM_BAD_FLOW_DIR = $(PROJECT_DIR)/build/own-xsim/bad_flow
+XSIM_BAD_FLOW_DIR = $(PRODUCT_DIR)/own-xsim/bad_flow
 XSIM_BAD_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile
 
 define xsim_bad_seen
@@ -90,7 +90,7 @@ xsim-bad-netlist: xsim-bad-rtl
 	$(call xsim_bad_seen,netlist)
 
 # SLVT share of the standard cells, on the furthest stage the layout has reached
-SLVT_DIR = $(PROJECT_DIR)/build/own-slvt
+SLVT_DIR = $(PRODUCT_DIR)/own-slvt
 SLVT_SHARE_DB ?= $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place,$(RESULTS_DIR)/$(stage).odb)))
 
 define slvt_run
@@ -122,7 +122,7 @@ slvt-share-bad: slvt-share
 # and the abstract against the GDS and the routed database. VIEWS_INTERPOLATION is the allowance in ps for
 # the models' tables, on top of the wires that they lump at the pins (design plan, Read-back of the views).
 # The reset has a bound instead of a budget, which reset-bound checks.
-VIEWS_CHECK_DIR ?= $(PROJECT_DIR)/build/own-views
+VIEWS_CHECK_DIR ?= $(PRODUCT_DIR)/own-views
 VIEWS_INTERPOLATION = 2.9
 VIEWS_UNBUDGETED = rst_n
 VIEWS_TECH_LEF = $(firstword $(LEFS))
@@ -178,7 +178,7 @@ views-check-shift-fast:
 # Reset bound
 # The delay from the rst_n pin to the synchronizer's first stage on the routed block, at each corner, held
 # against the bound that the constraints state. RESET_BOUND replaces that bound.
-RESET_BOUND_DIR ?= $(PROJECT_DIR)/build/own-reset
+RESET_BOUND_DIR ?= $(PRODUCT_DIR)/own-reset
 RESET_BOUND ?=
 
 define reset_bound_run
@@ -259,6 +259,32 @@ views-check-abstract:
 	status=$$?; grep -m 12 '^FAIL' $(VIEWS_CHECK_DIR)/abstract.log; tail -n 2 $(VIEWS_CHECK_DIR)/abstract.log; \
 	exit $$status
 
+# Derivative's abstract
+# The derivative must drop into release 2.1's place, so its LEF must have 2.1's outline and every pin of 2.1's
+# with the same layer and shapes. lef-compare-fault passes only when the check fails on a copy of the
+# derivative's LEF with one pin moved by 1 um.
+LEF_REFERENCE ?= $(PROJECT_DIR)/build/flow/views/tklink.lef
+LEF_DERIVATIVE ?= $(PROJECT_DIR)/build/q128/flow/views/tklink.lef
+LEF_COMPARE_DIR = $(PROJECT_DIR)/build/q128/lef-compare
+
+.PHONY: lef-compare lef-compare-fault
+
+lef-compare:
+	@mkdir -p $(LEF_COMPARE_DIR)
+	@python3 $(PROJECT_DIR)/checks/views/lef_compare.py $(LEF_REFERENCE) $(LEF_DERIVATIVE) \
+	    > $(LEF_COMPARE_DIR)/compare.log 2>&1; status=$$?; grep -m 12 -v '^$$' $(LEF_COMPARE_DIR)/compare.log; exit $$status
+
+lef-compare-fault:
+	@mkdir -p $(LEF_COMPARE_DIR)
+	@python3 $(PROJECT_DIR)/checks/views/move_pin.py $(LEF_DERIVATIVE) $(LEF_COMPARE_DIR)/moved_pin.lef
+	@python3 $(PROJECT_DIR)/checks/views/lef_compare.py $(LEF_REFERENCE) $(LEF_COMPARE_DIR)/moved_pin.lef \
+	    > $(LEF_COMPARE_DIR)/moved_pin.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL pin lnk_data\[0\] has 1 shapes not in the reference' $(LEF_COMPARE_DIR)/moved_pin.log; then \
+	    echo "caught moved_pin: $$(grep -m 1 '^FAIL' $(LEF_COMPARE_DIR)/moved_pin.log)"; \
+	else \
+	    echo "MISSED moved_pin: exit $$status, no FAIL line for lnk_data[0]"; exit 1; \
+	fi
+
 # Bad views
 # A copy of the views in which the slow model is written without the parasitics, one pin of the LEF is
 # moved by 1 um and two neighbouring elements of scan chain 0 trade places in the netlist, and a second
@@ -296,16 +322,16 @@ views-check-bad:
 # Speed grades
 # Both grades judge one design, so their descriptions may differ only in the clock. The bad input is a
 # copy of the 1.06 GHz description with one bench run renamed.
-GRADE_BAD_DIR = $(PROJECT_DIR)/build/own-grades
+GRADE_BAD_DIR = $(PRODUCT_DIR)/own-grades
 
 .PHONY: grade-designs grade-designs-bad
 
 grade-designs:
-	@python3 $(PROJECT_DIR)/checks/grade_designs.py $(PROJECT_DIR)/design.json $(PROJECT_DIR)/design-1060.json
+	@python3 $(PROJECT_DIR)/checks/grade_designs.py $(DESIGN_FILES)
 
 grade-designs-bad:
 	@mkdir -p $(GRADE_BAD_DIR)
-	sed 's/"+test=edges"/"+test=edges_renamed"/' $(PROJECT_DIR)/design-1060.json > $(GRADE_BAD_DIR)/design-1060.json
-	! python3 $(PROJECT_DIR)/checks/grade_designs.py $(PROJECT_DIR)/design.json $(GRADE_BAD_DIR)/design-1060.json \
+	sed 's/"+test=edges"/"+test=edges_renamed"/' $(lastword $(DESIGN_FILES)) > $(GRADE_BAD_DIR)/design-1060.json
+	! python3 $(PROJECT_DIR)/checks/grade_designs.py $(firstword $(DESIGN_FILES)) $(GRADE_BAD_DIR)/design-1060.json \
 	    > $(GRADE_BAD_DIR)/bad.txt
 	grep -q '^FAIL bench differs' $(GRADE_BAD_DIR)/bad.txt

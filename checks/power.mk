@@ -1,13 +1,13 @@
 # Power by group, kind and unit, with leakage at the slow corner
 
-POWER_DIR ?= $(PROJECT_DIR)/build/power
-POWER_RUN ?= $(PROJECT_DIR)/build/signoff/tklink
+POWER_DIR ?= $(PRODUCT_DIR)/power
+POWER_RUN ?= $(PROJECT_DIR)/build/signoff/$(PRODUCT_NAME)
 POWER_SLOW_RUN ?= $(POWER_DIR)/ss
-POWER_CONFIG ?= signoff/tklink.toml
-POWER_SLOW_CONFIG ?= signoff/tklink-power-ss.toml
+POWER_CONFIG ?= signoff/$(PRODUCT_NAME).toml
+POWER_SLOW_CONFIG ?= signoff/$(PRODUCT_NAME)-power-ss.toml
 # Each grade's sign-off run gives the power at its own clock, and its own power run at SS the slow
 # corner's, with the same SRAM powers.
-POWER_GRADES = tklink-1200 tklink
+POWER_GRADES = $(PRODUCT_NAME)-1200 $(PRODUCT_NAME)
 
 .PHONY: power-breakdown power-slow power-tables power-breakdown-bad
 

@@ -1,6 +1,6 @@
 # Cell area, cells and flip-flops by unit
 
-UNIT_AREA_DIR ?= $(PROJECT_DIR)/build/unit-area
+UNIT_AREA_DIR ?= $(PRODUCT_DIR)/unit-area
 UNIT_AREA_FLAT ?= $(SYNTH_DIR)/synth_results.txt
 UNIT_GATE_MODULE = tkl_clock_gate
 

@@ -1,6 +1,31 @@
 # Synthesis and the layout stages
 
-BUILD_DIR ?= $(PROJECT_DIR)/build/flow
+# Products
+# PRODUCT=q128 builds the derivative, whose track queue is one 128x64 register file, from release 2.1's
+# RTL with the queue and its wrapper taken from q128/rtl. Each product builds in a folder of its own.
+PRODUCT ?= tklink
+ifeq ($(PRODUCT),tklink)
+PRODUCT_DIR = $(PROJECT_DIR)/build
+PRODUCT_NAME = tklink
+QUEUE_MACRO = fakeregfile_64x64
+PRODUCT_RTL_DIR = $(PROJECT_DIR)/rtl
+DESIGN_FILES = $(PROJECT_DIR)/design.json $(PROJECT_DIR)/design-1060.json
+else ifeq ($(PRODUCT),q128)
+PRODUCT_DIR = $(PROJECT_DIR)/build/q128
+PRODUCT_NAME = tklink-q128
+QUEUE_MACRO = fakeregfile_128x64
+PRODUCT_RTL_DIR = $(PRODUCT_DIR)/rtl
+DESIGN_FILES = $(PROJECT_DIR)/design-q128.json $(PROJECT_DIR)/design-q128-1060.json
+RTL_DIR = $(PRODUCT_RTL_DIR)
+BENCH_DIR = $(PRODUCT_DIR)/bench
+else
+$(error PRODUCT must be tklink or q128)
+endif
+export QUEUE_MACRO
+SIGNOFF_CONFIG = $(PROJECT_DIR)/signoff/$(PRODUCT_NAME)-1200.toml
+SLOW_GRADE_CONFIG = $(PROJECT_DIR)/signoff/$(PRODUCT_NAME).toml
+
+BUILD_DIR ?= $(PRODUCT_DIR)/flow
 SYNTH_DIR = $(BUILD_DIR)/synth
 NETLIST = $(SYNTH_DIR)/tklink.v
 RESULTS_DIR = $(BUILD_DIR)/results/asap7/tklink/base
@@ -15,16 +40,37 @@ SLOW_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach family,$(CELL_FAMILIES),\
     $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_SS_nldm_*.lib*)))
 FAST_CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach family,$(CELL_FAMILIES),\
     $(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_FF_nldm_*.lib*)))
-MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/$(QUEUE_MACRO).lib
 LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-    $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+    $(PLATFORM_DIR)/lef/$(QUEUE_MACRO).lef
 
 # Packages are read first, since the units import them.
 RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv)) \
     $(filter-out %_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+DERIVATIVE_RTL = $(wildcard $(PROJECT_DIR)/q128/rtl/*.sv)
+ifeq ($(PRODUCT),q128)
+RTL = $(sort $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv \
+    $(addprefix %/,$(notdir $(DERIVATIVE_RTL)) tkl_rf_64x64.sv),$(wildcard $(PROJECT_DIR)/rtl/*.sv)) $(DERIVATIVE_RTL))
+endif
+
+# The derivative's RTL folder, for the benches that compile a whole folder
+.PHONY: product-rtl
+product-rtl: $(PRODUCT_RTL_DIR)/.done
+
+$(PROJECT_DIR)/build/q128/rtl/.done: $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(DERIVATIVE_RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	ln -s $(filter-out $(addprefix %/,$(notdir $(DERIVATIVE_RTL)) tkl_rf_64x64.sv),$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
+	    $(DERIVATIVE_RTL) $(@D)/
+	touch $@
+
+$(PROJECT_DIR)/rtl/.done:
+	@true
+
+bench bench-lanes4: $(PRODUCT_RTL_DIR)/.done
 FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 FLOORPLAN_INPUTS = $(FUNC_SDC) $(PROJECT_DIR)/flow/config.mk $(addprefix $(PROJECT_DIR)/flow/,\
     outline.tcl floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl power.tcl)
@@ -52,7 +98,7 @@ $(NETLIST): $(RTL) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl
 FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
     O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) \
+    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) QUEUE_MACRO=$(QUEUE_MACRO) \
     SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_VARS)
 
 stage_def = STAGE_DB=$(RESULTS_DIR)/$(1).odb STAGE_DEF=$(RESULTS_DIR)/$(1).def \
@@ -131,7 +177,7 @@ $(RESULTS_DIR)/5_3_fillcell.odb: $(RESULTS_DIR)/4_cts.odb $(ROUTE_INPUTS)
 congestion-picture: $(BUILD_DIR)/congestion.png
 
 $(BUILD_DIR)/congestion.png: $(RESULTS_DIR)/5_3_fillcell.odb $(PROJECT_DIR)/flow/congestion_map.py
-	python3 $(PROJECT_DIR)/flow/congestion_map.py $(addprefix --lef ,$(filter %fakeram_256x128.lef %fakeregfile_64x64.lef,$(LEFS))) \
+	python3 $(PROJECT_DIR)/flow/congestion_map.py $(addprefix --lef ,$(filter %fakeram_256x128.lef %$(QUEUE_MACRO).lef,$(LEFS))) \
 	    $(RESULTS_DIR)/5_1_grt.def $(REPORT_DIR)/congestion_post_recover_power.rpt $@
 
 # ECO on the routed block

@@ -37,7 +37,7 @@ foreach entry $::sram_clock_pins {
     set gate_width [[$gate getMaster] getWidth]
 
     set left_edge [expr {abs([$pin_box xMin] - [$macro_box xMin]) < abs([$pin_box xMax] - [$macro_box xMax])}]
-    if {[[$macro getMaster] getName] eq "fakeregfile_64x64"} {
+    if {[[$macro getMaster] getName] eq $::env(QUEUE_MACRO)} {
         # The queue stands between the flanks, with rows beside it.
         set x [expr {$left_edge ? [$macro_box xMin] - [ord::microns_to_dbu 5] - $gate_width : [$macro_box xMax] + [ord::microns_to_dbu 5]}]
         set y [expr {[$pin_box yMin] - $row_height}]

@@ -11,9 +11,11 @@ export PLATFORM = asap7
 # LVT gives the flip-flops, tie cells and buffers, and SLVT is the second threshold.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
+# The track queue's register file is the 64x64, or the 128x64 in the derivative.
 MACRO_VIEWS = $(FLOW_HOME)/platforms/asap7
-export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/fakeram_256x128.lef $(MACRO_VIEWS)/lef/fakeregfile_64x64.lef
-export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram_256x128.lib $(MACRO_VIEWS)/lib/NLDM/fakeregfile_64x64.lib
+export QUEUE_MACRO ?= fakeregfile_64x64
+export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/fakeram_256x128.lef $(MACRO_VIEWS)/lef/$(QUEUE_MACRO).lef
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram_256x128.lib $(MACRO_VIEWS)/lib/NLDM/$(QUEUE_MACRO).lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Both corners are timed and repaired, each with the SRAMs' typical view.

@@ -10,13 +10,15 @@ set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
 set srams {}
 set register_files {}
 foreach inst [$block getInsts] {
-    switch [[$inst getMaster] getName] {
-        fakeram_256x128 { lappend srams [$inst getName] }
-        fakeregfile_64x64 { lappend register_files [$inst getName] }
+    set master [[$inst getMaster] getName]
+    if {$master eq "fakeram_256x128"} {
+        lappend srams [$inst getName]
+    } elseif {$master eq $::env(QUEUE_MACRO)} {
+        lappend register_files [$inst getName]
     }
 }
 if {[llength $srams] != 8 || [llength $register_files] != 1} {
-    error "expected 8 fakeram_256x128 and 1 fakeregfile_64x64, found [llength $srams] and [llength $register_files]"
+    error "expected 8 fakeram_256x128 and 1 $::env(QUEUE_MACRO), found [llength $srams] and [llength $register_files]"
 }
 
 # Banks
@@ -50,7 +52,7 @@ foreach name [lsort -dictionary $srams] {
 # Track queue
 # North-centre, above the keep-out and between the two flanks.
 set name [lindex $register_files 0]
-set register_file [[ord::get_db] findMaster fakeregfile_64x64]
+set register_file [[ord::get_db] findMaster $::env(QUEUE_MACRO)]
 set x [expr {($die_width - [ord::dbu_to_microns [$register_file getWidth]]) / 2.0}]
 set y [expr {$core_uy - [ord::dbu_to_microns [$register_file getHeight]]}]
 puts "Macros: track queue is $name, R0 at ([format %.3f $x], [format %.3f $y])"

@@ -45,7 +45,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grids
 # The SRAMs' supply pins are M4 rails across their whole width, so M5 straps over each macro reach them
 # and join the core's M6.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_64x64} -halo 2.0
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list fakeram_256x128 $::env(QUEUE_MACRO)] -halo 2.0
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

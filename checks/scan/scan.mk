@@ -5,7 +5,7 @@ include $(PROJECT_DIR)/tools/scan.mk
 # The final database once there is one, else the placed one
 SCAN_DB ?= $(lastword $(wildcard $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/6_final.odb))
 SCAN_DEF_FILE ?= $(RESULTS_DIR)/tklink.scandef
-SCAN_SIM_DIR ?= $(PROJECT_DIR)/build/scan/sim
+SCAN_SIM_DIR ?= $(PRODUCT_DIR)/scan/sim
 SCAN_NETLIST ?= $(SCAN_SIM_DIR)/tklink_scan.v
 SCAN_SWAPPED_NETLIST = $(SCAN_SIM_DIR)/tklink_scan_swapped.v
 SCAN_SEED ?= 1
@@ -43,7 +43,7 @@ $(SCAN_SIM_DIR)/scan_chains.svh: $(SCAN_DEF_FILE) $(PROJECT_DIR)/checks/scan/sca
 
 # Simulation
 SCAN_SOURCES = $(PROJECT_DIR)/checks/scan/scan_tb.sv $(SCAN_SIM_DIR)/cells_L.v $(SCAN_SIM_DIR)/cells_SL.v \
-    $(PROJECT_DIR)/sim/fakeram_256x128.v $(PROJECT_DIR)/sim/fakeregfile_64x64.v
+    $(PROJECT_DIR)/sim/fakeram_256x128.v $(PROJECT_DIR)/sim/$(QUEUE_MACRO).v
 SCAN_INPUTS = $(SCAN_SOURCES) $(SCAN_SIM_DIR)/scan_chains.svh
 
 define scan_run
