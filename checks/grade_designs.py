@@ -1,17 +1,17 @@
 #!/usr/bin/env python3
-"""Compare the design descriptions of the two speed grades."""
+"""Compare the design descriptions of the two speed grades, the 1.2 GHz grade's first."""
 import json
 import sys
 
-CLOCKS = {"design.json": 0.833, "design-1060.json": 0.943}
+FAST_PERIOD = 0.833
+SLOW_PERIOD = 0.943
 
 
 def main(fast_path, slow_path):
     fast = json.load(open(fast_path))
     slow = json.load(open(slow_path))
     failures = []
-    for path, design in ((fast_path, fast), (slow_path, slow)):
-        period = CLOCKS[path.split("/")[-1]]
+    for path, design, period in ((fast_path, fast, FAST_PERIOD), (slow_path, slow, SLOW_PERIOD)):
         clock = design["clocks"][0]
         if clock["period_ns"] != period or clock["target_ns"] != period:
             failures.append(f"{path}: clock {clock['period_ns']} ns, target {clock['target_ns']} ns, not {period} ns")
