@@ -4,35 +4,66 @@ include $(PROJECT_DIR)/tools/equiv.mk
 
 CI_DIR = $(PROJECT_DIR)/build/ci
 UNIT_CHECKS = $(basename $(notdir $(wildcard $(PROJECT_DIR)/tests/unit/*_check.py)))
-CI_STEPS = cases model $(addprefix unit-,$(UNIT_CHECKS)) function lanes4 trial flow placed-func placed-shift \
-    floorplan faults equiv early
 PLACED_DB = $(RESULTS_DIR)/3_place.odb
 PLACED_DEF = $(RESULTS_DIR)/3_place.def
-SIGNOFF_CONFIG = $(PROJECT_DIR)/signoff/tklink-1200.toml
-SLOW_GRADE_CONFIG = $(PROJECT_DIR)/signoff/tklink.toml
 
-.PHONY: ci ci-cases ci-model ci-function ci-lanes4 ci-trial ci-flow ci-floorplan ci-faults ci-equiv ci-early
+# Lanes of steps
+# The lanes run side by side and the steps of a lane one after another. A step named q128-NAME runs ci-NAME
+# on the derivative. The layout lanes run the flow at the thread count of the releases, so that the
+# placement is the release's.
+CI_LANES = release-rtl derivative-rtl release-layout derivative-layout
+CI_LANE_release-rtl = cases model $(addprefix unit-,$(UNIT_CHECKS)) function lanes4 trial
+CI_LANE_derivative-rtl = q128-function q128-lanes4 traces
+CI_LANE_release-layout = flow place-sum placed-func placed-shift floorplan faults equiv early
+CI_LANE_derivative-layout = q128-flow q128-placed-func q128-placed-shift q128-floorplan q128-early
 
-# A failed step does not stop the run, so that one landing shows every fault. Only the flow step may build
-# the layout, so a step that needs it fails at once when the flow did.
+.PHONY: ci ci-lane-% ci-cases ci-model ci-function ci-lanes4 ci-trial ci-flow ci-place-sum ci-floorplan ci-faults \
+    ci-equiv ci-early ci-traces
+
+# A failed step does not stop the run, so that one landing shows every fault. Only the flow step of each
+# product may build its layout, so a step that needs it fails at once when the flow did.
 ci:
-	@rm -rf $(CI_DIR)/logs
+	@rm -rf $(CI_DIR)/logs $(CI_DIR)/q128
 	@mkdir -p $(CI_DIR)/logs
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@start=$$(date +%s); \
+	for lane in $(CI_LANES); do \
+	    $(MAKE) --no-print-directory ci-lane-$$lane > $(CI_DIR)/logs/lane-$$lane.log 2>&1 & \
+	done; wait; \
+	for lane in $(CI_LANES); do cat $(CI_DIR)/logs/lane-$$lane.log; done; \
+	passed=$$(cat $(CI_DIR)/logs/*.verdict | grep -c PASS); \
+	failed=$$(cat $(CI_DIR)/logs/*.verdict | grep -vc PASS); \
+	echo "$$passed passed, $$failed failed, in $$(($$(date +%s) - start)) s"; \
+	test $$failed -eq 0 && test $$passed -gt 0
+
+ci-lane-%:
+	@for step in $(CI_LANE_$*); do \
 	    start=$$(date +%s); \
+	    case $$step in \
+	        q128-*) product="PRODUCT=q128 CI_DIR=$(CI_DIR)/q128"; target=ci-$${step#q128-} ;; \
+	        *) product=; target=ci-$$step ;; \
+	    esac; \
 	    built="-o $(NETLIST) -o $(PLACED_DB)"; \
-	    [ $$step = flow ] && built=; \
-	    if $(MAKE) --no-print-directory $$built ci-$$step > $(CI_DIR)/logs/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); verdict=PASS; lines=12; \
+	    if [ $$target = ci-flow ]; then built=; \
+	    elif [ -n "$$product" ]; then built="-o $(PROJECT_DIR)/build/q128/flow/synth/tklink.v \
+	        -o $(PROJECT_DIR)/build/q128/flow/results/asap7/tklink/base/3_place.odb"; fi; \
+	    if $(MAKE) --no-print-directory $$built $$product $$target > $(CI_DIR)/logs/$$step.log 2>&1; then \
+	        verdict=PASS; lines=12; \
 	    else \
-	        failed=$$((failed + 1)); verdict=FAIL; lines=40; \
+	        verdict=FAIL; lines=40; \
 	    fi; \
+	    echo $$verdict > $(CI_DIR)/logs/$$step.verdict; \
 	    echo "$$verdict $$step, $$(($$(date +%s) - start)) s"; \
 	    tail -n $$lines $(CI_DIR)/logs/$$step.log | sed 's/^/    /'; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	done
+
+# Release 2.1's placement
+# CI places release 2.1 as the release run does, so its placed DEF must have the release's sum.
+ci-place-sum:
+	cd $(RESULTS_DIR) && sha256sum --check $(PROJECT_DIR)/eco/release-place.sha256
+
+# Traces of the derivative against release 2.1's
+ci-traces:
+	$(MAKE) --no-print-directory trace-compare trace-compare-fault TRACE_DIR=$(CI_DIR)/traces
 
 # Test cases
 # The generator writes beside its own folder, so a copy of the model under build/ writes its cases there.
@@ -56,13 +87,15 @@ ci-unit-%:
 # 1.06 GHz grade reads the same sources through its own design description, which is checked apart.
 # Arguments: the configuration, the checks, and the name of the run's folder and log
 define ci_signoff
-	@signoff run $(1) --only $(2) --out build/signoff/$(3) -j $(TOOL_THREADS) > $(CI_DIR)/$(3).txt 2>&1; \
+	@mkdir -p $(CI_DIR)
+	@signoff run $(1) --only $(2) --out $(CI_DIR)/signoff/$(3) -j $(CI_SIGNOFF_THREADS) > $(CI_DIR)/$(3).txt 2>&1; \
 	    status=$$?; \
 	    cat $(CI_DIR)/$(3).txt; \
 	    grep -q '^SIGNOFF \(PARTIAL\|OPEN\) ' $(CI_DIR)/$(3).txt && test $$status -eq 0
 endef
 
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+CI_SIGNOFF_THREADS = 4
 SLOW_GRADE_CHECKS = lock,design
 
 ci-function:
@@ -198,7 +231,8 @@ ci-equiv: equiv
 
 # Early sign-off of the placed block
 ci-early:
-	@signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early -j $(TOOL_THREADS) \
+	@mkdir -p $(CI_DIR)
+	@signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/signoff/early -j $(TOOL_THREADS) \
 	    > $(CI_DIR)/early.txt 2>&1; status=$$?; \
 	    cat $(CI_DIR)/early.txt; \
 	    grep -q '^SIGNOFF PARTIAL ' $(CI_DIR)/early.txt && test $$status -eq 0
