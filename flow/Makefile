@@ -14,6 +14,7 @@ else ifeq ($(PRODUCT),q128)
 PRODUCT_DIR = $(PROJECT_DIR)/build/q128
 PRODUCT_NAME = tklink-q128
 QUEUE_MACRO = fakeregfile_128x64
+QUEUE_PIN_COLUMN = 0.15
 PRODUCT_RTL_DIR = $(PRODUCT_DIR)/rtl
 DESIGN_FILES = $(PROJECT_DIR)/design-q128.json $(PROJECT_DIR)/design-q128-1060.json
 RTL_DIR = $(PRODUCT_RTL_DIR)
@@ -98,7 +99,7 @@ $(NETLIST): $(RTL) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl
 FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
     O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) QUEUE_MACRO=$(QUEUE_MACRO) \
+    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) QUEUE_MACRO=$(QUEUE_MACRO) QUEUE_PIN_COLUMN=$(QUEUE_PIN_COLUMN) \
     SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_VARS)
 
 stage_def = STAGE_DB=$(RESULTS_DIR)/$(1).odb STAGE_DEF=$(RESULTS_DIR)/$(1).def \

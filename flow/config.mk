@@ -14,6 +14,7 @@ export CORNER = WC
 # The track queue's register file is the 64x64, or the 128x64 in the derivative.
 MACRO_VIEWS = $(FLOW_HOME)/platforms/asap7
 export QUEUE_MACRO ?= fakeregfile_64x64
+export QUEUE_PIN_COLUMN ?=
 export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/fakeram_256x128.lef $(MACRO_VIEWS)/lef/$(QUEUE_MACRO).lef
 export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram_256x128.lib $(MACRO_VIEWS)/lib/NLDM/$(QUEUE_MACRO).lib
 export GDS_ALLOW_EMPTY = fake.*

@@ -58,6 +58,19 @@ set y [expr {$core_uy - [ord::dbu_to_microns [$register_file getHeight]]}]
 puts "Macros: track queue is $name, R0 at ([format %.3f $x], [format %.3f $y])"
 place_macro -macro_name $name -location [list $x $y] -orientation R0
 
+# The 128x64's M4 rails start 24 nm from its pins, so the landing pad of a via dropped onto a pin from M3 or
+# M5 touches a rail. Where QUEUE_PIN_COLUMN is set, M3 and M5 are kept off the pin column, that far into the
+# macro and 0.1 um outside it, so that every pin is reached along M4.
+if {[info exists ::env(QUEUE_PIN_COLUMN)] && $::env(QUEUE_PIN_COLUMN) ne ""} {
+    set box [[$block findInst $name] getBBox]
+    foreach layer {M3 M5} {
+        odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] \
+            [expr {[$box xMin] - [ord::microns_to_dbu 0.1]}] [$box yMin] \
+            [expr {[$box xMin] + [ord::microns_to_dbu $::env(QUEUE_PIN_COLUMN)]}] [$box yMax]
+    }
+    puts "Macros: M3 and M5 kept off the track queue's pin column, $::env(QUEUE_PIN_COLUMN) um wide"
+}
+
 # A die too small for the flanks would push the inner SRAMs into the keep-out.
 foreach obstruction [$block getObstructions] {
     if {[[[$obstruction getBBox] getTechLayer] getName] eq "M8"} {
