@@ -51,10 +51,21 @@ if {[info exists ::env(VIEW_LEF)]} {
     set die [$block getDieArea]
     set holes [dict create]
 
-    # Keep-out and corridor, as the floorplan's obstructions give them
+    # Keep-out and corridor, as the floorplan's obstructions off the macros give them
+    set macro_boxes [lmap inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        $inst getBBox
+    }]
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
         set layer [[$box getTechLayer] getName]
+        set on_macro 0
+        foreach macro $macro_boxes {
+            if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
+                set on_macro 1
+            }
+        }
+        if {$on_macro} continue
         set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         dict lappend holes $layer $rect
         if {$layer eq "M8"} {

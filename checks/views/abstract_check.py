@@ -209,12 +209,15 @@ def main():
 
     # Obstructions
     # Every layer that the block uses is obstructed over the die, except the keep-out and the corridor, as
-    # the database's obstructions give them, and each pin's landing area, the pin grown by its layer's
-    # spacing. The implants are open over the keep-out alone.
+    # the database's obstructions off the macros give them, and each pin's landing area, the pin grown by its
+    # layer's spacing. The implants are open over the keep-out alone.
     die_region = region([die])
-    keepout = [rect for layer, rect in database["obstructions"] if layer == "M1"]
+    macro_region = region([rect for name, rect in database["macros"]])
+    openings = [(layer, rect) for layer, rect in database["obstructions"]
+                if (region([rect]) & macro_region).is_empty()]
+    keepout = [rect for layer, rect in openings if layer == "M1"]
     expected_holes = {}
-    for layer, rect in database["obstructions"]:
+    for layer, rect in openings:
         expected_holes.setdefault(layer, []).append(rect)
     landing = {}
     for pin in database["pins"].values():
