@@ -447,3 +447,58 @@ record of that event is flagged, and the check that one event's threshold
 alone flips the first record's matched bit can no longer hold. The case's
 records are still written and judged. ``eco/trial/case_misses.txt`` lists
 this one problem, and any other problem of the generator fails the target.
+
+Derivative with a 128-word queue
+--------------------------------
+
+The derivative must give release 2.1's link records in the same enabled
+cycles, so 2.1's RTL is its reference. The locked bench runs on the
+derivative's RTL at eight and four lanes (``make bench PRODUCT=q128``,
+``make bench-lanes4 PRODUCT=q128``) and gives 2.1's figures in every run:
+latency 18 cycles at eight lanes and 22 at four, and the same event lengths.
+The sign-off command runs the bench, coverage and mutants on it as on 2.1.
+
+The locked cases never discard an event while part of it still waits in 2.1's
+skid, since the model flags a queue near full after a discard. Two own checks
+cover that regime, and neither needs the model:
+
+* ``make trace-compare`` runs an own harness (``checks/trace/trace_tb.sv``)
+  that drives a case exactly as the locked bench does and writes each link
+  record with its enabled cycle, and the queue's fill counters at the end. It
+  compares the derivative's traces with 2.1's, which ``make traces``
+  generated once from ``rtl/`` and which are committed in ``tests/traces``,
+  for all twelve bench runs and six own cases, at eight and four lanes. When
+  the traces are generated, the locked runs' records must equal the cases'
+  expected records, so the harness counts enabled cycles as the bench does.
+  ``make trace-compare-fault`` shows it failing on a trace whose cycles are
+  shifted by one.
+* ``tests/unit/queue_compare_check.py`` drives 2.1's queue and the
+  derivative's side by side with the same random stimulus, within the rules
+  by which the fetch issues, discards and releases, and compares every output
+  in every cycle, for 150,000 enabled steps at each of six seeds.
+
+================================  =============================================================
+own case                          what it reaches on 2.1 (eight lanes)
+================================  =============================================================
+``discard_big``                   an event of 124 tracks whose cluster event is lost, discarded
+                                  while 128 are held, 63 discard steps with words in the skid
+``discard_pair``                  events of 70 and 58 tracks discarded back to back at 128 held
+``discard_open``                  an open event of 118 tracks discarded
+``discard_open_small``            an open event of a few tracks discarded
+``discard_open_step``             the last track one cycle before the lost close
+``discard_open_flag``             the same, with the next events one or two cycles apart
+================================  =============================================================
+
+A run with stalls (one in eight, seed 3) repeats all six. The target fails
+when a case misses its regime by the counters of the 2.1 trace. Two of our
+own changes of 2.1's queue show why the cases are needed. Taking a discard's
+whole event at once passes every locked trace and fails only the own cases.
+Letting a new track be read one step earlier shows in the locked traces
+only through the fill counters. On the derivative, a copy whose discard takes
+the whole event fails the lockstep check at clock cycle 466 and the traces
+of the own cases.
+
+The derivative's RTL also asserts that the words between its ring pointers
+are the tracks held, which covers the wrap at 128, that nothing is written at
+128 held and that a track is dropped exactly then, and that neither shadow
+count passes 64. Each assertion fired on a copy of the RTL broken for it.
