@@ -15,6 +15,7 @@ PRODUCT_DIR = $(PROJECT_DIR)/build/q128
 PRODUCT_NAME = tklink-q128
 QUEUE_MACRO = fakeregfile_128x64
 QUEUE_PIN_COLUMN = 0.15
+PIN_PLACES = $(PROJECT_DIR)/q128/pin_places.tcl
 PRODUCT_RTL_DIR = $(PRODUCT_DIR)/rtl
 DESIGN_FILES = $(PROJECT_DIR)/design-q128.json $(PROJECT_DIR)/design-q128-1060.json
 RTL_DIR = $(PRODUCT_RTL_DIR)
@@ -76,7 +77,7 @@ FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 FLOORPLAN_INPUTS = $(FUNC_SDC) $(PROJECT_DIR)/flow/config.mk $(addprefix $(PROJECT_DIR)/flow/,\
     outline.tcl floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl power.tcl)
 PLACE_INPUTS = $(PROJECT_DIR)/flow/config.mk $(addprefix $(PROJECT_DIR)/flow/,\
-    pins.tcl global_place.tcl scan_stitch.tcl buffer_walk.tcl spares.tcl repair.tcl place_report.tcl)
+    pins.tcl global_place.tcl scan_stitch.tcl buffer_walk.tcl spares.tcl repair.tcl place_report.tcl) $(PIN_PLACES)
 
 .PHONY: synth floorplan place picture
 
@@ -99,7 +100,7 @@ $(NETLIST): $(RTL) $(FUNC_SDC) $(PROJECT_DIR)/tools/synth.tcl
 FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
     O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) QUEUE_MACRO=$(QUEUE_MACRO) QUEUE_PIN_COLUMN=$(QUEUE_PIN_COLUMN) \
+    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(BUILD_DIR) QUEUE_MACRO=$(QUEUE_MACRO) QUEUE_PIN_COLUMN=$(QUEUE_PIN_COLUMN) PIN_PLACES=$(PIN_PLACES) \
     SYNTH_NETLIST_FILES=$(NETLIST) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LAYOUT_VARS)
 
 stage_def = STAGE_DB=$(RESULTS_DIR)/$(1).odb STAGE_DEF=$(RESULTS_DIR)/$(1).def \

@@ -15,6 +15,7 @@ export CORNER = WC
 MACRO_VIEWS = $(FLOW_HOME)/platforms/asap7
 export QUEUE_MACRO ?= fakeregfile_64x64
 export QUEUE_PIN_COLUMN ?=
+export PIN_PLACES ?=
 export ADDITIONAL_LEFS = $(MACRO_VIEWS)/lef/fakeram_256x128.lef $(MACRO_VIEWS)/lef/$(QUEUE_MACRO).lef
 export ADDITIONAL_LIBS = $(MACRO_VIEWS)/lib/NLDM/fakeram_256x128.lib $(MACRO_VIEWS)/lib/NLDM/$(QUEUE_MACRO).lib
 export GDS_ALLOW_EMPTY = fake.*
