@@ -33,6 +33,40 @@ tklink-1200,setup_slack_ns,0.0201
 tklink-1200,synth_cells,40298
 tklink-1200,timed_endpoints,62066
 tklink-1200,wire_length_um,387853
+tklink-q128,bench_event_cycles,274
+tklink-q128,bench_lanes,8
+tklink-q128,bench_latency_cycles,18
+tklink-q128,cell_area_um2,6382
+tklink-q128,core_area_um2,23859.1
+tklink-q128,die_area_um2,32120.4
+tklink-q128,excepted_endpoints,4
+tklink-q128,exceptions,5
+tklink-q128,hold_slack_ns,0.009544
+tklink-q128,latency_beyond_beats,14
+tklink-q128,max_delays_ns,0.3
+tklink-q128,period_ns,0.943
+tklink-q128,power_mw,41.8736
+tklink-q128,setup_slack_ns,0.133074
+tklink-q128,synth_cells,34035
+tklink-q128,timed_endpoints,41988
+tklink-q128,wire_length_um,331718
+tklink-q128-1200,bench_event_cycles,274
+tklink-q128-1200,bench_lanes,8
+tklink-q128-1200,bench_latency_cycles,18
+tklink-q128-1200,cell_area_um2,6382
+tklink-q128-1200,core_area_um2,23859.1
+tklink-q128-1200,die_area_um2,32120.4
+tklink-q128-1200,excepted_endpoints,4
+tklink-q128-1200,exceptions,5
+tklink-q128-1200,hold_slack_ns,0.009544
+tklink-q128-1200,latency_beyond_beats,14
+tklink-q128-1200,max_delays_ns,0.3
+tklink-q128-1200,period_ns,0.833
+tklink-q128-1200,power_mw,47.2988
+tklink-q128-1200,setup_slack_ns,0.023074
+tklink-q128-1200,synth_cells,34035
+tklink-q128-1200,timed_endpoints,41988
+tklink-q128-1200,wire_length_um,331718
 tklink-trial,bench_event_cycles,274
 tklink-trial,bench_lanes,8
 tklink-trial,bench_latency_cycles,18

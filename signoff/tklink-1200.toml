@@ -1,5 +1,5 @@
 # Sign-off of the 1.2 GHz grade (833 ps), for which the layout is built
-include = ["signoff/tklink-1200.limits.toml", "signoff/tklink-block.toml"]
+include = ["signoff/tklink-1200.limits.toml", "signoff/tklink-block.toml", "signoff/queue-64x64.toml"]
 name = "tklink-1200"
 design = "design.json"
 

@@ -1,14 +1,10 @@
 # Settings that every sign-off configuration of the block shares: both speed grades and the trial
 
-# Kit macros with the project's own simulation models: the kit's 256x128 model ORs writes into
-# the array and the 64x64 model has other ports than its LEF and Liberty.
+# The banks' SRAMs with the project's own simulation model, since the kit's model ORs writes into the
+# array. Each product's track queue has a file of its own.
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["sim/fakeregfile_64x64.v"]
 
 # Scan ports in shift mode: the tester's budget is 30% of the 10 ns shift period on both sides.
 [[timing.port]]

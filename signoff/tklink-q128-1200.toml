@@ -1,5 +1,5 @@
 # Sign-off of the derivative with the 128-word queue at the 1.2 GHz grade (833 ps), for which its layout is built
-include = ["signoff/tklink-q128-1200.limits.toml", "signoff/tklink-block.toml", "signoff/tklink-q128-macro.toml"]
+include = ["signoff/tklink-q128-1200.limits.toml", "signoff/tklink-block.toml", "signoff/queue-128x64.toml"]
 name = "tklink-q128-1200"
 design = "design-q128.json"
 

@@ -1,5 +1,5 @@
 # Sign-off of the derivative with the 128-word queue at the 1.06 GHz grade (943 ps)
-include = ["signoff/tklink-q128.limits.toml", "signoff/tklink-block.toml", "signoff/tklink-q128-macro.toml"]
+include = ["signoff/tklink-q128.limits.toml", "signoff/tklink-block.toml", "signoff/queue-128x64.toml"]
 design = "design-q128-1060.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Sign-off of the 1.06 GHz grade (943 ps)
-include = ["signoff/tklink.limits.toml", "signoff/tklink-block.toml"]
+include = ["signoff/tklink.limits.toml", "signoff/tklink-block.toml", "signoff/queue-64x64.toml"]
 design = "design-1060.json"
 
 [files]

@@ -1,5 +1,5 @@
 # Trial change of function for the metal-only ECO stage, judged against the 1.2 GHz grade's limits
-include = ["signoff/tklink-1200.limits.toml", "signoff/tklink-block.toml"]
+include = ["signoff/tklink-1200.limits.toml", "signoff/tklink-block.toml", "signoff/queue-64x64.toml"]
 name = "tklink-trial"
 design = "eco/trial/design.json"
 
