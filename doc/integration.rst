@@ -259,3 +259,51 @@ The plan's Power section splits these figures by group and by unit. Glitch
 power is left out, since the activity comes from a simulation without cell
 delays. The SRAM share is an estimate, and the SRAMs' leakage at SS is not
 known, since their views are typical only.
+
+Derivative with a 128-word queue
+--------------------------------
+
+``tklink-q128`` is the same block with its track queue in one
+``fakeregfile_128x64`` instead of the 64x64 register file and the skid of
+flip-flops ahead of it. It drops into release 2.1's place without a change at
+the top:
+
+* The outline, every pin with its layer and shape, the keep-out, the
+  corridor and the M9 supply straps are 2.1's. ``make lef-compare`` holds the
+  derivative's abstract to 2.1's, outline and pins exactly.
+* The function is 2.1's, cycle for cycle: every link record comes in the same
+  enabled cycle (design verification, Derivative with a 128-word queue).
+* The port budgets, both speed grades and the views are as above, written by
+  ``make views PRODUCT=q128`` into ``build/q128/flow/views``.
+
+What differs is inside:
+
+=================================  =======================  ========================
+figure                             release 2.1              derivative
+=================================  =======================  ========================
+track queue macro                  ``fakeregfile_64x64``    ``fakeregfile_128x64``
+scan chains                        1,473 and 1,474          975 and 976
+shift cycles to load every chain   1,474                    976
+mean clock arrival at SS, FF       259.6, 158.6 ps          233.4, 140.9 ps
+latest clock arrival at SS, FF     276.2, 175.1 ps          245.6, 148.9 ps
+static IR drop at 1.2 GHz          0.64%, 0.70%             0.72%, 0.78%
+static IR drop at 1.06 GHz         0.57%, 0.62%             0.64%, 0.69%
+power at 1.2 GHz, 1.06 GHz         47.3, 41.9 mW            47.3, 41.9 mW
+spare cell groups                  44                       37
+=================================  =======================  ========================
+
+The derivative's figures come from run 025. The chains keep their pins, the
+shift clock and the shift constraints, but they are shorter, so a pattern
+loads in 976 shift cycles, and patterns must be generated from the
+derivative's netlist and scan definition. The clock arrives about 26 ps
+earlier at SS, which the top's tree takes from the derivative's timing
+models, as for any block. The IR figures count 2.04 mW for the register file
+at 1.2 GHz and 1.80 mW at 1.06 GHz, the specification's 64x64 power scaled by
+the macros' areas, and are estimates. So the top keeps 2.22% of the 3% for
+its own grid in the faster grade when it places the derivative. The power
+is 2.1's within 0.05 mW because the larger assumed macro power and the
+smaller standard-cell power nearly cancel. Metal-only fixes of derivative parts
+are built from the derivative's release commit, whose ``eco/q128.sha256``
+names the routed DEF. The metal-only trial was not repeated on the
+derivative.
+

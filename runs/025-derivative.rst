@@ -79,19 +79,18 @@ tree met them. The layout routed clean, and its abstract equals 2.1's:
    LEF compare: PASS
    caught moved_pin: FAIL pin lnk_data[0] has 1 shapes not in the reference and lacks 1, first M4 (211.974, 37.48, 212.058, 37.504)
 
-========================  ==================  ==================
-figure                    release 2.1         derivative
-                          (run 023)           (run 025)
-========================  ==================  ==================
-flip-flops, chains        11,785, 1,473-1,474 7,807, 975-976
-placed cells with spares  46,653, 660 spares  40,754, 555 spares
-cell area                 8,242.9 um2         6,382.0 um2
-routed utilization        63.1%               57.3%
-hold and delay cells      1,882               2,643
-SLVT share                14.8%               17.8%
-global route              11 gcells           36 gcells
-detailed route            clean               clean
-========================  ==================  ==================
+==========================  ========================  ======================
+figure                      release 2.1 (run 023)     derivative (run 025)
+==========================  ========================  ======================
+flip-flops, chain lengths   11,785, 1,473 and 1,474   7,807, 975 and 976
+placed cells with spares    46,653, 660 spares        40,754, 555 spares
+cell area                   8,242.9 um2               6,382.0 um2
+routed utilization          63.1%                     57.3%
+hold and delay cells        1,882                     2,643
+SLVT share                  14.8%                     17.8%
+global route                11 gcells                 36 gcells
+detailed route              clean                     clean
+==========================  ========================  ======================
 
 The derivative's hold and delay cells are more than 2.1's although it has
 two thirds of the flip-flops. After global routing the repair padded 168
