@@ -1083,20 +1083,20 @@ Expected figures
 The skid's 64 words of 62 bits are 3,968 flip-flops, and its pointers 19
 more. The queue's synthesized cells fall from about 6,600 to a few hundred.
 
-==============================  ================  ========================
-figure                          release 2.1       derivative, expected
-==============================  ================  ========================
-flip-flops                      11,785            7,800 to 7,900
-scan chain length               1,473 and 1,474   about 980
-synthesized cells at 833 ps     40,298            about 34,300
-placed cells with spares        46,653            about 40,000
-cell area                       8,242.9 um2       1,500 to 1,700 um2 less
-hold and delay cells            1,882             fewer, about with the flip-flops
-routed utilization              63.1%             about 58%
-congested gcells, global route  11                about as many
-SRAM power added at 1.06 GHz    29.50 mW          29.80 mW
-SRAM power added at 1.2 GHz     33.46 mW          33.80 mW
-==============================  ================  ========================
+==============================  ================  ========================  ==========================
+figure                          release 2.1       derivative, expected      derivative, run 025
+==============================  ================  ========================  ==========================
+flip-flops                      11,785            7,800 to 7,900            7,807
+scan chain length               1,473 and 1,474   about 980                 975 and 976
+synthesized cells at 833 ps     40,298            about 34,300              34,035
+placed cells with spares        46,653            about 40,000              40,754
+cell area                       8,242.9 um2       1,500 to 1,700 um2 less   6,382.0 um2, 1,860.9 less
+hold and delay cells            1,882             fewer                     2,643
+routed utilization              63.1%             about 58%                 57.3%
+congested gcells, global route  11                about as many             36
+SRAM power added at 1.06 GHz    29.50 mW          29.80 mW                  29.80 mW
+SRAM power added at 1.2 GHz     33.46 mW          33.80 mW                  33.80 mW
+==============================  ================  ========================  ==========================
 
 The standard cells should draw less, because the skid's flip-flops, clock
 gates and read multiplexer go. The power that the sign-off command adds for
@@ -1104,3 +1104,18 @@ the SRAMs rises by 0.30 mW at 1.06 GHz, since the limits give the 128x64
 1.80 mW, the 64x64's 1.5 mW scaled by the macros' areas, for want of a
 measured figure. A figure far from this table is explained by unit with
 ``make unit-area``.
+
+Run 025 met the expected figures but three. The cell area fell by 1,860.9
+um2, more than expected: synthesis gives 1,490.4 um2 less, and the layout
+added 370.5 um2 less to the smaller netlist than to 2.1's. The hold and
+delay cells rose to 2,643. After global routing the repair padded 168
+endpoints with 1,990 cells, and most of the cells feed D pins of the settings
+unit, whose copies load their snapshots from register to register. We have
+not traced why these paths came out shorter against their clocks once
+routed than the tree stage estimated. Global routing leaves 36 congested gcells, south-west of the keep-out
+where a lane stands under it beside the bank writer. The standard cells draw
+0.35 mW less than 2.1's at 1.06 GHz and 0.38 mW less at 1.2 GHz, and the
+SRAM power added rises by 0.30 and 0.34 mW, so the totals are 2.1's within
+0.05 mW. The skew at sign-off is 23.0 ps and the plan's own measure 20.7 ps,
+within the 30 ps budget, and the mean arrival 232 ps.
+
