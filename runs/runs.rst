@@ -45,4 +45,9 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 023  eb2d7b1, 2.1 at 833 ps     sign-off    +20.1   0       9.5 / 7.0      11        0    8,242.9   46,653
 023  eb2d7b1, 2.1 at 943 ps     sign-off    +130.1  0       9.5 / 7.0      11        0    8,242.9   46,653
 024  bf7090a, trial on 2.1      sign-off    +20.1   0       9.7 / 7.6      n/a       0    8,242.9   46,653
+025  6afcd3f, q128 first        route       n/a     n/a     n/a            42        27   n/a       n/a
+025  e26df26, q128 pin column   GDS         +13.5   0       26.5 / 9.0     27        0    6,405.1   40,849
+025  0242549, q128 2.1's pins   GDS         +18.0   0       28.2 / 10.0    36        0    6,382.0   40,754
+025  0242549, q128 at 833 ps    sign-off    +23.1   0       27.2 / 9.5     36        0    6,382.0   40,754
+025  0242549, q128 at 943 ps    sign-off    +133.1  0       27.2 / 9.5     36        0    6,382.0   40,754
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
