@@ -18,5 +18,9 @@ LAYOUT_VARS = OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(TOOL_THREADS)
 # Simulation: the bench is compiled by poppy's Verilator-compatible front end.
 BENCH_COMPILE = poppy verilate
 
+# The trace harness is compiled with the bench's options, and is given its top module after them.
+TRACE_COMPILE = $(BENCH_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+    --top-module
+
 # Clock tree: the router's own tree builder takes a skew bound, which it would otherwise spend on timing.
 export CTS_SKEW_ARGS = -max_skew 10
