@@ -1,17 +1,4 @@
-"""Runs the trace harness (checks/trace/trace_tb.sv) for every locked bench run and every own case at one lane
-count, and writes or compares the traces.
-
-Each run is given as in tb/bench.mk's BENCH_RUNS: cases separated by commas, then plusargs after colons, such
-as workload:stall=8:seed=1. The locked runs read tests/cases, the own runs (OWN_RUNS in trace_cases.py) read
-the folder that trace_cases.py wrote. A run's trace goes to OUT/l<LANES>/<label>.trace, its first line
-naming this generator, the RTL folder and the run.
-
-With --ref, each trace is compared with REF/l<LANES>/<label>.trace, lines starting with '#' aside, and the
-first differing line is named. Without it the traces are the reference: the locked cases' records must then
-equal their expected records (tests/cases/*/expect_l<LANES>.hex, positions where they are checked), which
-shows that the harness counts enabled cycles as the locked bench does. In both modes each own case's counters
-in the reference are printed and must show the queue regime that REGIMES in trace_cases.py asks of it.
-"""
+"""Writes the trace harness's traces at one lane count, or compares them with reference traces."""
 
 import argparse
 import concurrent.futures
@@ -36,6 +23,8 @@ OWN_CASES = list(REGIMES)
 OWN_RUNS = OWN_CASES + [",".join(OWN_CASES) + ":stall=8:seed=3"]
 
 
+# A run is given as in BENCH_RUNS, with cases separated by commas and then plusargs after colons
+# (workload:stall=8:seed=1)
 def label(run):
     cases, _, args = run.partition(":")
     names = cases.split(",")
@@ -112,7 +101,7 @@ def run_one(binary, run, cases_root, out, log):
 
 
 def compare(ref_path, got_path):
-    """None when equal, else a line naming the first difference."""
+    """None when equal, else a line naming the first difference. Lines starting with '#' are left aside."""
     ref = body(ref_path)
     got = body(got_path)
     case = "?"
@@ -140,7 +129,9 @@ def expected_records(case, lanes):
 
 
 def check_expected(cases, lanes):
-    """Problems of the locked cases' records against their expected records."""
+    """Problems of the locked cases' records against their expected records, checked when the traces are
+    written. Equal records at the checked positions show that the harness counts enabled cycles as the
+    locked bench does."""
     problems = []
     for name, case in cases.items():
         expected = expected_records(name, lanes)
@@ -248,7 +239,7 @@ def main():
                 continue
             print(f"WROTE {tag}: {len(cases)} case{'s' if len(cases) > 1 else ''}, {records} records"
                   f"{'' if own else ', equal to the expected records'}")
-        # The regime of each own case, from the reference
+        # Regime of each own case by the reference's counters, with or without --ref
         if own and ":" not in run:
             for case_name, case in ref_cases.items():
                 about, reached = REGIMES[case_name]

@@ -5,14 +5,13 @@ TRACE_DIR ?= $(PROJECT_DIR)/build/trace
 TRACE_REF_DIR = $(PROJECT_DIR)/tests/traces
 TRACE_RELEASE_RTL = $(PROJECT_DIR)/rtl
 TRACE_SCRIPT = python3 $(PROJECT_DIR)/checks/trace/make_traces.py
-TRACE_VERILATE = $(BENCH_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
-    --top-module tklink_trace_tb
+TRACE_VERILATE = $(TRACE_COMPILE) tklink_trace_tb
 TRACE_FAULT_RUN = workload
 # The derivative's folder is assembled by its rule in flow/Makefile
 TRACE_RTL_PREREQ ?= $(if $(filter $(PROJECT_DIR)/build/q128/rtl,$(TRACE_RTL_DIR)),$(PROJECT_DIR)/build/q128/rtl/.done)
 
-# Arguments: the RTL folder, the lane count and the build folder. The package comes first, at four lanes
-# with LANES set to 4 as tb/bench.mk does. One shell command, which fails when the build does.
+# Harness build. Arguments: RTL folder, lane count, build folder. The package is compiled first, with
+# LANES set to the lane count as tb/bench.mk does. The whole is one shell command that fails with the build.
 trace_build = { test -f $(1)/tkl_pkg.sv || { echo "FAIL no RTL folder at $(1) (no tkl_pkg.sv)"; false; }; } && \
     rm -rf $(3) && mkdir -p $(3) && \
     sed "s/\(localparam int LANES *= *\)8 *;/\1$(2);/" $(1)/tkl_pkg.sv > $(3)/tkl_pkg.sv && \
@@ -23,7 +22,7 @@ trace_build = { test -f $(1)/tkl_pkg.sv || { echo "FAIL no RTL folder at $(1) (n
       || { tail -n 20 $(3)/build.log; echo "FAIL the harness does not build on $(1) at $(2) lanes"; false; }; } && \
     echo "built the harness on $(1) at $(2) lanes"
 
-# Arguments: the RTL folder, the lane count, the build folder, the traces' folder and further options
+# Harness runs. Arguments: RTL folder, lane count, build folder, trace folder, further options
 trace_runs = $(TRACE_SCRIPT) --lanes $(2) --bin $(3)/obj/Vtklink_trace_tb --rtl $(1) --runs "$(BENCH_RUNS)" \
     --own-cases $(TRACE_DIR)/cases --out $(4) --work $(3) $(5)
 

@@ -1,32 +1,4 @@
-"""Own cases for the trace comparison: the queue regimes that the locked cases avoid.
-
-Writes, for each case, a folder with stim.hex and info.hex in the locked format (tests/cases/*) into --out.
-info.hex gives 0 expected records: the trace harness then reads no expected file and drains the locked
-bench's minimum of 1,100 lines. The stimulus is deterministic.
-
-Every case starts with the reset of the locked cases (6 lines low, 8 high) and a small event 1 that is scored
-normally. Event 2's cluster boundary never comes, so the cluster stream closes its event 1 as lost 9 cycles
-after track boundary 2, and opens no event. The regime follows, and a full event and a closing boundary end
-the case. Events come closer together than the contract allows, so that the queue's regime decides when
-later events are scored.
-
-  discard_big     track event 2 has 124 tracks. Track boundary 3 closes it and a full event 3 follows at
-                  once, so 128 tracks are held when cluster boundary 3 opens the cluster stream's event 3:
-                  event 2, behind it, is discarded with 64 tracks in the skid. Boundaries 4 follow 40
-                  cycles after 3, so event 3 is scored as soon as the discard ends.
-  discard_pair    track events 2 (70 tracks) and 3 (58 tracks) both lose their cluster boundaries. Cluster
-                  boundary 4 makes both behind, so they are discarded back to back, each with skid words.
-  discard_open    track event 2 (111 tracks) is still open when cluster boundary 3 comes without a track
-                  partner: event 2 is discarded while open and while tracks still arrive, with skid words,
-                  and is closed as lost 9 cycles later.
-  discard_open_small  the same with 20 tracks, one every 5 cycles, so the ring alone holds them.
-  discard_open_step, discard_open_flag
-                  an open event discarded whose last track comes in the cycle before its lost close, with
-                  the next events a cycle or two apart, so that a release of the discard one cycle early
-                  or late moves event 4's record (step) or flags it differently (flag).
-
-The regime that each case must reach is given by REGIMES, as conditions on the harness's counters.
-"""
+"""Own cases for the trace comparison, in the queue regimes that the locked cases avoid."""
 
 import argparse
 import os
@@ -123,8 +95,9 @@ class Traffic:
 
 
 def opening(traffic):
-    """Event 1 with 8 tracks, scored normally once track boundary 2 comes in cycle 540 without a cluster
-    partner, so that the cluster stream closes event 1 as lost in 549 and opens none."""
+    """Event 1 with 8 tracks after the reset of the locked cases. It is scored normally once track boundary 2
+    comes in cycle 540 without a cluster partner, and the cluster stream then closes event 1 as lost in 549
+    and opens none. Every case starts this way."""
     traffic.track_boundary(1, 0)
     traffic.event_clusters(1, 2)
     traffic.event_tracks(1, 4, 8, step=4)
@@ -143,12 +116,15 @@ def closing(traffic, number, at):
 
 
 def discard_big():
+    """Event 2 (124 tracks) is closed by track boundary 3 and a full event 3 follows at once, so 128 tracks
+    are held when cluster boundary 3 opens the cluster stream's event 3. Event 2, behind it, is discarded
+    with 64 tracks in the skid. Boundaries 4 come 40 cycles after 3 to have event 3 scored as soon as the
+    discard ends."""
     traffic = Traffic(11)
     at = opening(traffic)
     traffic.event_tracks(2, at, 124)
     t1 = at + 124
-    # Track boundary 3 closes event 2 and its full event follows at once; cluster boundary 3, its partner
-    # 6 cycles later, opens the cluster event that event 2 is behind.
+    # Cluster boundary 3 comes 6 cycles after its track partner
     traffic.track_boundary(3, t1)
     traffic.event_tracks(3, t1 + 1, 39)
     traffic.event_clusters(3, t1 + 6)
@@ -160,11 +136,13 @@ def discard_big():
 
 
 def discard_pair():
+    """Track events 2 (70 tracks) and 3 (58 tracks) both lose their cluster boundaries. Cluster boundary 4
+    puts both behind, and they are discarded back to back, each with words in the skid."""
     traffic = Traffic(12)
     at = opening(traffic)
     traffic.event_tracks(2, at, 70)
     t1 = at + 70
-    # Track boundary 3 has no cluster partner either; the cluster stream has no open event to close.
+    # Track boundary 3 has no cluster partner either, and the cluster stream has no open event to close
     traffic.track_boundary(3, t1)
     traffic.event_tracks(3, t1 + 1, 58)
     t2 = t1 + 70
@@ -179,6 +157,9 @@ def discard_pair():
 
 
 def discard_open(count=111, step=1, name_seed=13):
+    """Track event 2 is still open when cluster boundary 3 comes without a track partner. It is discarded
+    while open and while its tracks still arrive, with words in the skid, and is closed as lost 9 cycles
+    later."""
     traffic = Traffic(name_seed)
     at = opening(traffic)
     traffic.event_tracks(2, at, count, step)
@@ -199,6 +180,7 @@ def discard_open(count=111, step=1, name_seed=13):
 
 
 def discard_open_small():
+    """As discard_open with 20 tracks, one every 5 cycles, so the ring alone holds them."""
     return discard_open(count=20, step=5, name_seed=14)
 
 
@@ -208,7 +190,8 @@ def discard_open_edge(cluster_five, seed):
     cycle or two apart: track boundaries 3 (with the lost close) and 4 open the empty event 3 and the
     one-track event 4, track boundary 5 closes event 4, and cluster boundaries 4 and `cluster_five` close
     cluster events 3 and 4. Whether cluster event 3 is paired or replaced, and when event 4 is scored, then
-    hangs on the cycle of that release."""
+    hangs on the cycle of that release. A release one cycle early or late moves event 4's record (step) or
+    flags it differently (flag)."""
     traffic = Traffic(seed)
     at = opening(traffic)
     traffic.event_tracks(2, at, 20, 5)
@@ -233,6 +216,8 @@ def discard_open_flag():
     return discard_open_edge(13, 14)
 
 
+# Events come closer together than the contract allows, so the queue's regime decides when later events are
+# scored. Each case ends with a full event and its closing boundaries.
 CASES = {
     "discard_big": discard_big,
     "discard_pair": discard_pair,
@@ -242,8 +227,8 @@ CASES = {
     "discard_open_flag": discard_open_flag,
 }
 
-# Conditions on the counters of the harness (checks/trace/trace_tb.sv), which each lane count's run of the
-# case must meet on release 2.1
+# Regime of each case, as a condition on the harness's counters that release 2.1's trace must meet at both
+# lane counts
 REGIMES = {
     "discard_big": ("a discard while the skid holds words, with 128 tracks held and the skid full",
                     lambda c: c["held_max"] == 128 and c["skid_max"] == 64 and c["discard_skid"] > 0
@@ -270,10 +255,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--out", required=True, help="folder for the case folders")
     args = parser.parse_args()
+    # Case folders in the format of tests/cases
     for name, build in CASES.items():
         lines = build().lines()
         folder = os.path.join(args.out, name)
         os.makedirs(folder, exist_ok=True)
+        # No expected records, so the harness reads no expected file and drains the minimum 1,100 lines
         write(os.path.join(folder, "info.hex"), [f"{len(lines):08x}", f"{0:08x}"])
         write(os.path.join(folder, "stim.hex"),
               [f"{r << 3 | a << 2 | tv << 1 | cv:x}{t:016x}{c:016x}" for r, a, tv, cv, t, c in lines])

@@ -1,21 +1,6 @@
 `timescale 1ns/1ps
 
-// Trace harness: drives a case's stimulus into tklink exactly as tb/tklink_tb.sv does for one run (the same
-// reset lines, the same random stalls from +stall and +seed, the same drain and clock period), and writes to
-// +trace=FILE one line per link record: the enabled-cycle index at which lnk_valid shows it, as the locked
-// bench counts it, and the record in hex. Each case of the run ends with a line of queue counters, read by
-// hierarchical reference, that show which queue regime it reached. Anything the locked bench would call an
-// output error is written as a line starting with '!', so that it shows in a comparison.
-//
-// Lines of a trace:
-//   case NAME lanes L stall S seed D period P
-//   POS RECORD                         one per record, POS decimal, RECORD 24 hex digits
-//   ! TEXT                             output anomaly
-//   counters NAME held_max .. skid_max .. ring_max .. discard_skid .. open_discard .. discards .. discard_b2b .. drops ..
-//   end NAME records N enabled E clocks C
-//
-// An expected-record file is read only to size the drain as the locked bench does. A case whose info.hex
-// gives 0 records has none, and drains DRAIN_MIN lines.
+// Link records and enabled cycles of one run, driven as the locked bench drives it
 module tklink_trace_tb;
 
   localparam int LANES = tkl_pkg::LANES;
@@ -55,7 +40,7 @@ module tklink_trace_tb;
     .scan_out  (scan_out)
   );
 
-  // Case files, one bit wider than their lines as in the locked bench
+  // Case files, one bit wider than their lines to mark lines not read
   logic [35:0]  info_words   [0:3];
   logic [135:0] stim_words   [0:STIM_MAX-1];
   logic [163:0] expect_words [0:RECORD_MAX-1];
@@ -114,13 +99,15 @@ module tklink_trace_tb;
     return random_state;
   endfunction
 
+  // Anything the locked bench would call an output error goes into the trace as a '!' line, so that a
+  // comparison shows it.
   function void note(string text);
     anomalies++;
     if (anomalies <= 64)
       $fdisplay(trace_fd, "! %s", text);
   endfunction
 
-  // Loading. Unlike the locked bench, 0 expected records is allowed, and then no expected file is read.
+  // Case loading. Unlike the locked bench, this accepts 0 expected records and then reads no expected file.
   function bit load_case();
     string path;
 
@@ -166,7 +153,7 @@ module tklink_trace_tb;
     return 1'b1;
   endfunction
 
-  // Outputs, once per clock cycle, judged as the locked bench judges them
+  // Output checks, as in the locked bench
   task automatic check_outputs();
     logic reset_now;
 
@@ -190,6 +177,7 @@ module tklink_trace_tb;
         if (transfer_valid)
           note($sformatf("lnk_valid high in the transfer cycles of enabled cycles %0d and %0d",
                          enabled_previous - 1, enabled_previous));
+        // Enabled cycle as the locked bench counts it, then the record
         records_seen++;
         $fdisplay(trace_fd, "%0d %h", enabled_previous, lnk_data);
       end
@@ -207,8 +195,8 @@ module tklink_trace_tb;
     reset_previous = reset_now;
   endtask
 
-  // Queue counters. Every signal read here comes from registers, so at the falling edge it is settled and
-  // holds what the queue acts on at the next rising edge, which it does when its enable copy is high.
+  // Queue regime counters. Every signal read here comes from registers, so at the falling edge it has
+  // settled and holds what the queue acts on at the next rising edge when its enable copy is high.
   always @(negedge core_clk) begin
     if (counting && dut.u_queue.adv === 1'b1 && dut.u_queue.rst === 1'b0) begin
       if (int'(dut.u_queue.held) > held_max)
@@ -223,7 +211,7 @@ module tklink_trace_tb;
         open_discard++;
       if (dut.u_queue.drop)
         drops++;
-      // A discard that starts after the one before released its event, with no track read between
+      // Back-to-back discard, no track read since the last release by a discard
       if (dut.u_queue.discard && !discard_last && released_by_discard)
         discard_b2b++;
       if (dut.u_queue.issue)
@@ -334,7 +322,8 @@ module tklink_trace_tb;
     $fdisplay(trace_fd, "case %s lanes %0d stall %0d seed %0d period %0d", name, LANES, stall_period, seed,
               period_ps);
 
-    // The drain of the locked bench
+    // Drain, as in the locked bench. Expected records only size it, and a case without them drains
+    // DRAIN_MIN lines.
     stim_enabled = 0;
     for (int i = 0; i < stim_count; i++)
       stim_enabled += int'(stim_words[i][130]);

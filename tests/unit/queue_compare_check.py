@@ -1,12 +1,4 @@
-"""Lockstep check of the derivative's track queue (q128/rtl) against release 2.1's (rtl/).
-
-Both queues are named tkl_track_queue, so renamed copies go under --out: tkl_track_queue_r21 and
-tkl_track_queue_q128. tkl_queue_compare_tb.sv beside this script drives both with the same random legal
-stimulus (the track inputs as tkl_ports makes them, issue, discard and head_release as tkl_fetch asserts them)
-and fails on the first clock cycle in which any output differs. Several seeds run, each biased towards a full
-queue (128 held) and discards with words in 2.1's skid. The regime counters of each seed are printed, and the
-check fails when the seeds together do not reach every regime it is meant to cover.
-"""
+"""Lockstep check of the derivative's track queue (q128/rtl) against release 2.1's (rtl/)."""
 import argparse
 import os
 import re
@@ -33,7 +25,7 @@ REGIMES = [
 
 
 def renamed(source, target, name):
-    """A copy of `source` whose module tkl_track_queue is called `name`."""
+    """A copy of `source` whose module tkl_track_queue is called `name`, since both queues have that name."""
     with open(source) as f:
         text = f.read()
     text, count = re.subn(r"\bmodule\s+tkl_track_queue\b", f"module {name}", text)
@@ -46,7 +38,7 @@ def renamed(source, target, name):
 
 def sources(release, derivative, out):
     """Release 2.1's queue with its register file wrapper, the derivative's queue with the other files of its
-    folder, the shared package and clock gate, and the macro models. A file that both folders hold but the
+    folder, the common package and clock gate, and the macro models. A file that both folders hold but the
     queue must be identical in both."""
     files = [os.path.join(release, "tkl_pkg.sv"), os.path.join(release, "tkl_clock_gate.sv"),
              os.path.join(release, "tkl_rf_64x64.sv")]

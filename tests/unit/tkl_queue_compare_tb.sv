@@ -1,21 +1,4 @@
-// Lockstep bench of two track queues: release 2.1's (tkl_track_queue_r21) and the derivative's
-// (tkl_track_queue_q128), renamed copies made by queue_compare_check.py. Both take the same random legal
-// stimulus, and every output is compared in every clock cycle; the first difference ends the run.
-//
-// The track inputs follow tkl_ports: tracks and boundaries only in enabled cycles, never in one cycle,
-// tracks only after a boundary and not from a lost boundary (trk_cut) until the next boundary, and trk_cut a
-// one-step pulse at least 9 steps after the one before, which may meet a boundary. The fetch requests
-// follow tkl_fetch, driven from release 2.1's outputs: from IDLE the fetch pairs a closed head event (SCORE)
-// or discards any head event, open or closed (DISCARD); in SCORE it issues when head_avail and at least
-// BEATS steps after its last issue (+beats, 4 for odd seeds and 8 for even ones, as at eight and four lanes), unless the settings copy blocks it; discard is high through DISCARD;
-// head_release ends either state once the head is closed and empty. Enable is low in reset and in the
-// cycle after, as the port registers make it.
-//
-// The stimulus runs in phases that bias it: filling the queue while the fetch waits, discarding as soon as
-// a head event exists, scoring, and a mix, with events of up to 200 tracks.
-//
-// read_word is compared in the cycles in which the fetch takes it (after an issue, up to the next enabled
-// step); elsewhere it is unused, and differences there are only counted.
+// Lockstep bench of release 2.1's track queue and the derivative's, as renamed copies
 `timescale 1ns/1ps
 
 module tkl_queue_compare_tb;
@@ -117,7 +100,7 @@ module tkl_queue_compare_tb;
   bit released_by_discard;
   int full_steps;
 
-  // History of the last steps, for the report of a difference
+  // Recent cycles for a failure report
   string history [$];
 
   function logic [63:0] next_random();
@@ -135,12 +118,14 @@ module tkl_queue_compare_tb;
     return pick(1000) < per_thousand;
   endfunction
 
+  // Phases bias the stimulus towards filling the queue while the fetch waits, discarding as soon as a head
+  // event exists, scoring, or a mix. Events have up to 200 tracks.
   function void new_phase();
     phase = phase_t'(pick(4));
     phase_left = 100 + pick(900);
     case (phase)
       FILL: begin
-        // The fetch waits while tracks pour in: the queue fills to 128 and drops
+        // Fetch waits, queue fills to 128 and drops
         track_rate = 700 + pick(300);
         boundary_rate = 5 + pick(30);
         pair_rate = 0;
@@ -196,12 +181,14 @@ module tkl_queue_compare_tb;
     $finish;
   endtask
 
-  // Track inputs for the cycle, in an enabled cycle only
+  // Track inputs as tkl_ports makes them. Tracks and boundaries come only in enabled cycles and never
+  // together, and tracks only after a boundary and not after a lost boundary (trk_cut) until the next one.
+  // trk_cut is a one-step pulse at least 9 steps after the one before, and it may meet a boundary.
   task automatic drive_track();
     trk_track = 1'b0;
     trk_boundary = 1'b0;
     if (!adv) begin
-      // Port registers hold; trk_cut stays until the next enabled step
+      // Port registers hold, and trk_cut stays until the next enabled step
       return;
     end
     trk_cut = 1'b0;
@@ -236,7 +223,10 @@ module tkl_queue_compare_tb;
       synced = 1'b0;
   endtask
 
-  // Fetch requests for the cycle, from the fetch state and release 2.1's outputs
+  // Fetch requests as tkl_fetch makes them, from release 2.1's outputs. From IDLE the fetch pairs a closed
+  // head event (SCORE) or discards any head event, open or closed (DISCARD). In SCORE it issues when
+  // head_avail and at least BEATS steps after its last issue, unless the settings copy blocks it. discard is
+  // high through DISCARD, and head_release ends either state once the head is closed and empty.
   task automatic drive_fetch();
     issue = (state == SCORE) && r.head_avail && spacing == 0 && !blocked;
     discard = state == DISCARD;
@@ -296,6 +286,8 @@ module tkl_queue_compare_tb;
     discard_last = discard;
   endtask
 
+  // read_word is compared only in the cycles in which the fetch takes it (after an issue, up to the next
+  // enabled step). Elsewhere it is unused, and differences there are only counted.
   task automatic compare();
     if (r !== d)
       fail("an output other than read_word");
@@ -313,7 +305,7 @@ module tkl_queue_compare_tb;
       seed = 1;
     if (!$value$plusargs("steps=%d", steps))
       steps = 100000;
-    // Issues at least BEATS steps apart: 4 at eight lanes, 8 at four; odd seeds take eight lanes
+    // Issue spacing of 4 steps at eight lanes and 8 at four, with odd seeds at eight lanes
     if (!$value$plusargs("beats=%d", beats))
       beats = (seed % 2 == 1) ? 4 : 8;
     random_state = 64'h9E37_79B9_7F4A_7C15 * (64'(seed) + 64'd1);
@@ -369,8 +361,8 @@ module tkl_queue_compare_tb;
       bit rst_next;
       bit adv_next;
 
-      // Reset and enable for the next cycle: a rare reset of a few cycles, enable low in reset and in
-      // the cycle after it, and random stalls otherwise
+      // Reset and enable for the next cycle. Enable is low in reset and in the cycle after it, as the port
+      // registers make it.
       if (reset_left > 0)
         reset_left--;
       else if (!rst && enabled > 0 && pick(100000) == 0) begin
