@@ -498,6 +498,13 @@ only through the fill counters. On the derivative, a copy whose discard takes
 the whole event fails the lockstep check at clock cycle 466 and the traces
 of the own cases.
 
+In run 025 the mutant check caught 28 of 30 drawn mutants of the
+derivative's RTL (93%) and 19 of 20 in control logic (95%) in both grades,
+proved two more equivalent and set two aside. Three survive, the select's
+beat flags without reset, the copy wait's issue term and the bank writer's
+count bit, for the reasons in the table below. All runs cover every line and
+branch of the derivative's RTL (596 lines, 238 branches).
+
 The derivative's RTL also asserts that the words between its ring pointers
 are the tracks held, which covers the wrap at 128, that nothing is written at
 128 held and that a track is dropped exactly then, and that neither shadow
