@@ -1105,6 +1105,37 @@ the SRAMs rises by 0.30 mW at 1.06 GHz, since the limits give the 128x64
 measured figure. A figure far from this table is explained by unit with
 ``make unit-area``.
 
+Power
+~~~~~
+
+``make power-breakdown PRODUCT=q128`` on run 025's layout gives the
+derivative's power by group beside release 2.1's:
+
+=======================  ==========  ==========  ==========  ==========  ==========  ===========  ==========  ==========
+group                    2.1         derivative  2.1 at      derivative  2.1 at      derivative   2.1         derivative
+                         instances   instances   1.2 GHz mW  at 1.2 GHz  1.06 GHz    at 1.06 GHz  leakage SS  leakage SS
+                                                             mW          mW          mW           uW          uW
+=======================  ==========  ==========  ==========  ==========  ==========  ===========  ==========  ==========
+SRAM macros              9           9           6.109       6.115       5.532       5.537        1,160.1     1,160.1
+flip-flops               11,785      7,807       3.028       2.884       2.679       2.550        310.0       202.8
+clock gates              169         105         0.179       0.154       0.159       0.136        4.5         2.7
+clock tree buffers       991         699         3.000       2.872       2.651       2.538        78.1        47.6
+port and repair buffers  3,231       3,205       0.426       0.398       0.378       0.354        133.9       124.6
+hold and delay cells     1,882       2,643       0.041       0.045       0.037       0.040        7.9         11.3
+other logic              27,933      25,738      1.100       1.030       0.980       0.918        517.2       514.2
+spare cells              660         555         0.001       0.001       0.001       0.001        7.0         5.9
+SRAM powers added                                33.460      33.800      29.500      29.800
+total                    99,928      94,941      47.344      47.299      41.915      41.874       2,218.8     2,069.2
+=======================  ==========  ==========  ==========  ==========  ==========  ===========  ==========  ==========
+
+The flip-flops, clock gates and clock tree draw 0.30 mW less at 1.2 GHz,
+since the skid's 3,978 flip-flops and 64 clock gates are gone and the tree
+has 292 fewer buffers. The other logic draws 0.07 mW less, and the hold and
+delay cells slightly more. The SRAMs' Liberty part is the same within 0.006
+mW, since both register files have the same access energy and leakage, while
+the configuration adds 0.34 mW more for the 128x64. The standard cells leak
+150 uW less at SS.
+
 Run 025 met the expected figures but three. The cell area fell by 1,860.9
 um2, more than expected: synthesis gives 1,490.4 um2 less, and the layout
 added 370.5 um2 less to the smaller netlist than to 2.1's. The hold and
