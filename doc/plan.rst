@@ -1143,8 +1143,9 @@ delay cells rose to 2,643. After global routing the repair padded 168
 endpoints with 1,990 cells, and most of the cells feed D pins of the settings
 unit, whose copies load their snapshots from register to register. We have
 not traced why these paths came out shorter against their clocks once
-routed than the tree stage estimated. Global routing leaves 36 congested gcells, south-west of the keep-out
-where a lane stands under it beside the bank writer. The standard cells draw
+routed than the tree stage estimated. Global routing leaves 36 congested gcells, south-west of the keep-out,
+where the settings unit stands under it and reaches the western lanes past
+its corner (run 027). The standard cells draw
 0.35 mW less than 2.1's at 1.06 GHz and 0.38 mW less at 1.2 GHz, and the
 SRAM power added rises by 0.30 and 0.34 mW, so the totals are 2.1's within
 0.05 mW. The skew at sign-off is 23.0 ps and the plan's own measure 20.7 ps,

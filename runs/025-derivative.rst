@@ -101,8 +101,9 @@ one register to the next under two clock gates. The tree is new and the
 settings unit stands where 2.1's skid stood, north of the keep-out. We have
 not tried to reduce them, since timing and the other limits are met.
 
-The congested gcells lie south-west of the keep-out, where a lane stands
-under it beside the bank writer, and at the keep-out's north-west corner.
+The congested gcells lie south-west of the keep-out, where the settings
+unit and some lane cells stand under it (run 027), and at the keep-out's
+north-west corner.
 The detailed router leaves no violation there.
 
 Sign-off
