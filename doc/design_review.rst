@@ -493,7 +493,8 @@ Review of the 128-word derivative
 
 The plan for the derivative with one 128x64 register file as its track queue
 was reviewed before any run, with release 2.1's queue, flow, sign-off
-configurations, CI and size tables. Rows J1 to J5 are its faults.
+configurations, CI and size tables. Rows J1 to J5 are its faults. Runs 025
+to 027 are recorded under ``runs/``.
 
 .. list-table::
    :header-rows: 1

@@ -50,4 +50,9 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 025  0242549, q128 2.1's pins   GDS         +18.0   0       28.2 / 10.0    36        0    6,382.0   40,754
 025  0242549, q128 at 833 ps    sign-off    +23.1   0       27.2 / 9.5     36        0    6,382.0   40,754
 025  0242549, q128 at 943 ps    sign-off    +133.1  0       27.2 / 9.5     36        0    6,382.0   40,754
+026  27ba7fa, 2.1 at 833 ps     sign-off    +20.1   0       9.5 / 7.0      11        0    8,242.9   46,653
+026  27ba7fa, 2.1 at 943 ps     sign-off    +130.1  0       9.5 / 7.0      11        0    8,242.9   46,653
+026  27ba7fa, q128 at 833 ps    sign-off    +23.1   0       27.2 / 9.5     36        0    6,382.0   40,754
+026  27ba7fa, q128 at 943 ps    sign-off    +133.1  0       27.2 / 9.5     36        0    6,382.0   40,754
+027  0242549, q128 density .55  route       n/a     n/a     n/a            29        0    n/a       n/a
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
