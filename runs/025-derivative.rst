@@ -97,9 +97,14 @@ two thirds of the flip-flops. After global routing the repair padded 168
 endpoints with 1,990 cells, where 2.1's padded 208 with 1,049. By the load
 that each hold cell drives, 956 in the second layout fed D pins of the
 settings unit (2.1: 345), whose copies load their snapshots through paths of
-one register to the next under two clock gates. The tree is new and the
-settings unit stands where 2.1's skid stood, north of the keep-out. We have
-not tried to reduce them, since timing and the other limits are met.
+one register to the next under two clock gates. In the third layout the tree
+stage left 650 cells named as hold cells, and the repair after global
+routing added 1,993, almost all of them the weakest delay cell
+(``HB1xp67``). Of those, 1,246 feed D pins of the settings unit: 898 its
+copies' penalty registers and 265 their snapshots. The tree is new, and we
+have not traced why these registers' hold margin shrinks from the tree stage
+to global routing. We have not tried to reduce them, since timing and the
+other limits are met.
 
 The congested gcells lie south-west of the keep-out, where the settings
 unit and some lane cells stand under it (run 027), and at the keep-out's

@@ -96,3 +96,11 @@ The derivative's routed layout, from this run's build:
 
 .. image:: 026-q128-signed-off.png
    :width: 600
+
+CI
+--
+
+``.ci/run`` on a fresh clone of the commit that records this run (2f3a65f),
+with an empty home folder and nothing else running, passed all 24 steps in
+four lanes in 553 s.
+
