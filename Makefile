@@ -46,9 +46,8 @@ layouts:
 	done; exit $$status
 
 # One product's sign-off at both grades, its DEF sum and its own checks
-RELEASE_DEF_SUM = $(PROJECT_DIR)/eco/$(if $(filter q128,$(PRODUCT)),q128,release).sha256
 PRODUCT_CHECKS = xsim slvt-share scan-sim clock-report ci-floorplan floorplan-final hold-table hold-table-fault \
-    bench-lanes4 views-check $(if $(filter q128,$(PRODUCT)),equiv trace-compare trace-compare-fault)
+    bench-lanes4 views-check $(PRODUCT_EXTRA_CHECKS)
 
 signoff-product: views
 	@status=0; \

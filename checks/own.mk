@@ -38,7 +38,7 @@ endef
 
 xsim: xsim-rtl xsim-netlist
 
-xsim-rtl: $(PRODUCT_RTL_DIR)/.done
+xsim-rtl: $(PRODUCT_RTL_STAMP)
 	$(call xsim_runs,$(XSIM_DIR)/rtl,$(XSIM_RTL) $(XSIM_RTL_MODELS) $(XSIM_BENCH))
 
 xsim-netlist: $(XSIM_NETLIST) $(XSIM_CELL_DIR)/.done

@@ -9,7 +9,10 @@ PRODUCT_DIR = $(PROJECT_DIR)/build
 PRODUCT_NAME = tklink
 QUEUE_MACRO = fakeregfile_64x64
 PRODUCT_RTL_DIR = $(PROJECT_DIR)/rtl
+PRODUCT_RTL_STAMP =
 DESIGN_FILES = $(PROJECT_DIR)/design.json $(PROJECT_DIR)/design-1060.json
+RELEASE_DEF_SUM = $(PROJECT_DIR)/eco/release.sha256
+PRODUCT_EXTRA_CHECKS =
 else ifeq ($(PRODUCT),q128)
 PRODUCT_DIR = $(PROJECT_DIR)/build/q128
 PRODUCT_NAME = tklink-q128
@@ -17,7 +20,10 @@ QUEUE_MACRO = fakeregfile_128x64
 QUEUE_PIN_COLUMN = 0.15
 PIN_PLACES = $(PROJECT_DIR)/q128/pin_places.tcl
 PRODUCT_RTL_DIR = $(PRODUCT_DIR)/rtl
+PRODUCT_RTL_STAMP = $(DERIVATIVE_RTL_STAMP)
 DESIGN_FILES = $(PROJECT_DIR)/design-q128.json $(PROJECT_DIR)/design-q128-1060.json
+RELEASE_DEF_SUM = $(PROJECT_DIR)/eco/q128.sha256
+PRODUCT_EXTRA_CHECKS = equiv trace-compare trace-compare-fault
 RTL_DIR = $(PRODUCT_RTL_DIR)
 BENCH_DIR = $(PRODUCT_DIR)/bench
 else
@@ -53,31 +59,27 @@ LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 RTL ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv)) \
     $(filter-out %_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 DERIVATIVE_RTL = $(wildcard $(PROJECT_DIR)/q128/rtl/*.sv)
+SHARED_RTL = $(filter-out $(addprefix %/,$(notdir $(DERIVATIVE_RTL)) tkl_rf_64x64.sv),$(wildcard $(PROJECT_DIR)/rtl/*.sv))
 ifeq ($(PRODUCT),q128)
-RTL = $(sort $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv \
-    $(addprefix %/,$(notdir $(DERIVATIVE_RTL)) tkl_rf_64x64.sv),$(wildcard $(PROJECT_DIR)/rtl/*.sv)) $(DERIVATIVE_RTL))
+RTL = $(sort $(filter %_pkg.sv,$(SHARED_RTL))) $(sort $(filter-out %_pkg.sv,$(SHARED_RTL)) $(DERIVATIVE_RTL))
 endif
 
 # The derivative's RTL folder, for the benches that compile a whole folder
-.PHONY: product-rtl
-product-rtl: $(PRODUCT_RTL_DIR)/.done
+DERIVATIVE_RTL_STAMP = $(PROJECT_DIR)/build/q128/rtl/.done
 
-$(PROJECT_DIR)/build/q128/rtl/.done: $(wildcard $(PROJECT_DIR)/rtl/*.sv) $(DERIVATIVE_RTL)
+$(DERIVATIVE_RTL_STAMP): $(SHARED_RTL) $(DERIVATIVE_RTL)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	ln -s $(filter-out $(addprefix %/,$(notdir $(DERIVATIVE_RTL)) tkl_rf_64x64.sv),$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
-	    $(DERIVATIVE_RTL) $(@D)/
+	ln -s $(SHARED_RTL) $(DERIVATIVE_RTL) $(@D)/
 	touch $@
 
-$(PROJECT_DIR)/rtl/.done:
-	@true
-
-bench bench-lanes4: $(PRODUCT_RTL_DIR)/.done
+bench bench-lanes4: $(PRODUCT_RTL_STAMP)
 FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 FLOORPLAN_INPUTS = $(FUNC_SDC) $(PROJECT_DIR)/flow/config.mk $(addprefix $(PROJECT_DIR)/flow/,\
     outline.tcl floorplan.tcl scan_swap.tcl macros.tcl tapcell.tcl power.tcl)
 PLACE_INPUTS = $(PROJECT_DIR)/flow/config.mk $(addprefix $(PROJECT_DIR)/flow/,\
-    pins.tcl global_place.tcl scan_stitch.tcl buffer_walk.tcl spares.tcl repair.tcl place_report.tcl) $(PIN_PLACES)
+    pins.tcl global_place.tcl scan_stitch.tcl buffer_walk.tcl spares.tcl openings.tcl repair.tcl place_report.tcl) \
+    $(PIN_PLACES)
 
 .PHONY: synth floorplan place picture
 

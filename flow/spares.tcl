@@ -26,21 +26,9 @@ set clearance [ord::microns_to_dbu 6.0]
 # The keep-out and the corridor are the M5 obstructions that lie off the macros. A spare beside the corridor
 # would have only M2 to M4 for its new wires, so no spare may lie within 3 um of either. Placed 3 um clear,
 # three cells came back inside that band after legalization, so the groups are placed 6 um clear.
-set macro_boxes [lmap inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    $inst getBBox
-}]
+source [file join [file dirname [info script]] openings.tcl]
 set ::spare_excluded {}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[[$box getTechLayer] getName] ne "M5"} continue
-    set on_macro 0
-    foreach macro $macro_boxes {
-        if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
-            set on_macro 1
-        }
-    }
-    if {$on_macro} continue
+foreach box [floorplan_openings $block M5] {
     lappend ::spare_excluded [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
         [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
 }

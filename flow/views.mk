@@ -3,7 +3,7 @@
 VIEW_DIR = $(BUILD_DIR)/views
 VIEW_FILES = tklink.gds tklink.lef tklink_slow.lib tklink_fast.lib tklink_shift_slow.lib tklink_shift_fast.lib \
     tklink.v tklink.scandef tklink.spef tklink_func_1200.sdc tklink_func_1060.sdc tklink_shift.sdc tklink_spares.txt
-VIEW_INPUTS = $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/flow/views.tcl
+VIEW_INPUTS = $(FINAL_DIR)/tklink.gds $(PROJECT_DIR)/flow/views.tcl $(PROJECT_DIR)/flow/openings.tcl
 
 .PHONY: views
 

@@ -52,20 +52,9 @@ if {[info exists ::env(VIEW_LEF)]} {
     set holes [dict create]
 
     # Keep-out and corridor, as the floorplan's obstructions off the macros give them
-    set macro_boxes [lmap inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        $inst getBBox
-    }]
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
+    source [file join [file dirname [info script]] openings.tcl]
+    foreach box [floorplan_openings $block] {
         set layer [[$box getTechLayer] getName]
-        set on_macro 0
-        foreach macro $macro_boxes {
-            if {[$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin] && [$box yMin] < [$macro yMax] && [$box yMax] > [$macro yMin]} {
-                set on_macro 1
-            }
-        }
-        if {$on_macro} continue
         set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         dict lappend holes $layer $rect
         if {$layer eq "M8"} {

@@ -8,7 +8,7 @@ TRACE_SCRIPT = python3 $(PROJECT_DIR)/checks/trace/make_traces.py
 TRACE_VERILATE = $(TRACE_COMPILE) tklink_trace_tb
 TRACE_FAULT_RUN = workload
 # The derivative's folder is assembled by its rule in flow/Makefile
-TRACE_RTL_PREREQ ?= $(if $(filter $(PROJECT_DIR)/build/q128/rtl,$(TRACE_RTL_DIR)),$(PROJECT_DIR)/build/q128/rtl/.done)
+TRACE_RTL_PREREQ ?= $(if $(filter $(dir $(DERIVATIVE_RTL_STAMP)),$(TRACE_RTL_DIR)/),$(DERIVATIVE_RTL_STAMP))
 
 # Harness build. Arguments: RTL folder, lane count, build folder. The package is compiled first, with
 # LANES set to the lane count as tb/bench.mk does. The whole is one shell command that fails with the build.
