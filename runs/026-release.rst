@@ -97,6 +97,23 @@ The derivative's routed layout, from this run's build:
 .. image:: 026-q128-signed-off.png
    :width: 600
 
+Rebuild after the release
+-------------------------
+
+Commit 6c1e14f shares the rule for the floorplan's openings between the spare
+plan and the abstract and tidies the product settings, with no intended
+change of output. ``make layouts`` in a fresh clone of it built both
+products again in 348 s with the checks below. Both routed DEFs have their
+release sums, and the placed DEFs and the abstracts equal this run's byte for
+byte:
+
+.. code-block:: text
+
+   tklink.def: OK      (release 2.1)
+   tklink.def: OK      (derivative)
+   Abstract: PASS, the LEF's pins and obstructions agree with the GDS and the database   (both)
+   LEF compare: PASS
+
 CI
 --
 
