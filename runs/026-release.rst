@@ -119,5 +119,6 @@ CI
 
 ``.ci/run`` on a fresh clone of the commit that records this run (2f3a65f),
 with an empty home folder and nothing else running, passed all 24 steps in
-four lanes in 553 s.
+four lanes in 553 s. On dd38ed1, after the refactor, it passed all 24 in
+811 s, likewise alone.
 
