@@ -24,3 +24,11 @@ TRACE_COMPILE = $(BENCH_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fata
 
 # Clock tree: the router's own tree builder takes a skew bound, which it would otherwise spend on timing.
 export CTS_SKEW_ARGS = -max_skew 10
+
+# Hold repair after the tree is built: the router's repair keeps slack in hand at ends that already meet
+# the margin unless it is given this option.
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
+# Clock nets' layers: a hook with the router's per-net layer command, for the flow's PRE_GLOBAL_ROUTE_TCL and
+# the ECO's incremental route. The flow's settings give the layers (CLOCK_LAYERS).
+export CLOCK_LAYERS_TCL = $(PROJECT_DIR)/tools/clock_layers.tcl
