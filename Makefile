@@ -11,6 +11,8 @@ include $(PROJECT_DIR)/tb/bench.mk
 -include $(PROJECT_DIR)/checks/own.mk
 -include $(PROJECT_DIR)/checks/unit_area.mk
 -include $(PROJECT_DIR)/checks/power.mk
+-include $(PROJECT_DIR)/checks/clock.mk
+-include $(PROJECT_DIR)/checks/hold_trace.mk
 -include $(PROJECT_DIR)/checks/scan/scan.mk
 -include $(PROJECT_DIR)/checks/scan/hold.mk
 -include $(PROJECT_DIR)/eco/trial.mk

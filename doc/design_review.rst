@@ -562,3 +562,93 @@ to 027 are recorded under ``runs/``.
      - low
      - Expected figures recomputed in the plan's derivative section.
      - the derivative's size table by unit against 2.1's
+
+Clock tree for power
+--------------------
+
+The plan for release 2.3, a clock tree planned for power in both products
+with the same RTL, outline and pins, was reviewed against release 2.2's
+routed trees and their power at the workload before any layout run of a new
+tree. Rows K1 to K5 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A 30% cut of the 3.179 mW that tree buffers and clock gates draw
+       must come from a small part of it. The group holds 991 instances
+       (976 tree buffers and 15 SRAM clock buffers and taps), and the 44
+       leaf nets without a buffer are the spare groups' tied clocks. The
+       clock gates, their clock pins, the SRAM clock path, which toggles in
+       every workload cycle, and the flip-flops' clock pins stay, so the
+       cut would be most of the rest. The derivative's 292 fewer buffers
+       saved only 4.3%.
+     - high
+     - The fixed and the reducible part are measured and written in the
+       plan before any change. The aim is at least 20% less in tree buffers
+       and clock gates together, with the share of the reducible part that
+       the change removes reported.
+     - the plan's clock power split for both products (``make
+       clock-power``), and ``make power-breakdown`` before and after at
+       both clocks
+   * - K2
+     - BUFx4 leaves of 20 to 35 flip-flops (14 to 25 fF) move about 1.3 ps
+       per fF at SS, against about 0.56 ps for a BUFx12f on 15. The 10 to
+       15% gap between estimated and routed wire then moves each such leaf
+       3 to 5 ps, where one net 1.8 fF heavier already took release 2.1's
+       sign-off skew from 28.1 to 31.2 ps. The clock slew would reach about
+       78 ps at SS and 52 ps at TT (limit 60 ps), and the slower edge adds
+       about 6 ps of clock-to-output on every path it launches, against
+       +20.1 ps of setup slack at 833 ps.
+     - high
+     - Leaf drivers and cluster sizes are chosen by load sensitivity, so
+       that a 15% load error moves a leaf by about 1 ps, with the clock slew
+       well inside 60 ps at TT. The builder's skew target leaves room below
+       30 ps for routing. The setup effect of each leaf's slew is checked at
+       the tree stage before routing.
+     - ``make clock-sensitivity`` and ``make clock-report`` at the tree
+       stage and routed, and the sign-off command's skew, for both products
+   * - K3
+     - The SRAM clocks must arrive about 50 ps before the registers' mean
+       through a fixed chain (tap buffer, clock gate, BUFx12f, the 86 um M7
+       wire) of about 110 to 127 ps at SS. An insertion of 220 ps would put
+       the tap on a trunk net that arrives by 30 to 44 ps, about 117 um or
+       more from the queue's gates. The SRAM clocks would then land near
+       the mean, and the macros' 50 ps hold time would need some 2,500 hold
+       cells, above the 1,882 cap.
+     - medium
+     - No insertion aim below today's. Insertion stays under 300 ps, and
+       the SRAM clocks stay about 50 ps before the registers' mean,
+       reported as now.
+     - ``make clock-report``'s SRAM arrivals and ``make hold-table`` for
+       both products
+   * - K4
+     - A spare flip-flop joined by a metal-only fix adds about 2.5 fF to
+       its leaf: about 1.3 ps on a BUFx12f leaf, about 3.2 ps on a BUFx4
+       leaf of 25 fF, and about 12.5 ps on a small group driven straight
+       from a clock gate, whose slew would pass 60 ps at TT. The metal-only
+       stage cannot resize or rebalance, and the trial uses only an
+       inverter and a NOR2, so it never shows this.
+     - medium
+     - Every leaf and every gate-driven group keeps room for one more sink
+       at a spare's distance: clock slew under 60 ps at TT and an arrival
+       shift of about 2 ps at most. The metal-only trial on the new layout
+       connects one spare flip-flop besides its logic.
+     - ``make clock-sensitivity``, and the trial's sign-off on the new
+       layout with the spare flip-flop clocked from its leaf
+   * - K5
+     - Meeting the power aim moves the workload power by about 2% (30% of
+       3.179 mW is 2.01% of 47.344 mW), past the record check's 2% against
+       ``runs/signoff.csv``, in both grades and in the trial, so a
+       fresh-clone release run would fail ``record``.
+     - medium
+     - The rows are renewed with ``--record`` on the new build for both
+       grades of both products and for the trial, and committed with the new
+       DEF sums before the release run.
+     - the release run's ``record`` item in all five sign-offs

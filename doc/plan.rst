@@ -338,6 +338,197 @@ flip-flops of lane 1 on a leaf whose cluster reached through the gap at the
 keep-out's north-east corner (run 014's record).
 
 
+Clock power of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-power`` walks the clock network of a sign-off run's routed DEF
+from the ``core_clk`` pin, through the tree buffers and clock gates to the
+register and SRAM clock pins, and prices every cell with that run's
+extracted parasitics at the typical corner and the workload's activity. A
+buffer toggles as the port or the clock gate ahead of it, and where the run
+lists a pin's activity the two must agree. The parts sum to the instance
+power that the run reports, or the measure fails, and ``make
+clock-power-bad`` shows it failing on a run without one gate's activity. The
+figures below are run 026's, release 2.2 at 1.2 GHz.
+
+The tree has nine levels in release 2.1 and seven in the derivative. The
+count in parentheses is the buffers that drive one buffer or gate and
+nothing else, which only add delay for balance:
+
+=====  =============================  =============================
+level  2.1 buffers (BUFx4, x8, x12f,  derivative buffers, and gates
+       x16f, x24), and gates
+=====  =============================  =============================
+1      x24 1 (1)                      x24 1
+2      x16f 1                         x4 1 (1), x8 4 (4), x12f 3,
+                                      x16f 2
+3      x8 1, x12f 1, x16f 1           x4 4 (4), x8 1 (1), x12f 3 (2),
+                                      x16f 9 (2), 22 gates
+4      x8 1 (1), x12f 7 (2), x16f 3,  x4 1, x12f 4, x16f 4, x24 12,
+       2 gates                        54 gates
+5      x12f 12 (1), x16f 13 (1), 15   x4 12 (12), x8 4 (1), x12f 31
+       gates                          (2), x16f 8, x24 52, 25 gates
+6      x4 27 (23), x8 3 (1), x12f 6   x4 41, x8 82, x12f 374, x16f 1,
+       (6), x16f 2 (1), x24 7, 115    x24 22, 4 gates
+       gates
+7      x4 13 (12), x8 3 (1), x12f 35  x4 8
+       (1), x16f 4, x24 100, 33 gates
+8      x4 30, x8 29, x12f 635, x16f
+       2, x24 27, 4 gates
+9      x4 8, x12f 4
+=====  =============================  =============================
+
+Both trees leave each clock gate where the placer put it, near its enable
+logic: a median of 27 um from its registers' centre in 2.1, and over 100 um
+for the settings copies, whose 580 registers each span the die. So the part
+of the tree that is never gated, which toggles in every cycle, runs out to
+169 gates (105 in the derivative) scattered over the die, and each gated
+branch starts with a BUFx24, the builder's root cell, from which four to
+seven leaf buffers hang.
+
+=================================  ==================  ==================
+leaf nets                          2.1                 derivative
+=================================  ==================  ==================
+nets                               727                 522
+registers, median and largest      15, 46              15, 30
+span (half perimeter)              24.1, 75.2 um       14.0, 70.8 um
+routed wire, median and total      34.5 um, 25.3 mm    21.5 um, 12.7 mm
+load, median and largest           11.3, 31.1 fF       10.1, 21.7 fF
+drivers                            638 BUFx12f, 31     374 BUFx12f, 81
+                                   BUFx4, 29 BUFx8,    BUFx8, 44 BUFx4, 22
+                                   27 BUFx24, 2        BUFx24, 1 BUFx16f
+                                   BUFx16f
+nets above the leaves, wire        249, 12.8 mm        162, 7.5 mm
+=================================  ==================  ==================
+
+The clock gates by unit, with each unit's enable duty on the workload
+(the share of cycles in which a gate passes the clock, weighted by its
+registers), are the same in both products except for the track queue, whose
+64 skid gates are gone in the derivative:
+
+=================  ================  ================  ==========
+unit               gates             registers         enable duty
+=================  ================  ================  ==========
+lanes 0 to 7       64                3,007             0.329
+settings unit      6                 2,926             0.013
+track queue        67 (derivative    4,126 (148)       0.041 (1.000)
+                   3)
+bank writer        5                 761               0.116
+link output        7                 458               0.059
+fetch              6                 270               0.415
+ports              2                 139               1.000
+select             4                 91                0.367
+SRAM banks         8                 SRAM pins         (SRAM)
+=================  ================  ================  ==========
+
+The clock power splits into a fixed part, which the tree's shape cannot
+change, and a reducible part (review K1). The fixed part is the clock gates
+with their own loads, the switching of their clock pins, the SRAM clock
+path (taps, buffers and the macros' clock pins, enabled in every workload
+cycle) and the switching of the flip-flops' clock pins. The reducible part
+is the buffers' own internal and leakage power, the switching of their input
+pins and of the trunk and leaf wire. The flip-flops' own clock-pin internal
+power stays in the flip-flops' group.
+
+=====================================  ========  ========  ==========  ==========
+part, mW                               2.1 at    2.1 at    derivative  derivative
+                                       1.2 GHz   1.06 GHz  at 1.2 GHz  at 1.06
+                                                                       GHz
+=====================================  ========  ========  ==========  ==========
+clock gates, own power and loads       0.179     0.159     0.154       0.136
+clock gates' clock pins                0.213     0.188     0.127       0.112
+SRAM clock path                        0.123     0.109     0.140       0.124
+flip-flops' clock pins                 0.465     0.410     0.458       0.405
+fixed                                  0.980     0.865     0.879       0.777
+buffers' own power                     1.548     1.368     1.514       1.338
+buffers' input pins                    0.206     0.182     0.198       0.175
+wire above the leaves                  0.237     0.209     0.238       0.210
+leaf wire                              0.209     0.185     0.198       0.175
+reducible                              2.200     1.944     2.147       1.897
+clock network                          3.179     2.809     3.026       2.674
+=====================================  ========  ========  ==========  ==========
+
+The fixed part is 31% of the whole in 2.1 and 29% in the derivative, less
+than the review's first estimate, because the flip-flops' clock pins draw
+0.47 mW at the workload's gating. The 20% aim (0.636 and 0.605 mW) is
+therefore 29% and 28% of the reducible part. By where the buffers sit, at
+1.2 GHz:
+
+=============================  =============  ===========  =============  ===========
+buffers                        2.1 count      2.1 own,     derivative     derivative
+                                              switching    count          own,
+                                              mW                          switching mW
+=============================  =============  ===========  =============  ===========
+never gated                    104            0.536,       60             0.340,
+                                              0.453                       0.320
+behind a gate, above leaves    149            0.239,       106            0.316,
+                                              0.219                       0.256
+behind a gate, leaves          723            0.773,       518            0.859,
+                                              0.664                       0.649
+=============================  =============  ===========  =============  ===========
+
+The never-gated part is a tenth of the buffers and a third of their power.
+A leaf buffer's internal energy per cycle does not depend on its load
+(BUFx12f 2.9 fJ, BUFx8 1.9, BUFx4 1.0 at TT), while its arrival moves with
+the load by about its output resistance. At the sensitivity that review K2
+allows, every leaf size costs about the same energy per register, so the
+leaves' own power is nearly fixed too.
+
+``make clock-power`` also runs ``checks/clock_sensitivity.py`` on the leaf
+nets. It takes each leaf driver's delay table at a 30 ps input slew and
+gives the arrival shift for a load 15% heavier and for one more spare
+flip-flop (2.5 fF). On release 2.1's routed tree the shift for 15% is 0.78
+ps at the median, 1.38 ps at the 90th percentile and 1.55 ps at most at SS
+(0.55, 0.97 and 1.09 ps at TT). One more spare flip-flop moves a BUFx12f
+leaf 1.1 ps at SS and a BUFx4 leaf 3.9 ps (2.7 ps at TT).
+
+Planned tree of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 keeps the placement, the tree builder's cells and its skew
+limit, and changes what comes before and after the builder. Each choice was
+judged at the tree stage by ``make clock-power-cts``, ``make clock-report``
+and the stage's setup and hold, with the workload activity of run 026
+(record 028):
+
+* Each register clock gate is moved to the centre of its registers before
+  the tree is built (``flow/clock_prepare.tcl``). The never-gated part of
+  release 2.1's tree then needs 45 buffers in place of 100, and the tree
+  draws 10% less at the tree stage.
+* The builder's own leaf sizing is kept. It sizes each leaf for a slew of
+  32.6 ps at SS, and every option that made leaves larger or weaker (slew
+  aims of 24 to 45 ps, one forced leaf cell, cluster sizes of 24 to 36,
+  other root cells) drew up to 17% more or broke the load sensitivity of
+  review K2. At K2's sensitivity every leaf size costs about the same
+  energy per register.
+* After the tree, each gated branch's BUFx24 becomes a BUFx12f, or a
+  BUFx16f above 26 fF, and each BUFx4 leaf a BUFx8, so that one more spare
+  flip-flop moves no leaf by more than 2 ps (review K4,
+  ``flow/clock_sizing.tcl``). The root BUFx24 at the pin and the strong
+  trunk buffers stay.
+* Before global routing every clock net is held to M4 to M7
+  (``flow/clock_layers.tcl``). The router had put 72% of the leaf wire on
+  M2 and M3, with 58% more resistance than the M5 estimate that the builder
+  balanced on. On the global routes' estimate this took the registers'
+  spread from 25.8 to 23.1 ps. The builder's own non-default rule on the
+  upper levels stays, and the leaves get none.
+* On the routed block, the ECO stage resizes leaf drivers for skew
+  (``flow/leaf_skew.tcl``), between BUFx8 and BUFx16f for buffers and
+  ICGx1 and ICGx3 for the gates ahead of them. It takes the leaves at
+  either end of the registers' spread at SS on the extracted parasitics,
+  keeps a change only if the leaf moves inwards and the spread does not
+  grow, and lets the ECO legalize and route the changed cells again.
+* The repair after global routing keeps the 10 ps hold margin but no more
+  (``flow/route_limits.tcl``). The stage's own repair padded every end
+  that met the margin by less than about 10 ps, and in the derivative that
+  gave 1,990 delay cells, 1,246 of them on the settings copies' D pins.
+  Those copies' clocks part at the root, whose wire the global routes'
+  estimate prices 19% heavier than the placement's, so their hold slack
+  shrank by 2.7 ps at the median (``make hold-trace``).
+* The SRAM clocks keep their taps and their 50 ps lead (review K3), and
+  the tree stays LVT.
+
+
 Scan chains
 ~~~~~~~~~~~
 
