@@ -130,7 +130,7 @@ $(BUILD_DIR)/tklink_place.png: $(RESULTS_DIR)/3_place.odb $(PROJECT_DIR)/flow/pi
 
 # Clock tree
 CTS_INPUTS = $(FUNC_SDC) $(PROJECT_DIR)/flow/config.mk $(addprefix $(PROJECT_DIR)/flow/,\
-    wire_rc.tcl clock_prepare.tcl clock_finish.tcl scan_order.tcl buffer_walk.tcl)
+    wire_rc.tcl clock_prepare.tcl clock_sizing.tcl clock_finish.tcl scan_order.tcl buffer_walk.tcl)
 
 .PHONY: cts
 cts: $(RESULTS_DIR)/4_cts.odb
@@ -157,7 +157,7 @@ clock-report-cts: $(RESULTS_DIR)/4_cts.odb
 	    status=$$?; grep -A8 "^Clock report" $(BUILD_DIR)/clock_report_cts.log; exit $$status
 
 # Routing
-ROUTE_INPUTS = $(PROJECT_DIR)/flow/config.mk $(addprefix $(PROJECT_DIR)/flow/,fill.tcl route_limits.tcl route_report.tcl)
+ROUTE_INPUTS = $(PROJECT_DIR)/flow/config.mk $(CLOCK_LAYERS_TCL) $(addprefix $(PROJECT_DIR)/flow/,fill.tcl route_limits.tcl route_report.tcl)
 route_report = STAGE_DB=$(1) $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/flow/route_report.tcl \
     > $(REPORT_DIR)/$(basename $(notdir $(1)))_keepout.txt 2>&1 || \
     { tail -20 $(REPORT_DIR)/$(basename $(notdir $(1)))_keepout.txt; exit 1; }; \
@@ -172,7 +172,7 @@ route: $(RESULTS_DIR)/5_3_fillcell.odb
 $(RESULTS_DIR)/5_3_fillcell.odb: $(RESULTS_DIR)/4_cts.odb $(ROUTE_INPUTS)
 	$(ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc
 	$(foreach stage,5_1_grt 5_3_fillcell,$(call stage_def,$(stage)) &&) true
-	@echo "Global route: $$(grep -c 'violation type' $(REPORT_DIR)/congestion_post_recover_power.rpt) congested gcells"
+	@echo "Global route: $$(grep -c 'violation type' $(REPORT_DIR)/congestion_after_repair.rpt) congested gcells"
 	@echo "Detailed route: $$(grep -c 'violation type' $(REPORT_DIR)/5_route_drc.rpt) violations"
 	$(call route_report,$@)
 
@@ -182,12 +182,12 @@ congestion-picture: $(BUILD_DIR)/congestion.png
 
 $(BUILD_DIR)/congestion.png: $(RESULTS_DIR)/5_3_fillcell.odb $(PROJECT_DIR)/flow/congestion_map.py
 	python3 $(PROJECT_DIR)/flow/congestion_map.py $(addprefix --lef ,$(filter %fakeram_256x128.lef %$(QUEUE_MACRO).lef,$(LEFS))) \
-	    $(RESULTS_DIR)/5_1_grt.def $(REPORT_DIR)/congestion_post_recover_power.rpt $@
+	    $(RESULTS_DIR)/5_1_grt.def $(REPORT_DIR)/congestion_after_repair.rpt $@
 
 # ECO on the routed block
 # It repairs slew, load and hold on extracted parasitics, legalizes only new and resized cells, and routes
 # their nets again.
-ECO_INPUTS = $(PROJECT_DIR)/flow/config.mk $(PROJECT_DIR)/flow/eco.tcl $(PROJECT_DIR)/flow/route_report.tcl
+ECO_INPUTS = $(PROJECT_DIR)/flow/config.mk $(CLOCK_LAYERS_TCL) $(addprefix $(PROJECT_DIR)/flow/,eco.tcl leaf_skew.tcl route_report.tcl)
 
 .PHONY: eco
 eco: $(RESULTS_DIR)/5_route.odb

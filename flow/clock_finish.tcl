@@ -1,6 +1,7 @@
 # SRAM clocks, constraints and repair after the tree
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_sizing.tcl]
 
 # Constraints with the tree
 # Port budgets now count from the mean clock arrival at the registers.

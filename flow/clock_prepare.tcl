@@ -51,3 +51,36 @@ foreach entry $::sram_clock_pins {
 
     [$macro findITerm $pin_name] disconnect
 }
+
+# Register clock gates at the centre of their registers
+# The placer leaves each gate near its enable logic, a median of 27 um from its registers' centre and over
+# 100 um for the settings copies. The trunk, which toggles in every cycle, then runs out to each gate and
+# the gated branch runs back. With each gate at its registers' centre, the trunk that the tree builder
+# lays for release 2.1 needs 45 buffers in place of 100, and the tree draws about 10% less at the tree
+# stage. The legalizer puts each gate on the nearest free site.
+set moved 0
+set distance 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set box [[$load getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    # The SRAM gates have no loads while their pins are off.
+    if {![llength $xs]} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [[$inst getMaster] getHeight] / 2}]
+    lassign [$inst getLocation] old_x old_y
+    incr distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    $inst setLocation $x $y
+    incr moved
+}
+detailed_placement
+puts [format "Clock prepare: %d register clock gates to their registers' centre, %.1f um on average" \
+    $moved [expr {[ord::dbu_to_microns $distance] / max(1, $moved)}]]

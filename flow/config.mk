@@ -58,7 +58,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 # their placement estimates by 10 to 15% in capacitance: without BUFx16f and BUFx24 the routed skew was 31
 # ps against 26 with them. The skew limit of 10 ps is below the 30 ps budget for the same reason, and
 # without a limit the builder trades skew for slack. Clock wires are estimated with M5's values
-# (wire_rc.tcl).
+# (wire_rc.tcl). clock_prepare.tcl moves each register clock gate to its registers' centre before the tree
+# is built, and clock_sizing.tcl sizes the gated branches' roots and the weakest leaves after it.
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_prepare.tcl
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
@@ -74,8 +75,19 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_finish.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # Global route
-# Repair after global routing keeps the hold margin of the tree stage, and route_limits.tcl then mends the
-# slew and load of the delay cells that its hold repair added.
+# route_limits.tcl repairs after global routing in place of the stage's own repair, so that hold cells go
+# only to ends that miss the margin, and then mends the slew and load of the delay cells it added.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Clock layers
+# The tree is built and timed with its wires estimated on M5, and the router keeps the trunk on M4 to M7
+# but routes the nets to register pins as signals, 72% of their length on M2 and M3 in release 2.2, with
+# 58% more resistance than the estimate. Every net that a clock buffer or gate drives is therefore held to
+# M4 to M7 before global routing and in the ECO's route. On release 2.1's placement with the gates at
+# their registers' centre, this took the registers' spread on the global routes' estimate from 25.8 to
+# 23.1 ps, for two more congested gcells.
+export CLOCK_LAYERS = M4-M7
+export PRE_GLOBAL_ROUTE_TCL = $(CLOCK_LAYERS_TCL)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_limits.tcl
 

@@ -59,6 +59,9 @@ foreach inst [$block getInsts] {
     }]
 }
 
+source [file join [file dirname [info script]] leaf_skew.tcl]
+puts $summary $leaf_skew_line
+
 # Repairs
 # The sign-off extraction read slew and load up to 7% higher than this one on nets over 150 ps, so the
 # limits keep 10% in hand. Its hold slacks matched these to within 1 ps, so hold keeps only 5 ps for the
@@ -67,7 +70,7 @@ set limit_margin 10
 set hold_margin 5
 global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 
 # Changed cells, and the nets of removed ones
@@ -149,6 +152,7 @@ foreach name [lsort -unique $touched_names] {
         odb::dbWire_destroy [$net getWire]
     }
 }
+source $::env(CLOCK_LAYERS_TCL)
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 puts $summary [format "ECO: %d cells new, resized or moved, %d removed, %d nets routed again" \
