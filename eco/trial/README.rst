@@ -38,6 +38,13 @@ input of one register, so we expect it to take a gate or two from a spare
 group, new metal and no flip-flop. It is also easy to observe, because every
 flagged record that is found within the threshold shows it at the port.
 
+From release 2.3 the trial also takes a spare flip-flop. Its data input is
+the new matched term and its clock comes from the leaf of the port register
+that the term feeds, and its output drives nothing. It adds one sink of about
+2.5 fF to a leaf of the new tree, which the metal-only stage cannot resize or
+balance, so the trial's sign-off shows whether that leaf keeps its slew and
+its arrival. The change of function is the same as before.
+
 Building and judging it
 -----------------------
 
