@@ -156,6 +156,14 @@ clock-report-cts: $(RESULTS_DIR)/4_cts.odb
 	@CLOCK_REPORT_DB=$< $(CLOCK_REPORT) > $(BUILD_DIR)/clock_report_cts.log 2>&1; \
 	    status=$$?; grep -A8 "^Clock report" $(BUILD_DIR)/clock_report_cts.log; exit $$status
 
+# Picture of the tree over the placement: buffers by size, gates in red, never-gated nets in orange
+.PHONY: tree-picture
+tree-picture: $(BUILD_DIR)/tree.png
+
+$(BUILD_DIR)/tree.png: $(RESULTS_DIR)/4_cts.odb $(PROJECT_DIR)/flow/tree_map.py $(PROJECT_DIR)/flow/congestion_map.py
+	python3 $(PROJECT_DIR)/flow/tree_map.py $(addprefix --lef ,$(filter %fakeram_256x128.lef %$(QUEUE_MACRO).lef,$(LEFS))) \
+	    $(RESULTS_DIR)/4_cts.def $@
+
 # Routing
 ROUTE_INPUTS = $(PROJECT_DIR)/flow/config.mk $(CLOCK_LAYERS_TCL) $(addprefix $(PROJECT_DIR)/flow/,fill.tcl route_limits.tcl route_report.tcl)
 route_report = STAGE_DB=$(1) $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/flow/route_report.tcl \
