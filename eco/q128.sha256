@@ -1,1 +1,1 @@
-7bd872415c40d2d7cd01e627442863d0739cbb508361b828b975e277f50f0deb  tklink.def
+208a75d727bdc2d3de4355a73cfe3f67f451b19db4212ec4298d477630e32fc4  tklink.def

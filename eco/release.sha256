@@ -1,1 +1,1 @@
-02b0b003ecafb208d7b15fc213a77b3c89fa3a0bb8cea3f056ce115b88eb4a25  tklink.def
+1b7a2b8c7d71b93433cb57828cf680eeb7dcfe3238d4e655e6929cc967fd483b  tklink.def

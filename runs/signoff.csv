@@ -2,85 +2,85 @@ name,figure,value
 tklink,bench_event_cycles,274
 tklink,bench_lanes,8
 tklink,bench_latency_cycles,18
-tklink,cell_area_um2,8242.95
+tklink,cell_area_um2,8178.96
 tklink,core_area_um2,24992.6
 tklink,die_area_um2,32120.4
 tklink,excepted_endpoints,4
 tklink,exceptions,5
-tklink,hold_slack_ns,0.007004
+tklink,hold_slack_ns,0.004462
 tklink,latency_beyond_beats,14
 tklink,max_delays_ns,0.3
 tklink,period_ns,0.943
-tklink,power_mw,41.9155
-tklink,setup_slack_ns,0.1301
+tklink,power_mw,41.5406
+tklink,setup_slack_ns,0.124257
 tklink,synth_cells,40298
 tklink,timed_endpoints,62066
-tklink,wire_length_um,387853
+tklink,wire_length_um,382481
 tklink-1200,bench_event_cycles,274
 tklink-1200,bench_lanes,8
 tklink-1200,bench_latency_cycles,18
-tklink-1200,cell_area_um2,8242.95
+tklink-1200,cell_area_um2,8178.96
 tklink-1200,core_area_um2,24992.6
 tklink-1200,die_area_um2,32120.4
 tklink-1200,excepted_endpoints,4
 tklink-1200,exceptions,5
-tklink-1200,hold_slack_ns,0.007004
+tklink-1200,hold_slack_ns,0.004462
 tklink-1200,latency_beyond_beats,14
 tklink-1200,max_delays_ns,0.3
 tklink-1200,period_ns,0.833
-tklink-1200,power_mw,47.3439
-tklink-1200,setup_slack_ns,0.0201
+tklink-1200,power_mw,46.9224
+tklink-1200,setup_slack_ns,0.014257
 tklink-1200,synth_cells,40298
 tklink-1200,timed_endpoints,62066
-tklink-1200,wire_length_um,387853
+tklink-1200,wire_length_um,382481
 tklink-q128,bench_event_cycles,274
 tklink-q128,bench_lanes,8
 tklink-q128,bench_latency_cycles,18
-tklink-q128,cell_area_um2,6382
+tklink-q128,cell_area_um2,6193.31
 tklink-q128,core_area_um2,23859.1
 tklink-q128,die_area_um2,32120.4
 tklink-q128,excepted_endpoints,4
 tklink-q128,exceptions,5
-tklink-q128,hold_slack_ns,0.009544
+tklink-q128,hold_slack_ns,0.004682
 tklink-q128,latency_beyond_beats,14
 tklink-q128,max_delays_ns,0.3
 tklink-q128,period_ns,0.943
-tklink-q128,power_mw,41.8736
-tklink-q128,setup_slack_ns,0.133074
+tklink-q128,power_mw,41.6851
+tklink-q128,setup_slack_ns,0.130615
 tklink-q128,synth_cells,34035
 tklink-q128,timed_endpoints,41988
-tklink-q128,wire_length_um,331718
+tklink-q128,wire_length_um,327508
 tklink-q128-1200,bench_event_cycles,274
 tklink-q128-1200,bench_lanes,8
 tklink-q128-1200,bench_latency_cycles,18
-tklink-q128-1200,cell_area_um2,6382
+tklink-q128-1200,cell_area_um2,6193.31
 tklink-q128-1200,core_area_um2,23859.1
 tklink-q128-1200,die_area_um2,32120.4
 tklink-q128-1200,excepted_endpoints,4
 tklink-q128-1200,exceptions,5
-tklink-q128-1200,hold_slack_ns,0.009544
+tklink-q128-1200,hold_slack_ns,0.004682
 tklink-q128-1200,latency_beyond_beats,14
 tklink-q128-1200,max_delays_ns,0.3
 tklink-q128-1200,period_ns,0.833
-tklink-q128-1200,power_mw,47.2988
-tklink-q128-1200,setup_slack_ns,0.023074
+tklink-q128-1200,power_mw,47.0868
+tklink-q128-1200,setup_slack_ns,0.020615
 tklink-q128-1200,synth_cells,34035
 tklink-q128-1200,timed_endpoints,41988
-tklink-q128-1200,wire_length_um,331718
+tklink-q128-1200,wire_length_um,327508
 tklink-trial,bench_event_cycles,274
 tklink-trial,bench_lanes,8
 tklink-trial,bench_latency_cycles,18
-tklink-trial,cell_area_um2,8242.95
+tklink-trial,cell_area_um2,8178.96
 tklink-trial,core_area_um2,24992.6
 tklink-trial,die_area_um2,32120.4
 tklink-trial,excepted_endpoints,4
 tklink-trial,exceptions,5
-tklink-trial,hold_slack_ns,0.007578
+tklink-trial,hold_slack_ns,0.004737
 tklink-trial,latency_beyond_beats,14
 tklink-trial,max_delays_ns,0.3
 tklink-trial,period_ns,0.833
-tklink-trial,power_mw,47.3442
-tklink-trial,setup_slack_ns,0.0201
+tklink-trial,power_mw,46.9228
+tklink-trial,setup_slack_ns,0.014257
 tklink-trial,synth_cells,40471
-tklink-trial,timed_endpoints,62066
-tklink-trial,wire_length_um,388015
+tklink-trial,timed_endpoints,62068
+tklink-trial,wire_length_um,382613
