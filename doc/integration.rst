@@ -3,21 +3,29 @@ TKLink integration notes
 
 The chip carries nine copies of TKLink, one per 40-degree phi sector. Each is
 the same hardened layout, placed as a macro by the chip's top. This page says
-what the top gets and what it must provide. Release 2.1 is one layout in two
-speed grades, 1.2 GHz (833 ps) and 1.06 GHz (943 ps), signed off at both, so
-the top can bin a die at either clock. Its figures come from sign-off run
-023, which built release 2.1 from commit eb2d7b1, except where a figure
-names another run. Release 2.1 differs from release 2.0 only in the order of
-the scan chains and in the hold repair that follows it (Scan, below), so the
-pins, the abstract's shape, the budgets and the function are 2.0's.
+what the top gets and what it must provide. Release 2.3 is one layout of
+each product in two speed grades, 1.2 GHz (833 ps) and 1.06 GHz (943 ps),
+signed off at both, so the top can bin a die at either clock. Its figures
+come from sign-off run 029, on the layouts that run 030 rebuilt for the
+release, except where a figure names another run. Release 2.3 differs from
+release 2.2 only in the clock tree and the repairs that follow it, so the
+pins, the abstract's shape, the budgets and the function are 2.2's, and
+release 2.2's are 2.1's and 2.0's but for the order of the scan chains
+(Scan, below). Clock arrival, IR drop and power differ (Clock, below).
 
-Releases 2.0 and 1.1 stay buildable. Commit 093315a rebuilds release 2.0
+Releases 2.2, 2.0 and 1.1 stay buildable. Commit a5f1069, the last before
+release 2.3's work, rebuilds both layouts of release 2.2 with ``make
+signoff``, and metal-only fixes of release 2.2 parts of either product are
+built from it; its ``eco/release.sha256`` and ``eco/q128.sha256`` hold their
+routed DEF sums, which this checkout keeps as ``eco/release-2.2.sha256`` and
+``eco/q128-2.2.sha256``. Commit 093315a rebuilds release 2.0
 with ``make signoff`` (run 020). Metal-only fixes of parts made from release
 2.0 are built from commit c6bd7f9, which rebuilds the same DEF (its sum is
 that release's ``eco/release.sha256``, run 022). Commit 44e9976 rebuilds
 release 1.1 (run 017), whose fixes are built from commit b7c0210 (run 019)
 and judged at 943 ps. Fixes of release 2.1 parts are built from the 2.1
-release commit.
+release commit, and fixes of release 2.3 parts from the 2.3 release commit,
+whose ``eco/release.sha256`` and ``eco/q128.sha256`` name its routed DEFs.
 
 Views
 -----
@@ -81,16 +89,16 @@ ports                              direction  budget, both grades
 In shift mode every port, ``scan_en`` included, has 3 ns of the 10 ns shift
 period outside the block, and in functional mode ``scan_en`` is held at 0.
 
-The block's own figures in the two grades (run 023):
+The block's own figures in the two grades (run 029, release 2.1's product):
 
 ===================================  ==============  ==============
 figure                               1.2 GHz         1.06 GHz
 ===================================  ==============  ==============
-setup slack at SS                    +20.1 ps        +130.1 ps
-hold slack at SS and FF              +9.5, +7.0 ps   +9.5, +7.0 ps
-port register skew at SS             12.2 ps         12.2 ps
-static IR drop, VDD and VSS          0.64%, 0.70%    0.57%, 0.62%
-power at the workload                47.3 mW         41.9 mW
+setup slack at SS                    +14.3 ps        +124.3 ps
+hold slack at SS and FF              +17.3, +4.5 ps  +17.3, +4.5 ps
+port skew at SS                      10.8 ps         10.8 ps
+static IR drop, VDD and VSS          1.07%, 0.99%    0.95%, 0.87%
+power at the workload                46.9 mW         41.5 mW
 ===================================  ==============  ==============
 
 Outline and pins
@@ -145,28 +153,33 @@ x = 3.58 + 10.8k um and those of the ``VDD`` straps at x = 8.98 + 10.8k um.
 The top joins its own M9 or a higher grid to them.
 
 The block's own static drop, fed at its M9 straps with ideal supplies, is
-0.64% on ``VDD`` and 0.70% on ``VSS`` at the workload's activity at 1.2 GHz,
-with the SRAM powers scaled to the clock (3.97 and 1.70 mW), and 0.57% and
-0.62% at 1.06 GHz (run 023). It adds to the drop of the top's grid, so of the
-specification's 3% per rail the top keeps 2.30% for its own grid up to the
-block's straps in the faster grade. The drop rests on the specification's
+1.07% on ``VDD`` and 0.99% on ``VSS`` at the workload's activity at 1.2 GHz,
+with the SRAM powers scaled to the clock (3.97 and 1.70 mW), and 0.95% and
+0.87% at 1.06 GHz (run 029). The worst points are an SRAM clock tap and the
+clock tree's root buffer. Release 2.2 dropped 0.64% and 0.70% at 1.2 GHz.
+The drop adds to that of the top's grid, so of the specification's 3% per
+rail the top keeps 1.93% for its own grid up to the block's straps in the
+faster grade. The drop rests on the specification's
 SRAM powers and is an estimate.
 
 Clock
 -----
 
-``core_clk`` reaches the registers 259.6 ps after the pin at SS on average,
-and the latest register at 276.2 ps. At FF the mean is 158.6 ps and the
-latest 175.1 ps (``make clock-report``). The port budgets count from the mean arrival, so the top's clock tree
+``core_clk`` reaches the registers 236.8 ps after the pin at SS on average,
+and the latest register at 248.6 ps. At FF the mean is 141.3 ps and the
+latest 149.6 ps (``make clock-report``, release 2.3). Release 2.2 gave 259.6
+and 276.2 ps at SS, so the top's tree must be balanced again for the new
+release's views. The port budgets count from the mean arrival, so the top's clock tree
 must reach the nine blocks' ``core_clk`` pins with equal latency, and time
 the ports with the models, whose clock arcs include the block's tree. The pin
-presents 5.9 fF. The block was timed with a BUFx2 cell driving the pin, which
-gives 16 to 39 ps of transition there, and the models accept up to 315 ps,
+presents 5.7 fF in the slow model (4.0 fF in the derivative's). The block was
+timed with a BUFx2 cell driving the pin, which gave 16 to 39 ps of transition
+there in release 2.1, and the models accept up to 315 ps,
 but a slower edge lengthens the insertion that the budgets rest on, so the
 top should keep the transition at the pin within 40 ps. The skew inside the
-block is 31.2 ps at SS by the sign-off command and 28.2 ps by the plan's
-measure, and the register clock slew at most 27.0 ps at the typical corner
-(sign-off run 023).
+block is 19.4 ps at SS by the sign-off command and 21.1 ps by the plan's
+measure, and the register clock slew at most 23.1 ps at the typical corner
+(sign-off run 029).
 
 Enable and reset
 ----------------
@@ -284,26 +297,26 @@ figure                             release 2.1              derivative
 track queue macro                  ``fakeregfile_64x64``    ``fakeregfile_128x64``
 scan chains                        1,473 and 1,474          975 and 976
 shift cycles to load every chain   1,474                    976
-mean clock arrival at SS, FF       259.6, 158.6 ps          233.4, 140.9 ps
-latest clock arrival at SS, FF     276.2, 175.1 ps          245.6, 148.9 ps
-static IR drop at 1.2 GHz          0.64%, 0.70%             0.72%, 0.78%
-static IR drop at 1.06 GHz         0.57%, 0.62%             0.64%, 0.69%
-power at 1.2 GHz, 1.06 GHz         47.3, 41.9 mW            47.3, 41.9 mW
+mean clock arrival at SS, FF       236.8, 141.3 ps          225.5, 137.0 ps
+latest clock arrival at SS, FF     248.6, 149.6 ps          236.7, 145.8 ps
+static IR drop at 1.2 GHz          1.07%, 0.99%             0.53%, 0.53%
+static IR drop at 1.06 GHz         0.95%, 0.87%             0.47%, 0.47%
+power at 1.2 GHz, 1.06 GHz         46.9, 41.5 mW            47.1, 41.7 mW
 spare cell groups                  44                       37
 =================================  =======================  ========================
 
-The derivative's figures come from run 025. The chains keep their pins, the
+Both columns are release 2.3's (run 029). The chains keep their pins, the
 shift clock and the shift constraints, but they are shorter, so a pattern
 loads in 976 shift cycles, and patterns must be generated from the
-derivative's netlist and scan definition. The clock arrives about 26 ps
+derivative's netlist and scan definition. The clock arrives about 11 ps
 earlier at SS, which the top's tree takes from the derivative's timing
 models, as for any block. The IR figures count 2.04 mW for the register file
 at 1.2 GHz and 1.80 mW at 1.06 GHz, the specification's 64x64 power scaled by
-the macros' areas, and are estimates. So the top keeps 2.22% of the 3% for
+the macros' areas, and are estimates. So the top keeps 2.47% of the 3% for
 its own grid in the faster grade when it places the derivative. The power
-is 2.1's within 0.05 mW because the larger assumed macro power and the
-smaller standard-cell power nearly cancel. Metal-only fixes of derivative parts
-are built from the derivative's release commit, whose ``eco/q128.sha256``
-names the routed DEF. The metal-only trial was not repeated on the
-derivative.
+is within 0.2 mW of release 2.1's product, because the larger assumed macro
+power and the smaller standard-cell power nearly cancel. Metal-only fixes of
+derivative parts are built from the release commit, whose
+``eco/q128.sha256`` names the routed DEF. The metal-only trial was not
+repeated on the derivative.
 

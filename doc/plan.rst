@@ -349,34 +349,38 @@ buffer toggles as the port or the clock gate ahead of it, and where the run
 lists a pin's activity the two must agree. The parts sum to the instance
 power that the run reports, or the measure fails, and ``make
 clock-power-bad`` shows it failing on a run without one gate's activity. The
-figures below are run 026's, release 2.2 at 1.2 GHz.
+figures below are run 026's, release 2.2 at 1.2 GHz. The power groups of
+``make power-breakdown`` count the 15 SRAM clock buffers and taps with the
+976 tree buffers (991 instances), and the walk keeps them apart. The clock
+nets of the 44 spare groups (37 in the derivative) are tied low, carry no
+clock and are outside it.
 
 The tree has nine levels in release 2.1 and seven in the derivative. The
 count in parentheses is the buffers that drive one buffer or gate and
 nothing else, which only add delay for balance:
 
-=====  =============================  =============================
-level  2.1 buffers (BUFx4, x8, x12f,  derivative buffers, and gates
-       x16f, x24), and gates
-=====  =============================  =============================
-1      x24 1 (1)                      x24 1
-2      x16f 1                         x4 1 (1), x8 4 (4), x12f 3,
-                                      x16f 2
-3      x8 1, x12f 1, x16f 1           x4 4 (4), x8 1 (1), x12f 3 (2),
-                                      x16f 9 (2), 22 gates
-4      x8 1 (1), x12f 7 (2), x16f 3,  x4 1, x12f 4, x16f 4, x24 12,
-       2 gates                        54 gates
-5      x12f 12 (1), x16f 13 (1), 15   x4 12 (12), x8 4 (1), x12f 31
-       gates                          (2), x16f 8, x24 52, 25 gates
-6      x4 27 (23), x8 3 (1), x12f 6   x4 41, x8 82, x12f 374, x16f 1,
-       (6), x16f 2 (1), x24 7, 115    x24 22, 4 gates
+=====  ================================  ================================
+level  release 2.1, buffers by size      derivative, buffers by size and
+       (BUFx4 to BUFx24) and gates       gates
+=====  ================================  ================================
+1      x24 1 (1)                         x24 1
+2      x16f 1                            x4 1 (1), x8 4 (4), x12f 3, x16f
+                                         2
+3      x8 1, x12f 1, x16f 1              x4 4 (4), x8 1 (1), x12f 3 (2),
+                                         x16f 9 (2), 22 gates
+4      x8 1 (1), x12f 7 (2), x16f 3, 2   x4 1, x12f 4, x16f 4, x24 12, 54
+       gates                             gates
+5      x12f 12 (1), x16f 13 (1), 15      x4 12 (12), x8 4 (1), x12f 31
+       gates                             (2), x16f 8, x24 52, 25 gates
+6      x4 27 (23), x8 3 (1), x12f 6      x4 41, x8 82, x12f 374, x16f 1,
+       (6), x16f 2 (1), x24 7, 115       x24 22, 4 gates
        gates
-7      x4 13 (12), x8 3 (1), x12f 35  x4 8
+7      x4 13 (12), x8 3 (1), x12f 35     x4 8
        (1), x16f 4, x24 100, 33 gates
-8      x4 30, x8 29, x12f 635, x16f
-       2, x24 27, 4 gates
+8      x4 30, x8 29, x12f 635, x16f 2,
+       x24 27, 4 gates
 9      x4 8, x12f 4
-=====  =============================  =============================
+=====  ================================  ================================
 
 Both trees leave each clock gate where the placer put it, near its enable
 logic: a median of 27 um from its registers' centre in 2.1, and over 100 um
@@ -507,7 +511,7 @@ and the stage's setup and hold, with the workload activity of run 026
   ``flow/clock_sizing.tcl``). The root BUFx24 at the pin and the strong
   trunk buffers stay.
 * Before global routing every clock net is held to M4 to M7
-  (``flow/clock_layers.tcl``). The router had put 72% of the leaf wire on
+  (``CLOCK_LAYERS`` in the flow's settings). The router had put 72% of the leaf wire on
   M2 and M3, with 58% more resistance than the M5 estimate that the builder
   balanced on. On the global routes' estimate this took the registers'
   spread from 25.8 to 23.1 ps. The builder's own non-default rule on the
@@ -528,6 +532,48 @@ and the stage's setup and hold, with the workload activity of run 026
 * The SRAM clocks keep their taps and their 50 ps lead (review K3), and
   the tree stays LVT.
 
+
+Release 2.3 (runs 029 and 030) gives these figures. The tree stage is timed
+on the placement estimate, the routed layout on its extracted parasitics,
+and the power parts come from ``make clock-power`` on the 1.2 GHz sign-off
+runs:
+
+=====================================  ==================  ==================  ==================  ==================
+figure                                 2.1's product, 2.2  2.1's product, 2.3  derivative, 2.2     derivative, 2.3
+=====================================  ==================  ==================  ==================  ==================
+tree buffers                           976                 1,146               684                 586
+of them never gated                    104                 48                  60                  96
+leaf nets, registers median and most   727, 15 and 46      918, 12 and 35      522, 15 and 30      409, 16 and 46
+insertion at SS, routed                276.2 ps            248.6 ps            245.6 ps            236.7 ps
+skew at SS, tree stage and routed      16.3, 28.2 ps       20.9, 21.1 ps       12.1, 20.7 ps       24.2, 19.3 ps
+sign-off skew                          31.2 ps             19.4 ps             23.0 ps             19.7 ps
+SRAM clocks from the mean at SS,       -69.5 to -42.5 ps   -64.7 to -37.1 ps   -58.5 to -44.3 ps   -64.3 to -52.2 ps
+routed
+15% more load, largest shift at SS     1.55 ps             1.54 ps             1.47 ps             1.80 ps
+one more spare flip-flop, largest      3.90 ps             1.94 ps             3.90 ps             1.94 ps
+shift at SS
+fixed part at 1.2 GHz                  0.980 mW            1.000 mW            0.879 mW            0.884 mW
+reducible part at 1.2 GHz              2.200 mW            1.833 mW            2.147 mW            1.971 mW
+tree buffers and clock gates           3.179 mW            2.832 mW            3.026 mW            2.854 mW
+=====================================  ==================  ==================  ==================  ==================
+
+The tree buffers and clock gates draw 10.9% less in release 2.1's product
+and 5.7% less in the derivative, at both clocks, where the aim was 20%. The
+change removed 16.7% and 8.2% of the reducible part. The never-gated part
+halved in release 2.1's product, but in the derivative moving the gates to
+their registers grew it from 60 to 96 buffers, and that took most of what
+its leaves saved. At the
+load sensitivity that review K2 allows, every leaf size costs about the same
+energy per register, so the leaves' own power of about 0.75 mW stays in
+both. The leaf
+resizing on the routed block took the registers' spread at SS from 24.2 to
+20.0 ps and from 28.6 to 19.6 ps, and chose ICGx2 for three of the
+derivative's gates whose leaves hang straight on them, since a larger leaf
+there arrives later by slowing the gate. The derivative's most sensitive
+leaves drive the settings copies' clusters of about 30 registers, which the
+builder made. The release 2.2 column of the derivative gives run 026's
+figures, and its tree-stage skew is that of the same placement rebuilt with
+release 2.2's flow (run 028, e0q).
 
 Scan chains
 ~~~~~~~~~~~
@@ -876,6 +922,57 @@ nothing (56,144 and 53,266 of the latter). The hold and delay cells draw
 because the longer scan wires load the flip-flops' outputs and the repair
 after the tree swapped more cells to SLVT. The standard cells leak 26 uW more
 at SS for the same reason.
+
+
+Release 2.3 changes only the clock tree and what follows it. Its figures
+come from the sign-off runs of run 029 at the typical corner, beside release
+2.2's (runs 023 and 026), for release 2.1's product:
+
+=======================  ==========  ==========  ==========  ==========  ==========  ==========
+group                    2.2         2.3         2.2 at 1.2  2.3 at 1.2  2.2 at      2.3 at
+                         instances   instances   GHz mW      GHz mW      1.06 GHz    1.06 GHz
+                                                                         mW          mW
+=======================  ==========  ==========  ==========  ==========  ==========  ==========
+SRAM macros              9           9           6.109       6.110       5.532       5.532
+flip-flops               11,785      11,785      3.028       3.026       2.679       2.677
+clock gates              169         169         0.179       0.192       0.159       0.170
+clock tree buffers       991         1,161       3.000       2.640       2.651       2.333
+port and repair buffers  3,231       3,005       0.426       0.411       0.378       0.365
+hold and delay cells     1,882       1,276       0.041       0.038       0.037       0.034
+other logic              27,933      27,936      1.100       1.044       0.980       0.929
+spare cells              660         660         0.001       0.001       0.001       0.001
+SRAM powers added                                33.460      33.460      29.500      29.500
+total                    99,928      99,712      47.344      46.922      41.915      41.541
+=======================  ==========  ==========  ==========  ==========  ==========  ==========
+
+and for the derivative:
+
+=======================  ==========  ==========  ==========  ==========  ==========  ==========
+group                    2.2         2.3         2.2 at 1.2  2.3 at 1.2  2.2 at      2.3 at
+                         instances   instances   GHz mW      GHz mW      1.06 GHz    1.06 GHz
+                                                                         mW          mW
+=======================  ==========  ==========  ==========  ==========  ==========  ==========
+SRAM macros              9           9           6.115       6.115       5.537       5.537
+flip-flops               7,807       7,807       2.884       2.886       2.550       2.552
+clock gates              105         105         0.154       0.153       0.136       0.135
+clock tree buffers       699         601         2.872       2.701       2.538       2.386
+port and repair buffers  3,205       2,738       0.398       0.377       0.354       0.335
+hold and delay cells     2,643       650         0.045       0.027       0.040       0.024
+other logic              25,738      25,787      1.030       1.027       0.918       0.916
+spare cells              555         555         0.001       0.001       0.001       0.001
+SRAM powers added                                33.800      33.800      29.800      29.800
+total                    94,941      91,714      47.299      47.087      41.874      41.685
+=======================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The tree buffers and clock gates together draw 0.347 mW less at 1.2 GHz in
+release 2.1's product and 0.172 mW less in the derivative. The tree buffer
+group now holds 1,161 instances in release 2.1's product, 1,146 tree
+buffers and the 15 SRAM clock buffers and taps, where 2.2 had 991. The hold
+and delay cells and the port and repair buffers draw a little less, and the
+other logic of release 2.1's product 0.056 mW less, while its SLVT share
+fell from 14.8% to 10.2%. The standard cells draw 3.0% less in release 2.1's
+product and 1.6% less in the derivative at 1.2 GHz. The leakage at SS was not measured again for release
+2.3.
 
 The SRAM figure has two parts. The macros' Liberty views give 6.109 mW at
 1.2 GHz and 5.532 mW at 1.06 GHz for the nine of them, 1.160 mW of it

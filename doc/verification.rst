@@ -439,7 +439,10 @@ within the threshold. ``make trial-reach`` runs that case on the released RTL
 and passes only when the bench fails on exactly those 17 records, and only in
 the matched bit. CI runs it at every landing. ``make trial-bench`` runs all
 twelve runs on the patched RTL with the trial's cases, and the trial's
-sign-off configuration runs them on the patched layout's netlist too.
+sign-off configuration runs them on the patched layout's netlist too. From
+release 2.3 the patch also puts a spare flip-flop on the clock leaf of the
+port register; its data input is the new matched term and its output drives
+nothing, so the records are those of the patched RTL.
 
 Under the rule the generator's own aim check of ``copy_wait`` fails. The
 first event of each of its groups is closed by a lost boundary, so every

@@ -98,6 +98,35 @@ the routed skew.
 Hold after global routing
 -------------------------
 
+The worst settings-copy ends of the derivative at FF, on the tree stage's
+estimate and then on the global route, from ``make hold-trace`` (ps; the
+endpoints are registers of ``u_config``):
+
+=============================  ===========================  =============  =============  =============  ============
+endpoint                       startpoint                   launch clock   capture clock  data arrival   slack
+=============================  ===========================  =============  =============  =============  ============
+g_copy[1].snapshot[578]/D      shadow_w_eta[6]              129.9, 138.6   151.5, 164.5   173.5, 182.7   13.97, 10.04
+g_copy[0].penalty_q[59]/D      g_copy[0].snapshot[59]       129.6, 140.1   154.8, 168.8   177.5, 188.0   13.82, 10.14
+g_copy[0].penalty_q[153]/D     g_copy[0].snapshot[153]      129.3, 140.0   155.6, 169.1   177.4, 188.8   12.78, 10.48
+g_copy[0].penalty_q[60]/D      g_copy[0].snapshot[60]       129.8, 140.4   155.0, 169.3   178.0, 189.1   13.98, 10.67
+g_copy[0].penalty_q[39]/D      g_copy[0].snapshot[39]       129.7, 140.4   155.6, 169.1   177.9, 189.0   13.24, 10.68
+=============================  ===========================  =============  =============  =============  ============
+
+Over the 1,024 penalty ends the launch clock moved +10.7 ps and the capture
+clock +13.1 ps at the median, and the data +0.3 ps. In the derivative the
+copies' launch and capture clocks part at the root buffer, so none of the
+root net's wire is common to both, and the global routes' estimate prices
+that net 19% heavier than the placement's, with the 5% derates acting on
+each side apart. The same trace on run 026's release 2.1 tree stage, where
+the copies' clocks share the root and the first trunk net, gave a median
+change of -0.35 ps on the penalty ends and a worst end that improved from
+10.60 to 11.49 ps, but its stage's repair still added 1,049 cells, 293 of
+them on settings-unit D pins: the padding of ends that meet the margin is
+common to both products, and the shrink is the derivative's own. On the
+extracted release layouts the copies' clock arrivals are within about 1 ps
+of the tree stage's estimate, so about half of the shrink on the global
+routes' estimate is not real.
+
 ``make hold-trace`` on run 026's derivative tree stage (4_cts.odb) times the
 settings copies' D pins on the placement estimate and on a global route
 without repair, then runs one hold repair on the global route. No copy end

@@ -55,11 +55,15 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 026  27ba7fa, q128 at 833 ps    sign-off    +23.1   0       27.2 / 9.5     36        0    6,382.0   40,754
 026  27ba7fa, q128 at 943 ps    sign-off    +133.1  0       27.2 / 9.5     36        0    6,382.0   40,754
 027  0242549, q128 density .55  route       n/a     n/a     n/a            29        0    n/a       n/a
-028  e0: 2.2's tree, 2.1         clock tree  +16.1   0       22.4 / 10.1    n/a       n/a  n/a       n/a
+028  e0: 2.2's tree, 2.1        clock tree  +16.1   0       22.4 / 10.1    n/a       n/a  n/a       n/a
 028  e23: centre, sizing, 2.1   clock tree  +14.7   0       26.6 / 10.0    n/a       n/a  n/a       n/a
 028  e26: centre, sizing, q128  clock tree  +16.5   0       25.0 / 10.0    n/a       n/a  n/a       n/a
 029  99a213a, 2.3 at 833 ps     sign-off    +14.3   0       17.3 / 4.5     7         0    8,179.0   45,994
 029  99a213a, 2.3 at 943 ps     sign-off    +124.3  0       17.3 / 4.5     7         0    8,179.0   45,994
 029  99a213a, q128 at 833 ps    sign-off    +20.6   0       18.9 / 4.7     21        0    6,193.3   38,245
 029  99a213a, q128 at 943 ps    sign-off    +130.6  0       18.9 / 4.7     21        0    6,193.3   38,245
+030  14ced39, 2.3 at 833 ps     sign-off    +14.3   0       17.3 / 4.5     7         0    8,179.0   45,994
+030  14ced39, 2.3 at 943 ps     sign-off    +124.3  0       17.3 / 4.5     7         0    8,179.0   45,994
+030  14ced39, q128 at 833 ps    sign-off    +20.6   0       18.9 / 4.7     21        0    6,193.3   38,245
+030  14ced39, q128 at 943 ps    sign-off    +130.6  0       18.9 / 4.7     21        0    6,193.3   38,245
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
