@@ -64,3 +64,10 @@ Every check of ``PRODUCT_CHECKS`` passed for both products:
    caught moved_pin: FAIL pin lnk_data[0] has 1 shapes not in the reference and lacks 1
 
 The derivative's 38 traces equal release 2.1's at eight and four lanes.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of e6d0ac7, the commit that records this run,
+with an empty home folder and nothing else running: 24 passed, 0 failed, in
+686 s.
