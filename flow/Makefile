@@ -130,7 +130,7 @@ $(BUILD_DIR)/tklink_place.png: $(RESULTS_DIR)/3_place.odb $(PROJECT_DIR)/flow/pi
 
 # Clock tree
 CTS_INPUTS = $(FUNC_SDC) $(PROJECT_DIR)/flow/config.mk $(addprefix $(PROJECT_DIR)/flow/,\
-    wire_rc.tcl clock_prepare.tcl clock_sizing.tcl clock_finish.tcl scan_order.tcl buffer_walk.tcl)
+    wire_rc.tcl clock_prepare.tcl clock_sizing.tcl clock_finish.tcl clock_arrival.tcl scan_order.tcl buffer_walk.tcl)
 
 .PHONY: cts
 cts: $(RESULTS_DIR)/4_cts.odb
@@ -195,7 +195,7 @@ $(BUILD_DIR)/congestion.png: $(RESULTS_DIR)/5_3_fillcell.odb $(PROJECT_DIR)/flow
 # ECO on the routed block
 # It repairs slew, load and hold on extracted parasitics, legalizes only new and resized cells, and routes
 # their nets again.
-ECO_INPUTS = $(PROJECT_DIR)/flow/config.mk $(CLOCK_LAYERS_TCL) $(addprefix $(PROJECT_DIR)/flow/,eco.tcl leaf_skew.tcl route_report.tcl)
+ECO_INPUTS = $(PROJECT_DIR)/flow/config.mk $(CLOCK_LAYERS_TCL) $(addprefix $(PROJECT_DIR)/flow/,eco.tcl leaf_skew.tcl clock_arrival.tcl route_report.tcl)
 
 .PHONY: eco
 eco: $(RESULTS_DIR)/5_route.odb

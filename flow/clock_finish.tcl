@@ -8,14 +8,7 @@ source [file join [file dirname [info script]] clock_sizing.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC_FILE)
 
-# Rising-edge clock arrival at a pin, midway between its early and late value
-proc rise_latency {pin scene} {
-    with_output_to_variable report [list report_arrival -scene $scene -digits 3 $pin]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $report match early late]} {
-        error "no rising clock arrival at $pin"
-    }
-    expr {($early + $late) / 2.0}
-}
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 # SRAM clock pins back on their gates
 # Each clock pin lies at the north end of its pin channel, about 86 um from the nearest row. A strong

@@ -52,6 +52,15 @@ def read_congestion(path):
     return boxes
 
 
+def paint_box(pixels, scale, x0, y0, x1, y1, colour):
+    """Fills a box given in microns, with y up, on rows of pixels listed from the top."""
+    height, width = len(pixels), len(pixels[0])
+    for row in range(max(0, int(y0 * scale)), min(height, int(y1 * scale) + 1)):
+        line = pixels[height - 1 - row]
+        for column in range(max(0, int(x0 * scale)), min(width, int(x1 * scale) + 1)):
+            line[column] = colour
+
+
 def write_png(path, width, height, pixels):
     raw = b''.join(b'\x00' + bytes(v for pixel in row for v in pixel) for row in pixels)
     def chunk(kind, data):
@@ -81,10 +90,7 @@ def main():
     pixels = [[(255, 255, 255)] * width for _ in range(height)]
 
     def paint(x0, y0, x1, y1, colour):
-        for row in range(max(0, int(y0 * args.scale)), min(height, int(y1 * args.scale) + 1)):
-            line = pixels[height - 1 - row]
-            for column in range(max(0, int(x0 * args.scale)), min(width, int(x1 * args.scale) + 1)):
-                line[column] = colour
+        paint_box(pixels, args.scale, x0, y0, x1, y1, colour)
 
     for name, master, (x, y) in macros:
         if master not in sizes:

@@ -14,13 +14,7 @@ set ladders [list \
 set leaf_rounds 8
 set leaf_band 1.5
 
-proc clock_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text match early late]} {
-        error "no rising clock arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2.0}
-}
+source [file join [file dirname [info script]] clock_arrival.tcl]
 
 # Registers by leaf driver, with each register's offset from the first one of its leaf
 set leaf_pins [dict create]
@@ -35,8 +29,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set leaf_offsets [dict create]
 dict for {leaf pins} $leaf_pins {
-    set first [clock_arrival [lindex $pins 0]]
-    set offsets [lmap pin $pins {expr {[clock_arrival $pin] - $first}}]
+    set first [rise_latency [lindex $pins 0] slow]
+    set offsets [lmap pin $pins {expr {[rise_latency $pin slow] - $first}}]
     dict set leaf_offsets $leaf [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
@@ -45,7 +39,7 @@ proc leaf_spread {} {
     global leaf_pins leaf_offsets
     set spread [dict create]
     dict for {leaf pins} $leaf_pins {
-        set first [clock_arrival [lindex $pins 0]]
+        set first [rise_latency [lindex $pins 0] slow]
         lassign [dict get $leaf_offsets $leaf] low high
         dict set spread $leaf [list [expr {$first + $low}] [expr {$first + $high}]]
     }

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from congestion_map import read_sizes, write_png  # noqa: E402
+from congestion_map import paint_box, read_sizes, write_png  # noqa: E402
 
 BUFFER_COLOURS = {
     'BUFx4': (120, 200, 255), 'BUFx8': (40, 150, 240), 'BUFx12f': (20, 80, 200),
@@ -59,10 +59,7 @@ def main():
                     pixels[height - 1 - r][c] = colour
 
     def box(x0, y0, x1, y1, colour):
-        for row in range(max(0, int(y0 * args.scale)), min(height, int(y1 * args.scale) + 1)):
-            line = pixels[height - 1 - row]
-            for column in range(max(0, int(x0 * args.scale)), min(width, int(x1 * args.scale) + 1)):
-                line[column] = colour
+        paint_box(pixels, args.scale, x0, y0, x1, y1, colour)
 
     def line(x0, y0, x1, y1, colour):
         # Drawn as the router would start it: across, then up or down.
