@@ -138,3 +138,34 @@ the repair added 2,019 cells, 1,189 of them on copy D pins alone, close to
 the 1,990 of the flow's stage in run 026. With ``HOLD_TRACE_REPAIR=flow``
 (the project's ``HOLD_REPAIR_ARGS``) it added 195, 1 of them on copy D pins
 alone.
+
+Candidate layouts
+-----------------
+
+Before the flow was committed, the main build folder took both products to
+GDS with the tree of e23 and e26, the clock layers and the repair after
+global routing, four times, each changing only the ECO stage. Each was
+judged by ``make clock-report`` on the routed layout, and the first also by
+the sign-off command's power check alone (``--only power``) and ``make
+clock-power`` on it:
+
+===========================================  ===================  ===================
+ECO stage                                    release 2.1's        derivative
+                                             product
+===========================================  ===================  ===================
+no leaf resizing: routed skew at SS, clock   24.2 ps, 2.824 mW    28.6 ps, 2.855 mW
+network at 1.2 GHz
+the latest and earliest leaf one size        4 cells, 22.5 ps at  none, 28.6 ps
+stronger and weaker while the spread         the ECO
+shrinks
+every leaf within 1.5 ps of either end,      15 cells, 23.4 ps    3 cells, 28.6 ps
+same direction
+both directions, and the cell ahead of the   55 cells, 21.1 ps    14 cells, 19.3 ps
+leaf too, gates included (committed)
+===========================================  ===================  ===================
+
+Global routing left 7 and 21 congested gcells in all four, and the detailed
+route was clean. The second and third forms did not move the derivative's
+latest leaves, two BUFx8 on a clock gate with three registers each: a
+stronger leaf there arrives later, because its larger input slows the
+gate. Only a larger gate (ICGx2) brought them in.
