@@ -38,3 +38,58 @@ equiv: $(EQUIV_DB) $(NETLIST)
 	    $(PROJECT_DIR)/tools/equiv/tklink.job > $(EQUIV_DIR)/tklink.job
 	@cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CHECK) tklink.job > check.log 2>&1; status=$$?; \
 	    echo $$status > $(EQUIV_DIR)/check.status; grep -v 'the search is at work' $(EQUIV_DIR)/check.log; exit $$status
+
+# Equivalence of the synthesized netlist and the RTL
+# The sign-off command proves the final netlist equal to the synthesized one, so this proof closes the chain
+# from the RTL to the routed block. The synthesized netlist has no scan chains yet, so every port is compared
+# and the control rule stays on. The proof and its fault each run in a folder of their own from the same
+# inputs, and pass only on eqcheck's exit 0 and exit 1.
+SYNTH_EQUIV_DIR = $(PRODUCT_DIR)/synth-equiv
+SYNTH_EQUIV_BUDGET_S = 1800
+SYNTH_EQUIV_JOB = $(PROJECT_DIR)/tools/equiv/synth.job
+SYNTH_EQUIV_FAULT_PORT = lnk_data[4]
+SYNTH_EQUIV_REF = gatesyn ref --top tklink $(addprefix --lib ,$(EQUIV_LIBS))
+
+.PHONY: synth-equiv synth-equiv-fault
+
+$(SYNTH_EQUIV_DIR)/inputs/.done: $(NETLIST) $(SYNTH_EQUIV_JOB) $(PROJECT_DIR)/tools/equiv/stages.tcl $(PROJECT_DIR)/tools/synth.tcl
+	rm -rf $(SYNTH_EQUIV_DIR)/inputs
+	mkdir -p $(SYNTH_EQUIV_DIR)/inputs
+	$(SYNTH_ENV) SYNTH_OUT=$(SYNTH_EQUIV_DIR)/inputs/synth SYNTH_TOP=tklink SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+	    SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(LEFS)" \
+	    EQUIV_STAGES=$(SYNTH_EQUIV_DIR)/inputs/stages $(EQUIV_SYNTH) > $(SYNTH_EQUIV_DIR)/inputs/synth.log 2>&1 \
+	    || (tail -30 $(SYNTH_EQUIV_DIR)/inputs/synth.log; exit 1)
+	cmp $(SYNTH_EQUIV_DIR)/inputs/synth/tklink.v $(NETLIST) || (echo "The stages belong to another netlist than the flow's."; exit 1)
+	$(SYNTH_EQUIV_REF) --findings $(SYNTH_EQUIV_DIR)/inputs/findings.txt -o $(SYNTH_EQUIV_DIR)/inputs/tklink_ref.v $(RTL) \
+	    > $(SYNTH_EQUIV_DIR)/inputs/ref.log 2>&1 || (cat $(SYNTH_EQUIV_DIR)/inputs/ref.log; exit 1)
+	@sed -e "s|@LIBERTY@|$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')|" \
+	    -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@BUDGET@|$(SYNTH_EQUIV_BUDGET_S)|" \
+	    $(SYNTH_EQUIV_JOB) > $(SYNTH_EQUIV_DIR)/inputs/synth.job
+	touch $@
+
+# One proof in a fresh folder: $(1) is the folder's name, $(2) the command that writes its netlist
+define synth_equiv_run
+rm -rf $(SYNTH_EQUIV_DIR)/$(1)
+mkdir -p $(SYNTH_EQUIV_DIR)/$(1)/inputs
+cp -r $(addprefix $(SYNTH_EQUIV_DIR)/inputs/,stages tklink_ref.v tklink_ref.v.boxes) $(SYNTH_EQUIV_DIR)/$(1)/inputs/
+cp $(SYNTH_EQUIV_DIR)/inputs/synth.job $(SYNTH_EQUIV_DIR)/$(1)/
+$(2)
+@cd $$(realpath $(SYNTH_EQUIV_DIR)/$(1)) && $(EQUIV_CHECK) synth.job > check.log 2>&1; \
+    echo $$? > $(SYNTH_EQUIV_DIR)/$(1)/check.status
+endef
+
+synth-equiv: $(SYNTH_EQUIV_DIR)/inputs/.done
+	$(call synth_equiv_run,proof,cp $(NETLIST) $(SYNTH_EQUIV_DIR)/proof/inputs/tklink_synth.v)
+	@grep -v 'the search is at work' $(SYNTH_EQUIV_DIR)/proof/check.log | tail -n 3
+	@test "$$(cat $(SYNTH_EQUIV_DIR)/proof/check.status)" = 0 && grep -q 'Verdict: EQUIVALENT (exit 0)' $(SYNTH_EQUIV_DIR)/proof/check.log \
+	    || { echo "SYNTH EQUIV FAIL: exit $$(cat $(SYNTH_EQUIV_DIR)/proof/check.status)"; exit 1; }
+	@echo "SYNTH EQUIV PASS: $(notdir $(NETLIST)) of $(PRODUCT_NAME) equals the RTL"
+
+synth-equiv-fault: $(SYNTH_EQUIV_DIR)/inputs/.done
+	$(call synth_equiv_run,fault,python3 $(PROJECT_DIR)/checks/ci/invert_port.py --port '$(SYNTH_EQUIV_FAULT_PORT)' \
+	    $(NETLIST) $(SYNTH_EQUIV_DIR)/fault/inputs/tklink_synth.v)
+	@if [ "$$(cat $(SYNTH_EQUIV_DIR)/fault/check.status)" = 1 ]; then \
+	    echo "caught port_inverted: $$(grep -m 1 'Verdict:' $(SYNTH_EQUIV_DIR)/fault/check.log | sed 's/.*Verdict:/Verdict:/' | cut -c1-160)"; \
+	else \
+	    echo "MISSED port_inverted: exit $$(cat $(SYNTH_EQUIV_DIR)/fault/check.status), where only 1 (not equivalent) counts"; exit 1; \
+	fi
