@@ -49,7 +49,7 @@ layouts:
 
 # One product's sign-off at both grades, its DEF sum and its own checks
 PRODUCT_CHECKS = xsim slvt-share scan-sim clock-report ci-floorplan floorplan-final hold-table hold-table-fault \
-    bench-lanes4 views-check $(PRODUCT_EXTRA_CHECKS)
+    bench-lanes4 views-check synth-equiv synth-equiv-fault $(PRODUCT_EXTRA_CHECKS)
 
 signoff-product: views
 	@status=0; \
