@@ -32,7 +32,7 @@ signoff:
 	for product in $(PRODUCTS); do \
 	    $(MAKE) --no-print-directory signoff-product PRODUCT=$$product || status=1; \
 	done; \
-	$(MAKE) --no-print-directory -k lef-compare lef-compare-fault || status=1; \
+	$(MAKE) --no-print-directory -k lef-compare lef-compare-fault pin-places-compare pin-places-compare-fault || status=1; \
 	exit $$status
 
 # Each product's layout in a make of its own, side by side, so that each keeps its thread count

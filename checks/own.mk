@@ -285,6 +285,35 @@ lef-compare-fault:
 	    echo "MISSED moved_pin: exit $$status, no FAIL line for lnk_data[0]"; exit 1; \
 	fi
 
+# Derivative's pin places
+# q128/pin_places.tcl keeps the places of release 2.1's abstract. pin-places-compare writes them again from
+# the abstract of release 2.1's product as now built and compares every place with the committed file, whose
+# first line must name its source. pin-places-compare-fault passes only when the same comparison fails on
+# the abstract with one pin moved.
+DERIVATIVE_PIN_PLACES = $(PROJECT_DIR)/q128/pin_places.tcl
+PIN_PLACES_SOURCE = release 2.1's abstract, written by make views on its layout, whose routed DEF has sha256 \
+    02b0b003ecafb208d7b15fc213a77b3c89fa3a0bb8cea3f056ce115b88eb4a25 (releases 2.2 and 2.3 keep its pins)
+pin_places_compare = python3 $(PROJECT_DIR)/flow/pin_places.py $(1) $(LEF_COMPARE_DIR)/$(2).tcl --source "$(PIN_PLACES_SOURCE)" \
+    > $(LEF_COMPARE_DIR)/$(2).log 2>&1 && cmp $(LEF_COMPARE_DIR)/$(2).tcl $(DERIVATIVE_PIN_PLACES) >> $(LEF_COMPARE_DIR)/$(2).log 2>&1
+
+.PHONY: pin-places-compare pin-places-compare-fault
+
+pin-places-compare:
+	@mkdir -p $(LEF_COMPARE_DIR)
+	@if $(call pin_places_compare,$(LEF_REFERENCE),pin_places); then \
+	    echo "PIN PLACES PASS: $$(grep -c '^place_pin ' $(DERIVATIVE_PIN_PLACES)) places of $(notdir $(LEF_REFERENCE)) equal q128/pin_places.tcl"; \
+	else \
+	    echo "PIN PLACES FAIL: $$(tail -n 1 $(LEF_COMPARE_DIR)/pin_places.log)"; exit 1; \
+	fi
+
+pin-places-compare-fault:
+	@mkdir -p $(LEF_COMPARE_DIR)
+	@python3 $(PROJECT_DIR)/checks/views/move_pin.py $(LEF_REFERENCE) $(LEF_COMPARE_DIR)/moved_pin_reference.lef
+	@if $(call pin_places_compare,$(LEF_COMPARE_DIR)/moved_pin_reference.lef,moved_pin_places); then \
+	    echo "MISSED moved_pin: the places of a moved pin equal q128/pin_places.tcl"; exit 1; \
+	fi
+	@echo "caught moved_pin: $$(tail -n 1 $(LEF_COMPARE_DIR)/moved_pin_places.log)"
+
 # Bad views
 # A copy of the views in which the slow model is written without the parasitics, one pin of the LEF is
 # moved by 1 um and two neighbouring elements of scan chain 0 trade places in the netlist, and a second

@@ -1,4 +1,4 @@
-# Written by flow/pin_places.py from release 2.1's abstract, written by make views on a layout whose routed DEF has the sum in eco/release.sha256
+# Written by flow/pin_places.py from release 2.1's abstract, written by make views on its layout, whose routed DEF has sha256 02b0b003ecafb208d7b15fc213a77b3c89fa3a0bb8cea3f056ce115b88eb4a25 (releases 2.2 and 2.3 keep its pins)
 place_pin -pin_name {adv_en} -layer M5 -location {103.0200 0.0420} -pin_size {0.024 0.084}
 place_pin -pin_name {clu_data[0]} -layer M4 -location {0.0420 50.5080} -pin_size {0.084 0.024}
 place_pin -pin_name {clu_data[10]} -layer M4 -location {0.0420 46.9560} -pin_size {0.084 0.024}

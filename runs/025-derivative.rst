@@ -75,7 +75,7 @@ tree met them. The layout routed clean, and its abstract equals 2.1's:
 
 .. code-block:: text
 
-   Outline 212.058 BY 151.47, 249 pins with 286 shapes, against 249 pins in /work/main/build/flow/views/tklink.lef
+   Outline 212.058 BY 151.47, 249 pins with 286 shapes, against 249 pins in build/flow/views/tklink.lef
    LEF compare: PASS
    caught moved_pin: FAIL pin lnk_data[0] has 1 shapes not in the reference and lacks 1, first M4 (211.974, 37.48, 212.058, 37.504)
 

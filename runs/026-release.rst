@@ -87,7 +87,7 @@ and the abstract comparison with its moved-pin fault passed as well:
 .. code-block:: text
 
    Verdict: EQUIVALENT (exit 0)
-   TRACE COMPARE PASS: /work/run026/build/q128/rtl gives release 2.1's traces
+   TRACE COMPARE PASS: build/q128/rtl gives release 2.1's traces
    caught shifted_trace: FAIL l8 workload: first difference at record 0 of case workload (line 3): ...
    LEF compare: PASS
    caught moved_pin: FAIL pin lnk_data[0] has 1 shapes not in the reference and lacks 1, ...
