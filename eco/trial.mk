@@ -1,6 +1,10 @@
 # Trial change for the metal-only ECO: patched copies of the RTL and model, their cases, netlist and bench
 
-TRIAL_DIR = $(PROJECT_DIR)/build/trial
+# Each product's trial builds under its own build folder. Release 2.1's product keeps the names it had
+# before the derivative's trial, so its record and CI's reach check are unchanged.
+TRIAL_DIR = $(PRODUCT_DIR)/trial
+TRIAL_SUFFIX = $(if $(filter tklink,$(PRODUCT)),,-$(PRODUCT))
+TRIAL_SIGNOFF_CONFIG = signoff/trial$(TRIAL_SUFFIX).toml
 TRIAL_SRC = $(TRIAL_DIR)/src
 TRIAL_CASES = $(TRIAL_DIR)/cases
 TRIAL_PATCHES = $(PROJECT_DIR)/eco/trial/rtl.patch $(PROJECT_DIR)/eco/trial/model.patch
@@ -12,10 +16,11 @@ TRIAL_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile
 # Patched copies
 trial-src: $(TRIAL_SRC)/.done
 
-$(TRIAL_SRC)/.done: $(wildcard $(PROJECT_DIR)/rtl/*.sv $(PROJECT_DIR)/model/*.py) $(TRIAL_PATCHES)
+# The copy holds the product's own RTL list, since the bench compiles the whole folder.
+$(TRIAL_SRC)/.done: $(RTL) $(wildcard $(PROJECT_DIR)/model/*.py) $(TRIAL_PATCHES)
 	rm -rf $(TRIAL_SRC)
 	mkdir -p $(TRIAL_SRC)/rtl $(TRIAL_SRC)/model
-	cp $(PROJECT_DIR)/rtl/*.sv $(TRIAL_SRC)/rtl/
+	cp $(RTL) $(TRIAL_SRC)/rtl/
 	cp $(PROJECT_DIR)/model/*.py $(TRIAL_SRC)/model/
 	$(foreach patch,$(TRIAL_PATCHES),patch -d $(TRIAL_SRC) -p1 --batch --forward --no-backup-if-mismatch < $(patch) &&) true
 	touch $@
@@ -72,7 +77,7 @@ trial-bench: $(TRIAL_SRC)/.done $(TRIAL_CASES)/.done
 # The released RTL must fail the trial case on exactly the records whose matched bit the rule clears.
 # trial-reach-bad points the same check at the trial RTL, and succeeds only when the bench passes
 # there and the check fails.
-TRIAL_REACH_RTL ?= $(PROJECT_DIR)/rtl
+TRIAL_REACH_RTL ?= $(PRODUCT_RTL_DIR)
 TRIAL_REACH_DIR ?= $(TRIAL_DIR)/reach
 
 trial-reach: $(TRIAL_CASES)/.done
@@ -90,9 +95,9 @@ trial-reach-bad: $(TRIAL_SRC)/.done $(TRIAL_CASES)/.done
 	@echo "trial-reach failed on the trial RTL, where the bench passes"
 
 # Layout and sign-off
-# The metal-only stage (flow/metal_eco.mk, with ECO = trial) rebuilds the released layout, checks its DEF
-# against the release and applies eco/trial/netlist.patch. The trial's own sign-off configuration then
-# judges the patched layout against the trial RTL and cases.
+# The metal-only stage (flow/metal_eco.mk, with ECO = trial) rebuilds the product's released layout, checks
+# its DEF against the product's release sum and applies eco/trial/netlist.patch. The product's trial
+# configuration then judges the patched layout against the trial RTL and cases.
 # TRIAL_SIGNOFF_ARGS takes --record for the run that first writes the trial's rows of the record.
 TRIAL_SIGNOFF_ARGS ?=
 
@@ -100,4 +105,4 @@ TRIAL_SIGNOFF_ARGS ?=
 
 trial: trial-synth trial-cases trial-reach
 	$(TRIAL_MAKE) eco-metal ECO=trial
-	signoff run signoff/trial.toml $(TRIAL_SIGNOFF_ARGS)
+	signoff run $(TRIAL_SIGNOFF_CONFIG) $(TRIAL_SIGNOFF_ARGS)

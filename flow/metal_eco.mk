@@ -1,14 +1,14 @@
 # Metal-only change of a released layout
-# ECO names the change: its patch is eco/$(ECO)/netlist.patch and it builds in build/$(ECO). The released
-# layout is rebuilt by the stages above and must give the DEF that the release recorded.
+# ECO names the change: its patch is eco/$(ECO)/netlist.patch and it builds in $(ECO) under the product's
+# build folder. The product's released layout is rebuilt by the stages above and must give the DEF that
+# its release recorded (RELEASE_DEF_SUM).
 
 ECO ?= trial
-ECO_DIR ?= $(PROJECT_DIR)/build/$(ECO)
+ECO_DIR ?= $(PRODUCT_DIR)/$(ECO)
 ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_RESULTS = $(ECO_FLOW_DIR)/results/asap7/tklink/base
 ECO_REPORTS = $(ECO_FLOW_DIR)/reports/asap7/tklink/base
 ECO_PATCH_FILE ?= $(PROJECT_DIR)/eco/$(ECO)/netlist.patch
-RELEASE_SUM ?= $(PROJECT_DIR)/eco/release.sha256
 ECO_ORFS = $(ORFS) WORK_HOME=$(ECO_FLOW_DIR)
 
 .PHONY: eco-release eco-metal
@@ -16,9 +16,9 @@ ECO_ORFS = $(ORFS) WORK_HOME=$(ECO_FLOW_DIR)
 # The released layout, checked against the release's DEF
 eco-release: $(ECO_DIR)/start.def
 
-$(ECO_DIR)/start.def: $(FINAL_DIR)/tklink.gds $(RELEASE_SUM)
+$(ECO_DIR)/start.def: $(FINAL_DIR)/tklink.gds $(RELEASE_DEF_SUM)
 	@echo "Released layout: $(FINAL_DIR)/tklink.def"
-	cd $(FINAL_DIR) && sha256sum --check $(RELEASE_SUM)
+	cd $(FINAL_DIR) && sha256sum --check $(RELEASE_DEF_SUM)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	cp $(RESULTS_DIR)/6_final.odb $(ECO_RESULTS)/6_0_release.odb
 	cp $(RESULTS_DIR)/6_final.sdc $(ECO_RESULTS)/6_0_release.sdc

@@ -48,12 +48,14 @@ its arrival. The change of function is the same as before.
 Building and judging it
 -----------------------
 
-Every target builds under ``build/trial``.
+Every target builds under ``build/trial`` for release 2.1's product, and
+under ``build/q128/trial`` for the derivative with ``PRODUCT=q128``.
 
 =====================  ===================================================================
 target                 what it does
 =====================  ===================================================================
-``trial-src``          copies ``rtl/`` and ``model/`` to ``build/trial/src`` and patches them
+``trial-src``          copies the product's RTL list and ``model/`` to ``build/trial/src`` and
+                       patches them
 ``trial-cases``        runs the released case generator from the copy, so that it uses the
                        patched model, then adds the trial case (``trial_case.py``)
 ``trial-synth``        synthesizes the patched RTL with the flow's own rule into
@@ -103,6 +105,19 @@ crossing and the inserted scan), and repeats the grade's modes. Its design descr
 base layers, placement, pins and outline of the release. The record check
 keeps its rows in ``runs/signoff.csv`` under ``tklink-trial``, and fails until
 a whole run has recorded them.
+
+The derivative
+--------------
+
+``make trial PRODUCT=q128`` carries out the same change on the derivative's
+released layout. Its copy holds the derivative's RTL list, with the 128x64
+queue and its wrapper from ``q128/rtl``, and the same three patches apply,
+because the output unit is shared and synthesis names its registers alike
+in both products. The metal-only stage checks the released DEF against
+``eco/q128.sha256``. ``signoff/trial-q128.toml`` judges the result under the
+name ``tklink-q128-trial`` with the derivative's 1.2 GHz limits and its
+queue macro, and ``design-q128.json`` here names the derivative's copy and
+its own case folder.
 
 Known miss
 ----------
