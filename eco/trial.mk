@@ -106,3 +106,35 @@ TRIAL_SIGNOFF_ARGS ?=
 trial: trial-synth trial-cases trial-reach
 	$(TRIAL_MAKE) eco-metal ECO=trial
 	signoff run $(TRIAL_SIGNOFF_CONFIG) $(TRIAL_SIGNOFF_ARGS)
+	$(TRIAL_MAKE) trial-arrival trial-arrival-bad
+
+# Clock arrival on the spare flip-flop's leaf
+# The spare flip-flop is one more sink on the leaf of the port register whose clock it takes, and the
+# metal-only stage can neither resize nor balance that leaf. The register's clock arrival is measured on
+# the extracted parasitics of the released and the trial layout, at SS and FF. trial-arrival-bad asks
+# for a register that does not exist, and succeeds only when the check fails.
+TRIAL_ARRIVAL_REGISTER ?= u_link_out.lnk_data[4]
+TRIAL_ARRIVAL_DIR ?= $(TRIAL_DIR)/arrival
+
+leaf_arrival = ARRIVAL_DB=$(1)/tklink.odb ARRIVAL_SPEF=$(1)/tklink.spef ARRIVAL_OUT=$(TRIAL_ARRIVAL_DIR)/$(2).txt \
+    ARRIVAL_BASE=$(3) ARRIVAL_REGISTER='$(TRIAL_ARRIVAL_REGISTER)' ARRIVAL_SDC=$(FUNC_SDC) \
+    ARRIVAL_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" ARRIVAL_FAST_LIBS="$(FAST_CELL_LIBS) $(MACRO_LIBS)" \
+    $(LAYOUT_COMMAND) -threads $(TOOL_THREADS) $(PROJECT_DIR)/checks/leaf_arrival.tcl \
+    > $(TRIAL_ARRIVAL_DIR)/$(2).log 2>&1 || { tail -n 5 $(TRIAL_ARRIVAL_DIR)/$(2).log; exit 1; }; \
+    grep -A3 "^Leaf arrival" $(TRIAL_ARRIVAL_DIR)/$(2).log
+
+.PHONY: trial-arrival trial-arrival-bad
+
+trial-arrival: $(FINAL_DIR)/tklink.gds $(TRIAL_DIR)/final/tklink.gds $(PROJECT_DIR)/checks/leaf_arrival.tcl
+	@rm -rf $(TRIAL_ARRIVAL_DIR)
+	@mkdir -p $(TRIAL_ARRIVAL_DIR)
+	@$(call leaf_arrival,$(FINAL_DIR),release,)
+	@$(call leaf_arrival,$(TRIAL_DIR)/final,trial,$(TRIAL_ARRIVAL_DIR)/release.txt)
+
+trial-arrival-bad: $(FINAL_DIR)/tklink.gds $(TRIAL_DIR)/final/tklink.gds
+	@if $(TRIAL_MAKE) trial-arrival 'TRIAL_ARRIVAL_REGISTER=u_link_out.lnk_data[96]' \
+	    TRIAL_ARRIVAL_DIR=$(TRIAL_DIR)/arrival-bad > $(TRIAL_DIR)/arrival-bad.log 2>&1; then \
+	  echo "trial-arrival passed on a register that does not exist"; exit 1; \
+	fi
+	@grep "FAIL, 0 register clock pins match u_link_out.lnk_data\[96\]" $(TRIAL_DIR)/arrival-bad.log
+	@echo "trial-arrival failed on a register that does not exist"

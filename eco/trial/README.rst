@@ -106,6 +106,23 @@ base layers, placement, pins and outline of the release. The record check
 keeps its rows in ``runs/signoff.csv`` under ``tklink-trial``, and fails until
 a whole run has recorded them.
 
+After the sign-off, ``make trial`` runs ``trial-arrival``, which shows the
+spare flip-flop's effect on its leaf. It takes the rising clock arrival at
+the clock pin of ``u_link_out.lnk_data[4]``, midway between the early and the
+late value as the clock report does, on the extracted parasitics of the
+released and of the trial layout at SS and FF, and prints the shift. It fails
+on a missing file, register, leaf or figure, and ``trial-arrival-bad`` passes
+only when it fails for a register that does not exist (``lnk_data[96]``). On
+release 2.3's layouts the register's leaf gains the one sink and its clock
+arrives later by these amounts:
+
+=======================  ==========  ==========  ==========
+product                  leaf sinks  SS          FF
+=======================  ==========  ==========  ==========
+release 2.1's product    13 to 14    +0.531 ps   +0.319 ps
+derivative               22 to 23    +1.108 ps   +0.553 ps
+=======================  ==========  ==========  ==========
+
 The derivative
 --------------
 
