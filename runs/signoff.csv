@@ -67,6 +67,23 @@ tklink-q128-1200,setup_slack_ns,0.020615
 tklink-q128-1200,synth_cells,34035
 tklink-q128-1200,timed_endpoints,41988
 tklink-q128-1200,wire_length_um,327508
+tklink-q128-trial,bench_event_cycles,274
+tklink-q128-trial,bench_lanes,8
+tklink-q128-trial,bench_latency_cycles,18
+tklink-q128-trial,cell_area_um2,6193.31
+tklink-q128-trial,core_area_um2,23859.1
+tklink-q128-trial,die_area_um2,32120.4
+tklink-q128-trial,excepted_endpoints,4
+tklink-q128-trial,exceptions,5
+tklink-q128-trial,hold_slack_ns,0.004429
+tklink-q128-trial,latency_beyond_beats,14
+tklink-q128-trial,max_delays_ns,0.3
+tklink-q128-trial,period_ns,0.833
+tklink-q128-trial,power_mw,47.0872
+tklink-q128-trial,setup_slack_ns,0.020615
+tklink-q128-trial,synth_cells,34111
+tklink-q128-trial,timed_endpoints,41990
+tklink-q128-trial,wire_length_um,327602
 tklink-trial,bench_event_cycles,274
 tklink-trial,bench_lanes,8
 tklink-trial,bench_latency_cycles,18
