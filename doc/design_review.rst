@@ -652,3 +652,96 @@ tree. Rows K1 to K5 are its faults.
        grades of both products and for the trial, and committed with the new
        DEF sums before the release run.
      - the release run's ``record`` item in all five sign-offs
+
+Release 2.3's hand-off
+----------------------
+
+Release 2.3 was reviewed for what a chip team needs before it signs for the
+block, with both layouts and the four locked limits kept as released. Rows L1
+to L5 are its faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The trial copies only ``rtl/``, while the derivative's RTL list takes
+       its queue and wrapper from ``q128/rtl/``, so a derivative trial stops
+       in synthesis on a missing file, and a fix copied in would judge 2.1's
+       queue. The metal-only stage checks every product's released layout
+       against ``eco/release.sha256``, so the derivative's DEF fails the sum
+       and no start DEF is written. The trial's configuration and design
+       description name the 64x64 macro, and its fault edits 2.1's build.
+     - high
+     - The trial's make files and the metal-only stage follow ``PRODUCT``:
+       the copy comes from the product's RTL list, the released DEF is
+       checked against the product's own sum, and every build lies under the
+       product's folder. The derivative has its own trial description with
+       the 128x64 and its model, and its own configuration with its locked
+       limits at 833 ps, the 128x64 settings, a ``[frozen]`` table and its
+       own moved-flop fault. Its record rows were written before the release
+       run.
+     - the derivative's trial signed off in run 032 (``[frozen]``
+       passing, moved-flop fault caught), with 2.1's trial and its sum
+       unchanged
+   * - L2
+     - The integration notes sent metal-only fixes of release 2.2 parts of
+       either product to a5f1069, and of release 2.3 parts to 14ced39, where
+       the stage checks every product against ``eco/release.sha256``, so
+       ``make eco-metal PRODUCT=q128`` fails at both. A chip team would take
+       a route that no run had taken.
+     - high
+     - The notes name the hand-off commit for fixes of release 2.3 parts of
+       either product, with the commands, and give the settings with which
+       a5f1069 builds a derivative fix of release 2.2, as run 031 took them.
+     - the derivative's trial in run 032, from the commit that the notes
+       name, and the metal-only stage on the derivative at a5f1069 in run
+       031
+   * - L3
+     - A proof of the routed netlist against the RTL would rest on hints from
+       synthesis, which the repairs after placement, the tree, global routing
+       and the ECO stage no longer match, and the points that the sign-off
+       command's rtl check leaves undecided lie in the same multiplier cones.
+       An undecided proof listed as pending would make ``make signoff`` fail,
+       so a job that changes no layout would withdraw a signed-off release.
+     - high
+     - The chain is proved instead. The equivalence checker proves each
+       product's synthesized netlist, which its stages match byte for byte,
+       equal to the RTL, and the sign-off command's equiv proves the final
+       netlist equal to the same file and fails on any undecided point. A
+       proof that stayed undecided after three tries would be listed and run
+       outside ``make signoff``.
+     - ``make synth-equiv`` for both products in run 032 (equivalent),
+       beside the command's equiv passing
+   * - L4
+     - The equivalence checker ends with 0, 1, 2 (no answer) or 3 (refused),
+       and a real fault can end as 2, so a time-out would count as a fault
+       seen failing. A proof target made again with another database in the
+       same make call is not rebuilt, and all proofs share one folder, so a
+       later target could report an earlier verdict.
+     - medium
+     - The fault is a change of function planted in a copy of the
+       synthesized netlist (one link record bit inverted at its port), proved
+       in its own folder and counted as caught only on exit 1, in every
+       ``make signoff``. The proof runs in a folder of its own, and both are
+       phony targets that start from an empty folder.
+     - ``synth-equiv-fault`` for both products in run 032 (not equivalent,
+       exit 1); in run 031 a first fault on the derivative was refused
+       (exit 3) and counted as missed
+   * - L5
+     - The proof's budget and job file also drive CI's placed proof and its
+       ``link_inverted`` fault, which run one after the other in one CI lane,
+       and the trial's make file feeds CI's reach check. Tries that raise the
+       shared budget or change those files would lengthen CI, and no CI run
+       was planned.
+     - medium
+     - The new proof has its own budget (``SYNTH_EQUIV_BUDGET_S``) and job.
+       CI is run alone on a fresh clone of the record commit with an empty
+       home folder, and its time is recorded.
+     - CI's time in run 032's record, against 686 s for release 2.3's
+       record commit

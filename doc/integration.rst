@@ -15,17 +15,12 @@ release 2.2's are 2.1's and 2.0's but for the order of the scan chains
 
 Releases 2.2, 2.0 and 1.1 stay buildable. Commit a5f1069, the last before
 release 2.3's work, rebuilds both layouts of release 2.2 with ``make
-signoff``, and metal-only fixes of release 2.2 parts of either product are
-built from it; its ``eco/release.sha256`` and ``eco/q128.sha256`` hold their
+signoff``. Its ``eco/release.sha256`` and ``eco/q128.sha256`` hold their
 routed DEF sums, which this checkout keeps as ``eco/release-2.2.sha256`` and
-``eco/q128-2.2.sha256``. Commit 093315a rebuilds release 2.0
-with ``make signoff`` (run 020). Metal-only fixes of parts made from release
-2.0 are built from commit c6bd7f9, which rebuilds the same DEF (its sum is
-that release's ``eco/release.sha256``, run 022). Commit 44e9976 rebuilds
-release 1.1 (run 017), whose fixes are built from commit b7c0210 (run 019)
-and judged at 943 ps. Fixes of release 2.1 parts are built from the 2.1
-release commit, and fixes of release 2.3 parts from the 2.3 release commit,
-whose ``eco/release.sha256`` and ``eco/q128.sha256`` name its routed DEFs.
+``eco/q128-2.2.sha256``. Commit 093315a rebuilds release 2.0 with ``make
+signoff`` (run 020). Commit 44e9976 rebuilds release 1.1 (run 017). The
+commits from which metal-only fixes of each release's parts are built are
+listed under Spare cells and metal-only fixes.
 
 Views
 -----
@@ -248,12 +243,51 @@ A fix is a small netlist patch mapped by hand onto these kinds. The block's
 owner builds it with ``make eco-metal``, which rebuilds the released layout,
 checks its DEF against the release's SHA-256 sum, connects the nearest free
 spare of each kind, moves the named pins to the new nets, leaves the logic
-that they replace in place and routes the touched nets again. No cell of the
-base layers moves, so the top's masks below the first routed metal stay as
-they are, and the block's LEF changes only if a fix reaches a pin. A used
-spare flip-flop takes its clock from the leaf of a register that it works
-with, so it shares that register's clock gate. It is not scanned, so the chains and the scan definition stay as released, and its
-logic is not covered by the chains' stuck-at patterns.
+that they replace in place and routes the touched nets again. A fix named
+``NAME`` has its patch in ``eco/NAME/netlist.patch``. No cell of the base
+layers moves, so the top's masks below the first routed metal stay as they
+are, and the block's LEF changes only if a fix reaches a pin. A used spare
+flip-flop takes its clock from the leaf of a register that it works with, so
+it shares that register's clock gate. It is not scanned, so the chains and
+the scan definition stay as released, and its logic is not covered by the
+chains' stuck-at patterns. In the trials the register that shares the
+spare's leaf is clocked 0.53 ps later at SS in release 2.1's product and
+1.11 ps later in the derivative (run 032).
+
+Each release's parts take their fixes from the commit below, which rebuilds
+their layout and checks it against their DEF sum:
+
+============================  ==========  ===================================================
+parts                         commit      command
+============================  ==========  ===================================================
+release 2.3, 2.1's product    7c415b3     ``make eco-metal ECO=NAME``, built in
+                                          ``build/NAME``
+release 2.3, derivative       7c415b3     ``make eco-metal PRODUCT=q128 ECO=NAME``, built in
+                                          ``build/q128/NAME``
+release 2.2, 2.1's product    a5f1069     ``make eco-metal ECO=NAME``
+release 2.2, derivative       a5f1069     ``make eco-metal PRODUCT=q128 ECO=NAME
+                                          RELEASE_SUM=$PWD/eco/q128.sha256
+                                          ECO_DIR=$PWD/build/q128/NAME``
+release 2.1                   eb2d7b1     ``make eco-metal ECO=NAME``
+release 2.0                   c6bd7f9     ``make eco-metal ECO=NAME`` (its sum matched in
+                                          run 022)
+release 1.1                   b7c0210     ``make eco-metal ECO=NAME``, judged at 943 ps
+                                          (run 019)
+============================  ==========  ===================================================
+
+From the hand-off commit on, the stage checks each product against its own
+sum (``eco/release.sha256`` or ``eco/q128.sha256``) and builds under the
+product's folder, and ``make trial PRODUCT=q128`` signs off the trial fix on
+the derivative (run 032). Before it, at a5f1069 and at release 2.3's commit
+14ced39, the stage checks every product against ``eco/release.sha256`` and
+builds in ``build/NAME``, so a derivative fix fails the sum there unless
+``RELEASE_SUM`` names the derivative's, and would build beside release 2.1's
+fixes unless ``ECO_DIR`` is given. At a5f1069 that command rebuilt the
+derivative of release 2.2 with its sum and routed release 2.2's trial patch
+on two spares with no violation (run 031). A derivative fix of release 2.2
+has not been signed off there, since a5f1069 has no sign-off configuration
+for a derivative trial. At 14ced39 a derivative fix has not been tried, so
+fixes of release 2.3 parts are built from the hand-off commit.
 
 Power
 -----
@@ -316,7 +350,7 @@ the macros' areas, and are estimates. So the top keeps 2.47% of the 3% for
 its own grid in the faster grade when it places the derivative. The power
 is within 0.2 mW of release 2.1's product, because the larger assumed macro
 power and the smaller standard-cell power nearly cancel. Metal-only fixes of
-derivative parts are built from the release commit, whose
-``eco/q128.sha256`` names the routed DEF. The metal-only trial was not
-repeated on the derivative.
+derivative parts are built with ``PRODUCT=q128`` from the commits under Spare
+cells and metal-only fixes, and the trial fix signed off on the derivative's
+37 groups (run 032).
 

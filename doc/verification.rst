@@ -377,7 +377,11 @@ In the whole sign-off run 014 the mutant check caught 27 of 30 drawn mutants
 proved one more equivalent and set one aside. Release 2.0's RTL, which
 release 2.1 keeps, gives the same scores and the same four survivors (runs
 020 and 023 at 943 ps). At 833 ps in run 023 the command proved the copy
-wait's issue term equivalent within its minute, so three survived there. In a sign-off of the same RTL
+wait's issue term equivalent within its minute, so three survived there. In
+run 032, on a faster build machine, it did so at both grades of both
+products, so release 2.1's product kept three survivors (two of 30 and one of
+20 in control logic) and the derivative, which has no 64x64 write gate, two.
+In a sign-off of the same RTL
 on an older layout one more control mutant survived, the bank writer's
 boundary refusal without the term for an event whose close is still on its
 way to the fetch unit. ``boundary_pair`` was written for it, and a copy of the
@@ -413,6 +417,75 @@ belongs to an event that is still queued. In run 014 all runs together cover
 every line and branch of the RTL (580 lines, 229 branches), and in run 020
 every one of release 2.0's (602 lines, 239 branches), against bars of 90%.
 
+Equivalence of the netlists
+---------------------------
+
+The routed netlist is proved equal to the RTL through the synthesized netlist
+(``build/flow/synth/tklink.v``, and ``build/q128/flow/synth/tklink.v`` for the
+derivative). The equivalence checker proves that file equal to the RTL, and
+the sign-off command's ``equiv`` proves the final netlist equal to the same
+file and fails on any point it cannot decide. Both proofs are complete, so
+together they cover the routed block. ``make signoff`` runs the first for
+both products (``make synth-equiv``).
+
+=====================  =========================  ====================  ==========================================
+proof                  netlist against            run by                result in run 032
+=====================  =========================  ====================  ==========================================
+``make synth-equiv``   synthesized netlist, RTL   equivalence checker   equivalent, complete: 1,868 compare points
+                                                                        (derivative 1,678), 11,954 registers
+                                                                        (7,912)
+sign-off ``equiv``     final netlist,             sign-off command      6 of 6 items, no undecided point
+                       synthesized netlist
+sign-off ``rtl``       final netlist, RTL         sign-off command      7 of 7 items, but 631 of 36,718 points
+                                                                        (639 of 24,786) rest on random runs
+``make equiv`` (CI)    placed netlist, RTL        equivalence checker   equivalent, complete
+=====================  =========================  ====================  ==========================================
+
+The synthesized-netlist proof holds ``scan_en`` at 0, as the sign-off command
+does in functional mode, and compares every port, ``scan_out`` included,
+since the chains are stitched only in the layout. It starts from four cycles
+of reset. Registers are matched freely rather than one to one, and the nine
+SRAM macros are compared at their pins. Its guides are the inner stages of a
+second synthesis run, which must give the flow's netlist byte for byte, or the
+target fails. The checker's verdict names the control rule (no pulse on a
+clock or clear that the RTL lacks) as a best-effort guard and gives no
+clock-crossing sign-off, which the block, with one clock, does not need. The
+placed proof in CI takes the chains' ``scan_out`` off both sides and runs with
+the control rule off, because each scan flip-flop's SI reads a register of
+the reset synchronizer.
+
+``make synth-equiv-fault`` proves a copy of the synthesized netlist in which
+the inverter that drives ``lnk_data[4]`` is swapped for a buffer, so one link
+record bit comes out inverted. It runs in a folder of its own and counts as
+caught only when the checker ends with exit 1 (not equivalent). An answer of
+2 (undecided) or 3 (refused) counts as missed. The first form of this fault
+swapped the derivative's ``INVx1`` for a ``BUFx1``, a cell that the library
+lacks, and the checker refused it (exit 3), which the target reported as
+missed (run 031).
+
+The sign-off command's ``rtl`` check proves the final netlist against the RTL
+directly and leaves these points to 64 random runs of 20,000 cycles, which
+found no difference:
+
+====================================================  ===============  ==========
+registers                                             release 2.1's    derivative
+                                                      product
+====================================================  ===============  ==========
+lanes' weighted residual terms (``phi_term``,         158, 157,        157, 159,
+``eta_term``, ``shape0_term``, ``shape1_term``)       80, 80           80, 77
+lanes' square bits (``eta_square_bits``,              45, 42           44, 45
+``phi_square_bits``)
+lanes' ``cluster_log``                                32               32
+lanes' ``position_shape``                             29               34
+fetch unit's ``log_q``                                4                4
+bank writer (``overflow``, ``bin_live``, bin flags,   3                7
+``pending``)
+write-data input of the queue macro                   1                0
+all                                                   631 of 36,718    639 of 24,786
+====================================================  ===============  ==========
+
+The lists come from the check's ``points.txt`` in run 032.
+
 Four-state reset simulation
 ---------------------------
 
@@ -443,6 +516,16 @@ sign-off configuration runs them on the patched layout's netlist too. From
 release 2.3 the patch also puts a spare flip-flop on the clock leaf of the
 port register; its data input is the new matched term and its output drives
 nothing, so the records are those of the patched RTL.
+
+The derivative takes the same three patches, since its output unit is 2.1's
+and synthesis gives the port registers the same names. ``make trial
+PRODUCT=q128`` copies the derivative's own RTL list, with its queue and
+128x64 wrapper, and builds under ``build/q128/trial``. Its sign-off
+configuration (``signoff/trial-q128.toml``, ``tklink-q128-trial``) holds the
+derivative's locked limits at 833 ps and its queue macro's model, and its
+``[frozen]`` table and moved-flop fault refer to the derivative's released
+routed DEF. ``make trial-reach PRODUCT=q128`` gives the same 17 records on the
+derivative's RTL.
 
 Under the rule the generator's own aim check of ``copy_wait`` fails. The
 first event of each of its groups is closed by a lost boundary, so every

@@ -66,4 +66,15 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 030  14ced39, 2.3 at 943 ps     sign-off    +124.3  0       17.3 / 4.5     7         0    8,179.0   45,994
 030  14ced39, q128 at 833 ps    sign-off    +20.6   0       18.9 / 4.7     21        0    6,193.3   38,245
 030  14ced39, q128 at 943 ps    sign-off    +130.6  0       18.9 / 4.7     21        0    6,193.3   38,245
+031  610deaa, 2.3 at 833 ps     sign-off    +14.3   0       17.3 / 4.5     7         0    8,179.0   45,994
+031  610deaa, 2.3 at 943 ps     sign-off    +124.3  0       17.3 / 4.5     7         0    8,179.0   45,994
+031  610deaa, q128 at 833 ps    sign-off    +20.6   0       18.9 / 4.7     21        0    6,193.3   38,245
+031  610deaa, q128 at 943 ps    sign-off    +130.6  0       18.9 / 4.7     21        0    6,193.3   38,245
+031  ba5b9e3, q128 trial        sign-off    +20.6   0       18.6 / 4.4     n/a       0    6,193.3   38,245
+032  7c415b3, 2.3 at 833 ps     sign-off    +14.3   0       17.3 / 4.5     7         0    8,179.0   45,994
+032  7c415b3, 2.3 at 943 ps     sign-off    +124.3  0       17.3 / 4.5     7         0    8,179.0   45,994
+032  7c415b3, q128 at 833 ps    sign-off    +20.6   0       18.9 / 4.7     21        0    6,193.3   38,245
+032  7c415b3, q128 at 943 ps    sign-off    +130.6  0       18.9 / 4.7     21        0    6,193.3   38,245
+032  7c415b3, 2.1 trial         sign-off    +14.3   0       17.3 / 4.7     n/a       0    8,179.0   45,994
+032  7c415b3, q128 trial        sign-off    +20.6   0       18.6 / 4.4     n/a       0    6,193.3   38,245
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======

@@ -114,7 +114,7 @@ released and of the trial layout at SS and FF, and prints the shift. It fails
 on a missing file, register, leaf or figure, and ``trial-arrival-bad`` passes
 only when it fails for a register that does not exist (``lnk_data[96]``). On
 release 2.3's layouts the register's leaf gains the one sink and its clock
-arrives later by these amounts:
+arrives later by these amounts (runs 031 and 032):
 
 =======================  ==========  ==========  ==========
 product                  leaf sinks  SS          FF
