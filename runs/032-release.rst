@@ -129,8 +129,14 @@ derivative               22 to 23    +1.108 ps   +0.553 ps
 CI
 --
 
-CI (``.ci/run``) runs on a fresh clone of the commit that adds this
-record, with an empty home folder and nothing else running.
+CI (``.ci/run``) ran on a fresh clone of 4e5fc4b, the commit that adds
+this record, with an empty home folder and nothing else running. Its steps
+are unchanged, and it took 411 s, against 686 s for release 2.3's record
+commit on the old machine:
+
+.. code-block:: text
+
+   24 passed, 0 failed, in 411 s
 
 Not run
 -------
