@@ -7,12 +7,25 @@ EQUIV_BUDGET_S = 900
 
 # gatesyn writes the reference, and the inner stages that guide eqcheck
 EQUIV_SYNTH = gatesyn $(PROJECT_DIR)/tools/equiv/stages.tcl
-EQUIV_REF = gatesyn ref --top tklink $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out
+EQUIV_REF = gatesyn ref --top tklink $(addprefix --lib ,$(EQUIV_LIBS))
 EQUIV_CHECK = eqcheck --config
+
+# Synthesis again, for its stages alone: $(1) its output folder, $(2) the stages folder, $(3) its log.
+# -stages leaves the netlist as it is, so anything but the flow's netlist byte for byte fails.
+define equiv_stages
+$(SYNTH_ENV) SYNTH_OUT=$(1) SYNTH_TOP=tklink SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
+    SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(LEFS)" \
+    EQUIV_STAGES=$(2) $(EQUIV_SYNTH) > $(3) 2>&1 \
+    || (tail -30 $(3); exit 1)
+cmp $(1)/tklink.v $(NETLIST) || (echo "The stages belong to another netlist than the flow's."; exit 1)
+endef
+
+# A job from its template: $(1) the template, $(2) the time budget in seconds, $(3) the job written
+equiv_job = sed -e "s|@LIBERTY@|$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')|" \
+    -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@BUDGET@|$(2)|" $(1) > $(3)
 
 .PHONY: equiv
 
-# Synthesis runs a second time only to write its stages, and must give the flow's netlist byte for byte.
 # The scan outputs are taken off both sides, since the chains drive them only in the netlist, and scan_en is
 # held at 0 by the job. The job also turns off eqcheck's control rule: each scan flop's SI reads a flop's
 # output, the reset synchronizer's stages included, and such a reader of a reset path is one that the RTL
@@ -21,21 +34,15 @@ EQUIV_CHECK = eqcheck --config
 equiv: $(EQUIV_DB) $(NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/inputs
-	$(SYNTH_ENV) SYNTH_OUT=$(EQUIV_DIR)/synth SYNTH_TOP=tklink SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
-	    SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(LEFS)" \
-	    EQUIV_STAGES=$(EQUIV_DIR)/inputs/stages $(EQUIV_SYNTH) > $(EQUIV_DIR)/synth.log 2>&1 \
-	    || (tail -30 $(EQUIV_DIR)/synth.log; exit 1)
-	cmp $(EQUIV_DIR)/synth/tklink.v $(NETLIST) || (echo "The stages belong to another netlist than the flow's."; exit 1)
-	$(EQUIV_REF) --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/inputs/tklink_ref.v $(RTL) \
+	$(call equiv_stages,$(EQUIV_DIR)/synth,$(EQUIV_DIR)/inputs/stages,$(EQUIV_DIR)/synth.log)
+	$(EQUIV_REF) --remove-port scan_out --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/inputs/tklink_ref.v $(RTL) \
 	    > $(EQUIV_DIR)/ref.log 2>&1 || (cat $(EQUIV_DIR)/ref.log; exit 1)
 	NETLIST_DB=$(EQUIV_DB) NETLIST_OUT=$(EQUIV_DIR)/inputs/tklink_placed.v \
 	    $(LAYOUT_COMMAND) $(PROJECT_DIR)/checks/ci/write_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
 	    || (cat $(EQUIV_DIR)/netlist.log; exit 1)
 	python3 $(PROJECT_DIR)/checks/ci/drop_ports.py --top tklink --port scan_out \
 	    $(EQUIV_DIR)/inputs/tklink_placed.v $(EQUIV_DIR)/inputs/tklink_placed_core.v
-	@sed -e "s|@LIBERTY@|$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')|" \
-	    -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
-	    $(PROJECT_DIR)/tools/equiv/tklink.job > $(EQUIV_DIR)/tklink.job
+	@$(call equiv_job,$(PROJECT_DIR)/tools/equiv/tklink.job,$(EQUIV_BUDGET_S),$(EQUIV_DIR)/tklink.job)
 	@cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_CHECK) tklink.job > check.log 2>&1; status=$$?; \
 	    echo $$status > $(EQUIV_DIR)/check.status; grep -v 'the search is at work' $(EQUIV_DIR)/check.log; exit $$status
 
@@ -48,23 +55,16 @@ SYNTH_EQUIV_DIR = $(PRODUCT_DIR)/synth-equiv
 SYNTH_EQUIV_BUDGET_S = 1800
 SYNTH_EQUIV_JOB = $(PROJECT_DIR)/tools/equiv/synth.job
 SYNTH_EQUIV_FAULT_PORT = lnk_data[4]
-SYNTH_EQUIV_REF = gatesyn ref --top tklink $(addprefix --lib ,$(EQUIV_LIBS))
 
 .PHONY: synth-equiv synth-equiv-fault
 
 $(SYNTH_EQUIV_DIR)/inputs/.done: $(NETLIST) $(SYNTH_EQUIV_JOB) $(PROJECT_DIR)/tools/equiv/stages.tcl $(PROJECT_DIR)/tools/synth.tcl
 	rm -rf $(SYNTH_EQUIV_DIR)/inputs
 	mkdir -p $(SYNTH_EQUIV_DIR)/inputs
-	$(SYNTH_ENV) SYNTH_OUT=$(SYNTH_EQUIV_DIR)/inputs/synth SYNTH_TOP=tklink SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) \
-	    SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(LEFS)" \
-	    EQUIV_STAGES=$(SYNTH_EQUIV_DIR)/inputs/stages $(EQUIV_SYNTH) > $(SYNTH_EQUIV_DIR)/inputs/synth.log 2>&1 \
-	    || (tail -30 $(SYNTH_EQUIV_DIR)/inputs/synth.log; exit 1)
-	cmp $(SYNTH_EQUIV_DIR)/inputs/synth/tklink.v $(NETLIST) || (echo "The stages belong to another netlist than the flow's."; exit 1)
-	$(SYNTH_EQUIV_REF) --findings $(SYNTH_EQUIV_DIR)/inputs/findings.txt -o $(SYNTH_EQUIV_DIR)/inputs/tklink_ref.v $(RTL) \
+	$(call equiv_stages,$(SYNTH_EQUIV_DIR)/inputs/synth,$(SYNTH_EQUIV_DIR)/inputs/stages,$(SYNTH_EQUIV_DIR)/inputs/synth.log)
+	$(EQUIV_REF) --findings $(SYNTH_EQUIV_DIR)/inputs/findings.txt -o $(SYNTH_EQUIV_DIR)/inputs/tklink_ref.v $(RTL) \
 	    > $(SYNTH_EQUIV_DIR)/inputs/ref.log 2>&1 || (cat $(SYNTH_EQUIV_DIR)/inputs/ref.log; exit 1)
-	@sed -e "s|@LIBERTY@|$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')|" \
-	    -e "s|@THREADS@|$(TOOL_THREADS)|" -e "s|@BUDGET@|$(SYNTH_EQUIV_BUDGET_S)|" \
-	    $(SYNTH_EQUIV_JOB) > $(SYNTH_EQUIV_DIR)/inputs/synth.job
+	@$(call equiv_job,$(SYNTH_EQUIV_JOB),$(SYNTH_EQUIV_BUDGET_S),$(SYNTH_EQUIV_DIR)/inputs/synth.job)
 	touch $@
 
 # One proof in a fresh folder: $(1) is the folder's name, $(2) the command that writes its netlist
