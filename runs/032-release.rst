@@ -138,6 +138,14 @@ commit on the old machine:
 
    24 passed, 0 failed, in 411 s
 
+Commit 85c9a9e then wrote the stage synthesis and the job filling of the two
+proofs once. ``make -n`` gives the same commands as before for both products
+and both proofs. On release 2.1's product, with run 031's netlists (the same
+files as this run's), ``make equiv``, ``synth-equiv`` and
+``synth-equiv-fault`` gave the same verdicts, and a netlist other than the
+stages' was still refused. The derivative's proofs were not run again. CI on
+a fresh clone of 85c9a9e with an empty home folder passed 24 of 24 in 393 s.
+
 Not run
 -------
 
