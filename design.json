@@ -54,7 +54,7 @@
       "+test=skew",
       "+test=overflow",
       "+test=edges",
-      "+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair,pair_wait,partner_restart,queue_full,settings_return"
+      "+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair,pair_wait,partner_restart,queue_full,settings_return,queue_128,settings_wrap,discard_drain"
     ]
   },
   "spec": "doc/interface.rst",

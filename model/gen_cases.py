@@ -2675,6 +2675,256 @@ def settings_return():
                 "settings", stimulus, report=report)
 
 
+def part(stimulus):
+    """A reset of six lines low and four high. Offset k - 10 of the traffic that follows is then enabled
+    cycle k of the part, counted from its first reset line, and its position is the returned base plus k."""
+    base = sum(line.adv_en for line in stimulus.lines)
+    stimulus.reset(6, 4)
+    return base
+
+
+def queue_128():
+    content = Content(2501)
+    stimulus = Stimulus(2502)
+    base = part(stimulus)
+    settings = Settings(w_eta=20, w_phi=22, w_shape0=3, w_shape1=4, win_eta=80, win_phi=80,
+                        penalty=bowl(16, 3, 3, floor=1))
+
+    # Event 40 carries 128 tracks, one a cycle, which fill the queue, and event 41 sends 20 while the first
+    # 50 or more of event 40 are still held
+    full = Event(40, content.groups(content.random_bins(10), 3, 8))
+    full.tracks = spaced(content.tracks(full.clusters(), 128, near=0.9), 1, 1)
+    after = Event(41, content.groups(content.random_bins(8), 2, 6))
+    after.tracks = spaced(content.tracks(after.clusters(), 20, near=0.9), 200, 1)
+    settings = replace(settings, thresh=pick_thresh([full, after], settings, 0.6))
+    traffic = Traffic()
+    place(traffic, 0, full)
+    place(traffic, 600, after)
+    place(traffic, 1700, Event(42))
+    for offset, word in enumerate(packets(settings)):
+        traffic.put("track", 140 + offset, word)
+    traffic.pad(1700 + 360)
+    stimulus.traffic(traffic)
+
+    def report(results):
+        lines = []
+        for lanes in LANES:
+            beats = 32 // lanes
+            epoch = results[lanes].epochs[0]
+            events = {e.number: e for e in epoch.track_events}
+            full_records, after_records = events[40].records, events[41].records
+            assert epoch.max_held == model.QUEUE_DEPTH and not epoch.drops and not epoch.discards
+            assert len(full_records) == 128 and len(after_records) == 20
+            assert [r.q - base for r in full_records] == [614 + beats * k for k in range(128)]
+            assert [r.q - base for r in after_records] == [1714 + beats * k for k in range(20)]
+            assert all(r.checked and not r.mismatch and not r.track_overflow
+                       for r in full_records + after_records)
+            lines.append(f"{lanes} lanes: 128 records of event 40 from {full_records[0].pos - base} to "
+                         f"{full_records[-1].pos - base}, 20 of event 41 from {after_records[0].pos - base} to "
+                         f"{after_records[-1].pos - base}, {epoch.max_held} held at most")
+        return lines
+    return Case("queue_128", "an event of exactly 128 tracks, one a cycle, held, scored and released like any "
+                "other, and the next event scored after it", stimulus, report=report)
+
+
+def settings_wrap():
+    content = Content(2601)
+    stimulus = Stimulus(2602)
+    penalties = {3: 1000, 5: 2000, 6: 3000, 7: 4000}
+
+    def flat(value):
+        return Settings(w_eta=0, w_phi=0, w_shape0=0, w_shape1=0, win_eta=1023, win_phi=1023,
+                        penalty=(value,) * 32)
+
+    def near(number, count, bins=4):
+        plan = Event(number, content.groups(content.random_bins(bins), 2, 4))
+        return plan, content.tracks(plan.clusters(), count, near=1.0, spread=3.0)
+
+    # Events 1 and 2 use closed-event descriptors 0 and 1, so events 3 to 7 take 2, 3, 0, 1 and 2. Every weight
+    # is 0 and every penalty entry of an event is one value, so a found record's score is the value of the
+    # settings it was scored with. Track boundaries 5, 6 and 7 come alone, and cluster boundaries 5 to 8
+    # follow later, each alone. Track boundary 7 comes after the last record of event 3, while event 4 still
+    # has tracks in the queue and event 5 waits for its cluster event. The first part has that order at eight
+    # lanes, as event 3 ends its records in 1604, and the second part at four lanes, where they end in 1860.
+    # Cluster boundary 5 comes after the buffer of event 3 is free at both lane counts.
+    parts = []
+    for boundary_seven, cluster_five in ((1609, 1869), (1880, 1940)):
+        base = part(stimulus)
+        traffic = Traffic()
+        events = {}
+
+        def at(cycle):
+            return cycle - 10
+
+        def send(cycle, value):
+            offset = at(cycle)
+            for word in packets(flat(value)):
+                offset = traffic.free(offset)
+                traffic.put("track", offset, word)
+                offset += 1
+            return offset + 10
+
+        for number, cycle in ((1, 10), (2, 600)):
+            events[number], tracks = near(number, 2)
+            events[number].tracks = spaced(tracks, 2, 8)
+            place(traffic, at(cycle), events[number])
+        assert send(1100, penalties[3]) < 1200
+        events[3], tracks = near(3, 64, bins=16)
+        events[3].tracks = [(1 + (5 * k) // 4, track) for k, track in enumerate(tracks)]
+        place(traffic, at(1200), events[3])
+        events[4], tracks = near(4, 10)
+        events[4].tracks = [(2 + (4 * k) // 3, track) for k, track in enumerate(tracks)]
+        place(traffic, at(1330), events[4])
+        assert send(1346, penalties[5]) < 1390
+        for number, cycle in ((5, 1390), (6, 1450), (7, boundary_seven)):
+            if number > 5:
+                assert send(cycle - 45, penalties[number]) < cycle
+            events[number], tracks = near(number, 5)
+            events[number].tracks = spaced(tracks, 2, 2)
+            place(traffic, at(cycle), replace(events[number], groups=[]), cluster_number=None)
+        for k, number in enumerate((5, 6, 7, 8)):
+            plan = events.get(number, Event(number, content.groups(content.random_bins(3), 2, 3)))
+            place(traffic, at(cluster_five + 330 * k), replace(plan, tracks=[]), track_number=None)
+        last = cluster_five + 330 * 4
+        place(traffic, at(last), Event(12))
+        traffic.pad(at(last) + 200)
+        stimulus.traffic(traffic)
+        parts.append((base, boundary_seven, cluster_five))
+
+    def report(results):
+        lines = []
+        for lanes in LANES:
+            for index, (base, boundary_seven, cluster_five) in enumerate(parts):
+                epoch = results[lanes].epochs[index]
+                events = {e.number: e for e in epoch.track_events}
+                three, four, five = events[3], events[4], events[5]
+                before = three.records[-1].pos - base < boundary_seven
+                waiting = four.records[-1].q - base >= boundary_seven and five.paired_at - base > boundary_seven
+                assert (before and waiting) == (index == (0 if lanes == 8 else 1))
+                assert [len(events[n].records) for n in range(1, 8)] == [2, 2, 64, 10, 5, 5, 5]
+                assert not epoch.discards[:-1] and epoch.discards[-1][1:] == ("cluster", 8)
+                for number in (5, 6, 7):
+                    value = penalties[number] if before or number < 7 else penalties[5]
+                    assert events[number].borrowed == (number == 7 and not before)
+                    assert all(r.match.found and r.match.score == value for r in events[number].records)
+                    assert all(r.mismatch == (number == 7) for r in events[number].records)
+                scores = [events[n].records[0].match.score for n in (5, 6, 7)]
+                lines.append(f"{lanes} lanes, part {index + 1}: last record of event 3 in "
+                             f"{three.records[-1].pos - base}, event 4 leaves up to {four.records[-1].q - base}, "
+                             f"boundary 7 in {boundary_seven}; events 5, 6, 7 score {scores}, records "
+                             f"{events[5].records[0].pos - base} to {events[7].records[-1].pos - base}")
+        return lines
+    return Case("settings_wrap", "a closed event waiting for its cluster event, with a descriptor below the "
+                "head's, is scored with its own settings and not with those of the event two after it",
+                stimulus, report=report, lane_specific=True)
+
+
+def discard_drain():
+    content = Content(2701)
+    stimulus = Stimulus(2702)
+    settings = Settings(w_eta=20, w_phi=20, w_shape0=4, w_shape1=4, win_eta=80, win_phi=80,
+                        penalty=bowl(16, 3, 3, floor=1))
+
+    def at(cycle):
+        return cycle - 10
+
+    def near(number, count, bins=2):
+        plan = Event(number, content.groups(content.random_bins(bins), 1, 2))
+        return plan, content.tracks(plan.clusters(), count, near=1.0, spread=3.0)
+
+    def anywhere(traffic, first, count):
+        for k in range(count):
+            traffic.put("track", at(first + k), content.track_anywhere().word())
+
+    def boundary(traffic, stream, cycle, number):
+        traffic.put(stream, at(cycle), model.boundary_word(number, cycle * 0x5A5A5))
+
+    # Part A. Track event 100 holds 103 tracks, 39 of them in the skid, when cluster boundary 101 opens the
+    # cluster event that it is discarded against. Event 101 is complete on both streams in 1234 and must be
+    # paired before cluster boundary 103 in 1240 completes cluster event 102. That boundary finds the buffer of
+    # event 101 held, opens nothing, and the track stream closes event 102 as lost 9 cycles later.
+    base_a = part(stimulus)
+    traffic = Traffic()
+    for offset, word in enumerate(packets(settings)):
+        traffic.put("track", offset, word)
+    boundary(traffic, "track", 100, 100)
+    anywhere(traffic, 600, 103)
+    pair_a, tracks = near(101, 3)
+    pair_a.tracks = spaced(tracks, 6, 1)
+    place(traffic, at(1212), pair_a, cluster_at=6)
+    boundary(traffic, "track", 1231, 102)
+    boundary(traffic, "cluster", 1234, 102)
+    refused_a = 1240
+    boundary(traffic, "cluster", refused_a, 103)
+    for k, number in enumerate((104, 105, 106)):
+        plan, tracks = near(number, 3)
+        plan.tracks = spaced(tracks, 2, 8)
+        place(traffic, at(1840 + 600 * k), plan)
+    place(traffic, at(3640), Event(107))
+    traffic.pad(at(3640) + 200)
+    stimulus.traffic(traffic)
+
+    # Part B. Track boundary 200 and cluster boundary 199 are partners. Cluster boundary 201 completes cluster
+    # event 199, which is discarded against track event 200, and that one, with 100 tracks, 36 of them in the
+    # skid, against the open cluster event 201. Event 201 has no tracks and is paired once cluster boundary 202
+    # completes it, and the lone cluster boundary 203 then takes its buffer. The cluster stream closes event 203
+    # as lost when track boundary 203 comes alone, and its one track is scored after track boundary 204.
+    base_b = part(stimulus)
+    traffic = Traffic()
+    for offset, word in enumerate(packets(settings)):
+        traffic.put("track", offset, word)
+    boundary(traffic, "track", 100, 200)
+    boundary(traffic, "cluster", 101, 199)
+    anywhere(traffic, 300, 100)
+    boundary(traffic, "track", 1209, 201)
+    boundary(traffic, "cluster", 1215, 201)
+    boundary(traffic, "track", 1228, 202)
+    boundary(traffic, "cluster", 1231, 202)
+    opened_b = 1240
+    lone, tracks = near(203, 1)
+    place(traffic, at(opened_b), lone, track_number=None)
+    boundary(traffic, "track", 1488, 203)
+    traffic.put("track", at(2060), tracks[0].word())
+    boundary(traffic, "track", 2061, 204)
+    boundary(traffic, "cluster", 2063, 204)
+    traffic.pad(at(2063) + 200)
+    stimulus.traffic(traffic)
+
+    def report(results):
+        lines = []
+        for lanes in LANES:
+            epoch = results[lanes].epochs[0]
+            events = {e.number: e for e in epoch.track_events}
+            records = [r for r in results[lanes].records if r.epoch == 0]
+            assert events[100].state == "discarded" and len(events[100].tracks) == 103
+            assert [r.event for r in records] == [101] * 3 + [104] * 3 + [105] * 3 + [106] * 3
+            assert all(r.checked and not r.mismatch and r.match.found for r in records)
+            assert [(x - base_a, n) for x, n, _ in epoch.refusals] == [(refused_a, 103)]
+            assert events[100].fetched - base_a == 1221 and records[0].q - base_a == 1238
+            assert (refused_a + 9 + base_a, "track", 102) in epoch.losses
+            lines.append(f"{lanes} lanes, part A: event 100 discarded in "
+                         f"{events[100].discarded_at - base_a}, records of event 101 from "
+                         f"{records[0].pos - base_a} to {records[2].pos - base_a}, cluster boundary 103 in "
+                         f"{refused_a} opens nothing, {len(records)} records")
+
+            epoch = results[lanes].epochs[1]
+            events = {e.number: e for e in epoch.track_events}
+            records = [r for r in results[lanes].records if r.epoch == 1]
+            assert events[200].state == "discarded" and len(events[200].tracks) == 100
+            assert events[201].state == "paired" and not events[201].tracks
+            assert not epoch.refusals and [r.event for r in records] == [203] and records[0].q - base_b == 2064
+            clusters = {c.number: c for c in epoch.cluster_events}
+            assert clusters[203].buffer == clusters[201].buffer and clusters[203].completed - base_b == 1497
+            assert all(r.checked and r.mismatch and r.match.found for r in records)
+            lines.append(f"{lanes} lanes, part B: event 200 discarded in {events[200].discarded_at - base_b}, "
+                         f"cluster boundary 203 in {opened_b} opens its event, record of event 203 in "
+                         f"{records[0].pos - base_b}")
+        return lines
+    return Case("discard_drain", "the discard of a closed track event with tracks in the skid takes them all "
+                "at once, so the next event is paired in time and a later cluster boundary finds the buffers "
+                "as the bank writer rules give them", stimulus, report=report)
+
+
 # Checks and files
 
 def signature(result):
@@ -2816,7 +3066,7 @@ def write(path, lines):
 BUILDERS = [workload, stall_directed, config_case, reset_mid, reset_adv_low, boundary_case, reuse, skew,
             overflow, edges, transfer, burst, config_first, lost, copy_wait, reset_last, held_buffer,
             held_edge, settings_corner, boundary_pair, pair_wait, partner_restart, queue_full,
-            settings_return]
+            settings_return, queue_128, settings_wrap, discard_drain]
 
 
 def main(names):

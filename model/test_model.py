@@ -932,6 +932,73 @@ def test_early_discard_frees_a_place():
         assert epoch.track_events[5].borrowed
 
 
+def test_event_of_128_tracks():
+    # Event 1 fills the queue with 128 tracks and leaves from 141 on. Event 2 sends 20 while event 1 is still
+    # held, and its boundary in 1300 comes after the last track of event 1 has left at both lane counts.
+    cycles = prologue() + [boundary(1)] + tracks(128) + [boundary(2)] + [PortCycle()] * 162 + tracks(20, 200)
+    cycles += [PortCycle()] * 980 + [boundary(3)] + [PortCycle()] * 300
+    assert len(cycles) == 1601
+    for lanes, beats in ((8, 4), (4, 8)):
+        result = model.run(cycles, lanes)
+        epoch = result.epochs[0]
+        assert epoch.max_held == 128 and not epoch.drops and not result.warnings
+        assert [r.track.ident for r in result.records] == list(range(128)) + list(range(200, 220))
+        assert [r.q for r in result.records] == [141 + beats * k for k in range(128)] + \
+            [1304 + beats * k for k in range(20)]
+        assert all(r.checked and not r.track_overflow for r in result.records)
+
+
+def test_discard_takes_the_skid():
+    cluster = Item(104, 100, 100, 0, 0)
+    # Track event 1 holds 125 tracks, 61 of them in the skid, when track boundary 2 closes it in 200. Its
+    # partner opens cluster event 2 in 201, and the fetch discards event 1 against it in 204. Every track of
+    # event 1 leaves in 205 and counts as held up to then, so the third track of event 2, in 205, finds 128
+    # held and is dropped, and the one in 206 is taken. The next comparison can come in 207.
+    cycles = prologue() + [words(track=model.boundary_word(1))] + tracks(125) + [PortCycle()] * 66
+    cycles += [words(track=model.boundary_word(2)), words(cluster=model.boundary_word(2))]
+    cycles += tracks(5, 300) + [PortCycle()] * 93 + [boundary(3)] + [PortCycle()] * 60 + [boundary(4)]
+    cycles += [PortCycle()] * 100
+    cycles[203] = replace(cycles[203], clu_valid=1, clu_data=cluster.word())
+    for lanes in (8, 4):
+        result = model.run(cycles, lanes)
+        epoch = result.epochs[0]
+        assert epoch.early_discards == [(204, 1)] and epoch.drops == [205]
+        assert epoch.track_events[0].fetched == 204 and epoch.free_after(epoch.track_events[0]) == 207
+        assert [(r.track.ident, r.q, r.track_overflow, r.mismatch) for r in result.records] == \
+            [(ident, 304 + k * 32 // lanes, True, False) for k, ident in enumerate((300, 301, 302, 304))]
+        assert all(r.checked and r.match.found for r in result.records) and not result.warnings
+
+
+def test_waiting_event_keeps_its_own_settings():
+    cluster = Item(104, 100, 100, 0, 0)
+
+    def penalty(value):
+        flat = Settings(w_eta=0, w_phi=0, w_shape0=0, w_shape1=0, penalty=(value,) * 32)
+        return [words(track=model.config_word(address, data)) for address, data in flat.packets()]
+
+    # Events 1 and 2 take descriptors 0 and 1, and events 3 to 7 take 2, 3, 0, 1 and 2. Track boundaries 5, 6
+    # and 7 come alone, each after its own penalty. Boundary 7 comes in 280, after the last record of event 3
+    # and while event 4 still has tracks in the queue, at both lane counts. Event 5 still waits for cluster
+    # boundary 6, so it keeps its own settings, and event 7 takes its own.
+    cycles = prologue() + [PortCycle()] * 1592
+    for number, line in ((1, 10), (2, 20), (3, 100), (4, 120)):
+        cycles[line], cycles[line + 2] = boundary(number), tracked(line)
+    cycles[11], cycles[21] = words(cluster=cluster.word()), words(cluster=cluster.word())
+    cycles[101:117] = [tracked(line) for line in range(101, 117)]
+    cycles[121:151] = [tracked(line) for line in range(121, 151)]
+    for number, line, value in ((5, 190, 2000), (6, 232, 3000), (7, 280, 4000)):
+        cycles[line - 39:line - 2] = penalty(value)
+        cycles[line], cycles[line + 2] = words(track=model.boundary_word(number)), tracked(1000 + number)
+    for number, line in ((5, 400), (6, 700), (7, 1000), (8, 1300)):
+        cycles[line], cycles[line + 1] = words(cluster=model.boundary_word(number)), words(cluster=cluster.word())
+    for lanes in (8, 4):
+        result = model.run(cycles, lanes)
+        events = {e.number: e for e in result.epochs[0].track_events}
+        assert events[4].records[-1].q >= 280 > events[3].records[-1].pos and events[5].paired_at > 280
+        assert [(r.event, r.match.score, r.mismatch) for r in result.records if r.event >= 5] == \
+            [(5, 2000, False), (6, 3000, False), (7, 4000, True)]
+        assert all(r.checked for r in result.records) and not result.warnings
+
 if __name__ == "__main__":
     failures = 0
     for name, function in sorted(globals().items()):

@@ -559,18 +559,38 @@ class Epoch:
         return done, done + 1, done + 4 + margin
 
     def held(self, x):
-        if self.options.held_at_leave:
-            self.live = [t for t in self.live if not t.discarded and (t.q is None or t.q >= x)]
-        else:
-            self.live = [t for t in self.live if not t.discarded and (t.q is None or t.q > x)]
+        kept = []
+        for track in self.live:
+            if track.discarded:
+                gone = self.discard_leave(track)
+                keep = gone is None or x <= gone
+            else:
+                keep = track.q is None or track.q > x or (self.options.held_at_leave and track.q == x)
+            if keep:
+                kept.append(track)
+        self.live = kept
         return len(self.live)
+
+    def discard_leave(self, track):
+        """Last cycle in which a discarded track still counts as held, or None while the discard step is not
+        known yet. The step in the cycle after the discard takes every held track of the event, from the ring
+        and the skid, and a track that comes while the event is open leaves in the cycle after it came. Both
+        still count as held in their leave cycle."""
+        taken = self.fetched(track.event)
+        if taken is None:
+            return None
+        return max(taken, track.arrival) + 1
 
     def accept_track(self, x, item):
         event = self.track_event
         held = self.held(x)
         if held >= QUEUE_DEPTH - 8:
-            if any(e.state == "discarded" and e.tracks for e in self.track_events):
-                self.warn(x, "queue near full after a track event was discarded")
+            if any(t.discarded and self.discard_leave(t) is None for t in self.live):
+                self.warn(x, "queue near full while the discard of a track event is still to come")
+            for other in self.track_events:
+                if other.state == "discarded" and other.tracks and other.closed is not None \
+                        and self.fetched(other) is not None and abs(other.closed + 1 - self.fetched(other)) <= 1:
+                    self.warn(x, f"queue near full after track event {other.number} was discarded as it closed")
             if any(t.q is not None and not t.event.checked for t in self.live):
                 self.warn(x, "queue near full while leave times are unchecked")
         if held >= QUEUE_DEPTH:
@@ -581,8 +601,7 @@ class Epoch:
         event.tracks.append(track)
         if event.state == "discarded":
             track.discarded = True
-        else:
-            self.live.append(track)
+        self.live.append(track)
         self.max_held = max(self.max_held, held + 1)
 
     # Cluster stream
@@ -750,15 +769,14 @@ class Epoch:
         return None if done is None else done + 1
 
     def discard_done(self, event):
-        """Cycle in which the fetch releases a discarded track event. It drops each track once it is in the
-        ring, and an open event only once it has closed."""
+        """Last cycle in which the fetch is busy with a discarded track event. The step in the cycle after the
+        discard takes every held track of the event at once, from the ring and the skid, and a track that comes
+        while the event is open leaves in the cycle after it came. The fetch sees the close two cycles after it,
+        and the event is done once it is seen closed and empty."""
         taken = self.fetched(event)
         if taken is None or event.closed is None:
             return None
-        done = max(taken + 1, event.closed + 2)
-        for track in event.tracks:
-            done = max(done, taken + 2, track.arrival + 4)
-        return done
+        return max(taken + 1 + (1 if event.tracks else 0), event.closed + 2)
 
     def cluster_gone(self, event):
         """Last cycle in which a complete cluster event still waits at the fetch, or None while it waits."""

@@ -7,7 +7,7 @@ BENCH_ARGS ?=
 BENCH_SOURCES = $(filter-out $(RTL_DIR)/tkl_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) $(sort $(wildcard sim/*.v sim/*.sv)) tb/tklink_tb.sv
 # The sign-off takes at most twelve runs, so the later directed cases share one
 BENCH_RUNS = workload workload:stall=8:seed=1 stall_directed config reset_mid reset_adv_low boundary reuse skew overflow \
-    edges transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair,pair_wait,partner_restart,queue_full,settings_return
+    edges transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair,pair_wait,partner_restart,queue_full,settings_return,queue_128,settings_wrap,discard_drain
 VERILATE = $(BENCH_COMPILE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tklink_tb
 
 define bench_runs
