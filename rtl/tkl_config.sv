@@ -1,5 +1,6 @@
-// Packets write the shadow at once. Each track boundary copies the shadow into
-// the settings copy of the event it opens. A copy waits while an older event of
+// Packets write the shadow at once. Each track boundary that opens an event
+// copies the shadow into the settings copy of that event; one that opens none
+// leaves the copies alone. A copy waits while an older event of
 // the same copy is still queued or has tracks between their queue read and their
 // record, so no track ever sees its settings change. The shadow is then held
 // aside in a snapshot of that copy, so that packets after the boundary stay out
@@ -14,7 +15,7 @@ module tkl_config (
   input  logic                  adv,
   input  logic                  scan_en,
   input  logic                  trk_config,
-  input  logic                  trk_boundary,
+  input  logic                  open_event,
   input  logic [5:0]            packet_address,
   input  logic [15:0]           packet_data,
   input  logic                  open_copy,
@@ -156,7 +157,7 @@ module tkl_config (
     // the copy, since the event it closes has the other copy. Later we count
     // them down as the queue releases them. A boundary that finds a copy still
     // waiting leaves the waiting settings in place.
-    assign copy_target[c]   = trk_boundary & (open_copy != 1'(c));
+    assign copy_target[c]   = open_event & (open_copy != 1'(c));
     assign copy_released[c] = release_event & (release_copy == 1'(c));
     assign older_next[c]    = (copy_target[c] & ~copy_pending[c]) ? queued_events[c] - 3'(copy_released[c])
                             : older[c] - 3'(copy_released[c] & (older[c] != 3'd0));
@@ -287,8 +288,20 @@ module tkl_config (
     end
   end
 
+  // Scan shift leaves no functional state, so the checks rest from the first
+  // shifted edge until a reset has acted. The flag serves only the checks.
+  logic shift_seen;
+
   always_ff @(posedge clk) begin
-    if (!rst && adv) begin
+    if (scan_en) begin
+      shift_seen <= 1'b1;
+    end else if (rst) begin
+      shift_seen <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && adv && !scan_en && !shift_seen) begin
       for (int c = 0; c < 2; c++) begin
         for (int k = 0; k < 4; k++) begin
           assert (!(copy_load_q[c] && rank_beat[k] && rank_copy[k] == 1'(c)))

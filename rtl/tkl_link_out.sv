@@ -154,11 +154,23 @@ module tkl_link_out (
   assign retire      = sel_valid;
   assign retire_copy = track.copy;
 
+  // Scan shift leaves no functional state, so the checks rest from the first
+  // shifted edge until a reset has acted. The flag serves only the checks.
+  logic shift_seen;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      shift_seen <= 1'b1;
+    end else if (rst) begin
+      shift_seen <= 1'b0;
+    end
+  end
+
   // Threshold reads
   // A settings copy loads one enabled cycle after the decision to load it, so no record may read the
   // threshold of that copy in the loading cycle.
   always_ff @(posedge clk) begin
-    if (!rst && adv) begin
+    if (!rst && adv && !scan_en && !shift_seen) begin
       for (int c = 0; c < 2; c++) begin
         assert (!(thresh_load[c] && sel_valid && track.copy == 1'(c)))
           else $error("record reads threshold copy %0d in the cycle that loads it", c);

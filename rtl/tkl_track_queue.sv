@@ -4,7 +4,8 @@
 // after it arrived. Each track event has a descriptor with its number,
 // settings copy, track count and lost-boundary mark, and the head descriptor
 // tells the fetch which tracks are its own. A track that arrives while 128 are
-// held is dropped and the overflow sticks.
+// held is dropped and the overflow sticks. A discard step removes every held
+// track of the head event, from the ring and from the skid alike.
 module tkl_track_queue (
   input  logic        clk,
   input  logic        rst,
@@ -15,6 +16,7 @@ module tkl_track_queue (
   input  logic        trk_cut,
   input  logic [61:0] trk_word,
   output logic        open_copy,
+  output logic        open_event,
   output logic        drop,
   output logic        overflow,
   output logic        head_valid,
@@ -49,22 +51,20 @@ module tkl_track_queue (
   logic [7:0] held;
   logic push;
   logic drain;
-  logic [6:0] pop_count;
 
   // Descriptor state
   logic open_valid;
   logic [11:0] open_num;
-  logic [6:0] open_count;
+  logic [7:0] open_count;
   logic [DESCRIPTORS-1:0][11:0] closed_num;
   logic [DESCRIPTORS-1:0] closed_copy;
   logic [DESCRIPTORS-1:0] closed_cut;
-  logic [DESCRIPTORS-1:0][6:0] closed_count;
+  logic [DESCRIPTORS-1:0][7:0] closed_count;
   logic [1:0] closed_head;
   logic [1:0] closed_tail;
   logic [2:0] closed_used;
-  logic [6:0] head_count;
-  logic [6:0] head_read;
-  logic [6:0] head_left;
+  logic [7:0] head_count;
+  logic [7:0] head_read;
   logic close_event;
 
   tkl_clock_gate u_control_gate (
@@ -89,27 +89,33 @@ module tkl_track_queue (
   assign head_copy   = head_closed ? closed_copy[closed_head] : open_copy;
   assign head_cut    = head_closed & closed_cut[closed_head];
   assign head_count  = head_closed ? closed_count[closed_head] : open_count;
-  assign head_left   = head_count - head_read;
-  assign head_empty  = head_left == 7'd0;
+  assign head_empty  = head_count == head_read;
   assign head_avail  = head_valid & ~head_empty & (ring_used != 7'd0);
 
-  // Tracks leaving the ring
-  always_comb begin
-    pop_count = 7'd0;
-    if (issue) begin
-      pop_count = 7'd1;
-    end else if (discard) begin
-      pop_count = (head_left < ring_used) ? head_left : ring_used;
-    end
-  end
+  // Discard reach. A discard step removes every held track of the head event,
+  // those in the ring and, when the ring holds fewer, the first ones in the
+  // skid. ring_rest is what the ring keeps, negative when the discard reaches
+  // into the skid, and its first sum is formed while the head is selected.
+  logic [7:0] ring_reach;
+  logic [8:0] ring_rest;
+  logic skid_reach;
+
+  assign ring_reach = {1'b0, ring_used} + head_read;
+  assign ring_rest  = {1'b0, ring_reach} - {1'b0, head_count};
+  assign skid_reach = ring_rest[8];
 
   assign close_event = (trk_boundary | trk_cut) & open_valid & (closed_used != 3'(DESCRIPTORS));
+  assign open_event  = trk_boundary & (~open_valid | close_event);
 
-  // Closed events of each settings copy
+  // Closed events of each settings copy. A descriptor's place behind the head
+  // wraps at four.
   logic [DESCRIPTORS-1:0] closed_valid;
 
   for (genvar i = 0; i < DESCRIPTORS; i++) begin : g_closed_valid
-    assign closed_valid[i] = 3'(2'(i) - closed_head) < closed_used;
+    logic [1:0] place;
+
+    assign place           = 2'(i) - closed_head;
+    assign closed_valid[i] = {1'b0, place} < closed_used;
   end
 
   for (genvar c = 0; c < 2; c++) begin : g_queued
@@ -155,12 +161,26 @@ module tkl_track_queue (
         skid_tail <= skid_tail + 6'd1;
       end
       if (drain) begin
-        skid_head <= skid_head + 6'd1;
         ring_tail <= ring_tail + 6'd1;
       end
-      skid_used <= skid_used + 7'(push) - 7'(drain);
-      ring_head <= ring_head + pop_count[5:0];
-      ring_used <= ring_used + 7'(drain) - pop_count;
+      // A discard into the skid empties the ring, and the word that drains in
+      // the same step is one of its tracks.
+      if (discard && skid_reach) begin
+        skid_head <= skid_head - ring_rest[5:0];
+        skid_used <= skid_used + 7'(push) + ring_rest[6:0];
+        ring_head <= ring_tail + 6'(drain);
+        ring_used <= '0;
+      end else if (discard) begin
+        skid_head <= skid_head + 6'(drain);
+        skid_used <= skid_used + 7'(push) - 7'(drain);
+        ring_head <= ring_tail - ring_rest[5:0];
+        ring_used <= ring_rest[6:0] + 7'(drain);
+      end else begin
+        skid_head <= skid_head + 6'(drain);
+        skid_used <= skid_used + 7'(push) - 7'(drain);
+        ring_head <= ring_head + 6'(issue);
+        ring_used <= ring_used + 7'(drain) - 7'(issue);
+      end
       if (drop) begin
         overflow <= 1'b1;
       end
@@ -181,7 +201,7 @@ module tkl_track_queue (
       closed_used <= '0;
       head_read   <= '0;
     end else begin
-      if (trk_boundary && (!open_valid || close_event)) begin
+      if (open_event) begin
         open_valid <= 1'b1;
         open_num   <= trk_word[11:0];
         open_copy  <= ~open_copy;
@@ -189,7 +209,7 @@ module tkl_track_queue (
       end else if (close_event) begin
         open_valid <= 1'b0;
       end else if (push) begin
-        open_count <= open_count + 7'd1;
+        open_count <= open_count + 8'd1;
       end
       if (close_event) begin
         closed_tail <= closed_tail + 2'd1;
@@ -200,8 +220,10 @@ module tkl_track_queue (
       closed_used <= closed_used + 3'(close_event) - 3'(head_release);
       if (head_release) begin
         head_read <= '0;
-      end else begin
-        head_read <= head_read + pop_count;
+      end else if (discard) begin
+        head_read <= head_count;
+      end else if (issue) begin
+        head_read <= head_read + 8'd1;
       end
     end
   end

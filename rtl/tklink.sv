@@ -31,6 +31,7 @@ module tklink (
 
   // Queue
   logic open_copy;
+  logic open_event;
   logic drop;
   logic queue_overflow;
   logic head_valid;
@@ -157,6 +158,7 @@ module tklink (
     .trk_cut      (trk_cut),
     .trk_word     (trk_word),
     .open_copy    (open_copy),
+    .open_event   (open_event),
     .drop         (drop),
     .overflow     (queue_overflow),
     .head_valid   (head_valid),
@@ -179,7 +181,7 @@ module tklink (
     .adv          (adv[0]),
     .scan_en      (scan_en),
     .trk_config   (trk_config),
-    .trk_boundary (trk_boundary),
+    .open_event   (open_event),
     .packet_address (trk_word[61:56]),
     .packet_data  (trk_word[15:0]),
     .open_copy    (open_copy),
