@@ -45,7 +45,7 @@ def relative(path):
 
 def rtl_identity(folder):
     """The folder, and for one inside the repository its committed tree and whether it has local changes."""
-    notes = ["release 2.1"] if relative(folder) == "rtl" else []
+    notes = ["tklink"] if relative(folder) == "rtl" else []
     if os.path.abspath(folder).startswith(ROOT + os.sep) and not os.path.islink(folder):
         tree = subprocess.run(["git", "-C", ROOT, "rev-parse", f"HEAD:{relative(folder)}"], capture_output=True,
                               text=True)

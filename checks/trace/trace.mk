@@ -1,4 +1,4 @@
-# Link records of an RTL folder, each with its enabled cycle, against release 2.1's committed traces
+# Link records of an RTL folder, each with its enabled cycle, against tklink's committed traces
 
 TRACE_RTL_DIR ?= $(PROJECT_DIR)/build/q128/rtl
 TRACE_DIR ?= $(PROJECT_DIR)/build/trace
@@ -40,7 +40,7 @@ trace-compare: trace-cases $(TRACE_RTL_PREREQ)
 	      $(call trace_runs,$(TRACE_RTL_DIR),$$lanes,$(TRACE_DIR)/lanes$$lanes,$(TRACE_DIR)/traces,--ref $(TRACE_REF_DIR)); \
 	    } || status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "TRACE COMPARE PASS: $(TRACE_RTL_DIR) gives release 2.1's traces"; \
+	if [ $$status -eq 0 ]; then echo "TRACE COMPARE PASS: $(TRACE_RTL_DIR) gives tklink's traces"; \
 	else echo "TRACE COMPARE FAIL: $(TRACE_RTL_DIR)"; fi; \
 	exit $$status
 
@@ -67,7 +67,7 @@ trace-compare-fault: trace-cases $(TRACE_RTL_PREREQ)
 	    cat $(TRACE_FAULT_DIR)/compare.log; exit 1; \
 	fi
 
-# Release 2.1's traces, from rtl/. A run that fails its checks fails the target.
+# tklink's traces, from rtl/. A run that fails its checks fails the target.
 traces: trace-cases
 	@status=0; \
 	for lanes in 8 4; do \

@@ -213,7 +213,7 @@ def discard_open_step():
 
 
 def discard_open_flag():
-    return discard_open_edge(13, 14)
+    return discard_open_edge(12, 14)
 
 
 # Events come closer together than the contract allows, so the queue's regime decides when later events are
@@ -227,7 +227,7 @@ CASES = {
     "discard_open_flag": discard_open_flag,
 }
 
-# Regime of each case, as a condition on the harness's counters that release 2.1's trace must meet at both
+# Regime of each case, as a condition on the harness's counters that tklink's trace must meet at both
 # lane counts
 REGIMES = {
     "discard_big": ("a discard while the skid holds words, with 128 tracks held and the skid full",
