@@ -15,8 +15,8 @@ include $(PROJECT_DIR)/tb/bench.mk
 -include $(PROJECT_DIR)/checks/hold_trace.mk
 -include $(PROJECT_DIR)/checks/scan/scan.mk
 -include $(PROJECT_DIR)/checks/scan/hold.mk
--include $(PROJECT_DIR)/eco/trial.mk
 -include $(PROJECT_DIR)/checks/trace/trace.mk
+-include $(PROJECT_DIR)/checks/trace/shift.mk
 
 # Whole sign-off of both products: release 2.1's layout and the derivative's, built side by side from a
 # clean checkout to GDS and the hand-off views, then the sign-off command at both speed grades of each, the
@@ -49,7 +49,7 @@ layouts:
 
 # One product's sign-off at both grades, its DEF sum and its own checks
 PRODUCT_CHECKS = xsim slvt-share scan-sim clock-report ci-floorplan floorplan-final hold-table hold-table-fault \
-    bench-lanes4 views-check synth-equiv synth-equiv-fault $(PRODUCT_EXTRA_CHECKS)
+    bench-lanes4 views-check synth-equiv synth-equiv-fault shift-checks shift-checks-fault $(PRODUCT_EXTRA_CHECKS)
 
 signoff-product: views
 	@status=0; \

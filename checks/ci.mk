@@ -12,12 +12,12 @@ PLACED_DEF = $(RESULTS_DIR)/3_place.def
 # on the derivative. The layout lanes run the flow at the thread count of the releases, so that the
 # placement is the release's.
 CI_LANES = release-rtl derivative-rtl release-layout derivative-layout
-CI_LANE_release-rtl = cases model $(addprefix unit-,$(UNIT_CHECKS)) function lanes4 trial
-CI_LANE_derivative-rtl = q128-function q128-lanes4 traces
+CI_LANE_release-rtl = cases model $(addprefix unit-,$(UNIT_CHECKS)) function lanes4 shift
+CI_LANE_derivative-rtl = q128-function q128-lanes4 q128-shift traces
 CI_LANE_release-layout = flow place-sum placed-func placed-shift floorplan faults equiv early
 CI_LANE_derivative-layout = q128-flow q128-placed-func q128-placed-shift q128-floorplan q128-early
 
-.PHONY: ci ci-lane-% ci-cases ci-model ci-function ci-lanes4 ci-trial ci-flow ci-place-sum ci-floorplan ci-faults \
+.PHONY: ci ci-lane-% ci-cases ci-model ci-function ci-lanes4 ci-shift ci-flow ci-place-sum ci-floorplan ci-faults \
     ci-equiv ci-early ci-traces
 
 # A failed step does not stop the run, so that one landing shows every fault. Only the flow step of each
@@ -103,10 +103,9 @@ ci-function:
 	$(call ci_signoff,$(SIGNOFF_CONFIG),$(FUNCTION_CHECKS),ci)
 	$(call ci_signoff,$(SLOW_GRADE_CONFIG),$(SLOW_GRADE_CHECKS),ci-1060)
 
-# The trial change of the metal-only stage: its patches still apply, its cases come out of the changed
-# model, and the released RTL fails the trial case on exactly the records that the change clears
-ci-trial:
-	$(MAKE) --no-print-directory trial-reach
+# Assertions through scan shifts and resets, and the same harness on RTL whose assertions ignore the shift
+ci-shift:
+	$(MAKE) --no-print-directory shift-checks shift-checks-fault SHIFT_DIR=$(CI_DIR)/shift
 
 # Testbench on the four-lane build, which the sign-off does not run
 ci-lanes4:

@@ -3,7 +3,12 @@
 # build folder. The product's released layout is rebuilt by the stages above and must give the DEF that
 # its release recorded (RELEASE_DEF_SUM).
 
-ECO ?= trial
+ECO ?=
+ifneq ($(filter eco-release eco-metal,$(MAKECMDGOALS)),)
+ifeq ($(ECO),)
+$(error ECO must name the change, whose patch is eco/NAME/netlist.patch)
+endif
+endif
 ECO_DIR ?= $(PRODUCT_DIR)/$(ECO)
 ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_RESULTS = $(ECO_FLOW_DIR)/results/asap7/tklink/base
