@@ -65,11 +65,15 @@ puts $summary $leaf_skew_line
 # Repairs
 # The sign-off extraction read slew and load up to 7% higher than this one on nets over 150 ps, so the
 # limits keep 10% in hand. Its hold slacks matched these to within 1 ps, so hold keeps only 5 ps for the
-# nets that are routed again, and ends that already meet that are left alone.
+# nets that are routed again, and ends that already meet that are left alone. Setup is repaired first,
+# since the leaf resizing and the hold cells of the global route can take a few picoseconds from a lane's
+# longest paths, and it keeps 5 ps as hold does.
 set limit_margin 10
 set hold_margin 5
+set setup_margin 5
 global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_ARGS)
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 
