@@ -187,8 +187,11 @@ must therefore register ``adv_en`` at their own ports in the same way, so that
 each word is taken exactly once across a stall.
 
 ``rst_n`` is synchronized inside by two flip-flops, so it can come from any
-clock. It has no arc in the models, because a model's arcs include the clock
-latency and the reset has no launching clock. The block states a bound
+clock. The reset acts only if a rising edge of ``core_clk`` samples ``rst_n``
+low, so ``core_clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay
+low over at least two rising edges of ``core_clk``. The pin has no arc in the
+models, because a model's arcs include the clock latency and the reset has no
+launching clock. The block states a bound
 instead: the delay from the pin to the D pin of the synchronizer's first
 stage is at most 300 ps. The top adds this bound to its own reset tree where
 it needs the time at which the block sees reset. ``make reset-bound``

@@ -51,9 +51,11 @@ every record exactly once.
 * The word on an input stream in the transfer cycle of enabled cycle *n* is
   accepted when its ``valid`` is high, and it is the word of enabled cycle
   *n*. Words in any other cycle are ignored, whatever their ``valid``.
-* The link outputs are registers. In the transfer cycle of enabled cycle *n*
-  they show the record of enabled cycle *n* when ``lnk_valid`` is high. In
-  other cycles they show the same as in the cycle before.
+* The link outputs are registers, loaded at the end of every transfer cycle.
+  The record of enabled cycle *n* is loaded at the end of the transfer cycle
+  of *n*. It is shown from the next clock cycle until the end of the next
+  transfer cycle, in which a receiver built like this block takes it, exactly
+  once.
 * ``lnk_valid`` is therefore high in exactly one transfer cycle for each
   record, although it can stay high over several clock cycles when the
   sequencer stalls. ``lnk_data`` holds the last record until the next one,
@@ -61,8 +63,10 @@ every record exactly once.
 
 For example, let ``adv_en`` be high in cycles 9, 10, 12 and 13 and low in
 cycle 11. Cycles 10, 11, 13 and 14 are transfer cycles. Words presented in
-cycle 12 are ignored, and the link outputs show the same in cycle 12 as in
-cycle 11. A transfer cycle can be an enabled cycle too, as cycle 10 is here.
+cycle 12 are ignored. The link outputs change only after cycles 10, 11, 13
+and 14, so they show the same in cycles 12 and 13. A record loaded at the end
+of cycle 11 is taken by the receiver in cycle 13. A transfer cycle can be an
+enabled cycle too, as cycle 10 is here.
 
 Stall transparency follows from these rules. The same words in the same
 enabled cycles give the same records in the same enabled cycles, however many
@@ -236,25 +240,46 @@ An event is *complete* on a stream when the boundary that closes it has been
 accepted there. Scoring of event N starts when it is complete on both streams,
 and its tracks are scored in arrival order.
 
-The event numbers of the two streams are compared as events are paired for
-scoring. Number A is *behind* B when ``(B - A) mod 4096`` lies from 1 to 2047.
-When the oldest complete cluster event and the oldest track event not yet
-scored carry the same number, they are scored together. When one of them is
-behind the other, its whole event is discarded (a track event with no records,
-a cluster event with no scoring) and the next record carries the mismatch
-flag. When no complete cluster event waits and no event is being scored, the
-oldest track event is also compared with the cluster stream's open event, and
-is discarded in the same way when it is behind it, since its partner can no
-longer come. Each discard sets the flag once, and a record clears it.
-Discards before the first pairing after reset set no flag, so after reset
-both streams start at the first event number that both have delivered.
+The event numbers of the two streams are compared one comparison at a time,
+and only in an enabled cycle in which no event is being scored or discarded. A
+comparison takes the oldest track event not yet scored and the oldest complete
+cluster event, or the cluster stream's open event when no complete one waits.
+Number A is *behind* B when ``(B - A) mod 4096`` lies from 1 to 2047. When the
+two numbers are equal and both events are complete, they are scored together.
+When one of them is behind the other, its whole event is discarded (a track
+event with no records, a cluster event with no scoring). A track event behind
+the open cluster event is discarded in the same way, since its partner can no
+longer come, but an open cluster event is never discarded. Of two numbers
+exactly 2048 apart, a complete cluster event counts as behind, and against the
+open cluster event neither is behind.
+
+After a scored event whose last track left the queue in enabled cycle *q*,
+the next comparison is made in *q* + 2. A cluster event's discard takes
+effect at once, and the next comparison can follow in the next enabled
+cycle. A track event that gives no records is *done* one enabled cycle
+before the next comparison can be made. A scored event without tracks is done
+1 enabled cycle after its pairing. A track event discarded by the comparison
+in *d* is done in *d* + 2, or in *d* + 1 when none of its tracks is held, and
+never before *b* + 2, where *b* is the position of the boundary word or lost
+boundary that closes it. The queue rules below say when the tracks of a
+discarded event leave the queue.
+
+A discard or replacement sets the mismatch flag in the record of the first
+track that leaves the queue after it. Records of tracks already read stay
+unflagged, and several discards before that track flag it once. Discards
+before the first pairing after reset set no flag, so after reset both streams
+start at the first event number that both have delivered.
 
 The block keeps one complete cluster event waiting for its pairing. A cluster
-event that becomes complete while another still waits takes its place, and
-the waiting one is discarded, which flags the next record like any discard.
-With the contract kept an event waits for its pairing no longer than the
-scoring of the event before it, so this needs boundaries closer than the
-contract allows.
+event that becomes complete while another still waits takes its place, and the
+waiting one is discarded. When the track event that matches the waiting one
+closes in the enabled cycle in which the newer cluster event completes, by a
+boundary word or a lost boundary alike, the waiting event is paired first if
+no event is being scored. A track event that opens up to 2 enabled cycles
+before a replacement may be compared with either cluster event. With the
+contract kept an event waits for its pairing no longer than the scoring of the
+event before it, so a replacement needs boundaries closer than the contract
+allows.
 
 The two boundaries that open one event are *partners*. When a boundary is
 accepted on one stream in enabled cycle *t* and the other stream accepts no
@@ -269,32 +294,39 @@ boundaries in the same cycle are partners of each other, also when one of them
 restarts a wait. A second boundary on a stream that still waits for its
 partner starts a new wait, and the first is then never lost. Partners are
 found by the order in which boundaries arrive, and their event numbers are
-compared only when events are paired.
+compared only at the comparisons above.
 
 For example, let track boundary 7 come in enabled cycle 1000 and cluster
 boundary 7 be lost. Cluster event 6 is closed in cycle 1009, and clusters are
 ignored until cluster boundary 8. Track event 6 is scored with the clusters
 that came up to cycle 1008 and every record carries the mismatch flag. Track
-event 7 is discarded at the pairing with cluster event 8, so the next record
-carries the flag too.
+event 7 is discarded at the comparison with cluster event 8, so the first
+record of event 8 carries the flag too.
 
 Timing
 ------
 
 All positions are enabled cycles. For event N, let ``c`` be the position of the
 cluster boundary that closes it and ``b`` that of the track boundary that
-closes it, or the cycle in which a lost boundary closed it. Track *k* of the
-event (from 0) leaves the queue at
+closes it, or the cycle in which a lost boundary closed it. The comparison
+that pairs the event comes in enabled cycle ``a``, at the earliest in
+``max(c + 3, b + 2)`` and after every comparison ahead of it (see the event
+rules). Track *k* of the event (from 0) leaves the queue at
 
-* ``q[0] = max(c + 4, b + 3, q_prev + BEATS)``,
+* ``q[0] = max(c + 4, b + 3, q_prev + BEATS, r + 1, a + 1)``,
 * ``q[k] = q[k-1] + BEATS``,
 
 where ``q_prev`` is the leave time of the last track of the event scored
-before. With the contract kept, every track of the event is in the ring by
-then. Its record is at the output in enabled cycle ``q[k] + 14 + BEATS``,
-that is 18 cycles after it leaves the queue at eight lanes and 22 at four.
-The latency limit of the specification, 16 + ``BEATS``, counts from ``q[k]``
-to the record.
+before, and ``r`` is the position of the last record of the earlier events
+that used the settings copy of event N before the copy took the settings that
+event N is scored with. Events take the two settings copies in turn, and an
+event whose copy is still used by an earlier event waits for that event's last
+record. This term matters when the event between the two is discarded. The
+term ``a + 1`` matters only after discards or an event without tracks. Every
+track of the event is in the ring by the time it leaves. Its record is at the
+output in enabled cycle ``q[k] + 14 + BEATS``, that is 18 cycles after it
+leaves the queue at eight lanes and 22 at four. The latency limit of the
+specification, 16 + ``BEATS``, counts from ``q[k]`` to the record.
 
 With the contract kept, an event of 64 tracks ends its records at most
 ``8 + 3 + 63 * BEATS + 14 + BEATS`` enabled cycles after ``c``, when its track
@@ -306,20 +338,34 @@ Queue rules
 
 The queue holds up to 128 tracks: a 64-entry ring in the two-port register
 file and a skid of 64 words ahead of it. A track counts as held from its
-acceptance until it leaves the queue. A track that arrives while 128 tracks
-are held is dropped, and gives no record. The track overflow flag is then set
-in every later record until reset. With the contract kept no track is
-dropped, because at most two events are held at once, the one being scored
-and the next, however fast their tracks come.
+acceptance until it leaves the queue, and a track that leaves in enabled
+cycle *q* no longer counts as held for a track that arrives in *q*. A track
+that arrives while 128 tracks are held is dropped, and gives no record. The
+track overflow flag is then set in every record of enabled cycle *d* + 2 or
+later until reset, where *d* is the enabled cycle of the dropped track. With
+the contract kept no track is dropped, because at most two events are held
+at once, the one being scored and the next, however fast their tracks come.
+
+A discard removes the held tracks of the event from the ring and the skid
+alike. For a track event discarded by the comparison in *d*, the tracks
+accepted up to *d* - 1 leave the queue in *d* + 1, so they no longer count as
+held for a track that arrives in *d* + 1. An event that is still open takes
+tracks after that too. They enter the queue and count as held, so at 128 held
+they are dropped and set the flag, and each leaves the queue 2 enabled cycles
+after its acceptance. The first track of the event behind leaves as the
+timing rules give, through the term ``a + 1``.
 
 Besides the open track event, the queue keeps at most four closed track
-events. A closed event waits until its last track has left the queue, or
-until it is discarded. A track boundary or a lost boundary closes the open
-event only while fewer than four wait. Otherwise the open event stays open
-and unflagged, a track boundary opens nothing, and the tracks that follow
-join the open event (after a lost boundary they are still ignored until the
-next boundary). A track boundary that finds no open event opens one, however
-many wait. With the contract kept at most one closed event waits.
+events. A closed event counts among the four up to the enabled cycle in which
+its last track leaves the queue, and no longer in the next. A closed event
+without tracks waits until it is paired or discarded, and counts in the
+enabled cycle of that comparison but not in the next. A track boundary or a
+lost boundary closes the open event only while fewer than four wait. Otherwise
+the open event stays open and unflagged, a track boundary opens nothing, and
+the tracks that follow join the open event (after a lost boundary they are
+still ignored until the next boundary). A track boundary that finds no open
+event opens one, however many wait. With the contract kept at most one closed
+event waits.
 
 Bank writer rules
 -----------------
@@ -328,22 +374,26 @@ Clusters of event N are written into one of two buffers, taken in turn by
 successive cluster events. In a bin, the first 8 clusters of the event are
 stored in arrival order. A ninth or later cluster of a bin, and any cluster of
 a bin whose clusters already arrived earlier in the event and were followed by
-another bin, is dropped. A drop sets the cluster overflow flag in every record
-of event N.
+another bin, is dropped. A cluster of another bin ends the run of the bin
+before it, also when that cluster is dropped. A drop sets the cluster
+overflow flag in every record of event N.
 
 A buffer is held from the cluster boundary that opens its event until the
 event has been read for scoring, that is up to enabled cycle
 ``q + BEATS + 1``, where ``q`` is the leave time of the event's last track, or
 until the event is discarded. An event without tracks holds its buffer up to
 enabled cycle ``max(c, b) + 3``, with ``c`` and ``b`` as in the timing rules,
-when no earlier event is still read then. With the contract kept, the buffer that the next
+when no earlier event is still read then. A cluster boundary up to 3 enabled
+cycles after a discard or replacement that frees a buffer may find that
+buffer held or free, and this includes the boundary whose own closing event
+replaces the waiting one. With the contract kept, the buffer that the next
 cluster event takes is always free by its boundary. A cluster boundary that
 finds that buffer still held, which only boundaries closer than the contract
 allows can do, closes the open event as usual but opens none. Clusters are
 then ignored until the next cluster boundary, which takes the same buffer if
 it is free by then. Since no cluster event of that boundary's number is ever
-complete, its track event is discarded at the next pairing, and the next
-record carries the mismatch flag.
+complete, its track event is discarded at a later comparison, which sets the
+mismatch flag.
 
 For example, at eight lanes let cluster boundary 7 close a full event 6 in
 enabled cycle 1000 and track boundary 7 follow in cycle 1004, so that event 6
@@ -376,7 +426,16 @@ boundary gave event N-2 its settings. K is N-2 itself, unless event N-2 was
 scored with the settings of event N-4 under this rule. When the track boundary
 of event N comes before event K-2, or an earlier event, has been scored to its
 last record, event N is scored with the settings of event N-2. Otherwise event
-N takes its own settings at its boundary, as usual.
+N takes its own settings at its boundary, as usual. A boundary in the enabled
+cycle of the last record of event K-2 counts as after it.
+
+The rule counts track events in the order in which boundaries open them, so
+N-2 is the track event opened two before N, whatever its number, and a
+discarded event counts like a scored one. An event that gives
+no records counts as scored to its last record in the enabled cycle in which
+it is done (see the event rules). A track boundary that opens no event,
+because four closed events wait, leaves the settings copies alone and does
+not count.
 
 For example, let the track boundary of event N come before the last record of
 event N-4, so that event N is scored with the settings of event N-2. When the
@@ -384,9 +443,8 @@ track boundary of event N+2 comes after that record, event N+2 takes its own
 settings, even while records of events N-2 and N are still to come, and the
 packets sent up to its boundary take effect with it. Only a boundary N+2 that
 also comes before the last record of event N-4 gives event N+2 the settings
-of event N-2. Leave times of events whose boundaries come that close are not
-given by the timing rules, since an event may then wait for the settings of
-its boundary.
+of event N-2. The timing rules give the leave times in these cases too, since
+an event that waits for its settings copy is held back by the term ``r``.
 
 Where requests meet
 -------------------
@@ -399,7 +457,10 @@ bank write and bank read, one bank         never meet: event N is read from one 
                                            that finds its buffer held opens no event
 queue write and queue read, one entry      never meet: an entry is read at least 2 enabled
                                            cycles after its track was accepted, and written
-                                           again only after it was read
+                                           again only after it was read or discarded
+a discard that reaches into the skid and   no track of the event behind moves into the
+a move from the skid into the ring         ring in that cycle, and from the next one a cycle
+                                           moves again while the ring has room
 track and cluster words, one cycle         independent; both are accepted
 configuration packet and its use           the packet's event is scored with the old
                                            settings, the next event with the new
@@ -413,7 +474,10 @@ Reset
 -----
 
 ``rst_n`` is synchronized to ``core_clk`` by two flip-flops and acts
-synchronously on every register, whatever ``adv_en`` does. The reset takes
+synchronously on every register, whatever ``adv_en`` does. The reset acts
+only if a rising edge of ``core_clk`` samples ``rst_n`` low, so ``core_clk``
+must run while ``rst_n`` is low, and ``rst_n`` must stay low over at least two
+rising edges of ``core_clk``. The reset takes
 effect from the third rising edge after ``rst_n`` falls, and ends at the second
 rising edge after ``rst_n`` is sampled high. While the block is in reset, no
 word is accepted and ``lnk_valid`` is low. A word presented in the last cycle
@@ -433,4 +497,5 @@ Scan
 With ``scan_en`` high the flip-flops form 8 chains from ``scan_in[i]`` to
 ``scan_out[i]``, shifted at up to 100 MHz. The SRAMs are neither written nor
 read while ``scan_en`` is high. In functional mode ``scan_en`` must be 0 and
-``scan_out`` is unused.
+``scan_out`` is unused. After a shift the registers hold what was shifted in,
+so the block must be reset before functional use.
