@@ -1286,17 +1286,17 @@ and the closed events are 2.1's logic unchanged.
 
 Release 2.1 takes a track into its skid, moves it into its 64-entry ring one
 step later when the ring has room, and lets the fetch see only ring words. A
-discard removes at most the words in the ring, and the words still in the
-skid follow one a step, each removed by the next discard step. The
-derivative therefore keeps 2.1's two fill levels as shadow counts,
-``skid_used`` and ``ring_used``, and updates them exactly as 2.1 does: a
-word moves from skid to ring whenever the skid holds one and the ring holds
-fewer than 64, and a read or a discard removes from the ring. The read
-availability (``ring_used`` not zero) and the discard limit (the smaller of
-the event's remaining tracks and ``ring_used``) come from the shadow counts,
-so every output is 2.1's. The head pointer moves by the same count as 2.1's
-ring head, and the words between head and tail are always ``held``, the
-sum of the two counts.
+discard step removes every held track of the head event, those in the ring
+and then the first ones in the skid, and when it reaches into the skid it
+also takes the word that drains into the ring in that step. The derivative
+therefore keeps 2.1's two fill levels as shadow counts, ``skid_used`` and
+``ring_used``, and updates them exactly as 2.1 does: a word moves from skid
+to ring whenever the skid holds one and the ring holds fewer than 64, a read
+removes one from the ring, and a discard empties what the event holds in
+both. The read availability (``ring_used`` not zero) comes from the shadow
+counts, so every output is 2.1's. The head pointer passes every track that
+leaves, and the words between head and tail are always ``held``, the sum of
+the two counts.
 
 A track written at the end of step *t* counts in the skid in step *t* + 1
 and in the ring at *t* + 2 at the earliest, so a read never meets a write on
