@@ -1,1 +1,1 @@
-208a75d727bdc2d3de4355a73cfe3f67f451b19db4212ec4298d477630e32fc4  tklink.def
+9b11f9ec058a11ad14096f685994fdc2a6b8092639e8f8dc231a0d26662ce4a7  tklink.def

@@ -1,1 +1,1 @@
-90222e2bd3d130bd92d44adc67b0d4ba6643dd823d7d85cd6f26f77bb6026092  3_place.def
+c00732209af008bd0c0737229232d206d88f5bbf5f69933f52602f1f224c45e1  3_place.def

@@ -1,1 +1,1 @@
-1b7a2b8c7d71b93433cb57828cf680eeb7dcfe3238d4e655e6929cc967fd483b  tklink.def
+f3c91d278d1e886a21e3447ec968c5dc9634ebfa1e7b7867ad20c07b6a21423f  tklink.def
