@@ -3,7 +3,10 @@
 # Products
 # PRODUCT=q128 builds the derivative, whose track queue is one 128x64 register file, from release 2.1's
 # RTL with the queue and its wrapper taken from q128/rtl. Each product builds in a folder of its own.
+# Both take release 2.1's pin places, so that either drops into the place of every release since 2.1,
+# whatever its netlist; the IO placer would otherwise move tklink's pins with its placement.
 PRODUCT ?= tklink
+PIN_PLACES = $(PROJECT_DIR)/q128/pin_places.tcl
 ifeq ($(PRODUCT),tklink)
 PRODUCT_DIR = $(PROJECT_DIR)/build
 PRODUCT_NAME = tklink
@@ -18,7 +21,6 @@ PRODUCT_DIR = $(PROJECT_DIR)/build/q128
 PRODUCT_NAME = tklink-q128
 QUEUE_MACRO = fakeregfile_128x64
 QUEUE_PIN_COLUMN = 0.15
-PIN_PLACES = $(PROJECT_DIR)/q128/pin_places.tcl
 PRODUCT_RTL_DIR = $(PRODUCT_DIR)/rtl
 PRODUCT_RTL_STAMP = $(DERIVATIVE_RTL_STAMP)
 DESIGN_FILES = $(PROJECT_DIR)/design-q128.json $(PROJECT_DIR)/design-q128-1060.json

@@ -2,10 +2,15 @@
 
 # The tree is balanced on estimated wires, and routing moves each leaf by a few ps, most at the small
 # gated groups. In each round, the leaves within 1.5 ps of the latest register and of the earliest are
-# taken in turn. For each, the next size up and down of its driver, and of the buffer or clock gate that
-# drives that one, are tried, and the change that moves the leaf's registers furthest inwards is kept if
-# the spread of all registers at SS does not grow. A size may go either way: a BUFx8 leaf on a clock gate
-# arrives later as a BUFx12f, because its larger input slows the gate. Each cell is resized once at most.
+# taken in turn, at SS and at FF. For each, the next size up and down of its driver and of every buffer
+# or clock gate on its path from the root are tried, and the change that moves the leaf's registers
+# furthest inwards at that corner is kept if the larger of the two corners' spreads does not grow. The
+# plan holds the skew at both corners, and a trunk buffer with a long input wire can make every gate
+# below it late. On the derivative's layout of the repaired RTL the trunk buffer at the keep-out's
+# north-west corner arrived 68 ps after the root against 51 ps for a western one, and resizing only the
+# leaves and the cells ahead of them at SS left 30.1 ps at SS and 32.5 ps at FF (run 033). A size may go
+# either way: a BUFx8 leaf on a clock gate arrives later as a BUFx12f, because its larger input slows the
+# gate. Each cell is resized once at most.
 # Buffers stay between BUFx8, which keeps room for one more spare flip-flop, and BUFx16f, and gates
 # between ICGx1 and ICGx3, whose clock inputs load the tree alike.
 set ladders [list \
@@ -27,23 +32,39 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
     dict lappend leaf_pins [get_full_name [get_cells -of_objects $driver]] $pin
 }
+set leaf_corners {slow fast}
 set leaf_offsets [dict create]
-dict for {leaf pins} $leaf_pins {
-    set first [rise_latency [lindex $pins 0] slow]
-    set offsets [lmap pin $pins {expr {[rise_latency $pin slow] - $first}}]
-    dict set leaf_offsets $leaf [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+foreach corner $leaf_corners {
+    dict for {leaf pins} $leaf_pins {
+        set first [rise_latency [lindex $pins 0] $corner]
+        set offsets [lmap pin $pins {expr {[rise_latency $pin $corner] - $first}}]
+        dict set leaf_offsets $corner $leaf [list [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
 }
 
-# Earliest and latest register arrival of each leaf, from its first register
+# Earliest and latest register arrival of each leaf at each corner, from its first register
 proc leaf_spread {} {
-    global leaf_pins leaf_offsets
+    global leaf_pins leaf_offsets leaf_corners
     set spread [dict create]
-    dict for {leaf pins} $leaf_pins {
-        set first [rise_latency [lindex $pins 0] slow]
-        lassign [dict get $leaf_offsets $leaf] low high
-        dict set spread $leaf [list [expr {$first + $low}] [expr {$first + $high}]]
+    foreach corner $leaf_corners {
+        dict for {leaf pins} $leaf_pins {
+            set first [rise_latency [lindex $pins 0] $corner]
+            lassign [dict get $leaf_offsets $corner $leaf] low high
+            dict set spread $corner $leaf [list [expr {$first + $low}] [expr {$first + $high}]]
+        }
     }
     return $spread
+}
+
+# The larger spread of the two corners
+proc corner_skew {spread} {
+    global leaf_corners
+    set skew 0.0
+    foreach corner $leaf_corners {
+        lassign [extremes [dict get $spread $corner]] earliest latest
+        set skew [expr {max($skew, [lindex $latest 1] - [lindex $earliest 1])}]
+    }
+    return $skew
 }
 
 proc extremes {spread} {
@@ -65,11 +86,16 @@ proc size_options {leaf} {
     set inst [$block findInst $leaf]
     if {$inst eq "NULL"} { return {} }
     set cells [list $inst]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {[[$iterm getMTerm] getName] ni {A CLK}} continue
-        set driver [[$iterm getNet] getFirstOutput]
-        if {$driver ne "NULL"} { lappend cells [$driver getInst] }
+    while {$inst ne "NULL"} {
+        set ahead "NULL"
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getMTerm] getName] ni {A CLK}} continue
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL"} { set ahead [$driver getInst] }
+        }
+        if {$ahead ne "NULL"} { lappend cells $ahead }
+        set inst $ahead
     }
     set options {}
     foreach cell $cells {
@@ -88,26 +114,28 @@ proc size_options {leaf} {
 }
 
 set spread [leaf_spread]
-lassign [extremes $spread] earliest latest
-set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+set skew [corner_skew $spread]
 set start_skew $skew
 set swaps 0
 set resized [dict create]
 for {set round 0} {$round < $leaf_rounds} {incr round} {
-    set late {}
-    set early {}
-    dict for {leaf range} $spread {
-        lassign $range low high
-        if {$high > [lindex $latest 1] - $leaf_band} { lappend late [list $leaf $high] }
-        if {$low < [lindex $earliest 1] + $leaf_band} { lappend early [list $leaf $low] }
-    }
     set candidates {}
-    foreach entry [lsort -real -decreasing -index 1 $late] { lappend candidates [list [lindex $entry 0] late] }
-    foreach entry [lsort -real -increasing -index 1 $early] { lappend candidates [list [lindex $entry 0] early] }
+    foreach corner $leaf_corners {
+        lassign [extremes [dict get $spread $corner]] earliest latest
+        set late {}
+        set early {}
+        dict for {leaf range} [dict get $spread $corner] {
+            lassign $range low high
+            if {$high > [lindex $latest 1] - $leaf_band} { lappend late [list $leaf $high] }
+            if {$low < [lindex $earliest 1] + $leaf_band} { lappend early [list $leaf $low] }
+        }
+        foreach entry [lsort -real -decreasing -index 1 $late] { lappend candidates [list [lindex $entry 0] late $corner] }
+        foreach entry [lsort -real -increasing -index 1 $early] { lappend candidates [list [lindex $entry 0] early $corner] }
+    }
 
     set changed 0
     foreach candidate $candidates {
-        lassign $candidate leaf end
+        lassign $candidate leaf end corner
         set best ""
         foreach option [size_options $leaf] {
             lassign $option cell master
@@ -116,29 +144,27 @@ for {set round 0} {$round < $leaf_rounds} {incr round} {
             $cell swapMaster [$db findMaster $master]
             set new_spread [leaf_spread]
             $cell swapMaster $old
-            lassign [extremes $new_spread] new_earliest new_latest
-            set new_skew [expr {[lindex $new_latest 1] - [lindex $new_earliest 1]}]
-            lassign [dict get $spread $leaf] low high
-            lassign [dict get $new_spread $leaf] new_low new_high
+            set new_skew [corner_skew $new_spread]
+            lassign [dict get $spread $corner $leaf] low high
+            lassign [dict get $new_spread $corner $leaf] new_low new_high
             set move [expr {$end eq "late" ? $high - $new_high : $new_low - $low}]
             if {$move > 0.1 && $new_skew <= $skew + 0.05 && ($best eq "" || $move > [lindex $best 2])} {
-                set best [list $cell $master $move $new_spread $new_earliest $new_latest $new_skew]
+                set best [list $cell $master $move $new_spread $new_skew]
             }
         }
         if {$best eq ""} continue
-        lassign $best cell master move new_spread new_earliest new_latest new_skew
-        puts [format "Leaf skew: %s %s to %s for %s, spread %.1f to %.1f ps" [$cell getName] \
-            [[$cell getMaster] getName] $master $leaf $skew $new_skew]
+        lassign $best cell master move new_spread new_skew
+        puts [format "Leaf skew: %s %s to %s for %s at %s, spread %.1f to %.1f ps" [$cell getName] \
+            [[$cell getMaster] getName] $master $leaf $corner $skew $new_skew]
         $cell swapMaster [$db findMaster $master]
         dict set resized [$cell getName] 1
         set spread $new_spread
-        set earliest $new_earliest
-        set latest $new_latest
         set skew $new_skew
         incr swaps
         set changed 1
     }
     if {!$changed} break
 }
-set leaf_skew_line [format "Leaf drivers: %d cells resized, register spread at SS %.1f to %.1f ps" $swaps $start_skew $skew]
+set leaf_skew_line [format "Leaf drivers: %d cells resized, register spread at SS and FF %.1f to %.1f ps" \
+    $swaps $start_skew $skew]
 puts $leaf_skew_line
