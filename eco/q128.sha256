@@ -1,1 +1,1 @@
-9b11f9ec058a11ad14096f685994fdc2a6b8092639e8f8dc231a0d26662ce4a7  tklink.def
+4c9e8ff94816bae20a7660e316305370994659de1493abd2fa36fed8d84ac36f  tklink.def

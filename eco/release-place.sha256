@@ -1,1 +1,1 @@
-c00732209af008bd0c0737229232d206d88f5bbf5f69933f52602f1f224c45e1  3_place.def
+c5f356693ae4cedfa8fe6070d28eeb77644ca5a0d10bb1490a701aa9a44aded6  3_place.def

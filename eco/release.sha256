@@ -1,1 +1,1 @@
-f3c91d278d1e886a21e3447ec968c5dc9634ebfa1e7b7867ad20c07b6a21423f  tklink.def
+f798529de7e1e087354df207714fc458328f249a0565a5e292df2b89adfae426  tklink.def
