@@ -382,8 +382,9 @@ A buffer is held from the cluster boundary that opens its event until the
 event has been read for scoring, that is up to enabled cycle
 ``q + BEATS + 1``, where ``q`` is the leave time of the event's last track, or
 until the event is discarded. An event without tracks holds its buffer up to
-enabled cycle ``max(c, b) + 3``, with ``c`` and ``b`` as in the timing rules,
-when no earlier event is still read then. A cluster boundary up to 3 enabled
+enabled cycle ``max(c + 3, b + 2)``, with ``c`` and ``b`` as in the timing
+rules, the earliest cycle in which the comparison that pairs it can come, and
+frees it in the next cycle, when no earlier event is still read then. A cluster boundary up to 3 enabled
 cycles after a discard or replacement that frees a buffer may find that
 buffer held or free, and this includes the boundary whose own closing event
 replaces the waiting one. With the contract kept, the buffer that the next
@@ -424,8 +425,10 @@ This holds also when boundaries come faster than the contract allows. One
 case far outside it is the exception. Let event K be the event whose own track
 boundary gave event N-2 its settings. K is N-2 itself, unless event N-2 was
 scored with the settings of event N-4 under this rule. When the track boundary
-of event N comes before event K-2, or an earlier event, has been scored to its
-last record, event N is scored with the settings of event N-2. Otherwise event
+of event N comes before event K-2, or an earlier event of the same settings
+copy (K-4, K-6 and so on), has been scored to its last record, event N is
+scored with the settings of event N-2. Events of the other copy do not count,
+even when their records are still to come. Otherwise event
 N takes its own settings at its boundary, as usual. A boundary in the enabled
 cycle of the last record of event K-2 counts as after it.
 
