@@ -3,21 +3,25 @@ TKLink integration notes
 
 The chip carries nine copies of TKLink, one per 40-degree phi sector. Each is
 the same hardened layout, placed as a macro by the chip's top. This page says
-what the top gets and what it must provide. Release 2.3 is one layout of
+what the top gets and what it must provide. Release 2.4 is one layout of
 each product in two speed grades, 1.2 GHz (833 ps) and 1.06 GHz (943 ps),
 signed off at both, so the top can bin a die at either clock. Its figures
-come from sign-off run 029, on the layouts that run 030 rebuilt for the
-release, except where a figure names another run. Release 2.3 differs from
-release 2.2 only in the clock tree and the repairs that follow it, so the
-pins, the abstract's shape, the budgets and the function are 2.2's, and
-release 2.2's are 2.1's and 2.0's but for the order of the scan chains
-(Scan, below). Clock arrival, IR drop and power differ (Clock, below).
+come from sign-off run 033, on the layouts that run 034 rebuilt for the
+release, except where a figure names another run. Release 2.4 repairs the
+RTL of both products (queue counts, settings copies of waiting events,
+discards, and the RTL's checks over a scan shift), so both layouts are new.
+The outline, pins, keep-out, corridor, SRAM places, power grid, budgets and
+views are release 2.3's, and so are 2.2's, 2.1's and 2.0's but for the order
+of the scan chains (Scan, below). The function follows the interface
+specification as it now stands. Clock arrival, IR drop, power and the scan
+chains' contents differ (Clock and Scan, below).
 
-Releases 2.2, 2.0 and 1.1 stay buildable. Commit a5f1069, the last before
-release 2.3's work, rebuilds both layouts of release 2.2 with ``make
-signoff``. Its ``eco/release.sha256`` and ``eco/q128.sha256`` hold their
-routed DEF sums, which this checkout keeps as ``eco/release-2.2.sha256`` and
-``eco/q128-2.2.sha256``. Commit 093315a rebuilds release 2.0 with ``make
+Releases 2.3, 2.2, 2.0 and 1.1 stay buildable. Commit 7c415b3, release 2.3's
+hand-off, rebuilds both layouts of release 2.3 with ``make signoff``, and
+this checkout keeps their routed DEF sums as ``eco/release-2.3.sha256`` and
+``eco/q128-2.3.sha256``. Commit a5f1069, the last before release 2.3's work,
+rebuilds both layouts of release 2.2 with ``make signoff``, and this checkout
+keeps their sums as ``eco/release-2.2.sha256`` and ``eco/q128-2.2.sha256``. Commit 093315a rebuilds release 2.0 with ``make
 signoff`` (run 020). Commit 44e9976 rebuilds release 1.1 (run 017). The
 commits from which metal-only fixes of each release's parts are built are
 listed under Spare cells and metal-only fixes.
@@ -84,16 +88,16 @@ ports                              direction  budget, both grades
 In shift mode every port, ``scan_en`` included, has 3 ns of the 10 ns shift
 period outside the block, and in functional mode ``scan_en`` is held at 0.
 
-The block's own figures in the two grades (run 029, release 2.1's product):
+The block's own figures in the two grades (run 033, tklink):
 
 ===================================  ==============  ==============
 figure                               1.2 GHz         1.06 GHz
 ===================================  ==============  ==============
-setup slack at SS                    +14.3 ps        +124.3 ps
-hold slack at SS and FF              +17.3, +4.5 ps  +17.3, +4.5 ps
-port skew at SS                      10.8 ps         10.8 ps
-static IR drop, VDD and VSS          1.07%, 0.99%    0.95%, 0.87%
-power at the workload                46.9 mW         41.5 mW
+setup slack at SS                    +20.8 ps        +130.8 ps
+hold slack at SS and FF              +17.6, +4.5 ps  +17.6, +4.5 ps
+port skew at SS                      11.6 ps         11.6 ps
+static IR drop, VDD and VSS          1.28%, 1.07%    1.13%, 0.94%
+power at the workload                47.1 mW         41.7 mW
 ===================================  ==============  ==============
 
 Outline and pins
@@ -148,33 +152,33 @@ x = 3.58 + 10.8k um and those of the ``VDD`` straps at x = 8.98 + 10.8k um.
 The top joins its own M9 or a higher grid to them.
 
 The block's own static drop, fed at its M9 straps with ideal supplies, is
-1.07% on ``VDD`` and 0.99% on ``VSS`` at the workload's activity at 1.2 GHz,
-with the SRAM powers scaled to the clock (3.97 and 1.70 mW), and 0.95% and
-0.87% at 1.06 GHz (run 029). The worst points are an SRAM clock tap and the
-clock tree's root buffer. Release 2.2 dropped 0.64% and 0.70% at 1.2 GHz.
+1.28% on ``VDD`` and 1.07% on ``VSS`` at the workload's activity at 1.2 GHz,
+with the SRAM powers scaled to the clock (3.97 and 1.70 mW), and 1.13% and
+0.94% at 1.06 GHz (run 033). The worst points are an SRAM clock tap and the
+clock tree's root buffer. Release 2.3 dropped 1.07% and 0.99% at 1.2 GHz.
 The drop adds to that of the top's grid, so of the specification's 3% per
-rail the top keeps 1.93% for its own grid up to the block's straps in the
+rail the top keeps 1.72% for its own grid up to the block's straps in the
 faster grade. The drop rests on the specification's
 SRAM powers and is an estimate.
 
 Clock
 -----
 
-``core_clk`` reaches the registers 236.8 ps after the pin at SS on average,
-and the latest register at 248.6 ps. At FF the mean is 141.3 ps and the
-latest 149.6 ps (``make clock-report``, release 2.3). Release 2.2 gave 259.6
-and 276.2 ps at SS, so the top's tree must be balanced again for the new
-release's views. The port budgets count from the mean arrival, so the top's clock tree
+``core_clk`` reaches the registers 239.3 ps after the pin at SS on average,
+and the latest register at 251.1 ps. At FF the mean is 145.9 ps and the
+latest 154.4 ps (``make clock-report`` on the routed block, run 034).
+Release 2.3 gave 236.8 and 248.6 ps at SS, so the top's tree must be
+balanced again for the new release's views. The port budgets count from the mean arrival, so the top's clock tree
 must reach the nine blocks' ``core_clk`` pins with equal latency, and time
 the ports with the models, whose clock arcs include the block's tree. The pin
-presents 5.7 fF in the slow model (4.0 fF in the derivative's). The block was
-timed with a BUFx2 cell driving the pin, which gave 16 to 39 ps of transition
-there in release 2.1, and the models accept up to 315 ps,
+presents 5.7 fF in the slow model (4.9 fF in the derivative's). The block was
+timed with a BUFx2 cell driving the pin, which gave 15 to 38 ps of transition
+there at FF and SS (run 034), and the models accept up to 315 ps,
 but a slower edge lengthens the insertion that the budgets rest on, so the
 top should keep the transition at the pin within 40 ps. The skew inside the
-block is 19.4 ps at SS by the sign-off command and 21.1 ps by the plan's
-measure, and the register clock slew at most 23.1 ps at the typical corner
-(sign-off run 029).
+block is 20.3 ps at SS by the sign-off command (run 033) and 20.5 ps by the
+plan's measure (run 034), and the register clock slew at most 26.5 ps at the
+typical corner (sign-off run 033).
 
 Enable and reset
 ----------------
@@ -197,8 +201,8 @@ stage is at most 300 ps. The top adds this bound to its own reset tree where
 it needs the time at which the block sees reset. ``make reset-bound``
 measures the delay on the routed database with its SPEF, with the 5% late
 derate and from the pin, so the top's own driver is left out, and fails when
-it is over the bound. On release 2.1's layout it is 28.6 ps at SS and 15.0
-ps at FF.
+it is over the bound. On release 2.4's layout it is 24.6 ps at SS and 13.1
+ps at FF in tklink, and 26.6 and 14.1 ps in the derivative (run 034).
 
 No word presented while the block is in reset, its last cycle included, is
 accepted, and both streams start at their first boundary after reset.
@@ -206,24 +210,25 @@ accepted, and both streams start at their first boundary after reset.
 Scan
 ----
 
-The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``: chains 0
-to 6 of 1,473 flip-flops and chain 7 of 1,474, shifted with ``scan_en``
+The block has 8 scan chains from ``scan_in[i]`` to ``scan_out[i]``: chain 0
+of 1,473 flip-flops and chains 1 to 7 of 1,474, shifted with ``scan_en``
 high at up to 100 MHz. Every element's output is inverted, and
-``tklink.scandef`` gives the inversion of each. In release 2.1 the
+``tklink.scandef`` gives the inversion of each. Since release 2.1 the
 flip-flops of each clock net follow one another in a chain, so a scan hop
-rarely crosses between clock nets and needs no delay cell. Against release
-2.0 the pins, the chains' lengths, the shift clock and the shift constraints
-are the same, so the tester's setup does not change. The order of the
-elements within each chain is new, so test patterns must be generated from
-release 2.1's netlist and scan definition, and patterns of release 2.0 do
-not apply. ``scan_en`` must be static
+rarely crosses between clock nets and needs no delay cell. The pins, the
+shift clock and the shift constraints are those of every release since 2.0,
+so the tester's setup does not change. Release 2.4's repaired queue has 6
+more flip-flops than release 2.3, so chains 1 to 6 are one element longer,
+and the elements and their order within each chain are new. Test patterns
+must be generated from release 2.4's netlist and scan definition, and
+patterns of earlier releases do not apply. ``scan_en`` must be static
 during capture, since its buffer tree is not timed for launch from shift. In
 shift mode it is timed as an input with the scan ports' budget: 3 ns of the
 10 ns shift period outside the block for setup and none for hold, both from
 the mean clock arrival. The shift models carry its arcs, so the top times its
-scan-enable tree to the nine blocks with them. On release 2.1's layout its
-slack inside the block is 5,602.9 ps for setup and 32.0 ps for hold at SS,
-and 6,140.8 ps and 10.9 ps at FF (``make views-check``), without the credit of the clock
+scan-enable tree to the nine blocks with them. On release 2.4's layout the
+shift models give it 5,822.0 ps of setup slack and 26.6 ps of hold at SS,
+and 6,266.6 ps and 15.2 ps at FF (``make views-check``, run 034), without the credit of the clock
 path that it shares with the reference register, as the top sees it. The
 scan ports have a budget of 283 ps in functional mode in both grades and 3 ns
 in shift mode.
@@ -253,9 +258,9 @@ are, and the block's LEF changes only if a fix reaches a pin. A used spare
 flip-flop takes its clock from the leaf of a register that it works with, so
 it shares that register's clock gate. It is not scanned, so the chains and
 the scan definition stay as released, and its logic is not covered by the
-chains' stuck-at patterns. In the trials the register that shares the
-spare's leaf is clocked 0.53 ps later at SS in release 2.1's product and
-1.11 ps later in the derivative (run 032).
+chains' stuck-at patterns. In release 2.3's trials the register that shares
+the spare's leaf was clocked 0.53 ps later at SS in tklink and 1.11 ps later
+in the derivative (run 032).
 
 Each release's parts take their fixes from the commit below, which rebuilds
 their layout and checks it against their DEF sum:
@@ -263,6 +268,10 @@ their layout and checks it against their DEF sum:
 ============================  ==========  ===================================================
 parts                         commit      command
 ============================  ==========  ===================================================
+release 2.4, tklink           eaa5f9e     ``make eco-metal ECO=NAME``, built in
+                                          ``build/NAME``
+release 2.4, derivative       eaa5f9e     ``make eco-metal PRODUCT=q128 ECO=NAME``, built in
+                                          ``build/q128/NAME``
 release 2.3, 2.1's product    7c415b3     ``make eco-metal ECO=NAME``, built in
                                           ``build/NAME``
 release 2.3, derivative       7c415b3     ``make eco-metal PRODUCT=q128 ECO=NAME``, built in
@@ -278,10 +287,12 @@ release 1.1                   b7c0210     ``make eco-metal ECO=NAME``, judged at
                                           (run 019)
 ============================  ==========  ===================================================
 
-From the hand-off commit on, the stage checks each product against its own
-sum (``eco/release.sha256`` or ``eco/q128.sha256``) and builds under the
-product's folder, and ``make trial PRODUCT=q128`` signs off the trial fix on
-the derivative (run 032). Before it, at a5f1069 and at release 2.3's commit
+From release 2.3's hand-off commit on, the stage checks each product against
+its own sum (``eco/release.sha256`` or ``eco/q128.sha256``) and builds under
+the product's folder. The trial fix (``eco/trial``) fits release 2.3's
+layouts, so ``make trial`` and ``make trial PRODUCT=q128`` run at 7c415b3,
+where they signed it off on both products (run 032), and a fix has no
+default name after it. Before it, at a5f1069 and at release 2.3's commit
 14ced39, the stage checks every product against ``eco/release.sha256`` and
 builds in ``build/NAME``, so a derivative fix fails the sum there unless
 ``RELEASE_SUM`` names the derivative's, and would build beside release 2.1's
@@ -296,16 +307,17 @@ Power
 -----
 
 At the sustained workload (the bench's ``workload`` run, at the typical
-corner) release 2.1 draws 47.3 mW at 1.2 GHz and 41.9 mW at 1.06 GHz (run
-023), as release 2.0 did, against release 1.1's 41.8 mW at 1.06 GHz. The
-SRAMs take 39.6 and 35.0 mW of it. Their Liberty views give 6.1 and 5.5 mW, and the sign-off
+corner) release 2.4's tklink draws 47.1 mW at 1.2 GHz and 41.7 mW at 1.06
+GHz (``make power-breakdown`` on the release run 034's layout), against
+release 2.1's 47.3 and 41.9 mW (run 023). The SRAMs take 39.6 and 35.0 mW
+of it. Their Liberty views give 6.1 and 5.5 mW, and the sign-off
 configuration adds the specification's macro powers, 33.5 mW in the faster
 grade (scaled to its clock) and 29.5 mW in the slower. If the specification's
 powers are each macro's whole power, the Liberty part is counted twice. The
-standard cells take 7.8 and 6.9 mW, of which the clock tree and its gates are
-3.2 and 2.8 mW. Leakage is 1.30 mW at the typical corner, 1.16 mW of it in
-the SRAMs, and the standard cells leak 1.06 mW at SS against 0.14 mW typical.
-The plan's Power section splits these figures by group and by unit. Glitch
+standard cells take 7.5 and 6.7 mW, of which the clock tree and its gates are
+2.97 and 2.63 mW. Leakage is 1.29 mW at the typical corner, 1.16 mW of it in
+the SRAMs, and the standard cells leak 1.02 mW at SS against 0.13 mW typical.
+The plan's Power section splits release 2.2's figures by group and by unit. Glitch
 power is left out, since the activity comes from a simulation without cell
 delays. The SRAM share is an estimate, and the SRAMs' leakage at SS is not
 known, since their views are typical only.
@@ -315,13 +327,14 @@ Derivative with a 128-word queue
 
 ``tklink-q128`` is the same block with its track queue in one
 ``fakeregfile_128x64`` instead of the 64x64 register file and the skid of
-flip-flops ahead of it. It drops into release 2.1's place without a change at
+flip-flops ahead of it. It drops into tklink's place without a change at
 the top:
 
 * The outline, every pin with its layer and shape, the keep-out, the
-  corridor and the M9 supply straps are 2.1's. ``make lef-compare`` holds the
-  derivative's abstract to 2.1's, outline and pins exactly.
-* The function is 2.1's, cycle for cycle: every link record comes in the same
+  corridor and the M9 supply straps are tklink's, and both take release
+  2.1's pin places. ``make lef-compare`` holds the derivative's abstract to
+  tklink's, outline and pins exactly.
+* The function is tklink's, cycle for cycle: every link record comes in the same
   enabled cycle (design verification, Derivative with a 128-word queue).
 * The port budgets, both speed grades and the views are as above, written by
   ``make views PRODUCT=q128`` into ``build/q128/flow/views``.
@@ -329,31 +342,32 @@ the top:
 What differs is inside:
 
 =================================  =======================  ========================
-figure                             release 2.1              derivative
+figure                             tklink                   derivative
 =================================  =======================  ========================
 track queue macro                  ``fakeregfile_64x64``    ``fakeregfile_128x64``
-scan chains                        1,473 and 1,474          975 and 976
-shift cycles to load every chain   1,474                    976
-mean clock arrival at SS, FF       236.8, 141.3 ps          225.5, 137.0 ps
-latest clock arrival at SS, FF     248.6, 149.6 ps          236.7, 145.8 ps
-static IR drop at 1.2 GHz          1.07%, 0.99%             0.53%, 0.53%
-static IR drop at 1.06 GHz         0.95%, 0.87%             0.47%, 0.47%
-power at 1.2 GHz, 1.06 GHz         46.9, 41.5 mW            47.1, 41.7 mW
+scan chains                        1,473 and 1,474          976 and 977
+shift cycles to load every chain   1,474                    977
+mean clock arrival at SS, FF       239.3, 145.9 ps          227.2, 137.4 ps
+latest clock arrival at SS, FF     251.1, 154.4 ps          243.3, 156.6 ps
+static IR drop at 1.2 GHz          1.28%, 1.07%             1.25%, 1.28%
+static IR drop at 1.06 GHz         1.13%, 0.94%             1.11%, 1.13%
+power at 1.2 GHz, 1.06 GHz         47.1, 41.7 mW            47.0, 41.6 mW
 spare cell groups                  44                       37
 =================================  =======================  ========================
 
-Both columns are release 2.3's (run 029). The chains keep their pins, the
+Both columns are release 2.4's: the clock arrival and the chains from run
+034, the drop and the power from run 033. The chains keep their pins, the
 shift clock and the shift constraints, but they are shorter, so a pattern
-loads in 976 shift cycles, and patterns must be generated from the
-derivative's netlist and scan definition. The clock arrives about 11 ps
-earlier at SS, which the top's tree takes from the derivative's timing
+loads in 977 shift cycles, and patterns must be generated from the
+derivative's netlist and scan definition. The clock arrives about 12 ps
+earlier at SS on average, which the top's tree takes from the derivative's timing
 models, as for any block. The IR figures count 2.04 mW for the register file
 at 1.2 GHz and 1.80 mW at 1.06 GHz, the specification's 64x64 power scaled by
-the macros' areas, and are estimates. So the top keeps 2.47% of the 3% for
-its own grid in the faster grade when it places the derivative. The power
-is within 0.2 mW of release 2.1's product, because the larger assumed macro
+the macros' areas, and are estimates. So the top keeps 1.72% of the 3% for
+its own grid in the faster grade when it places either product. The power
+is within 0.2 mW of tklink's, because the larger assumed macro
 power and the smaller standard-cell power nearly cancel. Metal-only fixes of
 derivative parts are built with ``PRODUCT=q128`` from the commits under Spare
-cells and metal-only fixes, and the trial fix signed off on the derivative's
-37 groups (run 032).
+cells and metal-only fixes, and release 2.3's trial fix signed off on the
+derivative's 37 groups (run 032).
 

@@ -36,7 +36,7 @@ run                                                   what it covers
                                                       so 128 are held and 6 dropped, with the sticky flag
 ``+test=edges``                                       edge bins, phi wrap, ties, energies of 0 and 65535, saturation,
                                                       threshold, windows, full and returning bins, an event with no tracks
-``+test=transfer,...,settings_return``                the fourteen directed cases below
+``+test=transfer,...,discard_drain``                  the seventeen directed cases below
 ====================================================  ==============================================================
 
 Every run passes at eight lanes and on a four-lane build (``make bench``,
@@ -52,8 +52,8 @@ line's ``rst_n`` and ``adv_en``, in the line's transfer cycle, so a stall line
 carries the words of the line before it and its own words fall into a cycle
 that the block must ignore. A word meant for a given clock cycle therefore goes
 with the line before, and this is how ``reset_last`` puts words into the last
-cycle of the synchronized reset. The fourteen directed cases below run one after another in a single
-run (``+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair,pair_wait,partner_restart,queue_full,settings_return``),
+cycle of the synchronized reset. The seventeen directed cases below run one after another in a single
+run (``+test=transfer,burst,config_first,lost,copy_wait,reset_last,held_buffer,held_edge,settings_corner,boundary_pair,pair_wait,partner_restart,queue_full,settings_return,queue_128,settings_wrap,discard_drain``),
 because the sign-off takes at most twelve bench runs. Each case begins in reset
 and prints its own verdict.
 
@@ -122,6 +122,14 @@ case                    what it covers
 ``settings_return``     event N scored with the settings of event N - 2, and track
                         boundary N + 2 after the last record of event N - 4 but before
                         that of event N - 2, so that event N + 2 takes its own settings
+``queue_128``           an event of exactly 128 tracks, one a cycle, scored in full with
+                        every record position checked, then an event of 20
+``settings_wrap``       events 5, 6 and 7 with one penalty value each, while event 5
+                        waits in a closed-event descriptor whose index lies below the
+                        head descriptor's, so that each score shows its settings
+``discard_drain``       discards of open events of 103 and 100 tracks while most of them
+                        are still in the skid, with the events behind them paired and a
+                        cluster boundary that finds the next buffer held or free
 ======================  =================================================================
 
 In ``copy_wait`` each group holds three track events. The first carries one
@@ -196,7 +204,7 @@ up to ``q + BEATS + 2``, and up to the cycle after the pairing of an event
 without tracks. Against it the RTL with held buffers failed ``held_edge`` at
 both lane counts in 17 records, since the block frees the buffer in the cycle
 after the last bank read of its event. That is the safe edge, so the rules now
-give the block's cycles, ``q + BEATS + 1`` and ``max(c, b) + 3``, and the case
+give the block's cycles, ``q + BEATS + 1`` and ``max(c + 3, b + 2)``, and the case
 passes.
 
 Under the bank writer rules, the settings corner can be reached only when the
@@ -340,22 +348,54 @@ first edge found the RTL on the model's side at both lane counts: a boundary in
 the last track's leave cycle opens nothing, and one in the next cycle opens an
 event. The second edge was not swept.
 
-The specification does not give the cycle of a discard against the open
-cluster event, and the model takes it from the block. The fetch sees a
-boundary on the cluster stream 3 cycles after it and a new track event 2
-cycles after its boundary, as for complete events, and it compares only while
-idle. It is idle 2 cycles after the last track of a scored event has left the
-queue, and a discarded event holds it until every track of that event has
-reached the ring, 4 cycles after its arrival, and until the event has closed.
-In ``lost`` track event 11 is discarded 3 cycles after cluster boundary 12,
-and in a model test a closed event and the open event after it are discarded
-2 and 4 cycles after the last track of the event before them has left. The flag of such a discard goes
-to the next track that leaves the queue. Before this rule, the case failed on
-the RTL at both lane counts (records 26 to 29 differed in their scores and
-records 87 and 88 were missing), because the model kept the events waiting
-until the pairing of event B + 4. The rule also lets the model check the
-positions of records after such discards in nine other cases, which it
-formerly left open, and the bench agrees with all of them.
+The fetch compares one pair of events at a time and only while idle, as the
+specification's event rules give. It sees a boundary on the cluster stream 3
+cycles after it and a new track event 2 cycles after its boundary, as for
+complete events. It is idle 2 cycles after the last track of a scored event has
+left the queue. A discard step takes every held track of the event, from the
+ring and the skid alike, so a closed event holds the fetch for 2 cycles, or 1
+without tracks, and an open event until the fetch sees it closed and empty. In
+``lost`` track event 11 is discarded 3 cycles after cluster boundary 12, and in
+a model test a closed event and the open event after it are discarded 2 and 4
+cycles after the last track of the event before them has left. The flag of
+such a discard goes to the next track that leaves the queue. The model counts a
+discarded track as held up to the step after the discard, and a track that
+comes while its event is open and discarded up to the step after it came. It
+warns when the queue comes near full while a discard is still to come or meets
+its own close, and the locked cases keep clear of that.
+
+``queue_128`` sends 128 tracks of event 40, one a cycle, and clusters in 10
+bins, then event 41 with 20 tracks after a packet that changes its settings.
+Every record position is checked: event 40's 128 records come from enabled
+cycle 632 to 1140 at eight lanes and 636 to 1652 at four, and event 41's from
+1732 and 1736, with no drop and no flag.
+
+``settings_wrap`` sets every weight to 0, both windows to 1023 and all 32
+penalty entries to one value before each track boundary, so that each score
+shows the settings it was computed with. Events 1 and 2 move the closed-event
+descriptors on, so that event 5 waits in descriptor 0 while the head is
+descriptor 3. Boundaries 3 and 4 come on both streams, track boundaries 5, 6
+and 7 come alone (the cluster stream closes event 4 as lost), and boundary 7
+follows the last record of event 3 while event 5 still waits for its cluster
+event. Events 5, 6 and 7 then score 2000, 3000 and 4000. At four lanes event
+3 ends later, so the case repeats the pattern after a reset with boundary 7
+after that record, and in the first part at four lanes event 7 takes the
+settings of event 5 under the exception of the Configuration timing rules.
+The case has 186 records, all found. The model leaves the positions of those
+5 borrowing records open and checks the rest.
+
+``discard_drain`` has two parts, each after a reset. In the first, track event
+100 sends 103 tracks with no cluster partner and is discarded while open
+against cluster event 101, three cycles after that boundary. Event 101 has
+three tracks and completes 13 cycles later, and a lone cluster boundary 103
+comes 6 cycles after that and finds event 101's buffer held, so it opens
+nothing. The first track of event 101 leaves the queue in enabled cycle 1238,
+its three records come from 1256 to 1264 at eight lanes, and three later
+events follow. In the second, cluster event 199 and track event 200 with 100
+tracks are discarded, event 201 pairs without tracks, and cluster boundary 203
+takes the buffer that event 201 held. Its track event is closed as lost and
+gives one record with the mismatch flag. Every record position of the case is
+checked.
 
 The output monitor fails a record that is shown in two transfer cycles, and a
 record that is missing from the transfer cycle of its own enabled cycle.
@@ -381,6 +421,10 @@ wait's issue term equivalent within its minute, so three survived there. In
 run 032, on a faster build machine, it did so at both grades of both
 products, so release 2.1's product kept three survivors (two of 30 and one of
 20 in control logic) and the derivative, which has no 64x64 write gate, two.
+Release 2.4's repaired RTL gives the same survivors in run 034 at both
+grades: tklink caught 28 of 30 (93%) and 19 of 20 in control logic (95%),
+with two more proved equivalent and one set aside, and the derivative 29 of
+30 (97%) and 19 of 20, with three proved equivalent and two set aside.
 In a sign-off of the same RTL
 on an older layout one more control mutant survived, the bank writer's
 boundary refusal without the term for an event whose close is still on its
@@ -416,6 +460,14 @@ loads a cycle later, since a track of the copy issued in the decision's cycle
 belongs to an event that is still queued. In run 014 all runs together cover
 every line and branch of the RTL (580 lines, 229 branches), and in run 020
 every one of release 2.0's (602 lines, 239 branches), against bars of 90%.
+Release 2.4's checks rest from a scan shift until a reset through flags that
+the locked bench, which holds ``scan_en`` at 0, never sets. In run 034 the
+runs cover 615 of 619 lines and 243 of 245 branches of tklink's RTL (99.4%
+and 99.2%): the four lines and two branches missed are the set lines of the
+flags in ``tkl_config`` and ``tkl_link_out``. In the derivative they cover
+608 of 614 lines and 246 of 249 branches (99.0% and 98.8%), missing its
+queue's flag as well. ``make shift-checks`` runs those lines (Checks through
+a scan shift).
 
 Equivalence of the netlists
 ---------------------------
@@ -429,15 +481,15 @@ together they cover the routed block. ``make signoff`` runs the first for
 both products (``make synth-equiv``).
 
 =====================  =========================  ====================  ==========================================
-proof                  netlist against            run by                result in run 032
+proof                  netlist against            run by                result in run 034
 =====================  =========================  ====================  ==========================================
 ``make synth-equiv``   synthesized netlist, RTL   equivalence checker   equivalent, complete: 1,868 compare points
-                                                                        (derivative 1,678), 11,954 registers
-                                                                        (7,912)
+                                                                        (derivative 1,678), 11,960 registers
+                                                                        (7,918)
 sign-off ``equiv``     final netlist,             sign-off command      6 of 6 items, no undecided point
                        synthesized netlist
-sign-off ``rtl``       final netlist, RTL         sign-off command      7 of 7 items, but 631 of 36,718 points
-                                                                        (639 of 24,786) rest on random runs
+sign-off ``rtl``       final netlist, RTL         sign-off command      7 of 7 items, but 630 of 36,736 points
+                                                                        (633 of 24,804) rest on random runs
 ``make equiv`` (CI)    placed netlist, RTL        equivalence checker   equivalent, complete
 =====================  =========================  ====================  ==========================================
 
@@ -468,23 +520,22 @@ directly and leaves these points to 64 random runs of 20,000 cycles, which
 found no difference:
 
 ====================================================  ===============  ==========
-registers                                             release 2.1's    derivative
-                                                      product
+registers                                             tklink           derivative
 ====================================================  ===============  ==========
-lanes' weighted residual terms (``phi_term``,         158, 157,        157, 159,
-``eta_term``, ``shape0_term``, ``shape1_term``)       80, 80           80, 77
-lanes' square bits (``eta_square_bits``,              45, 42           44, 45
+lanes' weighted residual terms (``phi_term``,         157, 156,        157, 155,
+``eta_term``, ``shape0_term``, ``shape1_term``)       80, 79           80, 80
+lanes' square bits (``eta_square_bits``,              43, 42           42, 46
 ``phi_square_bits``)
 lanes' ``cluster_log``                                32               32
-lanes' ``position_shape``                             29               34
+lanes' ``position_shape``                             34               33
 fetch unit's ``log_q``                                4                4
-bank writer (``overflow``, ``bin_live``, bin flags,   3                7
+bank writer (``overflow``, ``bin_live``, bin flags,   2                4
 ``pending``)
 write-data input of the queue macro                   1                0
-all                                                   631 of 36,718    639 of 24,786
+all                                                   630 of 36,736    633 of 24,804
 ====================================================  ===============  ==========
 
-The lists come from the check's ``points.txt`` in run 032.
+The lists come from the check's ``points.txt`` at 833 ps in run 034.
 
 Four-state reset simulation
 ---------------------------
@@ -495,8 +546,39 @@ and toggling in the other. ``lnk_valid`` and ``lnk_data`` must be known from
 the third clock edge after ``rst_n`` falls. A copy of the RTL without the
 reset term in the link output's clock-gate enable fails it.
 
+Checks through a scan shift
+---------------------------
+
+The RTL's checks (the settings and threshold copies, and the derivative's
+ring) rest from the first edge with ``scan_en`` high until a reset has acted,
+since a shift leaves no functional state. The locked bench holds ``scan_en``
+at 0, so ``make shift-checks`` runs an own harness
+(``checks/trace/shift_tb.sv``) on each product's RTL at eight and four lanes,
+12 seeds each. It plays the ``workload`` case, raises ``scan_en`` for 100 to
+600 cycles after a random record with random ``scan_in``, ``adv_en`` and
+stream words, runs up to 128 cycles with ``scan_en`` low in half the rounds,
+and holds ``rst_n`` low over 1 to 6 edges, ten times over. It then plays the
+``transfer`` case from its start and judges its records and positions as the
+bench does. A run passes only when no check of the RTL fired.
+
+``make shift-checks-fault`` must see three copies fail: the RTL with the
+shift qualification taken off its checks, the RTL with only the flag taken
+off, and the ``transfer`` case with one expected bit inverted. Only the
+settings-copy check fires in these runs. The threshold check and the
+derivative's ring checks stayed quiet without their qualification over 20
+seeds and six other traffic cases, because the RTL has no chains, so a shift
+runs the functional logic and does not scramble the state. A harness that
+plants random state would be needed to reach them. The harness does not show
+that the flag clears at the reset, since a flag that never cleared would
+only keep the checks off.
+
 Trial change of the metal-only stage
 ------------------------------------
+
+The trial fits release 2.3's layouts and runs at its hand-off commit
+7c415b3. Its files stay in ``eco/trial`` and ``signoff/``, and ``make`` no
+longer includes ``eco/trial.mk``. The text below describes it at that
+commit.
 
 The trial change (``eco/trial``) clears a record's matched bit when the
 record carries the event mismatch flag. Since release 2.0 it does so at the
@@ -537,37 +619,38 @@ this one problem, and any other problem of the generator fails the target.
 Derivative with a 128-word queue
 --------------------------------
 
-The derivative must give release 2.1's link records in the same enabled
-cycles, so 2.1's RTL is its reference. The locked bench runs on the
+The derivative must give tklink's link records in the same enabled cycles,
+so the RTL in ``rtl/`` is its reference. The locked bench runs on the
 derivative's RTL at eight and four lanes (``make bench PRODUCT=q128``,
-``make bench-lanes4 PRODUCT=q128``) and gives 2.1's figures in every run:
+``make bench-lanes4 PRODUCT=q128``) and gives tklink's figures in every run:
 latency 18 cycles at eight lanes and 22 at four, and the same event lengths.
-The sign-off command runs the bench, coverage and mutants on it as on 2.1.
+The sign-off command runs the bench, coverage and mutants on it as on tklink.
 
-The locked cases never discard an event while part of it still waits in 2.1's
-skid, since the model flags a queue near full after a discard. Two own checks
-cover that regime, and neither needs the model:
+Of the locked cases only ``discard_drain`` discards an event while part of it
+still waits in tklink's skid, and the model keeps clear of a queue near full
+around a discard. Two own checks cover that regime more widely, and neither
+needs the model:
 
 * ``make trace-compare`` runs an own harness (``checks/trace/trace_tb.sv``)
   that drives a case exactly as the locked bench does and writes each link
   record with its enabled cycle, and the queue's fill counters at the end. It
-  compares the derivative's traces with 2.1's, which ``make traces``
-  generated once from ``rtl/`` and which are committed in ``tests/traces``,
+  compares the derivative's traces with tklink's, which ``make traces``
+  generates from ``rtl/`` and which are committed in ``tests/traces``,
   for all twelve bench runs and six own cases, at eight and four lanes. When
   the traces are generated, the locked runs' records must equal the cases'
   expected records, so the harness counts enabled cycles as the bench does.
   ``make trace-compare-fault`` shows it failing on a trace whose cycles are
   shifted by one.
-* ``tests/unit/queue_compare_check.py`` drives 2.1's queue and the
+* ``tests/unit/queue_compare_check.py`` drives tklink's queue and the
   derivative's side by side with the same random stimulus, within the rules
   by which the fetch issues, discards and releases, and compares every output
   in every cycle, for 150,000 enabled steps at each of six seeds.
 
 ================================  =============================================================
-own case                          what it reaches on 2.1 (eight lanes)
+own case                          what it reaches on tklink (eight lanes)
 ================================  =============================================================
 ``discard_big``                   an event of 124 tracks whose cluster event is lost, discarded
-                                  while 128 are held, 63 discard steps with words in the skid
+                                  while 128 are held and the skid is full
 ``discard_pair``                  events of 70 and 58 tracks discarded back to back at 128 held
 ``discard_open``                  an open event of 118 tracks discarded
 ``discard_open_small``            an open event of a few tracks discarded
@@ -576,20 +659,18 @@ own case                          what it reaches on 2.1 (eight lanes)
 ================================  =============================================================
 
 A run with stalls (one in eight, seed 3) repeats all six. The target fails
-when a case misses its regime by the counters of the 2.1 trace. Two of our
-own changes of 2.1's queue show why the cases are needed. Taking a discard's
-whole event at once passes every locked trace and fails only the own cases.
-Letting a new track be read one step earlier shows in the locked traces
-only through the fill counters. On the derivative, a copy whose discard takes
-the whole event fails the lockstep check at clock cycle 466 and the traces
-of the own cases.
+when a case misses its regime by the counters of tklink's trace. The last two
+cases sit where a discard released one cycle earlier or later changes a
+record: with cluster boundary 5 one cycle later, ``discard_open_flag`` gives
+other record contents, and one cycle earlier other positions.
 
 In run 025 the mutant check caught 28 of 30 drawn mutants of the
 derivative's RTL (93%) and 19 of 20 in control logic (95%) in both grades,
 proved two more equivalent and set two aside. Three survive, the select's
 beat flags without reset, the copy wait's issue term and the bank writer's
 count bit, for the reasons in the table below. All runs cover every line and
-branch of the derivative's RTL (596 lines, 238 branches).
+branch of the derivative's RTL (596 lines, 238 branches). Run 034's figures
+on release 2.4's RTL are under Mutants and coverage.
 
 The derivative's RTL also asserts that the words between its ring pointers
 are the tracks held, which covers the wrap at 128, that nothing is written at
