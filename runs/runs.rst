@@ -77,4 +77,12 @@ run  state                      stage       WNS ps  TNS ps  hold ps SS/FF  overf
 032  7c415b3, q128 at 943 ps    sign-off    +130.6  0       18.9 / 4.7     21        0    6,193.3   38,245
 032  7c415b3, 2.1 trial         sign-off    +14.3   0       17.3 / 4.7     n/a       0    8,179.0   45,994
 032  7c415b3, q128 trial        sign-off    +20.6   0       18.6 / 4.4     n/a       0    6,193.3   38,245
+033  f78f347, 2.4 at 833 ps     sign-off    +20.8   0       17.6 / 4.5     49        0    8,208.7   46,484
+033  f78f347, 2.4 at 943 ps     sign-off    +130.8  0       17.6 / 4.5     49        0    8,208.7   46,484
+033  f78f347, q128 at 833 ps    sign-off    +9.5    0       14.5 / 3.0     34        0    6,309.2   39,556
+033  f78f347, q128 at 943 ps    sign-off    +119.5  0       14.5 / 3.0     34        0    6,309.2   39,556
+034  eaa5f9e, 2.4 at 833 ps     sign-off    +20.8   0       17.6 / 4.5     49        0    8,208.7   46,484
+034  eaa5f9e, 2.4 at 943 ps     sign-off    +130.8  0       17.6 / 4.5     49        0    8,208.7   46,484
+034  eaa5f9e, q128 at 833 ps    sign-off    +9.5    0       14.5 / 3.0     34        0    6,309.2   39,556
+034  eaa5f9e, q128 at 943 ps    sign-off    +119.5  0       14.5 / 3.0     34        0    6,309.2   39,556
 ===  =========================  ==========  ======  ======  =============  ========  ===  ========  ======
