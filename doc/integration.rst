@@ -21,8 +21,8 @@ hand-off, rebuilds both layouts of release 2.3 with ``make signoff``, and
 this checkout keeps their routed DEF sums as ``eco/release-2.3.sha256`` and
 ``eco/q128-2.3.sha256``. Commit a5f1069, the last before release 2.3's work,
 rebuilds both layouts of release 2.2 with ``make signoff``, and this checkout
-keeps their sums as ``eco/release-2.2.sha256`` and ``eco/q128-2.2.sha256``. Commit 093315a rebuilds release 2.0 with ``make
-signoff`` (run 020). Commit 44e9976 rebuilds release 1.1 (run 017). The
+keeps their sums as ``eco/release-2.2.sha256`` and ``eco/q128-2.2.sha256``.
+Commit 093315a rebuilds release 2.0 with ``make signoff`` (run 020). Commit 44e9976 rebuilds release 1.1 (run 017). The
 commits from which metal-only fixes of each release's parts are built are
 listed under Spare cells and metal-only fixes.
 
@@ -154,11 +154,11 @@ The top joins its own M9 or a higher grid to them.
 The block's own static drop, fed at its M9 straps with ideal supplies, is
 1.28% on ``VDD`` and 1.07% on ``VSS`` at the workload's activity at 1.2 GHz,
 with the SRAM powers scaled to the clock (3.97 and 1.70 mW), and 1.13% and
-0.94% at 1.06 GHz (run 033). The worst points are an SRAM clock tap and the
-clock tree's root buffer. Release 2.3 dropped 1.07% and 0.99% at 1.2 GHz.
-The drop adds to that of the top's grid, so of the specification's 3% per
-rail the top keeps 1.72% for its own grid up to the block's straps in the
-faster grade. The drop rests on the specification's
+0.94% at 1.06 GHz (run 033). The worst point of each rail is the clock
+tree's root buffer, below the keep-out (run 034). Release 2.3 dropped 1.07%
+and 0.99% at 1.2 GHz. The drop adds to that of the top's grid, so of the
+specification's 3% per rail the top keeps 1.72% for its own grid up to the
+block's straps in the faster grade. The drop rests on the specification's
 SRAM powers and is an estimate.
 
 Clock
@@ -217,8 +217,8 @@ high at up to 100 MHz. Every element's output is inverted, and
 flip-flops of each clock net follow one another in a chain, so a scan hop
 rarely crosses between clock nets and needs no delay cell. The pins, the
 shift clock and the shift constraints are those of every release since 2.0,
-so the tester's setup does not change. Release 2.4's repaired queue has 6
-more flip-flops than release 2.3, so chains 1 to 6 are one element longer,
+so the tester's setup does not change. Release 2.4's netlist has 6 more scan
+flip-flops than release 2.3's, so chains 1 to 6 are one element longer,
 and the elements and their order within each chain are new. Test patterns
 must be generated from release 2.4's netlist and scan definition, and
 patterns of earlier releases do not apply. ``scan_en`` must be static

@@ -382,10 +382,9 @@ A buffer is held from the cluster boundary that opens its event until the
 event has been read for scoring, that is up to enabled cycle
 ``q + BEATS + 1``, where ``q`` is the leave time of the event's last track, or
 until the event is discarded. An event without tracks holds its buffer up to
-enabled cycle ``max(c + 3, b + 2)``, with ``c`` and ``b`` as in the timing
-rules, the earliest cycle in which the comparison that pairs it can come, and
-frees it in the next cycle, when no earlier event is still read then. A cluster boundary up to 3 enabled
-cycles after a discard or replacement that frees a buffer may find that
+enabled cycle ``max(c + 3, b + 2)``, the earliest cycle of the comparison that
+pairs it, with ``c`` and ``b`` as in the timing rules, when no earlier event
+is still read then. A cluster boundary up to 3 enabled cycles after a discard or replacement that frees a buffer may find that
 buffer held or free, and this includes the boundary whose own closing event
 replaces the waiting one. With the contract kept, the buffer that the next
 cluster event takes is always free by its boundary. A cluster boundary that

@@ -466,8 +466,8 @@ runs cover 615 of 619 lines and 243 of 245 branches of tklink's RTL (99.4%
 and 99.2%): the four lines and two branches missed are the set lines of the
 flags in ``tkl_config`` and ``tkl_link_out``. In the derivative they cover
 608 of 614 lines and 246 of 249 branches (99.0% and 98.8%), missing its
-queue's flag as well. ``make shift-checks`` runs those lines (Checks through
-a scan shift).
+queue's flag as well. ``make shift-checks`` raises ``scan_en`` and so sets the
+flags, and a copy without the flag fails it (Checks through a scan shift).
 
 Equivalence of the netlists
 ---------------------------
